@@ -1,0 +1,166 @@
+include flow/bank/settings.mk
+
+BANK_DIR ?= $(BUILD)/l2t_bank
+BANK_RTL ?= rtl/l2t_pkg.sv rtl/l2t_bank_pkg.sv rtl/l2t_sram.sv rtl/l2t_clock_gate.sv rtl/l2t_reset_sync.sv \
+            rtl/l2t_voter.sv rtl/l2t_lane_register.sv rtl/l2t_lane_lookup.sv rtl/l2t_lane.sv rtl/l2t_bank.sv
+BANK_SDC := constraints/l2t_bank.func.sdc
+BANK_SDC_FILES := constraints/l2t_bank.common.sdc constraints/l2t_bank.func.sdc constraints/l2t_bank.scan_shift.sdc
+BANK_NETLIST := $(BANK_DIR)/synth/l2t_bank.v
+BANK_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/common/save_stage.tcl flow/common/checks.tcl \
+               $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(PLATFORM)/setRC.tcl
+
+# Settings that every layout stage reads
+BANK_SETTINGS = BANK_WIDTH=$(BANK_WIDTH) BANK_HEIGHT=$(BANK_HEIGHT) BANK_SRAM_HALO=$(BANK_SRAM_HALO) \
+                SIGNAL_LAYERS=$(BANK_SIGNAL_LAYERS) BANK_PIN_LAYERS="$(BANK_PIN_LAYERS)" \
+                BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS) SYNC_FIRST_STAGES="$(BANK_SYNC_FIRST_STAGES)" \
+                SUPPLY_PIN_LAYER=$(BANK_SUPPLY_PIN_LAYER) SRAM=$(SRAM)
+BANK_ENV = DESIGN=l2t_bank RESULTS=$(BANK_DIR) FLOW_SDC=$(BANK_SDC) $(BANK_SETTINGS)
+
+$(BANK_DIR)/logs:
+	mkdir -p $@
+
+# SYNTHESIS
+$(BANK_DIR)/stamps/synth: FORCE
+	$(call stamp,$(BANK_RTL) $(BANK_SDC_FILES) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(SYNTH_LEFS),$(BANK_KEEP_MODULES) $(SYNTH_DONT_USE))
+
+$(BANK_NETLIST): $(BANK_DIR)/stamps/synth | $(BANK_DIR)/logs
+	mkdir -p $(BANK_DIR)/synth/reports
+	DESIGN=l2t_bank RTL_FILES="$(BANK_RTL)" KEEP_MODULES="$(BANK_KEEP_MODULES)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_SDC=$(BANK_SDC) SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(BANK_DIR)/synth/stages \
+	SYNTH_REPORTS=$(BANK_DIR)/synth/reports DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	$(SYNTHESIZE) > $(BANK_DIR)/logs/synth.log 2>&1
+	mv $@.tmp $@
+
+.PHONY: bank-synth
+bank-synth: $(BANK_NETLIST)
+
+# FLOORPLAN
+$(BANK_DIR)/stamps/floorplan: $(BANK_NETLIST) FORCE
+	$(call stamp,$< flow/bank/floorplan.tcl flow/bank/pins.txt $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/stamps/floorplan | $(BANK_DIR)/logs
+	$(BANK_ENV) FLOW_INPUT=$(BANK_NETLIST) FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/floorplan.tcl,$(BANK_DIR)/logs/1_floorplan.log) > /dev/null
+
+# SCAN FLOPS
+$(BANK_DIR)/stamps/scan_swap: $(BANK_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$< flow/bank/scan_swap.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_DIR)/2_scan_swap.odb: $(BANK_DIR)/stamps/scan_swap | $(BANK_DIR)/logs
+	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/1_floorplan.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/scan_swap.tcl,$(BANK_DIR)/logs/2_scan_swap.log) > /dev/null
+
+# POWER GRID
+$(BANK_DIR)/stamps/pdn: $(BANK_DIR)/2_scan_swap.odb FORCE
+	$(call stamp,$< flow/bank/pdn.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/stamps/pdn | $(BANK_DIR)/logs
+	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/2_scan_swap.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/pdn.tcl,$(BANK_DIR)/logs/3_pdn.log) > /dev/null
+
+# GLOBAL PLACEMENT
+$(BANK_DIR)/stamps/place: $(BANK_DIR)/3_pdn.odb FORCE
+	$(call stamp,$< flow/bank/place.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_DIR)/4_place.odb: $(BANK_DIR)/stamps/place | $(BANK_DIR)/logs
+	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/3_pdn.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/place.tcl,$(BANK_DIR)/logs/4_place.log) > /dev/null
+
+# SCAN CHAINS
+$(BANK_DIR)/stamps/scan_stitch: $(BANK_DIR)/4_place.odb FORCE
+	$(call stamp,$< flow/bank/scan_stitch.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_DIR)/5_scan_stitch.odb: $(BANK_DIR)/stamps/scan_stitch | $(BANK_DIR)/logs
+	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/4_place.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/scan_stitch.tcl,$(BANK_DIR)/logs/5_scan_stitch.log) > /dev/null
+
+# DETAILED PLACEMENT AND TIMING
+$(BANK_DIR)/stamps/detail: $(BANK_DIR)/5_scan_stitch.odb FORCE
+	$(call stamp,$< flow/bank/detail.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_DIR)/6_detail.odb: $(BANK_DIR)/stamps/detail | $(BANK_DIR)/logs
+	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/5_scan_stitch.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/detail.tcl,$(BANK_DIR)/logs/6_detail.log) > /dev/null
+
+$(BANK_DIR)/6_detail.def $(BANK_DIR)/6_detail.v: $(BANK_DIR)/6_detail.odb
+
+.PHONY: bank-floorplan bank-pdn bank-place bank-stitch bank-detail
+bank-floorplan: $(BANK_DIR)/1_floorplan.odb
+bank-pdn: $(BANK_DIR)/3_pdn.odb
+bank-place: $(BANK_DIR)/6_detail.odb
+bank-stitch: $(BANK_DIR)/5_scan_stitch.odb
+bank-detail: $(BANK_DIR)/6_detail.odb
+
+# PICTURE
+$(BANK_DIR)/l2t_bank_placed.png: $(BANK_DIR)/6_detail.def flow/common/render.tcl | $(BANK_DIR)/logs
+	DEF=$< IMAGE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	$(RENDER) flow/common/render.tcl > $(BANK_DIR)/logs/render.log 2>&1
+
+.PHONY: bank-image
+bank-image: $(BANK_DIR)/l2t_bank_placed.png
+
+# FLOORPLAN AND SCAN TARGETS
+BANK_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) \
+    --macro $(SRAM) --site CoreSite --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --halo $(BANK_SRAM_HALO) \
+    --utilization $(BANK_UTILIZATION_TARGET) --tolerance $(BANK_UTILIZATION_TOLERANCE) \
+    --signal-layers $(BANK_SIGNAL_LAYERS) --grid-layers $(BANK_GRID_LAYERS) --supply-pin-layer $(BANK_SUPPLY_PIN_LAYER) \
+    --chains $(BANK_SCAN_CHAINS) --chain-spread $(BANK_SCAN_LENGTH_SPREAD) \
+    --sync-first-stages '$(BANK_SYNC_FIRST_STAGES)' --pins flow/bank/pins.txt
+
+.PHONY: bank-check-floorplan
+bank-check-floorplan: $(BANK_DIR)/6_detail.odb
+	$(BANK_CHECK_FLOORPLAN) --def $(BANK_DIR)/6_detail.def > $(BANK_DIR)/reports/check_floorplan.rpt || { cat $(BANK_DIR)/reports/check_floorplan.rpt; exit 1; }
+	cat $(BANK_DIR)/reports/check_floorplan.rpt
+
+# EQUIVALENCE
+# The stitched netlist is proved against the RTL with scan_en held low and
+# without the scan outputs, which the RTL ties low.
+BANK_SCAN_OUTPUTS := scan_out
+BANK_SCAN_CONSTANTS := scan_en
+$(BANK_DIR)/stamps/equivalence: $(BANK_DIR)/6_detail.odb FORCE
+	$(call stamp,$(BANK_DIR)/6_detail.v $(BANK_RTL) $(SLOW_LIBS) tools/tools.mk tools/equivalence.sh,$(BANK_SCAN_OUTPUTS) $(BANK_SCAN_CONSTANTS))
+
+$(BANK_DIR)/equivalence/pass: $(BANK_DIR)/stamps/equivalence | $(BANK_DIR)/logs
+	rm -f $@
+	$(EQUIVALENCE) l2t_bank $(BANK_DIR)/6_detail.v $(BANK_DIR)/equivalence "$(BANK_RTL)" \
+	    "$(BANK_SCAN_OUTPUTS)" "$(BANK_SCAN_CONSTANTS)" $(BANK_DIR)/synth/stages > $(BANK_DIR)/logs/equivalence.log 2>&1
+	touch $@
+
+.PHONY: bank-equivalence
+bank-equivalence: $(BANK_DIR)/equivalence/pass
+
+# MODES
+# Each mode's constraints are read on the placed bank, checked for gaps and
+# timed at the slow corner.
+BANK_MODES := func scan_shift
+BANK_MODE_REPORTS := $(foreach mode,$(BANK_MODES),$(BANK_DIR)/reports/$(mode)_summary.rpt)
+
+.PRECIOUS: $(BANK_DIR)/stamps/mode_%
+$(BANK_DIR)/stamps/mode_%: $(BANK_DIR)/6_detail.odb FORCE
+	$(call stamp,$< flow/common/report_mode.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_DIR)/reports/%_summary.rpt: $(BANK_DIR)/stamps/mode_% | $(BANK_DIR)/logs
+	$(BANK_ENV) FLOW_SDC=constraints/l2t_bank.$*.sdc MODE=$* FLOW_INPUT=$(BANK_DIR)/6_detail.odb \
+	$(call LAYOUT_STAGE,flow/common/report_mode.tcl,$(BANK_DIR)/logs/mode_$*.log) > /dev/null
+
+.PHONY: bank-modes
+bank-modes: $(BANK_MODE_REPORTS)
+
+# VIEWS FOR THE TOP
+$(BANK_DIR)/stamps/abstract: $(BANK_DIR)/6_detail.odb FORCE
+	$(call stamp,$< flow/bank/abstract.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_DIR)/l2t_bank.lef: $(BANK_DIR)/stamps/abstract | $(BANK_DIR)/logs
+	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/6_detail.odb \
+	$(call LAYOUT_STAGE,flow/bank/abstract.tcl,$(BANK_DIR)/logs/abstract.log) > /dev/null
+
+$(BANK_DIR)/l2t_bank_slow.lib: $(BANK_DIR)/l2t_bank.lef
+
+.PHONY: bank-abstract
+bank-abstract: $(BANK_DIR)/l2t_bank.lef
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed bank, in every mode, before routing.
+.PHONY: bank-early
+bank-early: $(BANK_DIR)/6_detail.odb
+	$(SIGNOFF) run signoff/l2t_bank.toml --early $(BANK_DIR)/6_detail.def | tee $(BANK_DIR)/logs/early.log

@@ -1,0 +1,45 @@
+source flow/common/load_stage.tcl
+
+# GLOBAL PLACEMENT WITH THE CHAINS
+global_placement -incremental -timing_driven -density $::env(BANK_PLACE_DENSITY)
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLIES OF NEW CELLS
+global_connect
+
+# CHECKS
+check_constraints
+check_macros
+check_supplies
+
+# TIMING AT THE SLOW CORNER
+# Clocks are still ideal. Derates, uncertainty and port budgets come from the
+# functional constraints.
+set reports $::env(RESULTS)/reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/6_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/6_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
+report_design_area > $reports/6_area.rpt
+with_output_to_variable summary {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+    report_design_area
+}
+puts $summary
+set file [open $reports/6_summary.rpt w]
+puts $file $summary
+close $file
+
+source flow/common/save_stage.tcl

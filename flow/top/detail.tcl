@@ -1,0 +1,92 @@
+source flow/common/load_stage.tcl
+
+# FENCES
+# The fences have put each unit in its strip. Buffers from repair join no
+# group and the fences hold every row, so the fences go before repair.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# ELECTRICAL REPAIR
+# Repair also builds the buffer trees of scan_en, the reset and the clamp enables.
+estimate_parasitics -placement
+repair_design
+
+# SETUP REPAIR
+# The reset tree and the crossbar cross the whole strip, and their buffers
+# from repair are sized for slew. Repair here sizes them for delay.
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLIES OF NEW CELLS
+global_connect
+
+# CHECKS
+check_macros
+check_supplies
+
+# TIMING AT THE SLOW CORNER
+# Clocks are still ideal. Derates, uncertainty and port budgets come from the
+# functional constraints. Without its timing view a bank is a black box, so
+# paths into and out of it are reported as unconstrained wire delays.
+set reports $::env(RESULTS)/reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/6_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/6_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
+report_design_area > $reports/6_area.rpt
+
+# LONG PATHS
+# Core 0's port to the arbiter above bank 3 and back, and the snoop paths
+# between the west end and bank 3.
+set core0 [get_cells {g_core[0].u_core_port.*}]
+set arbiter3 [get_cells {g_crossbar[3].u_arbiter.*}]
+set fifo3 [get_cells {g_crossbar[3].u_result_fifo.*}]
+set snoop [get_cells {u_snoop_unit.*}]
+set long [open $reports/6_long_paths.rpt w]
+foreach {title from to} [list \
+    "core 0 to arbiter 3" $core0 $arbiter3 \
+    "arbiter 3 to core 0" $arbiter3 $core0 \
+    "result FIFO 3 to core 0" $fifo3 $core0 \
+    "core 0 to result FIFO 3" $core0 $fifo3] {
+    with_output_to_variable text {
+        report_checks -path_delay max -from $from -to $to -fields {slew capacitance fanout} -digits 3
+    }
+    puts $long "# $title\n$text"
+}
+with_output_to_variable text {
+    report_checks -unconstrained -path_delay max -from [get_pins {u_bank3/snp_rsp_*}] -to $snoop -digits 3
+}
+puts $long "# snoop response pins of bank 3 to the west end\n$text"
+with_output_to_variable text {
+    report_checks -unconstrained -path_delay max -from $snoop -to [get_pins {u_bank3/snp_valid u_bank3/snp_data*}] -digits 3
+}
+puts $long "# west end to the snoop pins of bank 3\n$text"
+close $long
+
+with_output_to_variable summary {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+    report_design_area
+}
+puts $summary
+set file [open $reports/6_summary.rpt w]
+puts $file $summary
+close $file
+
+source flow/common/save_stage.tcl
+
+# CONSTRAINT CHECK
+# Last, so that a failing check still leaves the layout and reports to read.
+check_constraints
