@@ -239,12 +239,12 @@ victim's tag is replaced at once by the request tag.
      - M, READ, HIT
    * - READ_EXCL
      - allocate in M, FILL, status MISS
-     - M, READ, UPGRADE
+     - M, FILL, UPGRADE
      - M, READ, HIT
      - M, READ, HIT
    * - WRITE
      - no change, no command, MISS
-     - M, WRITE, HIT
+     - no change, no command, UPGRADE
      - M, WRITE, HIT
      - M, WRITE, HIT
    * - FLUSH
@@ -258,10 +258,14 @@ victim's tag is replaced at once by the request tag.
      - no change, HIT
      - no change, HIT
 
-UPGRADE tells the core that the line was shared, so other bus holders must be
-invalidated before the core writes. The FILL of a miss whose victim was in M
-has its victim-dirty bit set, so the data array writes the old line back before
-it fetches the new one.
+UPGRADE tells the core that the line was shared. After a READ_EXCL the bank
+holds the line in M and gives a FILL of the hit way, with victim dirty 0, so the
+data array fetches the line exclusively and the other bus holders are
+invalidated before any later write to it. A WRITE to a line in S changes
+nothing: the core must own the line first. The FILL of a miss whose victim was
+in M has its victim-dirty bit set, so the data array writes the old line back
+before it fetches the new one. A FILL fetches the line of the core request that
+made it, whose address the data array takes from that core.
 
 Snoop port packet (``snoop_req_data``, 44 bits)
 -----------------------------------------------
@@ -345,8 +349,8 @@ Snoop operations
      - no change
      - no change
 
-A snoop never allocates. The EVICT command of a snoop hit in M has its source
-bit set, and tells the data array to supply the line to the bus.
+A snoop never allocates. The EVICT command of a snoop hit in M has its supply
+bit set, which tells the data array to supply the line to the bus.
 
 Snoop response (``snoop_rsp_data``, 8 bits)
 -------------------------------------------
@@ -407,8 +411,8 @@ Data-array command (``darray<b>_cmd_data``, 16 bits)
      - victim dirty
      - FILL only: write the old line back first
    * - 0
-     - source
-     - 0 core request, 1 snoop or walker
+     - supply
+     - 1 only on the EVICT of a snoop hit in M: the line goes to the bus
 
 The data array keeps the line address of each line it holds, so a command names
 only the set and way. Commands of one bank leave in the order of the lookups
@@ -541,3 +545,36 @@ A bank takes a snoop in every cycle in which ``snp_valid`` is high. It takes the
 walker's operation in a cycle with ``walk_valid`` high and ``snp_valid`` low.
 Otherwise it issues its queue head, if it holds a result credit. The outputs of
 an operation issued in cycle 0 are valid in cycle 4.
+
+Where requests meet
+-------------------
+
+A bank performs its operations one at a time in issue order. Every lookup
+sees the writes of every operation issued before it, repairs included, and the
+writes still in flight reach it by forwarding. In one cycle a snoop issues
+first, then a walker operation, then the queue head.
+
+- Same set back to back. A lookup of a set issued one, two or three cycles
+  after another lookup of that set sees the first one's write, repairs
+  included. Any gap between same-set lookups is allowed.
+- A snoop against a queued core request to the same line. The snoop issues in
+  the cycle it reaches the bank, ahead of the queue, and the core request sees
+  the snoop's result when it issues later. A core request and a snoop that
+  reach the bank in the same cycle meet the same way.
+- A fill against a snoop. A miss that allocates installs its tag and state at
+  its lookup and gives FILL. A snoop that issues later sees the installed
+  state and acts on it. The data array performs the snoop's EVICT after the
+  FILL, because the commands of a bank leave in lookup order.
+- Two cores on one bank. The arbiter above the bank grants one core a cycle in
+  round-robin order, so the order between cores is free. The requests of one
+  core to one bank issue, and their results leave, in that core's order.
+- Results of one core from two banks may leave in either order.
+- Packets on the snoop port are answered in acceptance order, each exactly
+  ``SNOOP_LATENCY`` cycles after it was accepted.
+- Configuration writes against traffic. A write takes effect for lookups
+  issued after it reaches the bank. Which lookups in flight see it is free. A
+  read of a bank's status may or may not count repairs still in flight.
+- The walker against traffic. Walker operations take the issue slot between
+  snoops and the queue head. A lookup of a set issued after a walker operation
+  on that set sees its write.
+- Commands on different data-array ports are not ordered against each other.
