@@ -1,0 +1,287 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: areas and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each row below is a fault shown by a
+failing case, with the fix now in the specification and the run that covers
+it. Rows R15 to R19 were found by a second review of the fixed plan, and
+rows R20 to R23 by the protocol models and R24 by the power-cycle simulation
+on the placed netlist.
+
+Checked and found sound: the address map and the 256 KB sum; forwarding from
+S3, S4 and S5; the snoop latency count; the bank area at 1,400 x 960 um and the
+die stack; the gap for the command pins; the SRAM read budget; the I/O
+budgets; the IR split; the Metal5 straps across the SRAMs' Metal4 supply
+pins; the pin counts on every edge.
+
+Runs are named as the testbench names them (``+test=NAME``). A row is open
+while its run does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - The bank resets were asserted whenever the domain was not in INIT or
+       RUN. DRAIN then cleared accepted requests, whose results never
+       returned, and FLUSH walked banks held in reset, so ``walk_ready``
+       stayed low or write-backs were lost.
+     - serious
+     - Bank resets are asserted only from ISOLATE (after the clamps) through
+       OFF, WAIT_GOOD and RESET.
+     - ``power_cycle``: planned power-down in mid-traffic; every accepted
+       core request gets its result, every M line its write-back, and the
+       acknowledge rises.
+     - covered
+   * - R2
+     - ``walk_ready`` was clamped through INIT. With an AND clamp the
+       invalidate walk never started and RUN was never reached. With an OR
+       clamp the first sets were walked while the lanes were still in reset
+       and kept arbitrary words.
+     - serious
+     - A second clamp enable, ``tag_iso_ctl``, for ``walk_ready`` and the
+       status only, released in INIT after the lane synchronizers have let
+       go. ``walk_ready`` is low while any lane is in reset.
+     - Power-cycle simulation on the final netlist (four states, every flop
+       and SRAM output unknown through the off period): the walk completes,
+       RUN is reached, and snoops to sets 0, 1 and 511 answer miss.
+       ``power_cycle`` checks the same on RTL.
+     - open (the netlist simulation does not pass yet, R24)
+   * - R3
+     - A four-entry result FIFO against the six-cycle credit loop allowed 4
+       issues in 6 cycles, 67% a bank. Counting "not full" instead let four
+       results in flight overflow it.
+     - serious
+     - Eight-entry result FIFO per bank and a result-credit counter in the
+       bank, returned on each pop. The loop is 7 cycles.
+     - ``workload`` (``lookup_rate_pct``); a directed run with one core
+       streaming to one bank while its result port also drains other banks.
+     - open (directed run)
+   * - R4
+     - With ``req_ready`` from an S3 register, transfers in flight were not
+       counted. With the queue at 7 and one transfer arriving, a second one
+       followed and the 8-entry queue reached 9.
+     - serious
+     - Queue credits held by the arbiter above each bank and returned by the
+       bank per issued request. The 4-cycle loop is covered by QUEUE_DEPTH.
+     - ``queue_full`` with all four cores on one bank, at QUEUE_DEPTH 4 and
+       12; the bank's queue-overflow assertion.
+     - open (depths 4 and 12)
+   * - R5
+     - In scan shift the reset synchronizers, the sequencer and the lane
+       synchronizers are on chains, so shifted zeros reset whole banks and
+       corrupt the chains, and shifted bits open the SRAM write enables.
+     - serious
+     - In test mode every synchronized reset and bank ``rst_n`` follows the
+       ``rst_n`` pin, and the SRAM wrapper holds A_MEN and B_MEN low while
+       ``scan_en`` is high.
+     - Scan shift simulation through every chain on the final netlists, with
+       alternating and walking patterns.
+     - open (final netlists)
+   * - R6
+     - DRAIN waited for every bank's pipeline to empty, but snoops keep
+       arriving, so the acknowledge never rose. Answering miss from DRAIN on
+       gave wrong answers for lines still in M.
+     - serious
+     - DRAIN waits for core work only. Snoops reach the banks through DRAIN
+       and FLUSH, and the snoop unit answers miss from ISOLATE on.
+     - ``power_cycle`` under a snoop stream: the acknowledge rises, and every
+       snoop during DRAIN and FLUSH answers as the reference model does.
+     - covered
+   * - R7
+     - The flush walk took one operation per set. A set with both ways in M
+       needs two write-backs and the command port carries one a cycle, so one
+       dirty line was lost.
+     - serious
+     - One flush operation per way, 1,024 a bank.
+     - ``power_cycle`` with every set of every bank holding two M ways: 1,024
+       write-backs a bank, each matched to the reference model.
+     - covered
+   * - R8
+     - The invalidate walk used the compare-based write rule. With every word
+       unknown after the off period the write enable was unknown and every
+       word stayed unknown, and in silicon each restore logged about 1,000
+       false repairs.
+     - serious
+     - Invalidate operations write all three copies unconditionally and count
+       no repair. The repair count and upset flag are cleared at the end of
+       INIT.
+     - Power-cycle simulation on the final netlist: no block output unknown,
+       snoop responses after restore match the model, repair count zero
+       after INIT.
+     - open (the netlist simulation does not pass yet, R24)
+   * - R9
+     - Injection could be armed in one bank only, but the peak workload needs
+       a repair per lookup in every bank. Three banks would miss about 15 mW
+       of writes, about 10% of the VDD_TAG power that the IR check uses.
+     - serious
+     - Injection can be armed in any set of the four banks at once, and the
+       peak workload arms all four.
+     - ``workload``: a repair per lookup in each bank, read through
+       configuration packets. The IR check uses the workload's activity.
+     - covered (IR sign-off open)
+   * - R10
+     - Snoops had absolute priority, so a snoop stream to one bank starved
+       that bank's queue and the walker.
+     - minor
+     - The snoop unit leaves snoop-free cycles while the walker asks for a
+       slot or a queue head has waited STARVE_LIMIT cycles.
+     - ``snoop_stream``: 10,000 cycles of snoops to bank 0; scrub and queued
+       core requests progress, and snoops keep their fixed latency.
+     - covered
+   * - R11
+     - The plan put the binding SRAM hold at the fast corner. The Liberty
+       gives up to 1.38 ns (address) and about 1 ns (B_DIN) at slow and at
+       most 0.64 ns at fast.
+     - minor
+     - Hold is repaired at both corners, with delay cells on the SRAM inputs.
+     - Sign-off hold slack at slow and fast on the bank.
+     - open (no routed bank)
+   * - R12
+     - Long wires were bounded at 5.7 mm, but the crossbar grant loop and the
+       result pop loop are about 8.5 mm and the snoop response from bank 3
+       about 7 mm.
+     - minor
+     - The budgets name these paths, about 2.8 ns of wire at slow. The
+       arbiters move toward the middle of the north strip if they do not
+       close.
+     - Routed top timing at slow; flat timing across the hierarchy.
+     - open
+   * - R13
+     - A fall of ``tag_pwr_good`` in any state also fired in OFF, when the
+       board switches the rail after a planned power-down, so the
+       lost-contents flag could not tell a latch-up from a plan.
+     - minor
+     - A fall in OFF, or while the domain holds no contents (from a planned
+       power-down or the block reset until RESET), sets no flag.
+     - ``power_cycle`` (flag stays clear) against ``power_loss`` in RUN,
+       DRAIN, FLUSH and INIT (flag set, no block output unknown).
+     - covered
+   * - R14
+     - The core buffers serve their heads in order, so under uniform random
+       traffic at saturation head-of-line blocking holds the crossbar near
+       65%.
+     - minor
+     - None. The throughput requirement is per bank for traffic that offers
+       every bank a request each cycle, and the specification states both
+       figures.
+     - ``workload`` (``lookup_rate_pct``) and ``uniform``
+       (``uniform_lookup_rate_pct``).
+     - covered
+   * - R15
+     - DRAIN ended when the banks were idle and the FIFOs empty. A request
+       granted by an arbiter in the last RUN cycle was then still on its way
+       to the bank, and it issued after its set had been flushed.
+     - serious
+     - DRAIN also waits until every arbiter holds all its queue credits,
+       every core input buffer is empty, and all conditions have held for 8
+       cycles.
+     - ``power_cycle`` in mid-traffic; a directed case with a request
+       accepted in the last RUN cycle.
+     - open (directed case)
+   * - R16
+     - With the arbiters stopped outside RUN, a request left in a core input
+       buffer at DRAIN was stranded. After an unplanned loss such a request
+       was answered after the core had timed it out and reused its id.
+     - serious
+     - In DRAIN the core ports stop accepting but the arbiters keep serving
+       the input buffers. After a loss the input buffers are cleared with the
+       result FIFOs and the credits.
+     - ``power_loss`` in DRAIN with requests buffered; no result arrives for
+       a request lost to the loss.
+     - covered
+   * - R17
+     - A low pulse on ``tag_pwr_good`` shorter than the synchronizer saw
+       closed the clamps asynchronously while the sequencer stayed in RUN,
+       so the block stopped answering.
+     - serious
+     - The fall sets a sticky loss flag that holds both clamps, is
+       synchronized, always forces the move to OFF and is cleared only in
+       RESET.
+     - ``power_loss``: a pulse of a few nanoseconds between clock edges in
+       RUN, followed by a full restore.
+     - covered
+   * - R18
+     - A clamp that closes near a ``clk`` edge lets the register behind it
+       capture a word with some bits clamped and some not, which could leave
+       the block as a wrong snoop answer or data-array command.
+     - serious
+     - Snoop response and command paths have a second register stage and one
+       flop that samples ``tag_iso`` and blanks the whole word as it leaves.
+       Core results are blanked at the core port output register, with the
+       FIFO as first stage, and no FIFO is popped while that flop is set. The
+       snoop response uses its eighth cycle, and its latency is exactly 8.
+     - ``power_loss`` (every response after a loss is the bank's or the miss
+       code) and the snoop latency figure. A torn capture needs real delays
+       and cannot occur in zero-delay simulation.
+     - open (simulation with delays)
+   * - R19
+     - A clock-gated lane register keeps an upset while its gate is closed,
+       until a second upset in another lane defeats the vote.
+     - serious
+     - A gated lane register's clock also opens when its own value differs
+       from the vote, and it reloads the voted value.
+     - A run that forces one lane's gated register to a wrong value and
+       checks that it is reloaded in the next cycle and that a later upset in
+       another lane changes no output.
+     - open
+   * - R20
+     - (coherence model) A core gets M by READ_EXCL, a SNP_SHARED takes the
+       line to S, and the core's WRITE then hits in S and takes the line to M
+       by the interface's table. The bus holder keeps its S copy and never
+       sees the write.
+     - serious
+     - WRITE hit in S makes no change, gives no command and answers UPGRADE.
+       The core asks again with READ_EXCL.
+     - ``make model`` and ``make model-fault``; ``model_cases`` replaying
+       ``tests/cases/model_write_in_s.txt``.
+     - open (replay in the testbench)
+   * - R21
+     - (coherence model) READ_EXCL hit in S takes the line to M and leaves
+       the invalidation of the other holders to the core. Another core that
+       still holds write permission writes the line first, and a bus holder
+       keeps an old copy.
+     - serious
+     - READ_EXCL hit in S takes the line to M with a FILL of the same way
+       (victim dirty 0) and answers UPGRADE, so the exclusive fetch removes
+       the other holders.
+     - ``make model`` and ``make model-fault``; ``model_cases`` replaying
+       ``tests/cases/model_excl_upgrade.txt``.
+     - open (replay in the testbench)
+   * - R22
+     - (coherence model) The flush walk's EVICT carries source 1, which asks
+       the data array to supply the line to a bus request that does not
+       exist.
+     - serious
+     - Bit 0 of a command (supply) is set only on the EVICT of a snoop hit in
+       M, so walker commands carry 0.
+     - ``make model`` and ``make model-fault``; ``model_cases`` replaying
+       ``tests/cases/model_walker_source.txt``.
+     - open (replay in the testbench)
+   * - R23
+     - A FILL names a set and a way but not the line to fetch, and the data
+       array holds no address for a line it has not fetched yet, so it
+       cannot perform the FILL.
+     - serious
+     - The data array takes the line address from the core request that
+       made the FILL, named by the command's core field.
+     - Nothing in this block; the data array's own tests.
+     - fixed in the interface
+   * - R24
+     - In the power-cycle simulation on the placed netlist, ``scan_out``
+       goes unknown in functional mode, because a chain ends in a register
+       that may have no reset.
+     - serious
+     - Every ``scan_out`` bit is ANDed with ``test_mode`` at the pin, so it
+       is 0 outside test mode.
+     - Power-cycle simulation on the final netlist; the four-state
+       simulation in which no control output is unknown after reset.
+     - open

@@ -1,0 +1,1100 @@
+Specification
+=============
+
+vikingite-l2t is the tag and coherence-state pipeline of the 256 KB, 2-way L2
+cache of a radiation-hardened quad-core processor, in IHP SG13G2 at 120 MHz.
+It is one hardened bank partition, ``l2t_bank``, placed four times
+(``u_bank0`` to ``u_bank3``), and a top level, ``l2t_top``. The banks and their
+twelve SRAMs are on the switched rail VDD_TAG, and the top is on VDD. Both
+rails are 1.2 V.
+
+A bank keeps three copies of its tag and MESI array and runs every lookup in
+three identical lanes, with every register and every SRAM word voted. The top
+holds the 4x4 crossbar from the core ports to the banks, the snoop unit with
+its configuration registers, the data-array command ports, the walker, the
+power sequencer and the isolation clamps.
+
+Ports, field encodings, packets, the operation tables and the configuration
+registers are given in ``doc/interface.rst``. This document gives the structure,
+the timing and the rules behind them. Constants are those of the package
+``l2t_pkg``.
+
+Array
+-----
+
+- The cacheable space is 2 GB with 64-byte lines, so a line address has 25
+  bits. Line address bits 1:0 select the bank, so consecutive lines go to
+  consecutive banks. Bits 10:2 select one of 512 sets and bits 24:11 are the
+  14-bit tag.
+- A bank holds 512 sets of 2 ways, so the cache holds 4 x 512 x 2 x 64 bytes
+  = 256 KB.
+- Each copy is one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind the wrapper
+  ``l2t_sram``, one word per set. Port A only reads and port B only writes.
+  The BIST ports are tied off and A_DLY and B_DLY are tied high.
+
+Bank pipeline
+-------------
+
+A bank issues at most one operation a cycle. Cycles are counted from the
+issue cycle of the operation.
+
+=====  =====  ==============================================================
+cycle  stage  work
+=====  =====  ==============================================================
+0      issue  pick a snoop, else a walker operation, else the queue head if
+              a result credit is held, and load it into S0
+1      S0     drive A_ADDR, A_MEN and A_REN of the lane's copy, which samples
+              them at the end of the cycle; a core request also sends its
+              ``req_credit`` pulse
+2      S1     SRAM access; each lane loads its copy's word into a capture
+              register beside the SRAM pins; the forwarding compares
+              against S2, S3 and S4 are made here
+3      S2     vote the three words, forward, compare both tags, hit, way,
+              victim, next word, copy writes, result fields; load S3
+4      S3     drive port B of every copy that is written; the bank's outputs
+              are valid
+5      S4     set and word that the operation wrote, kept for forwarding
+6      S5     the same, held in the forwarding field of the operation behind
+=====  =====  ==============================================================
+
+Issue order
+~~~~~~~~~~~
+
+- A snoop takes the issue slot in the cycle it reaches the bank, so its
+  latency through the bank is fixed.
+- The walker's operation is taken in a cycle with no snoop. The walker drives
+  all four banks with one set counter and issues only in cycles in which the
+  snoop unit steers no snoop to any bank, so all four banks take the same
+  operation in the same cycle.
+- The queue head issues in a cycle with neither, while the bank holds a
+  result credit. Core requests of a bank issue in queue order.
+
+Forwarding
+~~~~~~~~~~
+
+A read samples its address at the end of cycle 1, but the three operations
+ahead of it write at the ends of their cycle 4, which are the read's cycles 3,
+2 and 1. The write of the operation three ahead lands on the same edge as the
+read, and the SRAM gives an undefined word for that case. In S2 the bank
+therefore takes, for all three lanes, the word written by the youngest of S3,
+S4 and S5 whose set matches, and the SRAM words only when none matches.
+
+The compares against the operations that will be in S4 and S5 are made in S1,
+and the one against S2 (which becomes S3) is made in S1 as well. The loop
+through S3 then holds a single 2:1 choice ahead of the tag compare. This loop
+(S3 register, lane voter, forward choice, tag compare, way, next state, next
+word, back into S3) is one cycle long and is not pipelined.
+
+Writes and repairs
+~~~~~~~~~~~~~~~~~~
+
+With the next word n computed in S2:
+
+- Copy k is written when the word read from it differs from n. This covers
+  state changes and repairs together. A copy whose word differs from the voted
+  word is a repair, and the lookup reports ``repaired``.
+- When the word came from forwarding, every copy will hold the forwarded word
+  once the earlier write lands. The lookup then writes all three copies on a
+  change (a fill, a state change of the hit way, or a flush of a valid way),
+  none otherwise, and reports no repair.
+- An invalidate writes the all-zero word into all three copies whatever they
+  held and reports no repair, because after a power cycle every word is
+  arbitrary.
+- A scrub reads, votes and repairs with no change of state. An error request
+  does the same and returns status ERROR with way 0, prior state I and new
+  state I.
+
+The exact per-copy compare uses a second evaluation of the next word from the
+SRAM words alone, beside the one from the forwarded word, so that the compare
+stays out of the loop through S3.
+
+Walker operations
+~~~~~~~~~~~~~~~~~
+
+=============  =========================  ===================================
+operation      count a walk               effect
+=============  =========================  ===================================
+INVALIDATE     512, one a set             both ways written to zero
+FLUSH          1,024, one a way           a way in M gives an EVICT; the
+                                          way's state becomes I and its tag
+                                          is kept
+SCRUB          one a set, repeating       read, vote and repair
+=============  =========================  ===================================
+
+The flush walk takes one operation a way because the command port carries one
+command a cycle, and a set can hold two ways in M.
+
+Triple modular redundancy
+-------------------------
+
+Lanes
+~~~~~
+
+A bank is three instances of ``l2t_lane``, each with its own SRAM copy. Every
+register of a lane feeds a bitwise majority voter that reads the same
+register in all three lanes, and a lane's logic reads only voted values.
+Synthesis keeps the three lanes as separate instances and keeps every register,
+because it would otherwise merge the lanes' logic and registers.
+
+Two kinds of register are deliberately not voted:
+
+- The read-capture register holds its own copy's word. The three captured
+  words differ by design and are voted in S2. It is loaded by every read and
+  used once.
+- The lane reset synchronizer. Each lane releases its own registers, and
+  ``walk_ready`` is the AND of the three synchronizer outputs.
+
+Output voters
+~~~~~~~~~~~~~
+
+Every bank output except ``walk_ready`` and ``scan_out`` comes from the S0,
+S3 or status registers of the three lanes through one voter per bit. An upset
+in one lane's register therefore never reaches a bank output.
+
+Voted feedback and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register that is loaded every cycle takes its next value from voted inputs,
+so an upset in one lane is overwritten on the next edge. A clock-gated
+register holds between loads, and an upset in it would otherwise stay until a
+second upset in another lane defeated the vote. Each gated lane register
+(``l2t_lane_register``) therefore opens its own clock gate whenever its value
+differs from the voted value, and then loads the voted value. Its gate enable
+is ``load | (q != voted) | ~rst_n`` and its next value is
+``load ? load_value : voted``. The gate is also open in reset, so that a
+simulation that sees no reset edge at time zero still loads the reset value
+on the first clock.
+
+The top is not triplicated, and its gated registers have no such rule.
+
+SRAM copies
+~~~~~~~~~~~
+
+Every lookup reads all three copies, and S2 votes the three words bitwise. A
+copy that disagreed is rewritten through port B in cycle 4, by the rule
+above. A word that was upset in one copy is repaired by the next lookup of
+its set, or by the scrub, which visits every set.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+The configuration registers INJ_CTRL and INJ_BIT can arm a flip of one bit of
+one lane's write data, in any set of the four banks at once. The flip applies
+only to the data written into that lane's copy, so forwarding keeps the true
+word. With ``inj_every`` low a bank flips only its first write of that lane
+after ``inj_enable`` rises, and flips again only after ``inj_enable`` has been
+low. With ``inj_every`` high it flips every write of that lane. The
+testbench uses injection to cause repairs at the ports, and the peak workload
+arms all four banks for a repair per lookup.
+
+Bank status
+~~~~~~~~~~~
+
+==================  =========================================================
+output              meaning
+==================  =========================================================
+stat_repair_count   lookups that repaired a copy, 16 bits, saturating
+stat_upset          set by the first repair and held
+stat_core_idle      queue empty and no core request in S0 to S3
+walk_ready          all three lanes out of reset
+==================  =========================================================
+
+The repair count and upset flag are cleared by the bank reset and by
+``stat_clear``, which the sequencer pulses in the last cycle of INIT.
+
+Top
+---
+
+Core ports
+~~~~~~~~~~
+
+- Each core port decodes its request into the 33-bit bank request and marks it
+  as an error when the op is reserved, the high address is not zero or the
+  offset is not zero.
+- A two-entry input buffer holds the requests. The head is always a register,
+  and ``core<c>_req_ready`` comes from a register and is high when the second
+  entry will be free. A port accepts a request a cycle while its head leaves
+  every cycle.
+- The head is offered to the arbiter of the bank that its line address
+  selects. The head leaves in the cycle that arbiter grants it.
+- Results are taken from the heads of the four result FIFOs that are offered
+  to this core, at most one a cycle, in round-robin order. The taken result
+  passes an output register and leaves in the next cycle.
+
+Crossbar arbiters
+~~~~~~~~~~~~~~~~~
+
+One arbiter sits above each bank. In each cycle it grants one of the core
+heads that select its bank, in round-robin order after the last core granted,
+while it holds a queue credit. It starts with QUEUE_DEPTH credits, spends one
+per request sent and gets one back for each ``req_credit`` pulse. The granted
+request is registered and reaches the bank's queue in the next cycle. The
+bank can therefore never receive a request it has no queue entry for.
+
+Each arbiter also counts the cycles in which it has credits outstanding and
+gets none back. After STARVE_LIMIT such cycles it raises ``starve``, which
+asks the snoop unit for a snoop-free cycle.
+
+Result FIFOs
+~~~~~~~~~~~~
+
+An eight-entry result FIFO above each bank takes the bank's results. Its head
+is offered to the core that the entry names. A pop sends a ``rsp_credit``
+pulse to the bank in the next cycle. A bank starts with RESULT_FIFO_DEPTH
+result credits and spends one for each core request it issues, so the FIFO
+never overflows. Snoops and walker operations make no core result and spend no
+result credit.
+
+Snoop unit
+~~~~~~~~~~
+
+- The snoop unit in the west end accepts one packet a cycle into an input
+  register. In the next cycle it decodes the packet. A valid snoop is steered
+  into the snoop register of its bank and reaches the bank in the cycle after,
+  as its issue cycle. Configuration packets go to the configuration
+  registers, and an invalid packet goes nowhere.
+- A tracking pipe carries each packet's bank, kind and local answer alongside
+  the bank pipeline. Bank responses cross the die through the clamps into a
+  first response stage in the west end. The second stage takes the bank's
+  response, or the local answer (0x00 for a configuration write, the register
+  value for a read, 0x80 for an invalid packet) and drives the port.
+- Snoops are steered to the banks in RUN, DRAIN and FLUSH. In every other
+  state the unit answers each snoop itself with the miss code, without a
+  lookup.
+- Free cycles. While the walker asks for a slot (a flush or invalidate walk,
+  or a scrub whose guard has expired) or any arbiter raises ``starve``, the
+  unit drops ``snoop_req_ready`` in every other cycle. A cycle in which no
+  packet is accepted reaches the banks two cycles later as a cycle with no
+  snoop, which the walker or the starving queue head takes. Under a
+  continuous snoop stream the snoops still get at least every other cycle.
+
+Data-array command ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's command output passes its clamps into two register stages in the
+south strip under the bank and then drives ``darray<b>_cmd_*``. The commands
+of one bank leave in the order of the lookups that made them, at most one a
+cycle.
+
+Walker
+~~~~~~
+
+One set counter drives all four banks through a register per bank. It issues
+only while every bank reports ``walk_ready`` and in a cycle with no snoop at
+any bank.
+
+- The invalidate walk runs in INIT and writes the all-zero word to every set.
+- The flush walk runs in FLUSH, one operation per way.
+- The scrub runs in RUN while SCRUB_CTRL bit 0 is set. It takes cycles in
+  which all four queues are idle, and after SCRUB_GUARD cycles without a scrub
+  it asks for a slot and takes it even with busy queues.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers sit in the west end beside the snoop unit. A
+write takes effect in the cycle after the packet's decode cycle. The bank
+status (repair counts, upset flags, idle flags) is registered in the west end
+every cycle after its clamps, and reads return that registered value.
+
+Throughput and latency
+----------------------
+
+Credit loops
+~~~~~~~~~~~~
+
+======================  ===========================================  ======  =======
+loop                    steps                                        cycles  entries
+======================  ===========================================  ======  =======
+queue credit            arbiter sends (0), queue write (end of 1),    4       8
+                        issue (2), ``req_credit`` from S0 (3),
+                        credit usable (4)
+result credit           issue (0), FIFO write (end of 4), pop (5),    7       8
+                        ``rsp_credit`` (6), credit usable (7)
+======================  ===========================================  ======  =======
+
+A loop of L cycles sustains one transfer a cycle with at least L credits. The
+queue loop therefore needs QUEUE_DEPTH of at least 4, and the range 4 to 12
+accepted for the size sustains the full rate. Entries beyond 4 hold requests
+that wait while snoops and walker operations take the issue slot. The result
+loop needs at least 7 entries, and the FIFO has 8.
+
+Throughput
+~~~~~~~~~~
+
+- A bank performs one lookup, core or snoop, each cycle for traffic that
+  offers every bank a request each cycle, as the peak workload does. The
+  specification's limit for the workload's figure ``lookup_rate_pct`` is
+  99.5%.
+- The core input buffers serve their heads in order. Under uniform random
+  traffic at saturation a head that waits for a busy bank blocks the requests
+  behind it, which holds the crossbar near 65% of its peak (an estimate from
+  the known result for a 4x4 switch with in-order inputs, 65.5%). The
+  testbench's uniform run measures it as ``uniform_lookup_rate_pct``.
+
+Latency
+~~~~~~~
+
+=====================================  ==================================
+transfer                               cycles, without contention
+=====================================  ==================================
+snoop response after acceptance        exactly 8 (SNOOP_LATENCY)
+core result after acceptance           9
+data-array command after issue         6
+=====================================  ==================================
+
+The snoop response count is:
+
+=====  ===============================================================
+cycle  place
+=====  ===============================================================
+0      accepted on the port
+1      snoop unit input register, decode and steering
+2      bank snoop register, issue
+3      S0
+4      S1
+5      S2
+6      S3, through the output voter and clamps to the first stage
+7      first response stage
+8      second response stage, on the port
+=====  ===============================================================
+
+The first response stage is there for the clamps (see `Clamps`_). Without
+it the response would leave in cycle 7. Configuration and invalid packets are
+answered after the same 8 cycles, and responses leave in acceptance order.
+
+Clocks and modes
+----------------
+
+- ``clk`` is 120 MHz (8.333 ns) and enters at the middle of the north edge.
+  ``scan_clk`` is 25 MHz (40 ns), enters on the west edge and is asynchronous
+  to ``clk``.
+- A clock mux at the north centre (``u_clock_mux``), selected by
+  ``test_mode``, drives the top's tree and four domain clock gates
+  (``g_domain_clock[b].u_gate``), one above each bank's clock pin.
+- The domain clock gates share one enable from the sequencer. It is low in
+  OFF and WAIT_GOOD and high in every other state. Their test enable is
+  ``test_mode``, so they are held on in test mode.
+- Every other clock gate (``l2t_clock_gate``, an ``sg13g2_slgcp_1``) takes
+  ``scan_en`` as its test enable.
+
+==============  ==============  ====================================
+mode            clocks          case analysis
+==============  ==============  ====================================
+``func``        ``clk``         ``test_mode`` 0, ``scan_en`` 0
+``func_iso``    ``clk``         as ``func``, and ``tag_iso`` and
+                                ``tag_iso_ctl`` at 1 (through the loss
+                                flag, which sets both), so bank
+                                outputs are blocked at the clamps
+``scan_shift``  ``scan_clk``    ``test_mode`` 1, ``scan_en`` 1
+==============  ==============  ====================================
+
+The SDC names the clocks ``clk`` and ``scan_clk``. In ``scan_shift`` the
+bank's ``clk`` pin carries ``scan_clk``. The bank has the modes ``func`` and
+``scan_shift`` only, because an isolated bank is unpowered and has nothing to
+time.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is 6,000 x 1,200 um (5:1), with the core area 20 um inside it. The
+cores are to the north and the data arrays to the south.
+
+==================  ===========================  ==========================
+region              x (um)                       y (um)
+==================  ===========================  ==========================
+west end            20 to 280                    20 to 1,180
+bank b (b = 0..3)   300 + 1,420 b, 1,400 wide    80 to 1,040
+north strip         280 to 5,980                 1,040 to 1,180
+south strip         280 to 5,980                 20 to 80
+channels            1,700, 3,120, 4,540 and 280  80 to 1,040
+                    (each 20 wide)
+==================  ===========================  ==========================
+
+Along x the die is 20 (margin) + 260 (west end) + 20 (channel) + 4 x 1,400
+(banks) + 3 x 20 (channels) + 20 (core east of the row) + 20 (margin) =
+6,000 um, so the bank row
+ends at x = 5,960. Along y it is 20 + 60 (south strip) + 960 (banks) + 140
+(north strip) + 20 = 1,200 um. The channels between banks carry no cells.
+
+Contents of the top regions:
+
+- North strip above bank b: core port b, arbiter b, result FIFO b, the snoop
+  unit's register for bank b, the walker's register for bank b, the domain
+  clock gate of bank b and the clamps of bank b's outputs except the command.
+  The clock mux sits in the north strip at x = 3,000.
+- South strip under bank b: the command port of bank b and the clamps of its
+  command outputs.
+- West end: the snoop unit's input, decode, tracking and response stages, the
+  configuration registers, the walker's counter, the sequencer and the block
+  reset synchronizer.
+
+Bank
+~~~~
+
+Bank coordinates have their origin at the bank's lower left corner.
+
+======  ====  ===========  ================  ===================
+copy    lane  orientation  origin (um)       pin edge
+======  ====  ===========  ================  ===================
+0       0     MX           0, 0              top, y = 219.77
+1       1     MX           714.51, 0         top, y = 219.77
+2       2     R0           357.255, 740.23   bottom, y = 740.23
+======  ====  ===========  ================  ===================
+
+- Copies 0 and 1 are flush with the bank's lower corners and leave a 29.02 um
+  gap between them, which carries the command pins. Copy 2 is centred at the
+  top edge.
+- The SRAM pins of bit i sit at the same offset in every copy, so copy 2's are
+  357.255 um right of copy 0's and 357.255 um left of copy 1's. The two pin
+  rows face each other across a 520.46 um band.
+- Every SRAM has a 10 um placement halo.
+- Placement regions: the capture registers and port-B drivers in rows along
+  each pin edge, within 100 um of the pins; the S2 logic of all three lanes
+  in the middle of the band; the queue entries in the two areas beside copy 2,
+  under the bank's north pins; the output voters along the north edge and,
+  for the command, beside the gap.
+
+Pins
+~~~~
+
+==========  ==========================================================  ======  =====
+edge        ports                                                       layer   count
+==========  ==========================================================  ======  =====
+top north   core ports in core order, core c above bank c, 63 pins      Metal4  253
+            each; ``clk`` at x = 3,000
+top west    snoop port, power board, ``rst_n``, ``scan_clk``,           Metal3  102
+            ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+top south   ``darray<b>_cmd_*`` under the centre of bank b              Metal4  68
+bank north  every port but the command; ``clk`` at x = 330, west of     Metal2  141
+            copy 2's halo
+bank south  ``dcmd_valid`` and ``dcmd_data``, in the gap between        Metal2  17
+            copies 0 and 1
+==========  ==========================================================  ======  =====
+
+Power grid
+~~~~~~~~~~
+
+- A bank's grid is Metal1 rails, TopMetal1 straps and Metal5 straps across the
+  SRAMs' Metal4 supply pins. Its supply pins are on TopMetal1.
+- The top has TopMetal2 straps along the long axis that interleave VDD,
+  VDD_TAG and VSS, with VDD_TAG over the bank row and VDD over the strips. The
+  strips have Metal1 rails and TopMetal1 straps, and no Metal5 straps, because
+  Metal5 carries the crossbar.
+- VDD and VDD_TAG each enter at five TopMetal2 taps at x = 600, 1,800, 3,000,
+  4,200 and 5,400 um (W/10 to 9W/10), and VSS at a tap beside each of them.
+- VSS is one net, joined in metal across both domains.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+======  ==================  ==========================
+level   signals             supply
+======  ==================  ==========================
+bank    Metal1 to Metal4    Metal5, TopMetal1
+top     Metal1 to Metal5    TopMetal1 (strips), TopMetal2
+======  ==================  ==========================
+
+Clock tree
+~~~~~~~~~~
+
+The tree starts at the mux at the north centre and runs along the north strip
+to the top's registers and the four domain clock gates. Each gate drives its
+bank's ``clk`` pin, and the bank builds its own tree from there. The top tree
+is balanced against the bank's own insertion delay, so that the port budgets
+below hold from the mean clock arrival. ``scan_clk`` runs from the west edge
+along the north strip to the mux.
+
+Budgets
+-------
+
+Figures marked as estimates rest on the cell estimate or on typical gate
+delays and are replaced by the first synthesis and layout.
+
+Bank area
+~~~~~~~~~
+
+=====================================  ===============  ====================
+item                                   area (um2)       basis
+=====================================  ===============  ====================
+one SRAM, 685.49 x 219.77 um           150,650          LEF
+three SRAMs                            451,950
+registers, 1,752 scan flops            111,000          estimate
+other cells, about 13,250              146,000          estimate
+cells, about 15,000                    257,000          estimate
+bank, 1,400 x 960 um                   1,344,000
+utilization, SRAMs and cells           52.7%            estimate
+cell density outside the SRAMs         28.8%            estimate
+=====================================  ===============  ====================
+
+The 1,752 flops are the 584 register bits of a lane (queue 264, pointers and
+credits 14, control 14, S0 and S1 72, S2 70, S3 58, S4 41, status 17, read
+capture 32, reset synchronizer 2) in three lanes, at QUEUE_DEPTH 8. A scan flop
+(``sg13g2_sdfrbpq_1``) is 63.5 um2. The other cells are the voters, the reload
+compares, the load multiplexers, the lookup and queue logic and buffers, at
+about 11 um2 each. Each queue entry adds 99 flops and about 9,000 um2, so the
+accepted range of 4 to 12 moves the utilization by about 2.7% either side of
+QUEUE_DEPTH 8.
+
+Top area
+~~~~~~~~
+
+=============  ================  ==============  =========  =============
+region         area (um2)        cells           density    basis
+=============  ================  ==============  =========  =============
+north strip    798,000           6,000           13%        estimate
+west end       301,600           4,200           24%        estimate
+south strip    342,000           800             4%         estimate
+=============  ================  ==============  =========  =============
+
+The cell counts are estimates at 17 um2 a cell, 11,000 in all with about
+1,650 flops. The strips are sized by their routing and pin edges, not by
+their cells.
+
+North strip routing
+~~~~~~~~~~~~~~~~~~~
+
+Between banks 1 and 2 the north strip carries the heads of cores 0 and 1 east
+and of cores 2 and 3 west (4 x 37 wires), the grants (16), the FIFO heads and
+takes between the two halves (80) and the west end's buses to banks 2 and 3
+(about 100), about 344 wires in all (an estimate). The strip's 140 um give 333
+horizontal tracks on each of Metal3 and Metal5 (0.42 um pitch), so the
+crossing uses about half of them.
+
+Ports
+~~~~~
+
+Every port of the top has a register at the block boundary. Budgets are
+counted from the mean clock arrival at the port registers, with 0.25 ns setup
+uncertainty.
+
+==================  ==============  ================  ======================
+ports               outside (ns)    inside (ns)       inside path
+==================  ==============  ================  ======================
+core, in and out    3.3             4.78              decode into the head
+                                                      register; output
+                                                      register and blanking
+                                                      AND
+data-array out      3.8             4.28              second stage and
+                                                      blanking AND
+snoop, in and out   4.5             3.58              input register; second
+                                                      stage and blanking AND
+==================  ==============  ================  ======================
+
+The smallest inside budget, 3.58 ns, is above the 3.5 ns we require.
+
+SRAM read
+~~~~~~~~~
+
+=================================================  =======
+item                                               ns
+=================================================  =======
+clock period                                       8.333
+setup uncertainty                                  -0.25
+clock to A_DOUT, slow corner                       -6.56
+5% OCV on it                                       -0.33
+left for wire, capture setup and clock skew        1.19
+=================================================  =======
+
+The capture registers sit within 100 um of A_DOUT, whose load limit is 64 fF.
+Hold into the SRAM inputs binds at the slow corner (address up to 1.38 ns and
+B_DIN about 1 ns, against 0.35 to 0.64 ns at fast), so hold is repaired at
+both corners and the SRAM inputs get delay cells.
+
+S2 loop
+~~~~~~~
+
+===================================================  =======
+item                                                 ns
+===================================================  =======
+clock period                                         8.333
+setup uncertainty                                    -0.25
+clock to Q and setup (estimate)                      -0.6
+5% OCV on the path                                   -0.37
+skew between lanes across the band (estimate)        -0.6
+logic and wire                                       6.5
+===================================================  =======
+
+The loop holds the lane voter, the 2:1 forward choice, the 14-bit tag compares
+of both ways, the choice between the ways' outcomes, the next-word
+multiplexer and the register's load multiplexer. Each way's next state is
+worked out beside the tag compare, which then only selects, and the per-copy
+write compare is outside the loop. That is about 14 gate levels, which at
+about 0.25 ns a level at the slow corner is about 3.5 ns (an estimate). The path from the capture registers adds up to 1 mm of
+wire to the voters of the other lanes, about 0.3 ns, and the read vote.
+
+Long wires
+~~~~~~~~~~
+
+Buffered wire on Metal3 to Metal5 costs about 0.32 ns/mm at the slow corner.
+
+====================================================  ======  ========
+path, register to register                            mm      wire ns
+====================================================  ======  ========
+crossbar grant: core 0's head to the arbiter above    8.5     2.72
+bank 3 and back as the pop
+result pop: FIFO above bank 3 to core port 0 and      8.5     2.72
+back as the pop
+snoop response: bank 3 to the first response stage    7       2.24
+snoop steering: input register to bank 3's register   5.8     1.86
+sequencer and configuration to bank 3                 5.8     1.86
+====================================================  ======  ========
+
+For the grant loop, 8.333 ns less 0.25 ns uncertainty, 0.6 ns for the flops
+(estimate), 0.37 ns OCV and 2.72 ns of wire leaves about 4.4 ns for the round
+robin, the pop and the clock-gate enable of the head register. If the loop
+does not close, the arbiters move toward the middle of the north strip.
+
+IR drop
+~~~~~~~
+
+The limit is 2% of 1.2 V on each rail at 1.25 times the peak workload's power,
+which is 1.6% at the workload's power. The drops of the two levels add, so we
+give 0.8% (9.6 mV) to the top, from the taps to the bank pins and for all of
+VDD, and 0.8% to a bank, from its pins to its cells and SRAMs. The peak
+workload keeps every bank and the snoop port busy each cycle and arms the
+injection in all four banks for a repair per lookup, so it looks up no set
+twice within three cycles (see `Protocol models`_).
+
+Scan
+~~~~
+
+=======  ======  ======================  ======================  ============
+level    chains  inputs                  flops                   per chain
+=======  ======  ======================  ======================  ============
+bank b   4       ``scan_in[4b+3:4b]``    1,752                   438
+top      4       ``scan_in[19:16]``      about 1,650 (estimate)  about 413
+=======  ======  ======================  ======================  ============
+
+A shift of 438 flops at 25 MHz takes 17.5 us. No chain leaves its level, so
+no chain crosses between the domains. The bank chains reach ``scan_out``
+through the clamps, which ``test_mode`` holds open. The loss flag is clocked
+by the fall of ``tag_pwr_good`` in functional mode and by the scan clock in
+test mode, through a clock mux, so that it sits on a top chain.
+
+A chain ends in a register that may have no reset, so outside test mode every
+``scan_out`` bit is held at 0 by an AND gate with ``test_mode`` at the pin.
+No block output is then unknown in functional mode.
+
+Resets
+------
+
+Block reset
+~~~~~~~~~~~
+
+``rst_n`` resets the whole block. It asserts asynchronously and is released
+through a two-flop reset synchronizer in the west end (``u_reset_sync``), so
+the top's registers leave reset two ``clk`` edges after the pin rises.
+
+- The sequencer enters WAIT_GOOD with both clamp enables set, the bank resets
+  asserted, ``tag_wr_hold`` set and the domain clock stopped. A bank held this
+  way has all its lane registers in reset.
+- The configuration registers take their reset values, so scrub and injection
+  are off and the lost-contents flag is clear. The loss flag is cleared.
+- The core buffers, arbiters, result FIFOs, snoop pipeline, walker and command
+  ports are empty, and every credit counter is full.
+- After release the sequencer runs WAIT_GOOD, RESET and INIT before RUN (see
+  `Power sequence`_).
+
+Block reset minimum length
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``rst_n`` must be low for at least 4 ``clk`` cycles with ``clk`` running.
+
+====================================================  ======  ================
+what must be cleared                                  cycles  how
+====================================================  ======  ================
+registers with a reset, sequencer outputs, bank       0       asynchronous
+resets and so the lane registers
+clock-gate latches, including the domain clock        1       take their
+gates                                                         reset-time
+                                                              enable in the
+                                                              next low phase
+the pin's phase against ``clk``                       1       asynchronous
+                                                              pin
+synchronizer depth                                    2       release after
+                                                              two edges
+total                                                 4
+====================================================  ======  ================
+
+The logic needs one complete ``clk`` cycle while the pin is low. The other
+three cycles cover the pin's arbitrary phase and keep the pulse at least as
+long as the internal reset that the synchronizer holds after release, so a
+reset at the minimum length clears the same state at any phase.
+
+Domain reset
+~~~~~~~~~~~~
+
+The sequencer drives each bank's ``rst_n`` low from the 13th cycle of ISOLATE
+through OFF and WAIT_GOOD to the end of RESET, and releases it on entering
+INIT. In each lane a reset synchronizer (``l2t_reset_sync``) asserts the lane's
+reset at once and releases it after two edges of the domain clock.
+
+While a bank's reset is asserted:
+
+- Every lane register is in reset: the queue is empty, the result credits are
+  full, every stage is invalid, the status is clear and ``stat_core_idle`` is 1.
+- The SRAM wrapper ANDs B_MEN and B_WEN with the lane reset and with
+  ``tag_wr_hold``, so no copy is written. A_MEN comes from the reset S0 valid,
+  so no copy is read. The contents are not cleared. The invalidate walk does
+  that in INIT.
+- The top holds the bank's side in its initial state every cycle: the core
+  input buffers are emptied with their ready low, the arbiters' credits are
+  full and their request registers empty, the result FIFOs are empty and no
+  ``rsp_credit`` pulse is sent.
+- ``walk_ready`` is low while any lane is in reset.
+
+The top's own state (configuration, sequencer, snoop unit, walker counters)
+is not touched by a domain reset.
+
+Domain reset minimum length
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+RESET holds the bank resets for RESET_CYCLES = 16 cycles with the rail up
+(``tag_pwr_good`` debounced) and the domain clock running. We size it as the
+sum of everything that could need clock edges, as if each were cleared
+synchronously, so that the length holds whichever way the RTL clears each
+part:
+
+==================================================  ======
+what must settle before INIT releases the banks      cycles
+==================================================  ======
+domain clock gate opens (enable register, latch)     1
+loss-flag clear through its two-flop synchronizer    2
+pipeline issue to S5 flushed with invalid stages     6
+result-credit loop, the longer credit loop           7
+total                                                16
+==================================================  ======
+
+A credit pulse launched before the clamps closed lands within one loop length,
+while both ends are still held in their initial state, so it is absorbed.
+The present RTL resets the lane registers asynchronously, so the bank itself
+needs fewer cycles than this.
+
+Lane release
+^^^^^^^^^^^^
+
+INIT releases the bank resets and ``tag_wr_hold`` in its first cycle, and the
+lane synchronizers let go two domain clock edges later, so the lanes are out
+of reset in INIT's third cycle. INIT releases ``tag_iso_ctl`` in its fifth
+cycle, LANE_RELEASE_CYCLES = 4 cycles after the first, which leaves two cycles
+of margin. The walker and the status registers therefore see only lanes that
+are out of reset.
+
+Ports during reset
+~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+==========================  ======================  =========================
+port                        block reset             domain reset (ISOLATE to
+                                                    INIT)
+==========================  ======================  =========================
+``core<c>_req_ready``       low                     low; core ports accept
+                                                    only in RUN
+``core<c>_rsp_valid``       low                     low
+``snoop_req_ready``         low, and until the      accepts; the snoop unit,
+                            third ``clk`` edge      which is not in reset,
+                            after the pin rises     answers locally
+``darray<b>_cmd_valid``     low                     low
+``tag_pwr_off_ack``         low                     high only in OFF
+bank ``req_valid``          low                     low; arbiters send only in
+                                                    RUN and DRAIN
+bank ``snp_valid``          low                     low; steering only in RUN,
+                                                    DRAIN and FLUSH
+bank ``walk_valid``         low                     only after ``walk_ready``
+                                                    from all four banks
+bank ``rsp_credit``         low                     low; FIFOs held empty
+==========================  ======================  =========================
+
+Power sequence
+--------------
+
+The sequencer (``u_power_seq``, in the west end) runs the domain through eight
+states. Its outputs are registered from the next state, so they change with
+the state. ``tag_pwr_off_req`` and ``tag_pwr_good`` are synchronized by two
+flops each.
+
+=========  ======================  =====  =====  ======  =====  =====  ====
+state      leaves when             iso    ctl    bank    hold   dclk   ack
+                                                 reset
+=========  ======================  =====  =====  ======  =====  =====  ====
+RUN        off request: DRAIN      0      0      0       0      on     0
+DRAIN      drained 8 cycles:       0      0      0       0      on     0
+           FLUSH
+FLUSH      walk done, command      0      0      0       0      on     0
+           ports empty 8 cycles:
+           ISOLATE
+ISOLATE    after 15 cycles: OFF    from   from   from    from   on     0
+                                   11th   11th   13th    13th
+OFF        rail low, request low   1      1      1       1      off    1
+           or loss: WAIT_GOOD
+WAIT_GOOD  good for 16 cycles:     1      1      1       1      off    0
+           RESET
+RESET      after 16 cycles: INIT;  1      1      1       1      on     0
+           good low: WAIT_GOOD
+INIT       walk done, then 9       1      from   0       0      on     0
+           cycles: RUN                    5th
+=========  ======================  =====  =====  ======  =====  =====  ====
+
+(iso is ``tag_iso``, ctl is ``tag_iso_ctl``, dclk is the domain clock and ack
+is ``tag_pwr_off_ack``.)
+
+RUN
+~~~
+
+The core ports accept, the arbiters send, snoops go to the banks and the scrub
+runs when enabled. A synchronized ``tag_pwr_off_req`` moves to DRAIN.
+
+DRAIN
+~~~~~
+
+The core ports stop accepting (ready low), but the arbiters keep serving the
+core input buffers, and snoops keep going to the banks. DRAIN moves to FLUSH
+when all of these have held for 8 consecutive cycles:
+
+- every arbiter holds all QUEUE_DEPTH queue credits and has no request on its
+  way to the bank,
+- every bank reports ``stat_core_idle``,
+- every result FIFO is empty,
+- every core input buffer is empty.
+
+In every cycle from its acceptance until its result leaves the FIFO, a core
+request is seen by at least one of these conditions. A request that was on its
+way to a bank in the last RUN cycle is therefore issued and answered before
+FLUSH. The 8 cycles cover the registers between the bank's idle flag and the
+sequencer.
+
+FLUSH
+~~~~~
+
+The flush walk runs its 1,024 operations in every bank, and snoops go on
+reaching the banks, in every other cycle at most while the walk asks for
+slots. A way in M gives an EVICT command, and every way is written invalid.
+FLUSH moves to ISOLATE when the walk has issued its last
+operation and both command stages of every bank have been empty for 8
+consecutive cycles, which covers the last operation's way through S3 and the
+command stages. The walk takes 1,024 cycles without snoops and up to about
+2,048 under a continuous snoop stream.
+
+ISOLATE
+~~~~~~~
+
+From the first ISOLATE cycle the snoop unit answers snoops itself. Snoops
+steered in FLUSH finish within SNOOP_LATENCY, so the clamps close in the 11th
+cycle (``tag_iso`` and ``tag_iso_ctl``), after the last bank response has
+passed them. The bank resets and ``tag_wr_hold`` follow in the 13th cycle, two
+cycles after the clamps, and OFF follows after the 15th.
+
+OFF
+~~~
+
+``tag_pwr_off_ack`` is high and the domain clock is stopped. The board may
+now switch VDD_TAG off. OFF moves to WAIT_GOOD when the synchronized
+``tag_pwr_good`` falls, when ``tag_pwr_off_req`` is withdrawn, or at once
+after an unplanned loss.
+
+WAIT_GOOD
+~~~~~~~~~
+
+The sequencer waits until the synchronized ``tag_pwr_good`` has been high for
+DEBOUNCE_CYCLES = 16 consecutive cycles, then moves to RESET.
+
+RESET
+~~~~~
+
+The bank resets, ``tag_wr_hold`` and both clamp enables stay asserted for
+RESET_CYCLES with the domain clock running, and the loss flag is cleared. If
+``tag_pwr_good`` falls the sequencer returns to WAIT_GOOD.
+
+INIT
+~~~~
+
+INIT releases the bank resets and ``tag_wr_hold`` in its first cycle and
+``tag_iso_ctl`` in its 5th. The walker then runs the invalidate walk as soon
+as every bank reports ``walk_ready``. Its writes are the only ones made while
+``tag_iso`` is set. Nine cycles after the walk's last issue, when its last
+write has landed, the sequencer pulses ``stat_clear`` and moves to RUN, where
+``tag_iso`` falls and the core ports open. INIT takes about 530 cycles
+(4.4 us).
+
+Unplanned loss
+~~~~~~~~~~~~~~
+
+A fall of ``tag_pwr_good`` that is not the board's planned switch-off is a
+loss of the rail, such as a latch-up.
+
+- The fall sets a sticky loss flag at once, without a clock (it clocks the
+  flag's flop). The flag closes both clamps directly, ahead of any register,
+  so that no bank output reaches a port while the rail collapses.
+- The flag is synchronized by two flops, and in RUN, DRAIN, FLUSH, ISOLATE or
+  INIT it always forces the move to OFF. A short low pulse therefore never
+  leaves the clamps closed while the sequencer stays in RUN.
+- The flag is cleared only in RESET and by the block reset.
+- Core requests in flight are lost. Results already in the FIFOs are not
+  popped while the port's blanking flop is set, and the FIFOs, the core input
+  buffers and the credits are cleared from OFF on with the bank resets.
+- The lost-contents flag (SEQ_STATUS bit 3) is set when the synchronized loss
+  flag rises, unless the sequencer is in OFF or the domain holds no contents.
+  It holds none from the block reset, and from the end of a planned
+  power-down, until the next RESET. The flag is cleared by writing 1, or by
+  the block reset.
+
+A core must therefore time out a request that gets no result (see
+``doc/integration.rst``).
+
+Power-up
+~~~~~~~~
+
+The block reset leaves the sequencer in WAIT_GOOD. The domain then runs
+RESET and INIT, with the invalidate walk, before the first RUN. A fall of
+``tag_pwr_good`` before the first RESET, while the rail comes up, sets no
+lost-contents flag.
+
+Clamps
+------
+
+The library has no isolation cells, so the clamps are AND gates, or an OR gate
+where the safe value is 1, in the always-on top: one ``l2t_clamp`` instance per
+bank (``g_south[b].u_clamp``) on every bank output. ``test_mode`` holds every
+clamp open, so that the bank's scan chains reach the pins.
+
+=====================  =====  ===============  =====  ========================
+bank output            bits   enable           value  read by
+=====================  =====  ===============  =====  ========================
+``req_credit``         1      ``tag_iso``      0      arbiter
+``rsp_valid``          1      ``tag_iso``      0      result FIFO
+``rsp_core``           2      ``tag_iso``      0      result FIFO
+``rsp_data``           12     ``tag_iso``      0      result FIFO
+``snp_rsp_valid``      1      ``tag_iso``      0      first response stage
+``snp_rsp_data``       8      ``tag_iso``      0      first response stage
+``dcmd_valid``         1      ``tag_iso``      0      first command stage
+``dcmd_data``          16     ``tag_iso``      0      first command stage
+``scan_out``           4      ``tag_iso``      0      ``scan_out`` pins
+``walk_ready``         1      ``tag_iso_ctl``  0      walker
+``stat_repair_count``  16     ``tag_iso_ctl``  0      status registers
+``stat_upset``         1      ``tag_iso_ctl``  0      status registers
+``stat_core_idle``     1      ``tag_iso_ctl``  1      status registers
+=====================  =====  ===============  =====  ========================
+
+That is 65 clamped outputs a bank. The clamped snoop response is the miss
+code. ``tag_iso`` and ``tag_iso_ctl`` are each the OR of the sequencer's
+registered enable and the loss flag. An isolated bank reads as idle, because
+it holds no core work.
+
+Words caught by a closing clamp
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After an unplanned loss the clamps close at an arbitrary time, and a register
+that samples a clamped word near that moment can take some bits clamped and
+some not. Each output path that carries a word therefore has two register
+stages after its clamps and a single flop that samples ``tag_iso`` on the edge
+that loads the second stage. While that flop is set, the whole word leaving
+the second stage is blanked at once.
+
+=====================  ==========================  =========================
+path                   first stage                 second stage and blanking
+=====================  ==========================  =========================
+snoop response         response stage 1, west end  response stage 2; a bank
+                                                   response becomes the miss
+                                                   code, local answers pass
+data-array command     command stage 1, south      command stage 2; valid and
+                       strip                       data become 0
+core result            result FIFO                 core port output register;
+                                                   valid and data become 0,
+                                                   and no FIFO is popped
+                                                   while the flop is set
+=====================  ==========================  =========================
+
+A word torn at one edge is in the second stage one edge later, when the
+blanking flop has already sampled the closed clamp. The snoop response uses
+its spare eighth cycle for the extra stage.
+
+Protocol models
+---------------
+
+The coherence messages and the bank pipeline are model-checked in Murphi
+(``doc/protocol_models.rst``). What the models found, and the rules that had
+to be fixed to write them, are part of this specification.
+
+Findings
+~~~~~~~~
+
+- The pipeline model found no fault in the forwarding, write, repair and
+  invalidate rules above.
+- A forwarded lookup leaves a flipped copy as it is and counts no repair, and
+  the next lookup that reads the SRAM repairs it. A set looked up in every
+  cycle therefore keeps one wrong copy until its lookups leave a gap of three
+  cycles. A workload that aims at one repair a lookup, as the peak workload
+  does, must not look up one set twice within three cycles.
+- The coherence model found three faults in the first operation tables of
+  ``doc/interface.rst``, which now carry the amended entries:
+
+=====================  ===================================  ======================================
+entry                  failing case                         amended entry
+=====================  ===================================  ======================================
+WRITE hit in S         the line goes to M while another     no change, no command, status UPGRADE;
+                       bus holder keeps its copy in S       the core asks again with READ_EXCL
+READ_EXCL hit in S     the line goes to M and the           M, with a FILL of the same way
+                       invalidation of the other holders    (victim dirty 0), status UPGRADE
+                       is left to the core, so an old
+                       copy survives a later write
+walker commands        a flush EVICT with bit 0 set asks    bit 0 (supply) is set only on the
+                       the data array to supply a line      EVICT of a snoop hit in M
+                       that no bus request waits for
+=====================  ===================================  ======================================
+
+Each counterexample is a test case (``tests/cases/model_write_in_s.txt``,
+``model_excl_upgrade.txt`` and ``model_walker_source.txt``).
+
+- A FILL names a set and a way but not the line to fetch, and the data array
+  holds no address for a line it has not fetched yet. The data array takes
+  the address from the core request that made the FILL, which the command's
+  core field names.
+
+Rules fixed for the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface leaves the bus beyond the block open. These rules were fixed to
+write the coherence model, and the data array and the bus must keep them:
+
+- A lookup orders the bank's own ownership of a line against snoops. A FILL
+  fetches its line exclusively, and is performed after any bus request that
+  the bank looked up before it and that memory serves.
+- A bus request that found the line in M is served by the bank's EVICT, even
+  when the FILL that brought the line in is still queued ahead of it.
+- A bus request that memory serves waits behind a queued write-back of the
+  same line.
+- A core READ returns the line as it stood at its lookup, even when a later
+  snoop has taken the line before the data array performs the READ.
+- RUN may begin in the cycle after the invalidate walk's last issue, because
+  forwarding serves a lookup of a set whose invalidate is still in the
+  pipeline. The sequencer waits nine cycles more.
+
+Asynchronous inputs
+-------------------
+
+==========================  ======================================  =========
+signal                      scheme                                  reader
+==========================  ======================================  =========
+``rst_n``                   asynchronous assertion, two-flop        top
+                            release
+bank ``rst_n``              asynchronous assertion, two-flop        lanes
+                            release in each lane
+``tag_pwr_off_req``         two-flop synchronizer                   sequencer
+``tag_pwr_good``            two-flop synchronizer, 16-cycle         sequencer
+                            debounce in WAIT_GOOD
+fall of ``tag_pwr_good``    clocks the loss flag; the flag closes   clamps,
+                            the clamps without a clock and is       sequencer
+                            synchronized by two flops
+``tag_iso`` after a loss    sampled by one flop per word path,      port
+                            which blanks the whole word             outputs
+==========================  ======================================  =========
+
+``clk`` and ``scan_clk`` are used in different modes and never meet in one.
+A blanking flop that samples ``tag_iso`` as it changes has the part of the
+cycle before the port's output budget to settle, and this happens once per
+loss.
