@@ -27,10 +27,13 @@ SYNTH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/le
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
 LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-export THREADS TECH_LEF CELL_LEFS SLOW_LIBS SYNTH_LEFS LAYOUT_DONT_USE PLATFORM
+export THREADS TECH_LEF CELL_LEFS SLOW_LIBS TYP_LIBS FAST_LIBS SYNTH_LEFS LAYOUT_DONT_USE PLATFORM
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's input files and settings, and is
@@ -46,6 +49,8 @@ endef
 # The top reads the bank's views, so its fragment comes second.
 include flow/bank/bank.mk
 include flow/top/top.mk
+include tools/netlist_sims.mk
+include mk/model.mk
 
 # FLOORPLAN CHECK CASES
 # The cases are small DEFs of the bank's outline, rows, SRAMs and pins. The

@@ -164,3 +164,108 @@ bank-abstract: $(BANK_DIR)/l2t_bank.lef
 .PHONY: bank-early
 bank-early: $(BANK_DIR)/6_detail.odb
 	$(SIGNOFF) run signoff/l2t_bank.toml --early $(BANK_DIR)/6_detail.def | tee $(BANK_DIR)/logs/early.log
+
+# CLOCK TREE, ROUTING AND REPAIR
+# These stages read the slow and fast corners together, so that repair
+# holds setup at the slow corner and hold at both.
+BANK_LAYOUT_COMMON := $(BANK_COMMON) flow/common/report_stage.tcl $(FAST_LIBS)
+BANK_REPAIR_SETTINGS = LIBRARY_CORNERS="slow fast" SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
+BANK_CTS_SETTINGS = CTS_CLUSTER_SIZE=$(BANK_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(BANK_CTS_CLUSTER_DIAMETER) \
+                    CTS_TOOL_OPTIONS="$(call CTS_SKEW_BOUND,$(BANK_CTS_MAX_SKEW))"
+BANK_ROUTE_SETTINGS = ROUTE_ADJUSTMENTS="$(BANK_ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(BANK_ROUTE_ITERATIONS) \
+                      DIODE_CELL=$(BANK_DIODE_CELL) ANTENNA_MARGIN=$(BANK_ANTENNA_MARGIN) FILL_CELLS="$(BANK_FILL_CELLS)"
+
+$(BANK_DIR)/stamps/cts: $(BANK_DIR)/6_detail.odb FORCE
+	$(call stamp,$< flow/bank/cts.tcl $(BANK_LAYOUT_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_REPAIR_SETTINGS) $(BANK_CTS_SETTINGS))
+
+$(BANK_DIR)/7_cts.odb: $(BANK_DIR)/stamps/cts | $(BANK_DIR)/logs
+	$(BANK_ENV) $(BANK_REPAIR_SETTINGS) $(BANK_CTS_SETTINGS) FLOW_INPUT=$(BANK_DIR)/6_detail.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/cts.tcl,$(BANK_DIR)/logs/7_cts.log) > /dev/null
+
+# GLOBAL ROUTE
+$(BANK_DIR)/stamps/groute: $(BANK_DIR)/7_cts.odb FORCE
+	$(call stamp,$< flow/bank/groute.tcl $(BANK_LAYOUT_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_REPAIR_SETTINGS) $(BANK_ROUTE_SETTINGS))
+
+$(BANK_DIR)/8_groute.odb: $(BANK_DIR)/stamps/groute | $(BANK_DIR)/logs
+	$(BANK_ENV) $(BANK_REPAIR_SETTINGS) $(BANK_ROUTE_SETTINGS) FLOW_INPUT=$(BANK_DIR)/7_cts.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/groute.tcl,$(BANK_DIR)/logs/8_groute.log) > /dev/null
+
+# DETAILED ROUTE
+$(BANK_DIR)/stamps/droute: $(BANK_DIR)/8_groute.odb FORCE
+	$(call stamp,$< flow/bank/droute.tcl $(BANK_LAYOUT_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_REPAIR_SETTINGS) $(BANK_ROUTE_SETTINGS))
+
+$(BANK_DIR)/9_droute.odb: $(BANK_DIR)/stamps/droute | $(BANK_DIR)/logs
+	$(BANK_ENV) $(BANK_REPAIR_SETTINGS) $(BANK_ROUTE_SETTINGS) FLOW_INPUT=$(BANK_DIR)/8_groute.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/droute.tcl,$(BANK_DIR)/logs/9_droute.log) > /dev/null
+
+$(BANK_DIR)/9_droute.def $(BANK_DIR)/9_droute.v: $(BANK_DIR)/9_droute.odb
+
+.PHONY: bank-cts bank-groute bank-route
+bank-cts: $(BANK_DIR)/7_cts.odb
+bank-groute: $(BANK_DIR)/8_groute.odb
+bank-route: $(BANK_DIR)/9_droute.odb
+
+# ECO
+# The ECO script works on the routed database. It runs only when
+# BANK_ECO is set, and the final stage then takes its database.
+BANK_ROUTED := $(BANK_DIR)/9_droute.odb
+ifneq ($(BANK_ECO),)
+BANK_ROUTED := $(BANK_DIR)/10_eco.odb
+
+$(BANK_DIR)/stamps/eco: $(BANK_DIR)/9_droute.odb FORCE
+	$(call stamp,$< flow/bank/eco.tcl $(BANK_LAYOUT_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_REPAIR_SETTINGS) $(BANK_ROUTE_SETTINGS) $(BANK_ECO))
+
+$(BANK_DIR)/10_eco.odb: $(BANK_DIR)/stamps/eco | $(BANK_DIR)/logs
+	$(BANK_ENV) $(BANK_REPAIR_SETTINGS) $(BANK_ROUTE_SETTINGS) ECO="$(BANK_ECO)" FLOW_INPUT=$(BANK_DIR)/9_droute.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/eco.tcl,$(BANK_DIR)/logs/10_eco.log) > /dev/null
+endif
+
+.PHONY: bank-eco
+bank-eco: $(BANK_ROUTED)
+
+# FINAL DATABASE AND GDS
+BANK_FINAL := $(BANK_DIR)/final/l2t_bank
+$(BANK_DIR)/stamps/final: $(BANK_ROUTED) FORCE
+	$(call stamp,$< flow/bank/final.tcl $(BANK_LAYOUT_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_REPAIR_SETTINGS))
+
+$(BANK_FINAL).odb: $(BANK_DIR)/stamps/final | $(BANK_DIR)/logs
+	mkdir -p $(BANK_DIR)/final
+	$(BANK_ENV) $(BANK_REPAIR_SETTINGS) FLOW_INPUT=$(BANK_ROUTED) FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/final.tcl,$(BANK_DIR)/logs/final.log) > /dev/null
+
+$(BANK_FINAL).def $(BANK_FINAL).v: $(BANK_FINAL).odb
+
+# The stream takes every cell's drawn layout from the kit's GDS.
+$(BANK_FINAL).gds: $(BANK_FINAL).def flow/common/write_gds.py $(CELL_GDS) | $(BANK_DIR)/logs
+	GDS_DEF=$< GDS_OUTPUT=$(BANK_DIR)/final/partial.gds CELL_GDS="$(CELL_GDS)" GDS_LAYER_MAP=$(PLATFORM)/sg13g2.map \
+	$(PYTHON) flow/common/write_gds.py > $(BANK_DIR)/logs/gds.log 2>&1
+	mv $(BANK_DIR)/final/partial.gds $@
+
+.PHONY: bank-final
+bank-final: $(BANK_FINAL).gds
+
+# HAND-OFF VIEWS
+# Each corner's timing view and SPEF come from a session with that corner
+# alone. The slow session also writes the abstract and the netlist.
+BANK_VIEWS := $(BANK_DIR)/views
+BANK_VIEW_CORNERS := slow typ fast
+
+.PRECIOUS: $(BANK_DIR)/stamps/view_%
+$(BANK_DIR)/stamps/view_%: $(BANK_FINAL).odb FORCE
+	$(call stamp,$< flow/bank/views.tcl $(BANK_LAYOUT_COMMON) $(TYP_LIBS) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+
+$(BANK_VIEWS)/l2t_bank_%.lib: $(BANK_DIR)/stamps/view_% | $(BANK_DIR)/logs
+	mkdir -p $(BANK_VIEWS)
+	$(BANK_ENV) LIBRARY_CORNERS=$* VIEWS=$(BANK_VIEWS) FLOW_INPUT=$(BANK_FINAL).odb \
+	$(call LAYOUT_STAGE,flow/bank/views.tcl,$(BANK_DIR)/logs/views_$*.log) > /dev/null
+
+$(BANK_VIEWS)/l2t_bank.lef $(BANK_VIEWS)/l2t_bank.v: $(BANK_VIEWS)/l2t_bank_slow.lib
+
+.PHONY: bank-views
+bank-views: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2t_bank_$(corner).lib) $(BANK_VIEWS)/l2t_bank.lef
+
+# SIGN-OFF
+# The whole run of the bank's configuration, on the final DEF and GDS.
+.PHONY: bank-signoff
+bank-signoff: $(BANK_NETLIST) $(BANK_FINAL).gds
+	$(SIGNOFF) run signoff/l2t_bank.toml -j $(THREADS) 2>&1 | tee $(BANK_DIR)/logs/signoff.log

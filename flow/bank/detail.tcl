@@ -3,6 +3,26 @@ source flow/common/load_stage.tcl
 # GLOBAL PLACEMENT WITH THE CHAINS
 global_placement -incremental -timing_driven -density $::env(BANK_PLACE_DENSITY)
 
+# PORT BUFFERS
+# Every switching port meets one buffer beside its pin, so that the top sees
+# a known load and drive. The port nets stay as they are through the later
+# repairs, which would otherwise hang hold buffers or logic on them.
+buffer_ports -inputs -outputs
+
+# The test controls are held by case analysis in every mode, which the port
+# buffering passes over, so each gets its buffer here.
+foreach name {test_mode scan_en} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name ${name}_port_buffer -net_name ${name}_port
+}
+set port_nets {}
+foreach port [get_ports -quiet *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {[llength $net] && [get_full_name $port] ni {clk VDD VSS}} {
+        lappend port_nets $net
+    }
+}
+set_dont_touch $port_nets
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,77 @@
+{
+  "top": "l2t_bank",
+  "files": [
+    "rtl/l2t_pkg.sv",
+    "rtl/l2t_bank_pkg.sv",
+    "rtl/l2t_sram.sv",
+    "rtl/l2t_clock_gate.sv",
+    "rtl/l2t_reset_sync.sv",
+    "rtl/l2t_voter.sv",
+    "rtl/l2t_lane_register.sv",
+    "rtl/l2t_lane_lookup.sv",
+    "rtl/l2t_lane.sv",
+    "rtl/l2t_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "l2t_tb",
+    "files": [
+      "rtl/l2t_clock_mux.sv",
+      "rtl/l2t_sync.sv",
+      "rtl/l2t_clamp.sv",
+      "rtl/l2t_core_port.sv",
+      "rtl/l2t_arbiter.sv",
+      "rtl/l2t_result_fifo.sv",
+      "rtl/l2t_snoop_unit.sv",
+      "rtl/l2t_config.sv",
+      "rtl/l2t_walker.sv",
+      "rtl/l2t_power_seq.sv",
+      "rtl/l2t_dcmd_port.sv",
+      "rtl/l2t_top.sv",
+      "tb/l2t_ref_model.sv",
+      "tb/l2t_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/l2t_ref_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/l2t_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

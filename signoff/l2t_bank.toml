@@ -1,0 +1,76 @@
+include = "signoff/l2t_bank.limits.toml"
+design = "designs/l2t_bank.json"
+
+[files]
+synth = "build/l2t_bank/synth/l2t_bank.v"
+def = "build/l2t_bank/final/l2t_bank.def"
+gds = "build/l2t_bank/final/l2t_bank.gds"
+
+# BANK PORT BUDGETS
+# The top's share of each bank path: its register, the wire across the die and,
+# on outputs, one clamp gate. The north strip sits beside the bank's north
+# pins; the west end is up to 4.5 mm away, so its ports get the longer budget.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "walk_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "inj_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "tag_wr_hold"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "snp_rsp_*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2t_bank.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/l2t_bank.scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the four chains stitched by location after placement"
+
+
+[[allow]]
+what = "constant_output"
+names = ["snp_rsp_data[7]"]
+reason = "bit 7 of a snoop response is the invalid-packet flag, which only the snoop unit sets, so a bank drives it 0"
