@@ -30,6 +30,8 @@
     "files": [
       "rtl/l2t_clock_mux.sv",
       "rtl/l2t_sync.sv",
+      "rtl/l2t_keep_buffer.sv",
+      "rtl/l2t_scan_out_gate.sv",
       "rtl/l2t_clamp.sv",
       "rtl/l2t_core_port.sv",
       "rtl/l2t_arbiter.sv",
@@ -50,7 +52,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forward",
+      "+test=resets +seed=3",
+      "+test=powerdown",
+      "+test=loss",
+      "+test=fifo",
+      "+test=config",
+      "+test=snoopstream",
+      "+test=uniform",
+      "+test=cases"
     ],
     "instance": "dut.u_bank0"
   },
