@@ -51,6 +51,7 @@ include flow/bank/bank.mk
 include flow/top/top.mk
 include tools/netlist_sims.mk
 include mk/model.mk
+include mk/checks.mk
 
 # FLOORPLAN CHECK CASES
 # The cases are small DEFs of the bank's outline, rows, SRAMs and pins. The
@@ -75,19 +76,43 @@ check-floorplan-selftest:
 	grep -q '^FAIL orientation: copy 2 ' $(BUILD)/check_floorplan_selftest/rotated.log
 	echo "check_floorplan self-test: the good case passes, the rotated SRAM fails"
 
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each level (the
+# bank first, because the top's check of levels reads the bank's run), then
+# the project's own checks on the final netlists and layouts.
+.PHONY: signoff
+signoff:
+	scripts/run_steps.sh bank-signoff top-signoff netlist-sims flat-timing figures
+
+# HAND-OFF VIEWS
+# The top's GDS, the bank's abstract, every level's netlist, SPEF, Liberty
+# views and SDC by mode, and the power intent, gathered in one folder.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: bank-views top-views
+	mkdir -p $(HANDOFF)
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_VIEWS)/*.spef $(TOP_VIEWS)/*.sdc $(HANDOFF)/
+	cp $(BANK_VIEWS)/l2t_bank.lef $(BANK_VIEWS)/l2t_bank.v $(BANK_VIEWS)/*.lib $(BANK_VIEWS)/*.spef $(HANDOFF)/
+	cp $(BANK_FINAL).gds $(HANDOFF)/
+	cp constraints/l2t_bank.*.sdc constraints/l2t_top.*.sdc upf/l2t.upf $(HANDOFF)/
+	ls $(HANDOFF)
+
 # CI
 # The benches and constraints of every level, the bank's flow through
 # placement with its floorplan, scan and equivalence checks, and the early
 # sign-off of every placed level.
-SIGNOFF_LEVELS := l2t_bank l2t_top
 
 # Each part runs even when one before it fails, and any failure fails ci.
-.PHONY: ci ci-bench ci-flow ci-early
+# The function checks write to their own folders, so that a whole sign-off run
+# under build/signoff is never emptied by them.
+.PHONY: ci ci-function ci-flow ci-early
 ci:
-	status=0; for part in ci-bench ci-flow ci-early; do $(MAKE) $$part || status=1; done; exit $$status
+	scripts/run_steps.sh ci-function ci-flow ci-early
 
-ci-bench:
-	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; done
+ci-function:
+	$(SIGNOFF) run signoff/l2t_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out $(BUILD)/signoff/ci/l2t_top
+	$(SIGNOFF) run signoff/l2t_bank.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci/l2t_bank
 
 ci-flow: bank-place bank-modes bank-check-floorplan check-floorplan-selftest bank-equivalence
 

@@ -1,0 +1,116 @@
+# FLAT TIMING
+# The top and the four banks are linked as one netlist, with the top's
+# extraction and each bank's SPEF under its instance, in one session a mode
+# and corner. The inputs are read where they are and never rebuilt here, so
+# make the bank and the top first.
+FLAT_DIR ?= $(BUILD)/flat_timing
+FLAT_MODES := func func_iso scan_shift
+FLAT_CORNERS := slow fast
+FLAT_TOP_NETLIST ?= $(BUILD)/l2t_top/final/l2t_top.v
+FLAT_TOP_DB ?= $(BUILD)/l2t_top/final/l2t_top.odb
+FLAT_BANK_NETLIST ?= $(BUILD)/l2t_bank/final/l2t_bank.v
+FLAT_BANK_VIEWS ?= $(BUILD)/l2t_bank/views
+FLAT_SDC_PREFIX ?= constraints/l2t_top
+FLAT_ENV = FLAT_LEFS="$(CELL_LEFS)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+           FLAT_TOP_SPEF=$(FLAT_DIR)/l2t_top.spef
+
+# A report passes with the parasitics of every loaded driver, setup and hold
+# paths under their headings, no violated path, and a summary line whose
+# worst slacks are read as numbers, found and not negative.
+FLAT_CHECK = awk '/^SETUP PATHS$$/ { section = "setup" } /^HOLD PATHS$$/ { section = "hold" } \
+    /slack \(/ { paths[section]++ } /slack \(VIOLATED\)/ { violated++ } \
+    /^ANNOTATION loaded unannotated drivers 0$$/ { annotated = 1 } \
+    /^SUMMARY / && NF == 13 && $$6 ~ /^-?[0-9]+\.[0-9]+$$/ && $$11 ~ /^-?[0-9]+\.[0-9]+$$/ { summary = 1; setup = $$6; hold = $$11 } \
+    END { pass = annotated && paths["setup"] && paths["hold"] && !violated && summary && setup >= 0 && hold >= 0 && setup < 1000 && hold < 1000; \
+          printf "%s %s: setup WNS %s, hold WNS %s, %d setup and %d hold paths, %d violated%s%s\n", pass ? "PASS" : "FAIL", FILENAME, \
+              summary ? setup : "unread", summary ? hold : "unread", paths["setup"], paths["hold"], violated, \
+              annotated ? "" : ", unannotated or unchecked drivers", summary ? "" : ", no summary line"; exit !pass }'
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_DIR)/logs
+	rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/summary.txt $(FLAT_DIR)/l2t_top.spef
+	FLAT_STEP=extract FLAT_LEFS="$(CELL_LEFS) $(FLAT_BANK_VIEWS)/l2t_bank.lef" FLAT_TOP_DB=$(FLAT_TOP_DB) \
+	FLAT_OUTPUT=$(FLAT_DIR)/l2t_top.spef $(call LAYOUT_STAGE,scripts/flat_timing.tcl,$(FLAT_DIR)/logs/extract.log) > /dev/null
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        libraries=$$(if [ $$corner = slow ]; then echo "$(SLOW_LIBS)"; else echo "$(FAST_LIBS)"; fi); \
+	        $(FLAT_ENV) FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libraries" \
+	        FLAT_BANK_SPEF=$(FLAT_BANK_VIEWS)/l2t_bank_$$corner.spef FLAT_SDC=$(FLAT_SDC_PREFIX).$$mode.sdc \
+	        FLAT_OUTPUT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
+	        $(call LAYOUT_STAGE,scripts/flat_timing.tcl,$(FLAT_DIR)/logs/$${mode}_$$corner.log) > /dev/null \
+	            || echo "FAIL $(FLAT_DIR)/$${mode}_$$corner.rpt: the session failed, see $(FLAT_DIR)/logs/$${mode}_$$corner.log" >> $(FLAT_DIR)/summary.txt; \
+	    done; \
+	done
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        if [ -f $(FLAT_DIR)/$${mode}_$$corner.rpt ]; then $(FLAT_CHECK) $(FLAT_DIR)/$${mode}_$$corner.rpt >> $(FLAT_DIR)/summary.txt || true; \
+	        else echo "FAIL $(FLAT_DIR)/$${mode}_$$corner.rpt: missing" >> $(FLAT_DIR)/summary.txt; fi; \
+	    done; \
+	done
+	cat $(FLAT_DIR)/summary.txt
+	test "$$(grep -c '^PASS ' $(FLAT_DIR)/summary.txt)" = $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) || exit 1
+	! grep -q '^FAIL ' $(FLAT_DIR)/summary.txt
+
+# The bad input raises the setup uncertainty past the worst path's slack, and
+# the cut report has no hold section and no summary line.
+FLAT_SELFTEST_DIR := $(BUILD)/flat_timing_selftest
+
+.PHONY: flat-timing-selftest
+flat-timing-selftest:
+	rm -rf $(FLAT_SELFTEST_DIR)
+	mkdir -p $(FLAT_SELFTEST_DIR)
+	if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_SELFTEST_DIR)/late FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_SDC_PREFIX=tests/cases/flat_timing_late > $(FLAT_SELFTEST_DIR)/late.log 2>&1; then \
+	    echo "flat-timing passed a negative setup slack"; exit 1; fi
+	grep '^FAIL .*func_slow.rpt: setup WNS -' $(FLAT_SELFTEST_DIR)/late/summary.txt
+	test -f $(FLAT_DIR)/func_slow.rpt
+	sed '/^HOLD PATHS$$/,$$d' $(FLAT_DIR)/func_slow.rpt > $(FLAT_SELFTEST_DIR)/cut.rpt
+	if $(FLAT_CHECK) $(FLAT_SELFTEST_DIR)/cut.rpt > $(FLAT_SELFTEST_DIR)/cut.log; then \
+	    echo "the report check passed a report with no hold section"; exit 1; fi
+	cat $(FLAT_SELFTEST_DIR)/cut.log
+	grep -q '0 hold paths.*no summary line' $(FLAT_SELFTEST_DIR)/cut.log
+	echo "flat-timing self-test: a negative setup slack and a cut report both fail"
+
+# FIGURES
+# Targets that sign-off does not measure, from the final layouts and the
+# sign-off reports. Both sign-off runs are read as they are, at the workload's
+# power, and a report of another layout than the present one counts as
+# missing.
+FIGURES_DIR ?= $(BUILD)/figures
+FIGURES_BANK_DEF ?= $(BUILD)/l2t_bank/final/l2t_bank.def
+FIGURES_TOP_DEF ?= $(BUILD)/l2t_top/final/l2t_top.def
+FIGURES_BANK_LEF ?= $(BUILD)/l2t_bank/views/l2t_bank.lef
+FIGURES_BANK_REPORT ?= $(BUILD)/signoff/l2t_bank/report.json
+FIGURES_TOP_REPORT ?= $(BUILD)/signoff/l2t_top/report.json
+# The specification's targets: channels, outline, IR drop on each rail at
+# 1.25 times the peak workload's power, and the 0.6 ns of lane skew in the
+# bank's S2 loop budget
+FIGURES_LIMITS = --channel-limit 25 --aspect 5 --ir-limit 2 --power-scale 1.25 --bank-skew-limit 0.6 \
+                 --bank-utilization $(BANK_UTILIZATION_TARGET) --bank-utilization-tolerance $(BANK_UTILIZATION_TOLERANCE) \
+                 --region-density $(TOP_PLACE_DENSITY) \
+                 --core-margin $(TOP_CORE_MARGIN) --bank-channel $(TOP_BANK_CHANNEL)
+FIGURES = $(PYTHON) scripts/figures.py --lef $(CELL_LEFS) $(FIGURES_BANK_LEF) $(FIGURES_LIMITS) \
+          --bank-report $(FIGURES_BANK_REPORT) --top-report $(FIGURES_TOP_REPORT) --bank-def $(FIGURES_BANK_DEF)
+
+.PHONY: figures
+figures:
+	mkdir -p $(FIGURES_DIR)
+	$(FIGURES) --top-def $(FIGURES_TOP_DEF) --output $(FIGURES_DIR)/figures.txt
+
+# The bad input moves bank 1 east by 10 um, which widens the channel west of
+# it past the limit.
+FIGURES_SELFTEST_DIR := $(BUILD)/figures_selftest
+
+.PHONY: figures-selftest
+figures-selftest:
+	rm -rf $(FIGURES_SELFTEST_DIR)
+	mkdir -p $(FIGURES_SELFTEST_DIR)
+	sed -E 's/^(    - u_bank1 l2t_bank \+ FIXED \( )([0-9]+)( [0-9]+ \) N ;)$$/echo "\1$$((\2 + 10000))\3"/e' \
+	    $(FIGURES_TOP_DEF) > $(FIGURES_SELFTEST_DIR)/moved_bank.def
+	test "$$(diff $(FIGURES_TOP_DEF) $(FIGURES_SELFTEST_DIR)/moved_bank.def | grep -c '^>')" = 1
+	$(FIGURES) --top-def $(FIGURES_TOP_DEF) --output $(FIGURES_SELFTEST_DIR)/good.txt > /dev/null || true
+	$(FIGURES) --top-def $(FIGURES_SELFTEST_DIR)/moved_bank.def --output $(FIGURES_SELFTEST_DIR)/moved_bank.txt > /dev/null || true
+	grep -E '^channel u_bank0-u_bank1 +\| 20\.16 um .*\| PASS \|' $(FIGURES_SELFTEST_DIR)/good.txt
+	grep -E '^channel u_bank0-u_bank1 +\| 30\.16 um .*\| FAIL \|' $(FIGURES_SELFTEST_DIR)/moved_bank.txt
+	echo "figures self-test: a 30 um channel fails where the layout's 20 um one passes"
