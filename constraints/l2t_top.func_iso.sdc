@@ -1,8 +1,8 @@
 # MODE
 # The isolated domain is timed with both clamp enables at 1, so that every
-# bank output is blocked. The loss flag is held at 1, because it sets both
-# enables alone and, resetting to 0, keeps its sense through synthesis, where
-# the two clamp registers, which reset to 1, are stored inverted.
-set_case_analysis 1 [get_pins {u_power_seq.loss_flag*/Q}]
+# bank output is blocked. Each enable leaves the sequencer through a kept
+# buffer, whose output is held here.
+set_case_analysis 1 [get_pins {u_power_seq.u_tag_iso_buffer.u_cell/X}]
+set_case_analysis 1 [get_pins {u_power_seq.u_tag_iso_ctl_buffer.u_cell/X}]
 
 source constraints/l2t_top.func.sdc

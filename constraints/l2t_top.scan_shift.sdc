@@ -33,8 +33,10 @@ set_output_delay {*}$outside -min 0.0 $functional_outputs
 
 # ASYNCHRONOUS INPUTS
 # These inputs get a delay of 0 only so that they count as timed ports. The
-# bounds below replace their setup checks and remove their hold checks.
-set_input_delay {*}$outside 0.0 $async_inputs
+# bounds below replace their setup checks and remove their hold checks. The
+# delay counts from the ideal clock edge, with no reference pin, so that each
+# bound covers the wire from the pin alone.
+set_input_delay -clock scan_clk 0.0 $async_inputs
 
 # In test mode rst_n reaches every register's reset directly, past the
 # synchronizers. It stays high through a shift, and the bound keeps its
@@ -48,8 +50,8 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports tag_pwr_off_req]
 # A level that the synchronizer samples has no hold check.
 set_false_path -hold -from [get_ports tag_pwr_off_req]
 
-# tag_pwr_good feeds a two-flop synchronizer. In shift the loss flag takes
-# the scan clock instead of the falling tag_pwr_good.
+# tag_pwr_good feeds a two-flop synchronizer. In test mode the loss flag's
+# asynchronous set is off, and the flag shifts with the scan clock.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports tag_pwr_good]
 # A level that the synchronizer samples has no hold check.
 set_false_path -hold -from [get_ports tag_pwr_good]

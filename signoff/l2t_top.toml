@@ -37,3 +37,24 @@ reason = "scan flops are swapped in and the top's four chains stitched by locati
 scheme = "synchroniser"
 from = ["tag_pwr_good", "tag_pwr_off_req"]
 reason = "power-board handshake pins, asynchronous to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "block reset, asserted asynchronously, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["tag_pwr_good"]
+to = ["u_power_seq.loss_flag"]
+reason = "asynchronous set of the loss flag, which closes the clamps without a clock; the sequencer reads the flag through u_loss_sync"
+
+
+# SUPPLY TAPS
+# Five TopMetal2 taps a rail along the long axis, at W/10, 3W/10, 5W/10,
+# 7W/10 and 9W/10, with VSS beside each, as make top-power-sources finds them.
+[power]
+sources.VDD = [["TopMetal2", 600.00, 1111.28], ["TopMetal2", 1800.00, 1111.28], ["TopMetal2", 3000.00, 1111.28], ["TopMetal2", 4200.00, 1111.28], ["TopMetal2", 5400.00, 1111.28]]
+sources.VDD_TAG = [["TopMetal2", 600.00, 528.21], ["TopMetal2", 1800.00, 528.21], ["TopMetal2", 3000.00, 528.21], ["TopMetal2", 4200.00, 528.21], ["TopMetal2", 5400.00, 528.21]]
+sources.VSS = [["TopMetal2", 620.00, 558.21], ["TopMetal2", 620.00, 1141.28], ["TopMetal2", 1820.00, 558.21], ["TopMetal2", 1820.00, 1141.28], ["TopMetal2", 3020.00, 558.21], ["TopMetal2", 3020.00, 1141.28], ["TopMetal2", 4220.00, 558.21], ["TopMetal2", 4220.00, 1141.28], ["TopMetal2", 5420.00, 558.21], ["TopMetal2", 5420.00, 1141.28]]

@@ -7,6 +7,11 @@ link_design $::env(DESIGN)
 read_sdc $::env(FLOW_SDC)
 check_constraint_queries
 
+# KEPT CELLS
+# The clamp enables leave the sequencer through kit buffers whose outputs the
+# isolated mode's constraints hold, so no later step may remove or resize them.
+set_dont_touch [get_cells {u_power_seq.u_tag_iso_buffer.u_cell u_power_seq.u_tag_iso_ctl_buffer.u_cell}]
+
 # OUTLINE
 # The core lies one margin inside the die, rounded down to whole rows and sites.
 set width $::env(TOP_DIE_WIDTH)
@@ -269,6 +274,10 @@ dict for {strip count} [lsort -stride 2 $counts] {
 # PINS
 # Core c on the north edge above bank c, clk at the north centre, the data-array
 # command port b on the south edge under bank b, the rest on the west edge.
+# Each core's pins keep to a window over the middle of its bank. Free to use
+# the bank's whole width, the pins of cores 1 and 2 and their port logic
+# gathered at the die's centre, where every crossbar wire passes too, and
+# global routing overflowed there.
 proc ports_matching {patterns} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -290,8 +299,9 @@ set clk_x [expr {$width / 2}]
 place_pin -pin_name clk -layer $vertical_layer -location "$clk_x [expr {$height - 0.5}]" -pin_size {0.2 1.0} \
     -force_to_die_boundary
 foreach bank {0 1 2 3} {
-    set x0 [expr {$bank_x0 + $bank * $bank_pitch}]
-    set x1 [expr {$x0 + $bank_width}]
+    set middle [expr {$bank_x0 + $bank * $bank_pitch + $bank_width / 2}]
+    set x0 [expr {$middle - $::env(TOP_CORE_PIN_SPAN) / 2}]
+    set x1 [expr {$middle + $::env(TOP_CORE_PIN_SPAN) / 2}]
     set core_pins [ports_matching "core${bank}_*"]
     if {$clk_x > $x0 && $clk_x < $x1} {
         set half [expr {[llength $core_pins] / 2}]
@@ -300,7 +310,6 @@ foreach bank {0 1 2 3} {
     } else {
         set_io_pin_constraint -pin_names $core_pins -region "top:$x0-$x1"
     }
-    set middle [expr {$x0 + $bank_width / 2}]
     set_io_pin_constraint -pin_names [ports_matching "darray${bank}_*"] \
         -region "bottom:[expr {$middle - 100}]-[expr {$middle + 100}]"
 }

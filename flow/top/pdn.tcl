@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # the block's supply pins, where the chip's grid joins it.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 10.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch $::env(TOP_STRAP_PITCH) -offset $::env(TOP_STRAP_OFFSET) -nets {VDD VSS}
 
 # TopMetal2 straps run along the die. Over the bank row they repeat VDD_TAG,
 # VSS and VDD about every 90 um. VDD crosses the row too, because the west end's
@@ -52,7 +52,11 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing 20.0 -pit
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing 12.0 -pitch 60.0 \
     -offset 8.0 -number_of_straps 1 -nets {VDD VSS}
 
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# The via stacks from the rails to TopMetal1 cross the crossbar's Metal3
+# and Metal5 tracks in the strips, so their metal there is kept to the
+# minimum width and on the tracks.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -min_width_layers {Metal2 Metal3 Metal4 Metal5} \
+    -ongrid {Metal3 Metal5}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # BANK GRIDS
@@ -69,36 +73,5 @@ foreach net {VDD VDD_TAG VSS} {
     check_power_grid -net $net
 }
 puts "CHECK PASS supply grids VDD, VDD_TAG and VSS"
-
-# SUPPLY TAPS
-# VDD and VDD_TAG enter at five places along the die, on every TopMetal2
-# strap of their net, and VSS a fixed distance east of each. The points are
-# written for the sign-off's power sources.
-set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set tap_layer [[ord::get_db_tech] findLayer TopMetal2]
-set sources [open $::env(RESULTS)/power_sources.toml w]
-puts $sources "\[power\]"
-foreach net_name {VDD VDD_TAG VSS} {
-    set offset [expr {$net_name eq "VSS" ? $::env(TOP_VSS_TAP_OFFSET) : 0.0}]
-    set points {}
-    foreach fraction $::env(TOP_TAP_FRACTIONS) {
-        set x [expr {$fraction * $width + $offset}]
-        set dbu_x [ord::microns_to_dbu $x]
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box getTechLayer] ne $tap_layer || [$box getDX] < [$box getDY]} continue
-                if {$dbu_x < [$box xMin] || $dbu_x > [$box xMax]} continue
-                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-                lappend points [format {["TopMetal2", %.2f, %.2f]} $x $y]
-            }
-        }
-    }
-    if {[llength $points] < [llength $::env(TOP_TAP_FRACTIONS)]} {
-        error "$net_name has [llength $points] tap points, fewer than its taps"
-    }
-    puts $sources "sources.$net_name = \[[join $points {, }]\]"
-    puts "taps $net_name: [llength $points] points"
-}
-close $sources
 
 source flow/common/save_stage.tcl

@@ -1,8 +1,7 @@
 source flow/common/load_stage.tcl
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set buffer_master [$db findMaster sg13g2_buf_4]
+set buffer_master [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)]
 
 # SCAN FLOPS BY PLACE
 # The banks' chains pass the top on their own pins, so only the top's scan
@@ -78,8 +77,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # STITCHING
-# The constant that drives a scan output in the netlist goes with the cells
-# and nets that only it fed.
+# Each top scan output leaves through a kit AND gate that holds it at 0
+# outside test mode. The netlist ties the gate's chain-end pin (A) to a
+# constant, and the chain's last flop takes the constant's place. The port
+# buffer, if any, stays between the gate and the port.
+proc scan_out_gate {port_net} {
+    set net $port_net
+    for {set hop 0} {$hop < 3} {incr hop} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match "*u_gate.u_cell" [$driver getName]]} {
+            return $driver
+        }
+        if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 proc remove_unloaded {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
@@ -99,6 +123,18 @@ proc remove_unloaded {inst} {
         foreach driver $drivers {
             remove_unloaded $driver
         }
+    }
+}
+
+proc drop_constant {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+    }
+    if {[llength [$net getBTerms]]} return
+    set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+    odb::dbNet_destroy $net
+    foreach driver $drivers {
+        remove_unloaded $driver
     }
 }
 
@@ -127,21 +163,35 @@ foreach order $chains {
     }
 
     set port_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            $iterm disconnect
-            remove_unloaded $driver
-        }
+    set gate [scan_out_gate $port_net]
+    if {$gate eq ""} {
+        error "scan_out\[$bit\] is not driven through a scan output gate"
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $port_net
-    lassign [[lindex $order end] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set chain_end [$gate findITerm A]
+    set constant [$chain_end getNet]
+    $chain_end disconnect
+    $chain_end connect $previous
+    if {$constant ne "NULL"} {
+        drop_constant $constant
+    }
 
-    puts $report "chain $chain on scan_in\[$bit\] and scan_out\[$bit\]: length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+    # The port gets a buffer of its own once it switches, as every other
+    # port got one before placement.
+    set gate_output [$gate findITerm X]
+    if {[$gate_output getNet] eq $port_net} {
+        set gate_net [odb::dbNet_create $block "scan_out_gate_$bit"]
+        $gate_output disconnect
+        $gate_output connect $gate_net
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm X] connect $port_net
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    $gate setDoNotTouch 1
+
+    puts $report "chain $chain on scan_in\[$bit\] and scan_out\[$bit\]: length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName] through [$gate getName]"
     incr chain
 }
 close $report

@@ -9,6 +9,9 @@ TOP_BANK_CHANNEL := 20
 TOP_SIGNAL_LAYERS := Metal2-Metal5
 TOP_PIN_LAYERS := Metal3 Metal2
 
+# Width of each core port's pin window, centred over its bank, in um
+TOP_CORE_PIN_SPAN := 400
+
 # Rows of the north strip's bands: core port buffers at the top, the
 # registers at the bank pins at the bottom, the crossbar logic between them
 TOP_CORE_PORT_ROWS := 10
@@ -19,12 +22,53 @@ TOP_BANK_BAND_ROWS := 12
 # offset of each VSS tap from its VDD and VDD_TAG taps, in um
 TOP_TAP_FRACTIONS := 0.1 0.3 0.5 0.7 0.9
 TOP_VSS_TAP_OFFSET := 20
+# TopMetal1 straps of the strips and the west end: pitch and offset in um.
+# Each strap's via stacks down to the rails take Metal3 and Metal5 tracks
+# from every wire that crosses it, and the crossbar's buses cross all of them
+# in the north strip, so the straps stand twice the rows' 75.6 um apart.
+TOP_STRAP_PITCH := 151.2
+TOP_STRAP_OFFSET := 10.0
 
 # PLACEMENT
 TOP_PLACE_DENSITY := 0.55
+TOP_PORT_BUFFER := sg13g2_buf_4
 
 # SCAN
 # Chains of the top's own registers, on scan_in and scan_out bits 19:16
 TOP_SCAN_FIRST_BIT := 16
 TOP_SCAN_CHAINS := 4
 TOP_SYNC_FIRST_STAGES := *sync.stage1*
+
+# CLOCK TREE
+# Strong buffers carry the trunks along the 6 mm strip; the library's fanout
+# limit of 8 sets the leaf clusters.
+TOP_CLOCK_ROOT_BUFFER := sg13g2_buf_16
+TOP_CLOCK_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
+TOP_CLOCK_BUFFER_DISTANCE := 1500
+TOP_BANK_CLOCK_BUFFER := sg13g2_buf_16
+TOP_CLOCK_CLUSTER_SIZE := 8
+TOP_CLOCK_CLUSTER_DIAMETER := 100
+
+# TIMING REPAIR
+# Margins in ns, kept for the wires and the extraction still to come
+TOP_SETUP_MARGIN := 0.1
+TOP_HOLD_MARGIN := 0.08
+
+# GLOBAL ROUTE
+# Share of each layer's tracks held back from global routing, for pin access.
+# Metal3 and Metal5 carry the crossbar along the north strip and reach few
+# pins, and the grid's via stacks already take their own tracks, so they keep
+# little back; the detailed router closed each trial with no violation.
+TOP_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.1
+# Rounds of rip-up against overflow; given, the router does not stop early
+TOP_ROUTE_ITERATIONS := 100
+# Hold margin of the repair on global routes, in ns
+TOP_ROUTE_HOLD_MARGIN := 0.1
+TOP_ANTENNA_CELL := sg13g2_antennanp
+
+# DETAILED ROUTE
+TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# HOLD REPAIR ON EXTRACTED ROUTES
+# Hold margin in ns, for the sign-off's own extraction and its corners
+TOP_ECO_HOLD_MARGIN := 0.05
