@@ -37,7 +37,7 @@ while its run does not exist yet.
      - serious
      - Bank resets are asserted only from ISOLATE (after the clamps) through
        OFF, WAIT_GOOD and RESET.
-     - ``power_cycle``: planned power-down in mid-traffic; every accepted
+     - ``powerdown``: planned power-down in mid-traffic; every accepted
        core request gets its result, every M line its write-back, and the
        acknowledge rises.
      - covered
@@ -53,7 +53,7 @@ while its run does not exist yet.
      - Power-cycle simulation on the final netlist (four states, every flop
        and SRAM output unknown through the off period): the walk completes,
        RUN is reached, and snoops to sets 0, 1 and 511 answer miss.
-       ``power_cycle`` checks the same on RTL.
+       ``powerdown`` checks the same on RTL.
      - open (the netlist simulation does not pass yet, R24)
    * - R3
      - A four-entry result FIFO against the six-cycle credit loop allowed 4
@@ -72,7 +72,7 @@ while its run does not exist yet.
      - serious
      - Queue credits held by the arbiter above each bank and returned by the
        bank per issued request. The 4-cycle loop is covered by QUEUE_DEPTH.
-     - ``queue_full`` with all four cores on one bank, at QUEUE_DEPTH 4 and
+     - ``fifo`` with all four cores on one bank, at QUEUE_DEPTH 4 and
        12; the bank's queue-overflow assertion.
      - open (depths 4 and 12)
    * - R5
@@ -93,7 +93,7 @@ while its run does not exist yet.
      - serious
      - DRAIN waits for core work only. Snoops reach the banks through DRAIN
        and FLUSH, and the snoop unit answers miss from ISOLATE on.
-     - ``power_cycle`` under a snoop stream: the acknowledge rises, and every
+     - ``powerdown`` under a snoop stream: the acknowledge rises, and every
        snoop during DRAIN and FLUSH answers as the reference model does.
      - covered
    * - R7
@@ -102,7 +102,7 @@ while its run does not exist yet.
        dirty line was lost.
      - serious
      - One flush operation per way, 1,024 a bank.
-     - ``power_cycle`` with every set of every bank holding two M ways: 1,024
+     - ``powerdown`` with every set of every bank holding two M ways: 1,024
        write-backs a bank, each matched to the reference model.
      - covered
    * - R8
@@ -134,7 +134,7 @@ while its run does not exist yet.
      - minor
      - The snoop unit leaves snoop-free cycles while the walker asks for a
        slot or a queue head has waited STARVE_LIMIT cycles.
-     - ``snoop_stream``: 10,000 cycles of snoops to bank 0; scrub and queued
+     - ``snoopstream``: 10,000 cycles of snoops to bank 0; scrub and queued
        core requests progress, and snoops keep their fixed latency.
      - covered
    * - R11
@@ -162,7 +162,7 @@ while its run does not exist yet.
      - minor
      - A fall in OFF, or while the domain holds no contents (from a planned
        power-down or the block reset until RESET), sets no flag.
-     - ``power_cycle`` (flag stays clear) against ``power_loss`` in RUN,
+     - ``powerdown`` (flag stays clear) against ``loss`` in RUN,
        DRAIN, FLUSH and INIT (flag set, no block output unknown).
      - covered
    * - R14
@@ -184,7 +184,7 @@ while its run does not exist yet.
      - DRAIN also waits until every arbiter holds all its queue credits,
        every core input buffer is empty, and all conditions have held for 8
        cycles.
-     - ``power_cycle`` in mid-traffic; a directed case with a request
+     - ``powerdown`` in mid-traffic; a directed case with a request
        accepted in the last RUN cycle.
      - open (directed case)
    * - R16
@@ -195,7 +195,7 @@ while its run does not exist yet.
      - In DRAIN the core ports stop accepting but the arbiters keep serving
        the input buffers. After a loss the input buffers are cleared with the
        result FIFOs and the credits.
-     - ``power_loss`` in DRAIN with requests buffered; no result arrives for
+     - ``loss`` in DRAIN with requests buffered; no result arrives for
        a request lost to the loss.
      - covered
    * - R17
@@ -206,7 +206,7 @@ while its run does not exist yet.
      - The fall sets a sticky loss flag that holds both clamps, is
        synchronized, always forces the move to OFF and is cleared only in
        RESET.
-     - ``power_loss``: a pulse of a few nanoseconds between clock edges in
+     - ``loss``: a pulse of a few nanoseconds between clock edges in
        RUN, followed by a full restore.
      - covered
    * - R18
@@ -219,7 +219,7 @@ while its run does not exist yet.
        Core results are blanked at the core port output register, with the
        FIFO as first stage, and no FIFO is popped while that flop is set. The
        snoop response uses its eighth cycle, and its latency is exactly 8.
-     - ``power_loss`` (every response after a loss is the bank's or the miss
+     - ``loss`` (every response after a loss is the bank's or the miss
        code) and the snoop latency figure. A torn capture needs real delays
        and cannot occur in zero-delay simulation.
      - open (simulation with delays)
@@ -241,9 +241,9 @@ while its run does not exist yet.
      - serious
      - WRITE hit in S makes no change, gives no command and answers UPGRADE.
        The core asks again with READ_EXCL.
-     - ``make model`` and ``make model-fault``; ``model_cases`` replaying
-       ``tests/cases/model_write_in_s.txt``.
-     - open (replay in the testbench)
+     - ``make model`` and ``make model-fault``; ``cases`` plays the same
+       sequence (READ_EXCL, SNP_SHARED, WRITE) at gaps of one to four cycles.
+     - covered
    * - R21
      - (coherence model) READ_EXCL hit in S takes the line to M and leaves
        the invalidation of the other holders to the core. Another core that
@@ -253,9 +253,9 @@ while its run does not exist yet.
      - READ_EXCL hit in S takes the line to M with a FILL of the same way
        (victim dirty 0) and answers UPGRADE, so the exclusive fetch removes
        the other holders.
-     - ``make model`` and ``make model-fault``; ``model_cases`` replaying
-       ``tests/cases/model_excl_upgrade.txt``.
-     - open (replay in the testbench)
+     - ``make model`` and ``make model-fault``; ``forward`` checks the FILL
+       and UPGRADE of a READ_EXCL that hits a shared line.
+     - covered
    * - R22
      - (coherence model) The flush walk's EVICT carries source 1, which asks
        the data array to supply the line to a bus request that does not
@@ -263,9 +263,9 @@ while its run does not exist yet.
      - serious
      - Bit 0 of a command (supply) is set only on the EVICT of a snoop hit in
        M, so walker commands carry 0.
-     - ``make model`` and ``make model-fault``; ``model_cases`` replaying
-       ``tests/cases/model_walker_source.txt``.
-     - open (replay in the testbench)
+     - ``make model`` and ``make model-fault``; ``powerdown`` takes a flush
+       walk's EVICT only with the supply bit clear.
+     - covered
    * - R23
      - A FILL names a set and a way but not the line to fetch, and the data
        array holds no address for a line it has not fetched yet, so it
