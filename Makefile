@@ -109,8 +109,11 @@ handoff: bank-views top-views
 ci:
 	scripts/run_steps.sh ci-function ci-flow ci-early
 
+# The mutant runs are the longest part of CI, and CI has the machine to itself.
+CI_JOBS ?= 8
+
 ci-function:
-	$(SIGNOFF) run signoff/l2t_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	$(SIGNOFF) run signoff/l2t_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	    --out $(BUILD)/signoff/ci/l2t_top
 	$(SIGNOFF) run signoff/l2t_bank.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci/l2t_bank
 
