@@ -100,14 +100,15 @@ handoff: bank-views top-views
 # CI
 # The benches and constraints of every level, the bank's flow through
 # placement with its floorplan, scan and equivalence checks, and the early
-# sign-off of every placed level.
+# sign-off of every placed level. The top is placed against the bank's views,
+# so the bank is taken through routing first.
 
 # Each part runs even when one before it fails, and any failure fails ci.
 # The function checks write to their own folders, so that a whole sign-off run
 # under build/signoff is never emptied by them.
 .PHONY: ci ci-function ci-flow ci-early
 ci:
-	scripts/run_steps.sh ci-function ci-flow ci-early
+	scripts/run_steps.sh ci-function ci-flow bank-views ci-early
 
 # The mutant runs are the longest part of CI, and CI has the machine to itself.
 CI_JOBS ?= 8
