@@ -82,7 +82,7 @@ check-floorplan-selftest:
 # the project's own checks on the final netlists and layouts.
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh bank-views bank-signoff top-views top-signoff netlist-sims flat-timing figures
+	scripts/run_steps.sh bank-views bank-signoff top-signoff top-views netlist-sims flat-timing figures
 
 # HAND-OFF VIEWS
 # The top's GDS, the bank's abstract, every level's netlist, SPEF, Liberty
