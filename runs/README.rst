@@ -53,7 +53,49 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 285,875
      - 21,418 placed
+   * - b3
+     - l2t_bank
+     - f0b2d74
+     - routed, whole sign-off from a clean clone
+     - +0.404
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 269,226
+     - 20,132 placed
+   * - t2
+     - l2t_top
+     - e1bff5c
+     - routed, whole sign-off
+     - +0.801
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 221,333
+     - 11,699 placed
 
 Records:
 
 - ``queue_depth.rst``: the first synthesis and the choice of the queue depth.
+- ``top_route.rst``: north-strip congestion at the top's global route, t1 to t2.
+- ``bench_simulator.rst``: the bench in sign-off's simulator, and the mutants.
+- ``l2t_bank.png``: the routed bank of b3 (signal metal and the top rails).
+
+Sign-off verdicts: b3 ended SIGNOFF FAIL on mutants, gatesim and record, with
+every other check passing (26 of 29). t2 ended SIGNOFF FAIL on the bench
+group (the bench then failed in sign-off's simulator), crossings (two
+entries since added), LVS at the bank's edge, levels, goals and record.
+Excerpt of b3:
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  mutants      0 of 2 items passed
+           fail all: 66.667 % (at least 85), 6 of 9 caught
+   SIGNOFF FAIL l2t_bank (not signed off): 26 passed; failed: mutants, gatesim, record
