@@ -75,12 +75,24 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 221,333
      - 11,699 placed
+   * - t3
+     - l2t_top
+     - 19515d3
+     - routed, whole sign-off from a clean clone
+     - see t2 (same flow)
+     - 0
+     - see t2
+     - 0
+     - 0
+     - see t2
+     - see t2
 
 Records:
 
 - ``queue_depth.rst``: the first synthesis and the choice of the queue depth.
 - ``top_route.rst``: north-strip congestion at the top's global route, t1 to t2.
 - ``bench_simulator.rst``: the bench in sign-off's simulator, and the mutants.
+- ``top_ir.rst``: static drop on the top's VDD, and a tap placement that made it worse.
 - ``l2t_bank.png``: the routed bank of b3 (signal metal and the top rails).
 
 Sign-off verdicts: b3 ended SIGNOFF FAIL on mutants, gatesim and record, with

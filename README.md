@@ -15,11 +15,12 @@ VDD_TAG and the top on VDD.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs named in the last column. Run b3 is
-the bank at commit f0b2d74 (RTL of 1c2ef1a), from a clean clone with
-`make signoff`; t2 is the top's last whole run before it, on the same RTL
-but an older bank build; flat timing is `make flat-timing` on the layouts of
-t2. See `runs/README.rst` for every run.
+Figures are from the whole sign-off runs named in the last column. Runs b3
+and t3 are the bank and the top from one clean clone at commit 19515d3 (RTL
+of 1c2ef1a) with `make signoff`; t2 is the top's previous whole run, on an
+older bank build; flat timing is `make flat-timing` on the layouts of t2;
+bench figures are from sign-off's bench check at a6e37d8. See
+`runs/README.rst` for every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,8 +37,8 @@ t2. See `runs/README.rst` for every run.
 | bank utilization | 53% | 54.1% | b3 |
 | cells | about 71,000 | 71,345 (bank 15,632 logic, top 5,049 logic) | t2 |
 | routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | b3, t2 |
-| static IR drop at 1.25x peak power | 2% a rail, 0.8% a level | bank 0.034% at 1x (0.04% at 1.25x); top not yet measured | b3 |
-| DRC, LVS | clean | bank clean; top DRC clean, LVS failed at the bank's edge (older bank GDS) | b3, t2 |
+| static IR drop at 1.25x peak power | 2% a rail, 0.8% a level | bank 0.034%; top VDD 1.136% (fails the level's 0.8%), VDD_TAG and VSS pass; summed VDD_TAG well under 2% | b3, t3 |
+| DRC, LVS | clean | bank clean; top LVS clean (t3), top DRC clean (t2) | b3, t3, t2 |
 | power-cycle simulation on the netlist | no output unknown, responses as the model | passed on RTL; on the placed netlist only scan_out went unknown, since fixed (R24) | power-cycle |
 
 ## Status
@@ -48,9 +49,9 @@ Closed:
 
 - The bank passes every layout, timing, deck, equivalence, crossing,
   structure, bench, coverage, power and IR check of sign-off (b3).
-- The top's layout, timing in all modes and corners, DRC, routing and
-  antenna checks pass (t2). The bench, coverage and mutants pass at the top
-  in CI.
+- The top passes layout, timing in all modes and corners, crossings,
+  equivalence, LVS, bench, gate-level bench, coverage, mutants and power
+  (t3), and DRC (t2). `make ci` passes from a clean clone in 12 minutes.
 - RTL, testbench and reference model, two Murphi models (`make model`),
   the floorplan and scan check, equivalence of the placed bank, flat
   timing, scan shift on the netlists.
@@ -61,9 +62,11 @@ Open (each row is in `signoff/pending`):
   85% and 70%. Most draws land in one lane, whose effect the vote hides.
 - Gate-level bench from a random start failed in b3; the bench cause is
   fixed at a6e37d8 and not yet rerun in a whole run.
-- The top's whole run on the current bank build, and with it the top's IR
-  drop on VDD, VDD_TAG and VSS, LVS with the rebuilt bank GDS, the check of
-  levels, and the recorded figures in `runs/signoff.csv`.
+- The top's static drop on VDD, 1.136% against its level's 0.8% at the
+  south strip, far from the five VDD taps; the grid needs more VDD straps
+  across the bank row (`runs/top_ir.rst`).
+- The check of levels (the bank's run is not PASS) and the recorded figures
+  in `runs/signoff.csv`.
 - Review rows still open in `doc/design_review.rst`: a directed case for
   R15, a simulation with delays for R18, an upset-reload run for R19.
 
