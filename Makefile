@@ -54,20 +54,20 @@ include mk/model.mk
 include mk/checks.mk
 
 # FLOORPLAN CHECK CASES
-# The cases are small DEFs of the bank's outline, rows, SRAMs and pins. The
-# bad one has copy 2 turned by 180 degrees in place, which only the
-# orientation check can see.
-BANK_GOOD_CASE := tests/cases/l2t_bank_floorplan.def
-BANK_ROTATED_CASE := tests/cases/l2t_bank_rotated_macro.def
+# The cases are small DEFs of the bank's outline, rows, SRAMs and pins, cut
+# from the power-grid stage. The bad one has copy 2 turned by 180 degrees in
+# place, which only the orientation check can see.
+BANK_CASES := $(BUILD)/check_floorplan_selftest
+BANK_GOOD_CASE := $(BANK_CASES)/l2t_bank_floorplan.def
+BANK_ROTATED_CASE := $(BANK_CASES)/l2t_bank_rotated_macro.def
 
-.PHONY: floorplan-cases
-floorplan-cases: $(BANK_DIR)/3_pdn.odb
+$(BANK_GOOD_CASE) $(BANK_ROTATED_CASE) &: $(BANK_DIR)/3_pdn.odb scripts/make_floorplan_case.py
+	mkdir -p $(BANK_CASES)
 	$(PYTHON) scripts/make_floorplan_case.py $(BANK_DIR)/3_pdn.def $(BANK_GOOD_CASE) --macro $(SRAM)
 	$(PYTHON) scripts/make_floorplan_case.py $(BANK_DIR)/3_pdn.def $(BANK_ROTATED_CASE) --macro $(SRAM) --rotate-lane 2
 
 .PHONY: check-floorplan-selftest
-check-floorplan-selftest:
-	mkdir -p $(BUILD)/check_floorplan_selftest
+check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 	$(BANK_CHECK_FLOORPLAN) --floorplan-only --def $(BANK_GOOD_CASE) > $(BUILD)/check_floorplan_selftest/good.log
 	if $(BANK_CHECK_FLOORPLAN) --floorplan-only --def $(BANK_ROTATED_CASE) > $(BUILD)/check_floorplan_selftest/rotated.log; then \
 	    echo "check_floorplan passed a rotated SRAM"; exit 1; fi
