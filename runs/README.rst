@@ -79,13 +79,13 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - l2t_top
      - 19515d3
      - routed, whole sign-off from a clean clone
-     - see t2 (same flow)
+     - +0.806
      - 0
-     - see t2
+     - +0.048
      - 0
      - 0
-     - see t2
-     - see t2
+     - 224,900
+     - 5,217 synthesized
 
 Records:
 
@@ -99,7 +99,8 @@ Sign-off verdicts: b3 ended SIGNOFF FAIL on mutants, gatesim and record, with
 every other check passing (26 of 29). t2 ended SIGNOFF FAIL on the bench
 group (the bench then failed in sign-off's simulator), crossings (two
 entries since added), LVS at the bank's edge, levels, goals and record.
-Excerpt of b3:
+t3 ended SIGNOFF FAIL on ir (VDD), levels and record, with 28 checks
+passing, DRC and LVS among them. Excerpt of b3:
 
 ::
 

@@ -24,8 +24,8 @@ bench figures are from sign-off's bench check at a6e37d8. See
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +0.404 ns, top +0.801 ns, flat +0.715 ns | b3, t2, flat |
-| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.096 ns, top +0.102 ns, flat +0.028 ns (scan_shift) | b3, t2, flat |
+| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +0.404 ns, top +0.806 ns, flat +0.715 ns | b3, t3, flat |
+| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.096 ns, top +0.048 ns, flat +0.028 ns (scan_shift) | b3, t3, flat |
 | modes | func, func_iso, scan_shift | all three timed at slow, typical and fast | t2 |
 | scan shift clock | 25 MHz | scan_shift setup +3.37 ns at slow | t2 |
 | scan chains | full scan, no chain across levels | 4 per bank (438 flops each), 4 in the top (429), shifted through all 20 on the netlists | netlist-scan |
@@ -38,7 +38,7 @@ bench figures are from sign-off's bench check at a6e37d8. See
 | cells | about 71,000 | 71,345 (bank 15,632 logic, top 5,049 logic) | t2 |
 | routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | b3, t2 |
 | static IR drop at 1.25x peak power | 2% a rail, 0.8% a level | bank 0.034%; top VDD 1.136% (fails the level's 0.8%), VDD_TAG and VSS pass; summed VDD_TAG well under 2% | b3, t3 |
-| DRC, LVS | clean | bank clean; top LVS clean (t3), top DRC clean (t2) | b3, t3, t2 |
+| DRC, LVS | clean | clean at both levels | b3, t3 |
 | power-cycle simulation on the netlist | no output unknown, responses as the model | passed on RTL; on the placed netlist only scan_out went unknown, since fixed (R24) | power-cycle |
 
 ## Status
@@ -51,7 +51,8 @@ Closed:
   structure, bench, coverage, power and IR check of sign-off (b3).
 - The top passes layout, timing in all modes and corners, crossings,
   equivalence, LVS, bench, gate-level bench, coverage, mutants and power
-  (t3), and DRC (t2). `make ci` passes from a clean clone in 12 minutes.
+  and DRC (t3: 28 checks passed; failed only ir, levels and record). `make ci`
+  passes from a clean clone in 12 minutes.
 - RTL, testbench and reference model, two Murphi models (`make model`),
   the floorplan and scan check, equivalence of the placed bank, flat
   timing, scan shift on the netlists.
