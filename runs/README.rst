@@ -77,7 +77,7 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 11,699 placed
    * - t3
      - l2t_top
-     - 19515d3
+     - f0b2d74
      - routed, whole sign-off from a clean clone
      - +0.806
      - 0

@@ -1,7 +1,7 @@
 Top: static IR drop on VDD
 ==========================
 
-The top's whole run on the current layout (t3, commit 19515d3, from a clean
+The top's whole run on the current layout (t3, commit f0b2d74, from a clean
 clone with ``make signoff``) passed every check it had finished, but static
 drop on VDD failed its level's share:
 

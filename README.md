@@ -16,10 +16,10 @@ VDD_TAG and the top on VDD.
 ## Targets and results
 
 Figures are from the whole sign-off runs named in the last column. Runs b3
-and t3 are the bank and the top from one clean clone at commit 19515d3 (RTL
+and t3 are the bank and the top from one clean clone at commit f0b2d74 (RTL
 of 1c2ef1a) with `make signoff`; t2 is the top's previous whole run, on an
 older bank build; flat timing is `make flat-timing` on the layouts of t2;
-bench figures are from sign-off's bench check at a6e37d8. See
+bench figures are from the bench check of t3. See
 `runs/README.rst` for every run.
 
 | target | limit | measured | run |
