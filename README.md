@@ -18,7 +18,7 @@ VDD_TAG and the top on VDD.
 Figures are from the whole sign-off runs named in the last column. Runs b3
 and t3 are the bank and the top from one clean clone at commit f0b2d74 (RTL
 of 1c2ef1a) with `make signoff`; t2 is the top's previous whole run, on an
-older bank build; flat timing is `make flat-timing` on the layouts of t2;
+older bank build; flat timing is `make flat-timing` on the working build's final layouts before b3 (the top of t2);
 bench figures are from the bench check of t3. See
 `runs/README.rst` for every run.
 
