@@ -8,6 +8,8 @@ ifneq ($(shell test $(THREADS) -ge 1 -a $(THREADS) -le 8 && echo ok),ok)
 $(error THREADS must lie between 1 and 8)
 endif
 BUILD ?= build
+# --record for a run whose figures are to be written to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
 SIGNOFF ?= signoff

@@ -268,4 +268,4 @@ bank-views: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2t_bank_$(corne
 # The whole run of the bank's configuration, on the final DEF and GDS.
 .PHONY: bank-signoff
 bank-signoff: $(BANK_NETLIST) $(BANK_FINAL).gds
-	$(SIGNOFF) run signoff/l2t_bank.toml -j $(THREADS) 2>&1 | tee $(BANK_DIR)/logs/signoff.log
+	$(SIGNOFF) run signoff/l2t_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BANK_DIR)/logs/signoff.log

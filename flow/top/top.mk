@@ -248,7 +248,7 @@ top-views: $(TOP_FINAL).gds $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/l2t_top.$(m
 # the bank's views, GDS and passing run, which the bank's own targets make.
 .PHONY: top-signoff
 top-signoff: $(TOP_NETLIST) $(TOP_FINAL).gds
-	$(SIGNOFF) run signoff/l2t_top.toml -j $(THREADS) | tee $(TOP_DIR)/logs/signoff.log
+	$(SIGNOFF) run signoff/l2t_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(TOP_DIR)/logs/signoff.log
 
 # PICTURE
 $(TOP_DIR)/l2t_top_placed.png: $(TOP_DIR)/6_detail.def flow/top/render.tcl
