@@ -52,6 +52,7 @@ endef
 include flow/bank/bank.mk
 include flow/top/top.mk
 include tools/netlist_sims.mk
+include mk/review_sims.mk
 include mk/model.mk
 include mk/checks.mk
 
@@ -84,7 +85,19 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 # the project's own checks on the final netlists and layouts.
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh bank-views bank-signoff top-signoff top-views netlist-sims flat-timing figures
+	scripts/run_steps.sh bank-views bank-signoff top-signoff top-views netlist-sims review-sims flat-timing figures
+
+# PICTURES
+# The layout pictures of the README and the run records, drawn from each
+# level's final GDS with the kit's layer colours.
+KLAYOUT ?= klayout
+LAYER_COLOURS := $(PLATFORM)/sg13g2.lyp
+.PHONY: pictures
+pictures: $(TOP_FINAL).gds $(BANK_FINAL).gds
+	$(KLAYOUT) -zz -r scripts/render_layout.py -rd gds=$(TOP_FINAL).gds -rd png=doc/l2t_top.png \
+	    -rd width=1200 -rd lyp=$(LAYER_COLOURS)
+	$(KLAYOUT) -zz -r scripts/render_layout.py -rd gds=$(BANK_FINAL).gds -rd png=runs/l2t_bank.png \
+	    -rd width=700 -rd lyp=$(LAYER_COLOURS)
 
 # HAND-OFF VIEWS
 # The top's GDS, the bank's abstract, every level's netlist, SPEF, Liberty
@@ -108,9 +121,9 @@ handoff: bank-views top-views
 # Each part runs even when one before it fails, and any failure fails ci.
 # The function checks write to their own folders, so that a whole sign-off run
 # under build/signoff is never emptied by them.
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-review ci-flow ci-early
 ci:
-	scripts/run_steps.sh ci-function ci-flow bank-views ci-early
+	scripts/run_steps.sh ci-function ci-review ci-flow bank-views ci-early
 
 # The mutant runs are the longest part of CI, and CI has the machine to itself.
 CI_JOBS ?= 8
@@ -123,6 +136,9 @@ ci-function:
 ci-flow: bank-place bank-modes bank-check-floorplan check-floorplan-selftest bank-equivalence
 
 ci-early: bank-early
+
+# The review runs: upset reload and torn capture, each with its self-test.
+ci-review: review-sims review-sims-selftest
 
 .PHONY: clean-bank
 clean-bank:

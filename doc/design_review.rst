@@ -220,19 +220,33 @@ while its run does not exist yet.
        FIFO as first stage, and no FIFO is popped while that flop is set. The
        snoop response uses its eighth cycle, and its latency is exactly 8.
      - ``loss`` (every response after a loss is the bank's or the miss
-       code) and the snoop latency figure. A torn capture needs real delays
-       and cannot occur in zero-delay simulation.
-     - open (simulation with delays)
+       code), the snoop latency figure, and ``make torn-capture``. There the
+       clamp and the port stages of the command and snoop paths are
+       synthesized alone and simulated with slow and fast SDF, while
+       ``tag_iso`` closes and opens the clamp at 834 moments 10 ps apart
+       across a period. The first stage sampled inside its setup and hold
+       window at 9 to 33 of the closing moments and captured mixed words at 5
+       to 22 of them, and every word at the ports was the bank's whole or
+       blanked. The netlists are not placed, so wire and clock-tree delays
+       are left out. Opening the clamp is not covered by the blanking flop.
+       It is safe because ``tag_iso`` falls only from a sequencer register
+       while the bank has nothing in flight.
+     - covered (unplaced netlists)
    * - R19
      - A clock-gated lane register keeps an upset while its gate is closed,
        until a second upset in another lane defeats the vote.
      - serious
      - A gated lane register's clock also opens when its own value differs
        from the vote, and it reloads the voted value.
-     - A run that forces one lane's gated register to a wrong value and
-       checks that it is reloaded in the next cycle and that a later upset in
-       another lane changes no output.
-     - open
+     - ``make upset-reload``: two banks run the same random traffic in
+       lockstep. Each of the 15 gated registers of a lane is upset in one
+       lane while its gate is closed, and three cycles later in another lane
+       with the same bits. All 480 upsets were reloaded with the vote at the
+       next edge and no output differed from the other bank. The same flip
+       in two lanes at once changed the outputs in 5 of 5 cases, which is the
+       limit of triple redundancy. With a lane register that loads only on a
+       load, 480 upsets stayed and the outputs differed.
+     - covered
    * - R20
      - (coherence model) A core gets M by READ_EXCL, a SNP_SHARED takes the
        line to S, and the core's WRITE then hits in S and takes the line to M
