@@ -72,9 +72,12 @@ while its run does not exist yet.
      - serious
      - Queue credits held by the arbiter above each bank and returned by the
        bank per issued request. The 4-cycle loop is covered by QUEUE_DEPTH.
-     - ``fifo`` with all four cores on one bank, at QUEUE_DEPTH 4 and
-       12; the bank's queue-overflow assertion.
-     - open (depths 4 and 12)
+     - ``fifo`` with all four cores on one bank, and ``make queue-depths``,
+       which runs it again with QUEUE_DEPTH at 4, 8 and 12; the bank's
+       queue-overflow assertion. These runs found that the guard of unused
+       pointer codes truncated the depth to 0 at a power of two, which is
+       fixed. A copy of the lane with the old guard fails the run at 8.
+     - covered
    * - R5
      - In scan shift the reset synchronizers, the sequencer and the lane
        synchronizers are on chains, so shifted zeros reset whole banks and

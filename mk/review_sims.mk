@@ -64,7 +64,7 @@ torn-capture:
 
 .PHONY: review-sims
 review-sims:
-	status=0; for part in upset-reload torn-capture-dcmd torn-capture-snoop; do \
+	status=0; for part in upset-reload torn-capture-dcmd torn-capture-snoop queue-depths; do \
 	    $(MAKE) --no-print-directory $$part || status=1; done; exit $$status
 
 # SELF-TEST ON BAD INPUTS
@@ -109,5 +109,51 @@ torn-capture-selftest: torn-capture-dcmd
 	    -f $(TORN_DIR)/dcmd/files.f --top l2t_dcmd_path_tb +sdf=$(TORN_DIR)/dcmd/slow.sdf)
 
 review-sims-selftest:
-	status=0; for part in upset-reload-selftest torn-capture-selftest; do \
+	status=0; for part in upset-reload-selftest torn-capture-selftest queue-depths-selftest; do \
 	    $(MAKE) --no-print-directory $$part || status=1; done; exit $$status
+
+# QUEUE DEPTHS
+# The testbench's fifo run, all four cores on one bank, with the request
+# queue at other depths than the design's 7: at 4 the credit loop just fits,
+# 8 is a power of two with no unused pointer code, and 12 is deeper.
+QUEUE_DEPTHS := 4 8 12
+DEPTH_DIR = $(REVIEW_SIMS_DIR)/depth
+DEPTH_BENCH := tb/l2t_ref_model.sv tb/l2t_tb.sv
+
+# $(call depth_files,FOLDER,DEPTH,LANE) lists the bench's files with the
+# package's queue depth set to DEPTH and the lane taken from LANE.
+define depth_files
+	mkdir -p $(1)
+	sed 's/^  localparam int QUEUE_DEPTH = 7;$$/  localparam int QUEUE_DEPTH = $(2);/' rtl/l2t_pkg.sv > $(1)/l2t_pkg.sv
+	test "$$(diff rtl/l2t_pkg.sv $(1)/l2t_pkg.sv | grep -c '^>')" = 1
+	printf '%s\n' +incdir+tests/cases $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(subst rtl/l2t_lane.sv,$(3),$(subst rtl/l2t_pkg.sv,$(1)/l2t_pkg.sv,$(BLOCK_RTL))) $(DEPTH_BENCH) > $(1)/files.f
+endef
+
+.PHONY: queue-depths queue-depths-selftest
+queue-depths:
+	status=0; for depth in $(QUEUE_DEPTHS); do \
+	    $(MAKE) --no-print-directory queue-depth-$$depth || status=1; done; exit $$status
+
+queue-depth-%:
+	$(call depth_files,$(DEPTH_DIR)/$*,$*,rtl/l2t_lane.sv)
+	$(call simulate,$(DEPTH_DIR)/$*/fifo.log,BENCH,-f $(DEPTH_DIR)/$*/files.f --top l2t_tb +test=fifo +period_ns=8.333)
+
+# Self-test: a copy of the lane whose guard of unused pointer codes compares
+# in the pointer's own width, so that at a depth of 8 the depth truncates to
+# 0 and every issue reads entry 0.
+TRUNCATING_LANE = $(REVIEW_SELFTEST_DIR)/depth/l2t_lane.sv
+queue-depths-selftest:
+	rm -rf $(REVIEW_SELFTEST_DIR)/depth
+	mkdir -p $(REVIEW_SELFTEST_DIR)/depth
+	sed "s/(int'(voted.pointers.read_ptr) < QUEUE_DEPTH)/(voted.pointers.read_ptr < PTR_W'(QUEUE_DEPTH))/" \
+	    rtl/l2t_lane.sv > $(TRUNCATING_LANE)
+	test "$$(diff rtl/l2t_lane.sv $(TRUNCATING_LANE) | grep -c '^>')" = 1
+	$(call depth_files,$(REVIEW_SELFTEST_DIR)/depth/8,8,$(TRUNCATING_LANE))
+	$(SIMULATE) -f $(REVIEW_SELFTEST_DIR)/depth/8/files.f --top l2t_tb +test=fifo +period_ns=8.333 \
+	    > $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log 2>&1 || true
+	if grep -q '^BENCH PASS' $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log; then \
+	    echo "self-test: the truncating lane passed, see $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log"; exit 1; fi
+	grep -q '^BENCH FAIL' $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log
+	grep -m 1 'unexpected result' $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log
+	echo "self-test: the truncating lane fails the fifo run at a depth of 8"
