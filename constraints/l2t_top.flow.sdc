@@ -3,6 +3,13 @@
 # the shift paths between the top's scan flops, clocked by the same tree
 # behind the clock mux, get hold repair. Sign-off times each mode alone.
 set ::scan_enable_free 1
+
+# The ports' budgets count from the mean clock arrival of the top's own
+# registers. Across the hierarchy that mean takes in the banks' registers as
+# well, and at the fast corner in shift it came 63 ps earlier, which left
+# input hold paths 13 ps short in flat timing. Layout repairs input hold
+# 0.1 ns beyond the budget.
+set ::input_hold_margin 0.1
 source constraints/l2t_top.func.sdc
 
 # Scan enable, a west-edge control
