@@ -130,7 +130,7 @@ while its run does not exist yet.
        peak workload arms all four.
      - ``workload``: a repair per lookup in each bank, read through
        configuration packets. The IR check uses the workload's activity.
-     - covered (IR sign-off open)
+     - covered
    * - R10
      - Snoops had absolute priority, so a snoop stream to one bank starved
        that bank's queue and the walker.
@@ -146,8 +146,8 @@ while its run does not exist yet.
        most 0.64 ns at fast.
      - minor
      - Hold is repaired at both corners, with delay cells on the SRAM inputs.
-     - Sign-off hold slack at slow and fast on the bank.
-     - open (no routed bank)
+     - Sign-off hold slack at slow and fast on the routed bank.
+     - covered
    * - R12
      - Long wires were bounded at 5.7 mm, but the crossbar grant loop and the
        result pop loop are about 8.5 mm and the snoop response from bank 3
@@ -157,7 +157,7 @@ while its run does not exist yet.
        arbiters move toward the middle of the north strip if they do not
        close.
      - Routed top timing at slow; flat timing across the hierarchy.
-     - open
+     - covered
    * - R13
      - A fall of ``tag_pwr_good`` in any state also fired in OFF, when the
        board switches the rail after a planned power-down, so the

@@ -86,13 +86,48 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 224,900
      - 5,217 synthesized
+   * - b4
+     - l2t_bank
+     - 8133736
+     - routed, whole sign-off from a clean clone (same layout as b3)
+     - +0.404
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 269,226
+     - 16,594 synthesized
+   * - t4
+     - l2t_top
+     - 8133736
+     - routed, whole sign-off from a clean clone, VDD straps in the channels
+     - +0.284
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 222,930
+     - 5,217 synthesized
+   * - t5
+     - l2t_top
+     - 0066a4e
+     - routed, flow reports and flat timing, input hold margin 0.1 ns
+     - +0.917
+     - 0
+     - +0.098
+     - 0
+     - n/a
+     - 223,413 movable
+     - 5,217 synthesized
 
 Records:
 
 - ``queue_depth.rst``: the first synthesis and the choice of the queue depth.
 - ``top_route.rst``: north-strip congestion at the top's global route, t1 to t2.
 - ``bench_simulator.rst``: the bench in sign-off's simulator, and the mutants.
-- ``top_ir.rst``: static drop on the top's VDD, and a tap placement that made it worse.
+- ``top_ir.rst``: static drop on the top's VDD, a tap placement that made it
+  worse, and the channel straps that brought it from 1.136% to 0.45% (t4).
+- ``flat_timing.rst``: the flat hold miss of t4 in shift and its repair (t5).
 - ``l2t_bank.png``: the routed bank of b3 (signal metal and the top rails).
 
 Sign-off verdicts: b3 ended SIGNOFF FAIL on mutants, gatesim and record, with

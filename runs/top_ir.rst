@@ -37,12 +37,39 @@ ir checks only, same layout). It was worse:
      - north strip, result FIFO of bank 3
 
 So the strips are joined to each other only weakly through the straps over
-the bank row, and each strip's cells draw mainly from its own straps. The tap
-positions are kept on the north strip. The fix belongs to the grid: more or
-wider VDD TopMetal2 straps over the bank row, joined to both strips' TopMetal1
-at every strap column, so that the south strip's command registers are fed
-without crossing 1 mm of thin metal. It needs a new top layout and has not
-been run. The item stays in signoff/pending with its figure. The requirement
-itself is 2% a rail summed over the levels; the bank's own drop is 0.034%, so
-the sum is about 1.17% at the workload's power and 1.46% at 1.25 times it,
-within 2%, but the level share of 0.8% is missed.
+the bank row, and each strip's cells draw mainly from its own straps. Over
+the banks TopMetal1 belongs to the banks, so the south strip's VDD straps
+met the north strip's only through the TopMetal1 straps of the west end, and
+the south strip's east end was 5 mm of 10 um TopMetal2 away from them.
+
+The fix is in the grid (``flow/top/pdn.tcl``, commit 45da23c). A 7 um VDD
+strap of TopMetal1 now runs the core's full height in each of the three
+20 um channels between banks and in the gap east of bank 3, and joins every
+VDD TopMetal2 strap it crosses, the south strip's among them. pdngen drops a
+core strap that comes within about 3 um of a bank or of another strap
+without a message, so the stage counts the four straps and fails without
+them. The taps stay where they were. Sign-off's power and ir checks on the
+new layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VDD_TAG
+     - VSS
+   * - t3, before
+     - 1.136%
+     - 0.17%
+     - passed
+   * - working build, power and ir only (bank's power not read)
+     - 0.40%
+     - n/a
+     - 0.46%
+   * - t4, whole run from a clean clone
+     - 0.45%
+     - 0.17%
+     - 0.48%
+
+The level's share of 0.8% is met on every rail. With the bank's own 0.034%
+the sum on VDD_TAG is about 0.2% at the workload's power.
