@@ -54,7 +54,7 @@ while its run does not exist yet.
        and SRAM output unknown through the off period): the walk completes,
        RUN is reached, and snoops to sets 0, 1 and 511 answer miss.
        ``powerdown`` checks the same on RTL.
-     - open (the netlist simulation does not pass yet, R24)
+     - covered (``make power-cycle-netlist`` on the routed netlists)
    * - R3
      - A four-entry result FIFO against the six-cycle credit loop allowed 4
        issues in 6 cycles, 67% a bank. Counting "not full" instead let four
@@ -88,7 +88,7 @@ while its run does not exist yet.
        ``scan_en`` is high.
      - Scan shift simulation through every chain on the final netlists, with
        alternating and walking patterns.
-     - open (final netlists)
+     - covered (``make netlist-scan-top``, 20 chains)
    * - R6
      - DRAIN waited for every bank's pipeline to empty, but snoops keep
        arriving, so the acknowledge never rose. Answering miss from DRAIN on
@@ -120,7 +120,7 @@ while its run does not exist yet.
      - Power-cycle simulation on the final netlist: no block output unknown,
        snoop responses after restore match the model, repair count zero
        after INIT.
-     - open (the netlist simulation does not pass yet, R24)
+     - covered (``make power-cycle-netlist`` on the routed netlists)
    * - R9
      - Injection could be armed in one bank only, but the peak workload needs
        a repair per lookup in every bank. Three banks would miss about 15 mW
@@ -301,4 +301,4 @@ while its run does not exist yet.
        is 0 outside test mode.
      - Power-cycle simulation on the final netlist; the four-state
        simulation in which no control output is unknown after reset.
-     - open
+     - covered (``make power-cycle-netlist`` and ``make xprop-netlist``)
