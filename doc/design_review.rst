@@ -187,9 +187,15 @@ while its run does not exist yet.
      - DRAIN also waits until every arbiter holds all its queue credits,
        every core input buffer is empty, and all conditions have held for 8
        cycles.
-     - ``powerdown`` in mid-traffic; a directed case with a request
-       accepted in the last RUN cycle.
-     - open (directed case)
+     - ``powerdown`` in mid-traffic, and its last case: one request from
+       each core to an idle bank at 3, 2, 1 and 0 cycles before the first
+       DRAIN cycle, so that one is accepted in the last RUN cycle and one is
+       refused. Each accepted request is answered as the model says before
+       the flush walk's first write-back, and the run fails unless the
+       request in the last RUN cycle was seen. Against a copy of the
+       sequencer with the old DRAIN condition the case fails: a modified
+       line gets no write-back.
+     - covered
    * - R16
      - With the arbiters stopped outside RUN, a request left in a core input
        buffer at DRAIN was stranded. After an unplanned loss such a request
