@@ -53,6 +53,7 @@ include flow/bank/bank.mk
 include flow/top/top.mk
 include tools/netlist_sims.mk
 include mk/review_sims.mk
+include mk/lane_faults.mk
 include mk/model.mk
 include mk/checks.mk
 
@@ -85,7 +86,7 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 # the project's own checks on the final netlists and layouts.
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh bank-views bank-signoff top-signoff top-views netlist-sims review-sims flat-timing figures
+	scripts/run_steps.sh bank-views bank-signoff top-signoff top-views netlist-sims review-sims lane-faults flat-timing figures
 
 # PICTURES
 # The layout pictures of the README and the run records, drawn from each
@@ -137,8 +138,14 @@ ci-flow: bank-place bank-modes bank-check-floorplan check-floorplan-selftest ban
 
 ci-early: bank-early
 
-# The review runs: upset reload and torn capture, each with its self-test.
-ci-review: review-sims review-sims-selftest
+# The review runs (upset reload, torn capture, queue depths), the proofs that
+# a fault in one lane changes no bank port, and the bank's own bench, each
+# with its self-test.
+ci-review: review-sims review-sims-selftest lane-faults lane-faults-selftest
+
+.PHONY: lane-faults lane-faults-selftest
+lane-faults: lane-fault-proofs bank-bench
+lane-faults-selftest: lane-fault-proofs-selftest bank-bench-selftest
 
 .PHONY: clean-bank
 clean-bank:
