@@ -55,6 +55,14 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# BANK BENCH
+# The bank alone, for what the top's bench cannot reach: in test mode each
+# lane's synchronized reset follows the rst_n pin, and walk_ready with it.
+[[extra_bench]]
+top = "l2t_bank_tb"
+files = ["tests/bank/l2t_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l2t_bank.func.sdc"]

@@ -1,0 +1,62 @@
+Bank: mutants that the vote hides
+=================================
+
+Sign-off's mutant check on ``l2t_bank`` (b3 and b4, and a run of the check
+alone with the bench of 01bcb0d) caught 6 of 9 general and 7 of 13 control
+mutants, against bars of 85% and 70%. The draw found only 9 and 13 mutants
+that its proof could not show equal, because most of the bank is three
+identical lanes. The same nine survived each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - at the bank's ports
+   * - 69
+     - lane 2's reset synchronizer: first stage never reset
+     - none (proved equal)
+   * - 79
+     - lane 0's S1 register: clock gate input inverted
+     - none (proved equal)
+   * - 82
+     - lane 0's reset synchronizer output stuck at 1
+     - none (proved equal)
+   * - 108
+     - lane 2's reset synchronizer: second stage never reset
+     - none (proved equal)
+   * - 116
+     - lane 0's reset synchronizer: test-mode input stuck at 1
+     - none (proved equal)
+   * - 119, 124, 149
+     - one lane's ``repair_event`` (the status register's load) changed
+     - none (proved equal)
+   * - 92
+     - lane 2's reset synchronizer: test-mode select inverted
+     - ``walk_ready`` rises two edges late after a reset in test mode
+
+Each change sits in one lane. The other two lanes outvote it, and the lane
+reloads the voted value in the next cycle, so no bank port changes. The
+sign-off's own proof networks observe 257 signals, of which 65 are the bank's
+port bits. The rest include the enables of the lanes' clock-gate cells, which
+the proof cuts out, and every difference it found lies on one lane's gate
+enable, a real and reachable difference that stays inside the lane.
+
+Our own proof (``make lane-fault-proofs``) compares the bank's RTL with the
+changed copy at the 65 port bits and the SRAM pins, with the clock gates
+modelled, every flop starting at zero and every input free, the clocks,
+resets, ``test_mode`` and ``scan_en`` among them. It proves the eight changes
+equal, and finds the same changes in two lanes, and the change of 92, at
+once (``make lane-fault-proofs-selftest``). Mutant 92 is a real difference
+at a bank port, but in test mode the bank's reset follows the ``rst_n`` pin,
+which also resets the sequencer and the walker, so ``walk_ready`` is not read
+then and no port of the top shows it. A bench of the bank alone
+(``tests/bank/l2t_bank_tb.sv``, ``make bank-bench``) checks that in test mode
+``walk_ready`` rises with ``rst_n``, and sign-off runs it as an extra bench of
+the bank. With it the check caught 92, and read 6 of 9 general and 8 of 13
+control mutants in a run of the mutant check alone.
+
+With the eight counted as equal, the check would read 6 of 6 general and 8 of
+8 control mutants caught. The row stays open in ``signoff/pending`` with a
+reason that starts with ``tool:``. Sign-off does not count an extra bench at
+a release.
