@@ -58,6 +58,7 @@
       "+test=powerdown",
       "+test=loss",
       "+test=fifo",
+      "+test=resultport",
       "+test=config",
       "+test=snoopstream",
       "+test=uniform",

@@ -62,9 +62,17 @@ while its run does not exist yet.
      - serious
      - Eight-entry result FIFO per bank and a result-credit counter in the
        bank, returned on each pop. The loop is 7 cycles.
-     - ``workload`` (``lookup_rate_pct``); a directed run with one core
-       streaming to one bank while its result port also drains other banks.
-     - open (directed run)
+     - ``workload`` (``lookup_rate_pct``) and ``resultport``. Core 0 offers
+       a request every cycle, three of four to bank 0 and the fourth to banks
+       1 to 3 in turn, and snoops on banks 1 to 3 delay some of those
+       lookups, so results of two or more banks wait at core 0's port in
+       about a quarter of the cycles. Bank 0 gives core 0 a result in 75.00%
+       of the cycles, against a bound of 74.62% (99.5% of the 75% offered),
+       every result matches the model, and the port never idles while a
+       result waits. With RESULT_FIFO_DEPTH at 4 the run fails at 54.70%, and
+       with a four-entry FIFO against eight credits it fails with wrong
+       results.
+     - covered
    * - R4
      - With ``req_ready`` from an S3 register, transfers in flight were not
        counted. With the queue at 7 and one transfer arriving, a second one
