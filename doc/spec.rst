@@ -317,7 +317,9 @@ A loop of L cycles sustains one transfer a cycle with at least L credits. The
 queue loop therefore needs QUEUE_DEPTH of at least 4, and the range 4 to 12
 accepted for the size sustains the full rate. Entries beyond 4 hold requests
 that wait while snoops and walker operations take the issue slot. The result
-loop needs at least 7 entries, and the FIFO has 8.
+loop needs at least 7 entries, and the FIFO has 8. Its pointers wrap at a
+power of two, so RESULT_FIFO_DEPTH must be one, and elaboration stops on any
+other value. QUEUE_DEPTH may be any value in its range.
 
 Throughput
 ~~~~~~~~~~

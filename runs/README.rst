@@ -120,6 +120,51 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 223,413 movable
      - 5,217 synthesized
 
+   * - b6
+     - l2t_bank
+     - f648704
+     - routed, whole ``make signoff`` from a clean clone (layout as b3)
+     - +0.404
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 269,226
+     - 16,594 synthesized
+   * - t6
+     - l2t_top
+     - f648704
+     - routed, whole ``make signoff`` from a clean clone (layout as t5)
+     - +0.182
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 224,897
+     - 5,217 synthesized
+   * - b7
+     - l2t_bank
+     - 29143d8
+     - sign-off of the b6 layout with the bank's own bench and the resultport run
+     - B7_SETUP
+     - 0
+     - B7_HOLD
+     - 0
+     - 0
+     - B7_AREA
+     - B7_CELLS synthesized
+   * - t7
+     - l2t_top
+     - 29143d8
+     - sign-off of the t6 layout with the resultport run and the FIFO depth check
+     - T7_SETUP
+     - 0
+     - T7_HOLD
+     - 0
+     - 0
+     - T7_AREA
+     - T7_CELLS synthesized
+
 Records:
 
 - ``queue_depth.rst``: the first synthesis and the choice of the queue depth.
@@ -128,6 +173,10 @@ Records:
 - ``top_ir.rst``: static drop on the top's VDD, a tap placement that made it
   worse, and the channel straps that brought it from 1.136% to 0.45% (t4).
 - ``flat_timing.rst``: the flat hold miss of t4 in shift and its repair (t5).
+- ``bank_mutants.rst``: the bank's surviving mutants, the proofs that eight
+  of them change no bank port, and the bank's own bench that caught the ninth.
+- ``signoff.csv``: the figures that the runs b7 and t7 recorded, which later
+  runs are compared with.
 - ``l2t_bank.png``: the routed bank of b3 (signal metal and the top rails).
 
 Sign-off verdicts: b3 ended SIGNOFF FAIL on mutants, gatesim and record, with
