@@ -146,24 +146,24 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - l2t_bank
      - 29143d8
      - sign-off of the b6 layout with the bank's own bench and the resultport run
-     - B7_SETUP
+     - +0.404
      - 0
-     - B7_HOLD
+     - +0.096
      - 0
      - 0
-     - B7_AREA
-     - B7_CELLS synthesized
+     - 269,226
+     - 16,594 synthesized
    * - t7
      - l2t_top
      - 29143d8
-     - sign-off of the t6 layout with the resultport run and the FIFO depth check
-     - T7_SETUP
-     - 0
-     - T7_HOLD
-     - 0
-     - 0
-     - T7_AREA
-     - T7_CELLS synthesized
+     - sign-off of the t6 layout with the resultport run and the FIFO depth check; still running when these figures were written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,217 synthesized
 
 Records:
 
@@ -175,24 +175,38 @@ Records:
 - ``flat_timing.rst``: the flat hold miss of t4 in shift and its repair (t5).
 - ``bank_mutants.rst``: the bank's surviving mutants, the proofs that eight
   of them change no bank port, and the bank's own bench that caught the ninth.
-- ``signoff.csv``: the figures that the runs b7 and t7 recorded, which later
-  runs are compared with.
+- ``signoff.csv``: the figures recorded with ``--record``, the bank's by b7
+  and the top's by t6, which later runs are compared with.
 - ``l2t_bank.png``: the routed bank of b3 (signal metal and the top rails).
 
-Sign-off verdicts: b3 ended SIGNOFF FAIL on mutants, gatesim and record, with
-every other check passing (26 of 29). t2 ended SIGNOFF FAIL on the bench
-group (the bench then failed in sign-off's simulator), crossings (two
-entries since added), LVS at the bank's edge, levels, goals and record.
-t3 ended SIGNOFF FAIL on ir (VDD), levels and record, with 28 checks
-passing, DRC and LVS among them. Excerpt of b3:
+Sign-off verdicts: b6 and b7 ended SIGNOFF OPEN, with 27 checks passed and
+only the mutants open (the ``tool:`` row of ``signoff/pending``). t6 ended
+SIGNOFF OPEN, with 29 checks passed and only levels open, since the bank's
+run is not PASS. In the same ``make signoff`` all eight steps passed: the
+netlist runs, the review runs, flat timing and the figures. t7 had passed
+every check it had finished (lock to power) when this table was written.
+Earlier, b3 ended SIGNOFF FAIL on mutants, gatesim and record, and t3 on ir
+(VDD), levels and record. Excerpt of b7:
 
 ::
 
    PASS  slack        42 of 42 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  gatesim      22 of 22 items passed
    PASS  drc          3 of 3 items passed
-   PASS  lvs          10 of 10 items passed
-   PASS  power        3 of 3 items passed
-   PASS  ir           2 of 2 items passed
-   FAIL  mutants      0 of 2 items passed
+   OPEN  mutants      0 of 2 items passed
            fail all: 66.667 % (at least 85), 6 of 9 caught
-   SIGNOFF FAIL l2t_bank (not signed off): 26 passed; failed: mutants, gatesim, record
+           fail control: 61.538 % (at least 70), 8 of 13 caught
+   SIGNOFF OPEN l2t_bank (not signed off): 27 passed; open: mutants
+
+Excerpt of t6:
+
+::
+
+   PASS  slack        69 of 69 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF OPEN l2t_top (not signed off): 29 passed; open: levels

@@ -15,63 +15,79 @@ VDD_TAG and the top on VDD.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs named in the last column. Runs b3
-and t3 are the bank and the top from one clean clone at commit f0b2d74 (RTL
-of 1c2ef1a) with `make signoff`; t2 is the top's previous whole run, on an
-older bank build; flat timing is `make flat-timing` on the working build's final layouts before b3 (the top of t2);
-bench figures are from the bench check of t3. See
-`runs/README.rst` for every run.
+Figures are from whole sign-off runs from one clean clone. t6 is the top and
+b6 the bank in one `make signoff` at commit f648704, with flat timing, the
+netlist runs and the figures that sign-off does not measure. b7 is the bank's
+sign-off again at 29143d8, on the same layout, with the bank's own bench and
+the resultport run added to the bench and the RTL of freeze. The top's run at
+29143d8 (t7) was still running when this page was written. See
+`runs/README.rst` for every run and `runs/signoff.csv` for the recorded
+figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +0.404 ns, top +0.806 ns, flat +0.715 ns | b3, t3, flat |
-| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.096 ns, top +0.048 ns, flat +0.028 ns (scan_shift) | b3, t3, flat |
-| modes | func, func_iso, scan_shift | all three timed at slow, typical and fast | t2 |
-| scan shift clock | 25 MHz | scan_shift setup +3.37 ns at slow | t2 |
-| scan chains | full scan, no chain across levels | 4 per bank (438 flops each), 4 in the top (429), shifted through all 20 on the netlists | netlist-scan |
-| throughput | one lookup a bank a cycle (99.5%) | 100.00% (uniform random traffic 66.1%) | bench |
-| snoop latency | at most 8 cycles | 8 | bench |
-| same-set lookup sees the previous cycle's write | exact | `forward` and `cases` pass | bench |
-| I/O budgets (core 3.3, data array 3.8, snoop 4.5 ns) | from the mean clock arrival | sdc and slack pass | t2 |
+| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +0.404 ns, top +0.182 ns, flat +0.735 ns | b7, t6, flat |
+| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.096 ns, top +0.108 ns, flat +0.059 ns | b7, t6, flat |
+| modes | func, func_iso, scan_shift | all three timed at slow, typical and fast, 69 slack items | t6 |
+| scan shift clock | 25 MHz | timed in scan_shift at every corner | t6 |
+| scan chains | full scan, no chain across levels | 4 per bank (438 flops each), 4 in the top, shifted through all 20 on the routed netlists | netlist-sims |
+| throughput | one lookup a bank a cycle (99.5%) | 100.00% (uniform random traffic 66.1%) | b7 bench |
+| snoop latency | at most 8 cycles | 8 | b7 bench |
+| same-set lookup sees the previous cycle's write | exact | `forward` and `cases` pass | b7 bench |
+| I/O budgets (core 3.3, data array 3.8, snoop 4.5 ns) | from the mean clock arrival | sdc, constrained and slack pass | t6 |
 | outline | 5:1, banks in a row, channels <= 25 um | 6000 x 1200 um, channels 20.16 um | figures |
-| bank utilization | 53% | 54.1% | b3 |
-| cells | about 71,000 | 71,345 (bank 15,632 logic, top 5,049 logic) | t2 |
-| routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | b3, t2 |
-| static IR drop at 1.25x peak power | 2% a rail, 0.8% a level | bank 0.034%; top VDD 1.136% (fails the level's 0.8%), VDD_TAG and VSS pass; summed VDD_TAG well under 2% | b3, t3 |
-| DRC, LVS | clean | clean at both levels | b3, t3 |
-| power-cycle simulation on the netlist | no output unknown, responses as the model | passed on RTL; on the placed netlist only scan_out went unknown, since fixed (R24) | power-cycle |
+| bank utilization | 53% | 54.1% | figures |
+| cells | about 71,000 | 71,593 synthesized (4 x 16,594 in the banks, 5,217 in the top) | b7, t6 |
+| routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | b6, t6 |
+| static IR drop at 1.25x peak power | 2% a rail summed over the levels | VDD 0.561%, VDD_TAG 0.258%, VSS 0.628% | figures |
+| static IR drop, level share | 0.8% a level | bank 0.034%; top VDD 0.449%, VDD_TAG 0.172%, VSS 0.473% | b6, t6 |
+| DRC, LVS | clean | clean at both levels | b6, t6 |
+| power-cycle simulation on the netlist | no output unknown, responses as the model | passes on the routed netlists: 6,600 flops, 192 latches and 12 SRAMs forced unknown in each off period, 203 snoop responses against the model | netlist-sims |
 
 ## Status
 
-Not signed off. No run has yet given SIGNOFF PASS at either level.
+Not signed off. The bank's runs b6 and b7 end SIGNOFF OPEN on its mutants alone,
+and the top's run t6 ends SIGNOFF OPEN on levels alone, which waits for the bank's PASS.
 
 Closed:
 
-- The bank passes every layout, timing, deck, equivalence, crossing,
-  structure, bench, coverage, power and IR check of sign-off (b3).
-- The top passes layout, timing in all modes and corners, crossings,
-  equivalence, LVS, bench, gate-level bench, coverage, mutants and power
-  and DRC (t3: 28 checks passed; failed only ir, levels and record). `make ci`
-  passes from a clean clone in 12 minutes.
-- RTL, testbench and reference model, two Murphi models (`make model`),
-  the floorplan and scan check, equivalence of the placed bank, flat
-  timing, scan shift on the netlists.
+- The bank passes every check of sign-off but mutants (b7: 27 passed).
+- The top passes every check but levels, which waits for the bank's PASS
+  (t6: 29 passed), DRC and LVS among them.
+- IR drop on every rail, after VDD straps were added in the bank channels
+  (`runs/top_ir.rst`).
+- Flat timing across the hierarchy in every mode at slow and fast, after an
+  input hold margin in the top's layout (`runs/flat_timing.rst`).
+- The directed runs of the review table: a request in the last RUN cycle
+  before DRAIN (R15) and one core streaming to one bank while its result
+  port drains the others (R3, bank rate 75.00% of cycles against 74.62%).
+- The netlist runs (scan shift through 20 chains, power cycles, unknown
+  values after reset), the review runs (`make review-sims`: upset reload,
+  torn capture with SDF, queue depths 4, 8 and 12) and the lane-fault proofs,
+  each with a self-test that fails on a bad copy. `make ci` passes from a
+  clean clone with an empty home folder in 17 minutes at 7b2b559, on a
+  machine shared with two sign-off runs (11 minutes alone at f648704).
+- RTL, testbench and reference model, two Murphi models (`make model`), and
+  every row of the review table (`doc/design_review.rst`).
 
-Open (each row is in `signoff/pending`):
+Open (each sign-off row is in `signoff/pending`):
 
-- Bank mutants: 6 of 9 general and 7 of 13 control mutants caught, against
-  85% and 70%. Most draws land in one lane, whose effect the vote hides.
-- Gate-level bench from a random start failed in b3; the bench cause is
-  fixed at a6e37d8 and not yet rerun in a whole run.
-- The top's static drop on VDD, 1.136% against its level's 0.8% at the
-  south strip, far from the five VDD taps; the grid needs more VDD straps
-  across the bank row (`runs/top_ir.rst`).
-- The check of levels (the bank's run is not PASS) and the recorded figures
-  in `runs/signoff.csv`.
-- Review rows still open in `doc/design_review.rst`: a directed case for
-  R15, a simulation with delays for R18, an upset-reload run for R19.
+- Bank mutants, a `tool:` row. Sign-off's proof observes the enables of each
+  lane's clock gates, so faults in one lane that the vote hides at every bank
+  port survive: 6 of 9 general and 8 of 13 control mutants are caught, against
+  85% and 70%. `make lane-fault-proofs` stands in: it proves the eight
+  remaining survivors equal to the bank at its ports and SRAM pins
+  (`runs/bank_mutants.rst`). The bank's own bench, which caught the ninth,
+  counts in sign-off as an extra bench, which a release run does not allow.
+- The top's check of levels, until the bank's run says PASS.
+- The top's whole run on the final bench (t7) had not finished when this page
+  was written; t6 ran on the bench before the resultport run.
 
-The RTL is not frozen yet.
+## RTL freeze
+
+The RTL is frozen at commit 76b60e4, the last change to `rtl/`. From here an
+RTL change needs a reason from a report, a review finding or a failing test,
+written in its commit message.
 
 ## Layout of the repository
 
@@ -79,7 +95,7 @@ The RTL is not frozen yet.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `l2t_pkg.sv` holds the sizes and codes |
 | `tb/` | the self-checking testbench `l2t_tb` and the reference model |
-| `tests/` | cases the project writes (`tests/cases/`), netlist benches (`tests/netlist/`) |
+| `tests/` | cases the project writes (`tests/cases/`), netlist benches (`tests/netlist/`), the upset bench (`tests/upset/`), the bank's own bench (`tests/bank/`), the lane-fault proofs (`tests/formal/`) |
 | `model/` | Murphi models of the coherence messages and the bank pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | one Tcl script per layout stage, for the bank and the top |
@@ -99,9 +115,11 @@ is IHP SG13G2 under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage checks; the bank flow through placement with its floorplan check and equivalence proof; early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage checks; the review runs, lane-fault proofs and bank bench with their self-tests; the bank flow through placement with its floorplan check and equivalence proof; early sign-off of both levels |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS and runs sign-off and the project's own checks |
 | `make model` | runs the two Murphi models (outside CI) |
+| `make review-sims`, `make lane-faults` | the review runs and the lane-fault proofs with the bank's bench; each has a `-selftest` target that must fail on a bad input |
+| `make pictures` | the layout pictures of this page and of `runs/`, from the final GDS |
 | `make bank-final`, `make top-final` | GDS of one level |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF |
 
