@@ -71,7 +71,9 @@ while its run does not exist yet.
        every result matches the model, and the port never idles while a
        result waits. With RESULT_FIFO_DEPTH at 4 the run fails at 54.70%, and
        with a four-entry FIFO against eight credits it fails with wrong
-       results.
+       results. No FIFO reached eight entries in any run, so the credit
+       counter's stop at 8 is not exercised, and the run does not tell a
+       FIFO of 7 from one of 8.
      - covered
    * - R4
      - With ``req_ready`` from an S3 register, transfers in flight were not
