@@ -201,7 +201,7 @@ $(TOP_FINAL).def $(TOP_FINAL).v: $(TOP_FINAL).odb
 
 # The stream reads LEF paths from the DEF's folder, so they are absolute.
 # A cell that it leaves empty fails the check after it.
-$(TOP_DIR)/stamps/gds: $(TOP_FINAL).odb FORCE
+$(TOP_DIR)/stamps/gds: $(TOP_FINAL).odb $(TOP_BANK_GDS) FORCE
 	$(call stamp,$(TOP_FINAL).def $(TOP_BANK_GDS) $(TOP_BANK_LEF) $(CELL_GDS) flow/common/write_gds.py flow/top/check_gds.py,)
 
 $(TOP_FINAL).gds: $(TOP_DIR)/stamps/gds
