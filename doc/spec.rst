@@ -513,8 +513,10 @@ along the north strip to the mux.
 Budgets
 -------
 
-Figures marked as estimates rest on the cell estimate or on typical gate
-delays and are replaced by the first synthesis and layout.
+The sizes below are measured at QUEUE_DEPTH 7 by synthesis (``make
+bank-synth``, ``make top-synth``) and by the bank's placement (``make
+bank-place``). Synthesis counts cells without taps, scan chain buffers or the
+clock tree.
 
 Bank area
 ~~~~~~~~~
@@ -524,37 +526,48 @@ item                                   area (um2)       basis
 =====================================  ===============  ====================
 one SRAM, 685.49 x 219.77 um           150,650          LEF
 three SRAMs                            451,950
-registers, 1,752 scan flops            111,000          estimate
-other cells, about 13,250              146,000          estimate
-cells, about 15,000                    257,000          estimate
+registers, 1,650 flops                 81,370           synthesis
+other cells, 14,944                    136,090          synthesis
+cells, 16,594 and three SRAMs          669,410          synthesis
+placed, with taps and buffers          709,190          placement
 bank, 1,400 x 960 um                   1,344,000
-utilization, SRAMs and cells           52.7%            estimate
-cell density outside the SRAMs         28.8%            estimate
+core area                              1,332,820        rows
+utilization, SRAMs and cells           53.2%            placement
 =====================================  ===============  ====================
 
-The 1,752 flops are the 584 register bits of a lane (queue 264, pointers and
-credits 14, control 14, S0 and S1 72, S2 70, S3 58, S4 41, status 17, read
-capture 32, reset synchronizer 2) in three lanes, at QUEUE_DEPTH 8. A scan flop
-(``sg13g2_sdfrbpq_1``) is 63.5 um2. The other cells are the voters, the reload
-compares, the load multiplexers, the lookup and queue logic and buffers, at
-about 11 um2 each. Each queue entry adds 99 flops and about 9,000 um2, so the
-accepted range of 4 to 12 moves the utilization by about 2.7% either side of
-QUEUE_DEPTH 8.
+Utilization is the area of every placed cell and SRAM over the core area,
+which is the bounding box of the rows (one site in from each side and one row
+height in from the top and bottom of the outline). ``make bank-check-floorplan``
+holds the placed bank to 53% within 2 points. The clock tree, timing repair and
+hold buffers add about a point after placement.
+
+The 1,650 flops are the register bits of three lanes (queue, pointers and
+credits, control, S0 to S4, status, read capture and reset synchronizer) at
+QUEUE_DEPTH 7. Each queue entry adds 99 flops and about 9,000 um2 a bank, so
+the accepted range of 4 to 12 moves the utilization by about 2% a step of two
+entries. The other cells are the voters, the reload compares, the load
+multiplexers, the lookup and queue logic and buffers.
 
 Top area
 ~~~~~~~~
 
-=============  ================  ==============  =========  =============
-region         area (um2)        cells           density    basis
-=============  ================  ==============  =========  =============
-north strip    798,000           6,000           13%        estimate
-west end       301,600           4,200           24%        estimate
-south strip    342,000           800             4%         estimate
-=============  ================  ==============  =========  =============
+=============  ===========  ============  ===============  =========
+region         area (um2)   placed cells  cell area (um2)  density
+=============  ===========  ============  ===============  =========
+north strip    798,000      7,872         153,900          19%
+west end       301,600      1,092         27,800           9%
+south strip    342,000      631           15,710           5%
+=============  ===========  ============  ===============  =========
 
-The cell counts are estimates at 17 um2 a cell, 11,000 in all with about
-1,650 flops. The strips are sized by their routing and pin edges, not by
-their cells.
+Synthesis gives the top 5,217 cells of its own (117,350 um2), 1,712 of them
+flops, besides the four banks, so the block has about 71,600 cells in all.
+Placement (``make top-place``) adds buffers on the wires along the 6 mm
+strips, and the table counts the placed cells without taps.
+The top is about half the planned 11,000 cells because it is not triplicated
+and most of its flops are FIFO entries and port registers, which need a load
+enable and a read multiplexer each and little other logic. The strips are
+sized by their routing and pin edges, not by their cells, so the smaller
+count leaves the outline unchanged.
 
 North strip routing
 ~~~~~~~~~~~~~~~~~~~

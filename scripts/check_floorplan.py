@@ -266,11 +266,15 @@ def main():
     # UTILIZATION
     cell_area = sum(cells[component["master"]]["size"][0] * cells[component["master"]]["size"][1]
                     for component in components.values() if component["master"] in cells)
-    utilization = 100.0 * cell_area / ((right - left) * (top - bottom))
+    core_left = min(row[0] for row in design["rows"])
+    core_bottom = min(row[1] for row in design["rows"])
+    core_right = max(row[0] + row[2] * row[4] for row in design["rows"])
+    core_top = max(row[1] for row in design["rows"]) + row_height
+    utilization = 100.0 * cell_area / ((core_right - core_left) * (core_top - core_bottom))
     unplaced = [name for name, component in components.items() if component["status"] == "UNPLACED"]
     report.check("placed", not unplaced, "%d unplaced cells %s" % (len(unplaced), unplaced[:3]))
     report.check("utilization", abs(utilization - arguments.utilization) <= arguments.tolerance,
-                 "%.1f%% of the die (cells and SRAMs), target %.0f +- %.0f%%"
+                 "%.1f%% of the core area (cells and SRAMs), target %.0f +- %.0f%%"
                  % (utilization, arguments.utilization, arguments.tolerance))
 
     # SCAN CHAINS
