@@ -36,11 +36,25 @@ identical lanes. The same nine survived each time:
      - ``walk_ready`` rises two edges late after a reset in test mode
 
 Each change sits in one lane. The other two lanes outvote it, and the lane
-reloads the voted value in the next cycle, so no bank port changes. The
-sign-off's own proof networks observe 257 signals, of which 65 are the bank's
-port bits. The rest include the enables of the lanes' clock-gate cells, which
-the proof cuts out, and every difference it found lies on one lane's gate
-enable, a real and reachable difference that stays inside the lane.
+reloads the voted value in the next cycle, so no bank port changes.
+
+Sign-off's help says that its proof starts from zeros with latches and
+instances cut out, clock gates aside. The lanes' clock gates are the kit's
+``sg13g2_slgcp_1`` cell, instantiated in ``l2t_clock_gate``, and the run of
+the check alone with sign-off 1.6d (at commit e643aae,
+``build/signoff/mut_bank``) cut all 48 of them out of the proof as empty
+boxes, as it does the SRAM. Its box file and the proof of mutant 119 read:
+
+::
+
+   mutants/boxes.v:72:  module sg13g2_slgcp_1(output wire GCLK, input wire CLK, input wire GATE, input wire SCE);
+   mutants/boxes.v:73:  endmodule
+   proofs/proof119.log: Output 0 of miter "proof_proof_miter" was asserted in frame 4.
+   proofs/proof119.log: Networks are not equivalent.
+
+With the gate cut out, a change that reaches only one lane's gate inputs
+is a difference in the proof, and the eight survivors below end the same way.
+That run caught the same 6 of 9 general and 8 of 13 control mutants as b7.
 
 Our own proof (``make lane-fault-proofs``) compares the bank's RTL with the
 changed copy at the 65 port bits and the SRAM pins, with the clock gates
