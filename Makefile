@@ -90,15 +90,13 @@ signoff:
 
 # PICTURES
 # The layout pictures of the README and the run records, drawn from each
-# level's final GDS with the kit's layer colours.
-KLAYOUT ?= klayout
-LAYER_COLOURS := $(PLATFORM)/sg13g2.lyp
+# level's final DEF with its cells coloured by unit. The top's fences are
+# read from its floorplan, since they are removed before repair.
 .PHONY: pictures
-pictures: $(TOP_FINAL).gds $(BANK_FINAL).gds
-	$(KLAYOUT) -zz -r scripts/render_layout.py -rd gds=$(TOP_FINAL).gds -rd png=doc/l2t_top.png \
-	    -rd width=1200 -rd lyp=$(LAYER_COLOURS)
-	$(KLAYOUT) -zz -r scripts/render_layout.py -rd gds=$(BANK_FINAL).gds -rd png=runs/l2t_bank.png \
-	    -rd width=700 -rd lyp=$(LAYER_COLOURS)
+pictures: $(TOP_FINAL).def $(BANK_FINAL).def
+	$(PYTHON) scripts/render_layout.py top $(TOP_FINAL).def --lef $(CELL_LEFS) --bank-def $(BANK_FINAL).def \
+	    --fences $(TOP_DIR)/1_floorplan.def --width 1200 --png doc/l2t_top.png
+	$(PYTHON) scripts/render_layout.py bank $(BANK_FINAL).def --lef $(CELL_LEFS) --width 700 --png runs/l2t_bank.png
 
 # HAND-OFF VIEWS
 # The top's GDS, the bank's abstract, every level's netlist, SPEF, Liberty
