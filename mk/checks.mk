@@ -114,3 +114,43 @@ figures-selftest:
 	grep -E '^channel u_bank0-u_bank1 +\| 20\.16 um .*\| PASS \|' $(FIGURES_SELFTEST_DIR)/good.txt
 	grep -E '^channel u_bank0-u_bank1 +\| 30\.16 um .*\| FAIL \|' $(FIGURES_SELFTEST_DIR)/moved_bank.txt
 	echo "figures self-test: a 30 um channel fails where the layout's 20 um one passes"
+
+# ANTENNAS ACROSS THE BANK EDGE
+# Sign-off reads the bank through its abstract, which has no antenna values,
+# and the kit's deck passes a gate whose net reaches a diode only through a
+# higher metal. A stricter copy of the kit's deck, made here at run time,
+# counts every metal of such a net without the diode and is run on the top's
+# final GDS. It takes about 13 minutes and is not part of make signoff.
+ANTENNA_DIR ?= $(BUILD)/antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= $(THREADS)
+KLAYOUT ?= klayout
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 4
+	mv $@.new $@
+
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(ANTENNA_DIR)/strict.drc $(TOP_FINAL).gds
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(TOP_FINAL).gds) -rd topcell=l2t_top \
+	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1
+	$(PYTHON) scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/summary.txt
+
+# The bad case is one inverter whose input carries 400 um of Metal2, a ratio
+# of about 830, which the strict deck must mark from Metal2 upwards.
+antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc
+	mkdir -p $(ANTENNA_DIR)/selftest
+	$(PYTHON) scripts/make_antenna_case.py --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    --gds $(ANTENNA_DIR)/selftest/antenna_case.gds
+	rm -f $(ANTENNA_DIR)/selftest/antenna.lyrdb
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_DIR))/selftest/antenna_case.gds \
+	    -rd topcell=antenna_case -rd report=$(abspath $(ANTENNA_DIR))/selftest/antenna.lyrdb \
+	    > $(ANTENNA_DIR)/selftest/antenna.log 2>&1
+	if $(PYTHON) scripts/antenna_report.py $(ANTENNA_DIR)/selftest/antenna.lyrdb > $(ANTENNA_DIR)/selftest/summary.txt; then \
+	    echo "the strict antenna deck passed a ratio of 830"; exit 1; fi
+	grep -q '^Ant.b_Metal2 *2$$' $(ANTENNA_DIR)/selftest/summary.txt
+	echo "antenna self-test: the strict deck marks the 400 um wire"
