@@ -674,6 +674,30 @@ workload keeps every bank and the snoop port busy each cycle and arms the
 injection in all four banks for a repair per lookup, so it looks up no set
 twice within three cycles (see `Protocol models`_).
 
+Power and drop are taken over the workload's steady window alone, the 3,000
+cycles (12,788.5 to 37,790.5 ns of the run) in which the bench measures a
+lookup rate of 100%. The reset, configuration, fill and quiet phases around it
+would lower the average by about 12%. The bank's figure is that of bank 0, and
+the top counts it for each of the four banks. Static drop is proportional to
+current, so at 1.25 times the power it is 1.25 times the measured drop. Inside
+a bank the rail is named VDD, and it is VDD_TAG at the top.
+
+=============================================  =========  =======  ========  =======
+drop in % of 1.2 V                             power mW   VDD      VDD_TAG   VSS
+=============================================  =========  =======  ========  =======
+bank, at the peak workload's power             37.66               0.037     0.032
+bank, at 1.25 times                            47.08               0.046     0.040
+top with four banks, at the peak power         171.54     0.509    0.196     0.578
+top with four banks, at 1.25 times             214.43     0.636    0.245     0.723
+both levels summed, at 1.25 times                         0.636    0.291     0.763
+=============================================  =========  =======  ========  =======
+
+Each level stays within its 0.8% share at the workload's power (1.0% at 1.25
+times), and the sum stays within 2% on every rail. The largest is the top's
+VSS, at 0.578% (0.723% at 1.25 times). The figures come from sign-off's power
+and ir checks on the routed layouts, in the runs pw_after_bank and pw_after_top
+(see the run record "Power and IR drop at the peak workload's window").
+
 Scan
 ~~~~
 

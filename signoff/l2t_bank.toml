@@ -82,3 +82,10 @@ reason = "scan flops are swapped in and the four chains stitched by location aft
 what = "constant_output"
 names = ["snp_rsp_data[7]"]
 reason = "bit 7 of a snoop response is the invalid-packet flag, which only the snoop unit sets, so a bank drives it 0"
+
+# PEAK WINDOW
+# Power is taken over the workload's steady window alone, because the
+# reset, fill and quiet phases around it would understate the peak.
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

@@ -58,3 +58,9 @@ reason = "asynchronous set of the loss flag, which closes the clamps without a c
 sources.VDD = [["TopMetal2", 600.00, 1111.28], ["TopMetal2", 1800.00, 1111.28], ["TopMetal2", 3000.00, 1111.28], ["TopMetal2", 4200.00, 1111.28], ["TopMetal2", 5400.00, 1111.28]]
 sources.VDD_TAG = [["TopMetal2", 600.00, 528.21], ["TopMetal2", 1800.00, 528.21], ["TopMetal2", 3000.00, 528.21], ["TopMetal2", 4200.00, 528.21], ["TopMetal2", 5400.00, 528.21]]
 sources.VSS = [["TopMetal2", 620.00, 558.21], ["TopMetal2", 620.00, 1141.28], ["TopMetal2", 1820.00, 558.21], ["TopMetal2", 1820.00, 1141.28], ["TopMetal2", 3020.00, 558.21], ["TopMetal2", 3020.00, 1141.28], ["TopMetal2", 4220.00, 558.21], ["TopMetal2", 4220.00, 1141.28], ["TopMetal2", 5420.00, 558.21], ["TopMetal2", 5420.00, 1141.28]]
+
+# PEAK WINDOW
+# Power is taken over the workload's steady window alone, because the
+# reset, fill and quiet phases around it would understate the peak.
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
