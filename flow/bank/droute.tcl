@@ -23,6 +23,7 @@ check_macros
 check_supplies
 
 # TIMING ON EXTRACTED WIRES
+source flow/common/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $::env(RESULTS)/9_droute.spef
 read_spef $::env(RESULTS)/9_droute.spef

@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED BANK
+source flow/common/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $::env(RESULTS)/10_eco_before.spef
 read_spef $::env(RESULTS)/10_eco_before.spef

@@ -14,6 +14,7 @@ check_macros
 check_supplies
 
 # TIMING ON EXTRACTED WIRES
+source flow/common/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef [file rootname $::env(FLOW_OUTPUT)].spef
 read_spef [file rootname $::env(FLOW_OUTPUT)].spef

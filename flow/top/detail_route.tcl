@@ -34,6 +34,7 @@ source flow/common/save_stage.tcl
 # TIMING ON EXTRACTED WIRES
 # The timer reads the extracted wires back from a SPEF, with the same
 # nominal values at every corner.
+source flow/common/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $::env(RESULTS)/reports/9_route.spef

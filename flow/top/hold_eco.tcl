@@ -42,6 +42,7 @@ puts "hold repair: $drc_count router violations, $antenna_count antenna violatio
 source flow/common/save_stage.tcl
 
 # TIMING ON EXTRACTED WIRES
+source flow/common/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $reports/10_hold_eco.spef

@@ -133,6 +133,7 @@ puts "CHECK PASS $mode: $count registers unclocked behind [dict size $held] cloc
 # TIMING AT EACH CORNER
 # On the extracted final layout, read back from a SPEF with the same nominal
 # values at every corner.
+source flow/common/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $::env(RESULTS)/reports/${mode}.spef

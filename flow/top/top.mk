@@ -11,7 +11,7 @@ TOP_FLOW_SDC := constraints/l2t_top.flow.sdc
 TOP_SDC_FILES := constraints/l2t_top.common.sdc constraints/l2t_top.func.sdc constraints/l2t_top.func_iso.sdc \
                  constraints/l2t_top.scan_shift.sdc constraints/l2t_top.flow.sdc
 TOP_NETLIST ?= $(TOP_DIR)/synth/l2t_top.v
-TOP_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/common/save_stage.tcl flow/common/checks.tcl \
+TOP_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/common/save_stage.tcl flow/common/checks.tcl flow/common/via_resistance.tcl \
               flow/top/settings.mk
 
 # The bank is a hard macro here: synthesis and layout read its abstract and
