@@ -1,18 +1,20 @@
 # FLAT TIMING
-# The top and the four banks are linked as one netlist, with the top's
-# extraction and each bank's SPEF under its instance, in one session a mode
-# and corner. The inputs are read where they are and never rebuilt here, so
-# make the bank and the top first.
+# The top and the four banks are linked as one netlist, in one session a mode
+# and corner. Each level's parasitics are sign-off's own extraction of its
+# final layout, with the corner's capacitance scale and the technology's via
+# resistance, read under each bank's instance. The inputs are read where they
+# are and never rebuilt here, so run both sign-offs first.
 FLAT_DIR ?= $(BUILD)/flat_timing
 FLAT_MODES := func func_iso scan_shift
 FLAT_CORNERS := slow fast
 FLAT_TOP_NETLIST ?= $(BUILD)/l2t_top/final/l2t_top.v
-FLAT_TOP_DB ?= $(BUILD)/l2t_top/final/l2t_top.odb
 FLAT_BANK_NETLIST ?= $(BUILD)/l2t_bank/final/l2t_bank.v
-FLAT_BANK_VIEWS ?= $(BUILD)/l2t_bank/views
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/l2t_top/parasitics
+FLAT_BANK_PARASITICS ?= $(BUILD)/signoff/l2t_bank/parasitics
+FLAT_SPEF_slow := slow_1p08V_125C.spef
+FLAT_SPEF_fast := fast_1p32V_m40C.spef
 FLAT_SDC_PREFIX ?= constraints/l2t_top
-FLAT_ENV = FLAT_LEFS="$(CELL_LEFS)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
-           FLAT_TOP_SPEF=$(FLAT_DIR)/l2t_top.spef
+FLAT_ENV = FLAT_LEFS="$(CELL_LEFS)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST)
 
 # A report passes with the parasitics of every loaded driver, setup and hold
 # paths under their headings, no violated path, and a summary line whose
@@ -29,15 +31,14 @@ FLAT_CHECK = awk '/^SETUP PATHS$$/ { section = "setup" } /^HOLD PATHS$$/ { secti
 .PHONY: flat-timing
 flat-timing:
 	mkdir -p $(FLAT_DIR)/logs
-	rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/summary.txt $(FLAT_DIR)/l2t_top.spef
-	FLAT_STEP=extract FLAT_LEFS="$(CELL_LEFS) $(FLAT_BANK_VIEWS)/l2t_bank.lef" FLAT_TOP_DB=$(FLAT_TOP_DB) \
-	FLAT_OUTPUT=$(FLAT_DIR)/l2t_top.spef $(call LAYOUT_STAGE,scripts/flat_timing.tcl,$(FLAT_DIR)/logs/extract.log) > /dev/null
+	rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/summary.txt
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
 	        libraries=$$(if [ $$corner = slow ]; then echo "$(SLOW_LIBS)"; else echo "$(FAST_LIBS)"; fi); \
-	        $(FLAT_ENV) FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libraries" \
-	        FLAT_BANK_SPEF=$(FLAT_BANK_VIEWS)/l2t_bank_$$corner.spef FLAT_SDC=$(FLAT_SDC_PREFIX).$$mode.sdc \
-	        FLAT_OUTPUT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
+	        spef=$$(if [ $$corner = slow ]; then echo $(FLAT_SPEF_slow); else echo $(FLAT_SPEF_fast); fi); \
+	        $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libraries" \
+	        FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$spef FLAT_BANK_SPEF=$(FLAT_BANK_PARASITICS)/$$spef \
+	        FLAT_SDC=$(FLAT_SDC_PREFIX).$$mode.sdc FLAT_OUTPUT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
 	        $(call LAYOUT_STAGE,scripts/flat_timing.tcl,$(FLAT_DIR)/logs/$${mode}_$$corner.log) > /dev/null \
 	            || echo "FAIL $(FLAT_DIR)/$${mode}_$$corner.rpt: the session failed, see $(FLAT_DIR)/logs/$${mode}_$$corner.log" >> $(FLAT_DIR)/summary.txt; \
 	    done; \

@@ -1,22 +1,9 @@
-set step $::env(FLAT_STEP)
 set output $::env(FLAT_OUTPUT)
 
 # LIBRARIES AND LAYERS
 read_lef $::env(TECH_LEF)
 foreach lef $::env(FLAT_LEFS) {
     read_lef $lef
-}
-
-# TOP EXTRACTION
-# The top's final stage keeps no SPEF, so the top is extracted here from its
-# final database with the platform's rules. The rules hold one process model,
-# so both corners read the same nominal wires.
-if {$step eq "extract"} {
-    read_db $::env(FLAT_TOP_DB)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-    write_spef $output
-    exit
 }
 
 foreach liberty $::env(FLAT_LIBS) {
