@@ -64,3 +64,9 @@ was rebuilt from a clean clone at 0066a4e (t5), with the bank of b4:
      - -0.013
      - +3.776
      - +0.083
+
+Up to t6 the top's SPEF for flat timing was extracted in the flat session
+itself, with the via resistance of the platform's estimate settings and at
+nominal capacitance, which read the top's worst path 0.7 ns optimistic. From
+4ca26aa both levels' parasitics are sign-off's own extraction of each corner.
+The record "Worst paths and the bank's timing views" gives the comparison.
