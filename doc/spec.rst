@@ -554,12 +554,12 @@ Top area
 =============  ===========  ============  ===============  =========
 region         area (um2)   placed cells  cell area (um2)  density
 =============  ===========  ============  ===============  =========
-north strip    798,000      7,872         153,900          19%
-west end       301,600      1,092         27,800           9%
-south strip    342,000      631           15,710           5%
+north strip    798,000      7,934         153,320          19%
+west end       301,600      1,072         27,740           9%
+south strip    342,000      583           14,420           4%
 =============  ===========  ============  ===============  =========
 
-Synthesis gives the top 5,217 cells of its own (117,350 um2), 1,712 of them
+Synthesis gives the top 5,209 cells of its own (117,270 um2), 1,712 of them
 flops, besides the four banks, so the block has about 71,600 cells in all.
 Placement (``make top-place``) adds buffers on the wires along the 6 mm
 strips, and the table counts the placed cells without taps.
@@ -687,16 +687,16 @@ drop in % of 1.2 V                             power mW   VDD      VDD_TAG   VSS
 =============================================  =========  =======  ========  =======
 bank, at the peak workload's power             37.66               0.037     0.032
 bank, at 1.25 times                            47.08               0.046     0.040
-top with four banks, at the peak power         171.54     0.509    0.196     0.578
-top with four banks, at 1.25 times             214.43     0.636    0.245     0.723
-both levels summed, at 1.25 times                         0.636    0.291     0.763
+top with four banks, at the peak power         171.26     0.467    0.196     0.580
+top with four banks, at 1.25 times             214.08     0.583    0.245     0.725
+both levels summed, at 1.25 times                         0.583    0.291     0.766
 =============================================  =========  =======  ========  =======
 
 Each level stays within its 0.8% share at the workload's power (1.0% at 1.25
 times), and the sum stays within 2% on every rail. The largest is the top's
-VSS, at 0.578% (0.723% at 1.25 times). The figures come from sign-off's power
-and ir checks on the routed layouts, in the runs pw_after_bank and pw_after_top
-(see the run record "Power and IR drop at the peak workload's window").
+VSS, at 0.580% (0.725% at 1.25 times). The figures come from sign-off's power
+and ir checks in the whole run r8 at commit 4ca26aa (see the run record
+"Power and IR drop at the peak workload's window").
 
 Scan
 ~~~~

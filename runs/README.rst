@@ -156,7 +156,7 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
    * - t7
      - l2t_top
      - 29143d8
-     - sign-off of the t6 layout with the resultport run and the FIFO depth check; still running when these figures were written
+     - sign-off of the t6 layout with the resultport run; stopped unfinished when its machine was replaced, no result kept
      - n/a
      - n/a
      - n/a
@@ -164,6 +164,72 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - n/a
      - n/a
      - 5,217 synthesized
+   * - b8
+     - l2t_bank
+     - 2b3d551
+     - whole sign-off from a clean clone, with the outline goal (same layout as b7)
+     - +0.404 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 21 (global route)
+     - 0
+     - 269,226
+     - 16,594 synthesized
+   * - t8
+     - l2t_top
+     - 2b3d551
+     - whole sign-off from a clean clone; stopped in DRC once the bank's views were found wrong
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,217 synthesized
+   * - t9
+     - l2t_top
+     - cbdb845 with the corrected bank views
+     - routed, sign-off timing alone (paths_top_rebuilt)
+     - +0.571 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - t10
+     - l2t_top
+     - afd9cd4
+     - routed, via resistance restored in every extraction, sign-off timing alone (via_top)
+     - +0.571 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 1 (global route)
+     - n/a
+     - n/a
+     - 5,209 synthesized
+   * - b9
+     - l2t_bank
+     - 4ca26aa
+     - whole run r8 from a clean clone (same layout as b7)
+     - +0.404 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 21 (global route)
+     - 0
+     - 269,226
+     - 16,594 synthesized
+   * - t11
+     - l2t_top
+     - 4ca26aa
+     - whole run r8 from a clean clone (same layout as t10)
+     - +0.571 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 1 (global route)
+     - 0
+     - 226,348
+     - 5,209 synthesized
 
 Records:
 
@@ -173,20 +239,28 @@ Records:
 - ``top_ir.rst``: static drop on the top's VDD, a tap placement that made it
   worse, and the channel straps that brought it from 1.136% to 0.45% (t4).
 - ``flat_timing.rst``: the flat hold miss of t4 in shift and its repair (t5).
-- ``bank_mutants.rst``: the bank's surviving mutants, the proofs that eight
-  of them change no bank port, and the bank's own bench that caught the ninth.
-- ``signoff.csv``: the figures recorded with ``--record``, the bank's by b7
-  and the top's by t6, which later runs are compared with.
-- ``l2t_bank.png``: the routed bank of b3 (signal metal and the top rails).
+- ``bank_mutants.rst``: the bank's surviving mutants, what sign-off's proof
+  does with the lanes' clock gates, the proofs that eight of them change no
+  bank port, and the bank's own bench that caught the ninth.
+- ``peak_power.rst``: power and IR drop over the workload's steady window.
+- ``worst_paths.rst``: the worst path of each level and mode, the bank's
+  timing views against flat timing, and the extraction fix (t9, t10).
+- ``top_antenna.rst``: the strict antenna deck on the top's final GDS.
+- ``whole_run.rst``: the whole run r8 (b9, t11) with its report excerpts.
+- ``signoff.csv``: the figures recorded with ``--record`` by b9 and t11,
+  which later runs are compared with.
+- ``l2t_bank.png``: the routed bank of b9, cells coloured by lane, the output
+  voter and the clock tree, with the SRAMs outlined and the TopMetal1 straps.
 
-Sign-off verdicts: b6 and b7 ended SIGNOFF OPEN, with 27 checks passed and
-only the mutants open (the ``tool:`` row of ``signoff/pending``). t6 ended
-SIGNOFF OPEN, with 29 checks passed and only levels open, since the bank's
-run is not PASS. In the same ``make signoff`` all eight steps passed: the
-netlist runs, the review runs, flat timing and the figures. t7 had passed
-every check it had finished (lock to power) when this table was written.
-Earlier, b3 ended SIGNOFF FAIL on mutants, gatesim and record, and t3 on ir
-(VDD), levels and record. Excerpt of b7:
+Sign-off verdicts: b9 ended SIGNOFF OPEN, with 28 checks passed and only the
+mutants open (the ``tool:`` row of ``signoff/pending``). t11 ended SIGNOFF
+OPEN, with 29 checks passed and only levels open, since the bank's run is not
+PASS. In the same ``make signoff`` all nine steps passed: the netlist runs,
+the review runs, the lane-fault proofs, flat timing and the figures (see
+``whole_run.rst``). b8 gave the same verdict as b9. Earlier, b6 and b7 ended
+OPEN on mutants with 27 checks passed, before the outline goal, and t6 OPEN on
+levels; b3 ended SIGNOFF FAIL on mutants, gatesim and record, and t3 on ir
+(VDD), levels and record. Excerpt of b9:
 
 ::
 
@@ -194,12 +268,13 @@ Earlier, b3 ended SIGNOFF FAIL on mutants, gatesim and record, and t3 on ir
    PASS  bench        14 of 14 items passed
    PASS  gatesim      22 of 22 items passed
    PASS  drc          3 of 3 items passed
+   PASS  goals        1 of 1 items passed
    OPEN  mutants      0 of 2 items passed
            fail all: 66.667 % (at least 85), 6 of 9 caught
            fail control: 61.538 % (at least 70), 8 of 13 caught
-   SIGNOFF OPEN l2t_bank (not signed off): 27 passed; open: mutants
+   SIGNOFF OPEN l2t_bank (not signed off): 28 passed; open: mutants
 
-Excerpt of t6:
+Excerpt of t11:
 
 ::
 
@@ -208,5 +283,6 @@ Excerpt of t6:
    PASS  ir           3 of 3 items passed
    PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
    OPEN  levels       0 of 1 items passed
    SIGNOFF OPEN l2t_top (not signed off): 29 passed; open: levels

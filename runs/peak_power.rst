@@ -133,3 +133,27 @@ Not checked
 - No whole sign-off was run with the window. runs/signoff.csv still holds the
   whole-run power (bank 33.18 mW, top 150.82 mW), which the record check will
   find more than 2% below the new figures.
+
+In the whole run
+----------------
+
+The extraction fix of afd9cd4 changed the top's hold repair, so the top's
+layout in the whole run r8 (commit 4ca26aa, ``make signoff`` from a clean
+clone) differs a little from the one above. The bank's layout and figures are
+unchanged. The windowed figures of r8, which the specification and the README
+quote:
+
+=====================================  =========  =======  ========  =======
+r8, drop in % of 1.2 V                 power mW   VDD      VDD_TAG   VSS
+=====================================  =========  =======  ========  =======
+bank                                   37.66               0.037     0.032
+top with four banks                    171.26     0.467    0.196     0.580
+both levels summed, at 1.25 times                 0.583    0.291     0.766
+=====================================  =========  =======  ========  =======
+
+::
+
+   drop/VDD: 0.4665 % (at most 0.8), 5.6 mV at g_core[2].u_core_port.head_payload_q[27]$_DFF_P_ (3728.21, 1152.41)
+   drop/VDD_TAG: 0.19575 % (at most 0.8), 2.35 mV at u_bank3 (5273.46, 550.779)
+   drop/VSS: 0.58008 % (at most 0.8), 6.96 mV at clkbuf_6_0_0__00302_ (3084.44, 75.902)
+   IR drop VSS at 1.25 x workload power | 0.766% (bank VSS 0.032%, top VSS 0.580%) | at most 2.0% | PASS

@@ -11,77 +11,102 @@ the data-array command ports, the scrub and invalidation walker, the power
 sequencer and the isolation clamps. The banks sit on the board-switched rail
 VDD_TAG and the top on VDD.
 
-![Routed top level](doc/l2t_top.png)
+![Routed top level, 6000 x 1200 um: the four banks with their SRAMs, the top's cells coloured by unit in the west end and the north and south strips, the floorplan fences dashed, and the VDD, VDD_TAG and VSS rails (TopMetal2, with TopMetal1 paler)](doc/l2t_top.png)
 
 ## Targets and results
 
-Figures are from whole sign-off runs from one clean clone. t6 is the top and
-b6 the bank in one `make signoff` at commit f648704, with flat timing, the
-netlist runs and the figures that sign-off does not measure. b7 is the bank's
-sign-off again at 29143d8, on the same layout, with the bank's own bench and
-the resultport run added to the bench and the RTL of freeze. The top's run at
-29143d8 (t7) was still running when this page was written. See
-`runs/README.rst` for every run and `runs/signoff.csv` for the recorded
-figures.
+Every figure below is from the whole run r8: one `make signoff` from a clean
+clone at commit 4ca26aa, in which b9 is the bank's sign-off and t11 the
+top's, followed by the netlist runs, the review runs, the lane-fault proofs,
+flat timing and the figures that sign-off does not measure
+(`runs/whole_run.rst`). See `runs/README.rst` for every run and
+`runs/signoff.csv` for the recorded figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +0.404 ns, top +0.182 ns, flat +0.735 ns | b7, t6, flat |
-| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.096 ns, top +0.108 ns, flat +0.059 ns | b7, t6, flat |
-| modes | func, func_iso, scan_shift | all three timed at slow, typical and fast, 69 slack items | t6 |
-| scan shift clock | 25 MHz | timed in scan_shift at every corner | t6 |
-| scan chains | full scan, no chain across levels | 4 per bank (438 flops each), 4 in the top, shifted through all 20 on the routed netlists | netlist-sims |
-| throughput | one lookup a bank a cycle (99.5%) | 100.00% (uniform random traffic 66.1%) | b7 bench |
-| snoop latency | at most 8 cycles | 8 | b7 bench |
-| same-set lookup sees the previous cycle's write | exact | `forward` and `cases` pass | b7 bench |
-| I/O budgets (core 3.3, data array 3.8, snoop 4.5 ns) | from the mean clock arrival | sdc, constrained and slack pass | t6 |
-| outline | 5:1, banks in a row, channels <= 25 um | 6000 x 1200 um, channels 20.16 um | figures |
-| bank utilization | 53% | 54.1% | figures |
-| cells | about 71,000 | 71,593 synthesized (4 x 16,594 in the banks, 5,217 in the top) | b7, t6 |
-| routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | b6, t6 |
-| static IR drop at 1.25x peak power | 2% a rail summed over the levels | VDD 0.561%, VDD_TAG 0.258%, VSS 0.628% | figures |
-| static IR drop, level share | 0.8% a level | bank 0.034%; top VDD 0.449%, VDD_TAG 0.172%, VSS 0.473% | b6, t6 |
-| DRC, LVS | clean | clean at both levels | b6, t6 |
-| power-cycle simulation on the netlist | no output unknown, responses as the model | passes on the routed netlists: 6,600 flops, 192 latches and 12 SRAMs forced unknown in each off period, 203 snoop responses against the model | netlist-sims |
+| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +0.404 ns, top +0.571 ns, flat +0.377 ns | b9, t11, r8 flat |
+| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.096 ns, top +0.123 ns, flat +0.060 ns | b9, t11, r8 flat |
+| modes | func, func_iso, scan_shift | all three timed at slow, typical and fast, 69 slack items | t11 |
+| scan shift clock | 25 MHz | timed in scan_shift at every corner | t11 |
+| scan chains | full scan, no chain across levels | 4 per bank (412 or 413 flops each), 4 in the top, shifted through all 20 on the routed netlists | r8 netlist runs |
+| throughput | one lookup a bank a cycle (99.5%) | 100.00% (uniform random traffic 66.1%) | b9 bench |
+| snoop latency | at most 8 cycles | 8 | b9 bench |
+| same-set lookup sees the previous cycle's write | exact | `forward` and `cases` pass | b9 bench |
+| I/O budgets (core 3.3, data array 3.8, snoop 4.5 ns) | from the mean clock arrival | sdc, constrained and slack pass | t11 |
+| outline | 5:1, banks in a row, channels <= 25 um | 6000 x 1200 um, channels 20.16 um | r8 figures |
+| outline goals | bank <= 1,372,000 um2, top <= 7,200,000 um2 | 1,344,300 and 7,200,000 um2 | b9, t11 goals |
+| bank utilization, cells and SRAMs over the core area | 53% within 2 points | 53.2% placed, 54.1% routed | placement check, r8 figures |
+| cells | about 71,000 | 71,585 synthesized (4 x 16,594 in the banks, 5,209 in the top) | b9, t11 |
+| routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | b9, t11 |
+| power at the peak workload's steady window | none stated | bank 37.66 mW, top with four banks 171.26 mW | b9, t11 |
+| static IR drop at 1.25x peak power | 2% a rail summed over the levels | VDD 0.583%, VDD_TAG 0.291%, VSS 0.766% | r8 figures |
+| static IR drop, level share at peak power | 0.8% a level | bank VDD 0.037%, VSS 0.032%; top VDD 0.467%, VDD_TAG 0.196%, VSS 0.580% | b9, t11 |
+| DRC, LVS | clean | clean at both levels | b9, t11 |
+| antennas across the bank edge | kit's antenna ratios (200, up to 220 may stand) | no marker in a stricter copy of the kit's deck on the top's GDS | r8 GDS, `make antenna-strict` |
+| power-cycle simulation on the netlist | no output unknown, responses as the model | passes on the routed netlists: 6,600 flops, 192 latches and 12 SRAMs forced unknown in each off period | r8 netlist runs |
+
+Power and drop count the workload's 3,000-cycle steady window alone, in which
+every bank and the snoop port are busy each cycle with a repair per lookup
+(`runs/peak_power.rst`). Flat timing reads both levels' sign-off parasitics
+with the kit's cell Liberty (revision 0.1.4), where sign-off reads the
+platform's copy (0.1.3), so flat setup lies 0.19 ns below the top's own
+figure. The worst paths of each level and mode are in `runs/worst_paths.rst`.
 
 ## Status
 
-Not signed off. The bank's runs b6 and b7 end SIGNOFF OPEN on its mutants alone,
-and the top's run t6 ends SIGNOFF OPEN on levels alone, which waits for the bank's PASS.
+Not signed off. The bank's run b9 ends SIGNOFF OPEN on its mutants alone, and
+the top's run t11 ends SIGNOFF OPEN on levels alone, which waits for the
+bank's PASS. This is the expected end state while the mutant row stays open.
 
 Closed:
 
-- The bank passes every check of sign-off but mutants (b7: 27 passed).
-- The top passes every check but levels, which waits for the bank's PASS
-  (t6: 29 passed), DRC and LVS among them.
-- IR drop on every rail, after VDD straps were added in the bank channels
-  (`runs/top_ir.rst`).
-- Flat timing across the hierarchy in every mode at slow and fast, after an
-  input hold margin in the top's layout (`runs/flat_timing.rst`).
-- The directed runs of the review table: a request in the last RUN cycle
-  before DRAIN (R15) and one core streaming to one bank while its result
-  port drains the others (R3, bank rate 75.00% of cycles against 74.62%).
+- The bank passes every check of sign-off but mutants (b9: 28 passed), the
+  outline goal and the locked limits among them.
+- The top passes every check but levels (t11: 29 passed), DRC, LVS and the
+  outline goal among them.
+- The bank's timing views: each corner's view is extracted with the
+  technology's via resistance and sign-off's corner capacitance scale. Before,
+  its arcs were up to 0.275 ns optimistic at slow (`runs/worst_paths.rst`).
+- Flat timing across the hierarchy in every mode at slow and fast, on
+  sign-off's own parasitics of both levels.
+- IR drop at the peak workload's window, every rail within its share.
+- Antennas on nets across the bank edge, with the strict deck on the top's
+  final GDS (`runs/top_antenna.rst`).
 - The netlist runs (scan shift through 20 chains, power cycles, unknown
   values after reset), the review runs (`make review-sims`: upset reload,
   torn capture with SDF, queue depths 4, 8 and 12) and the lane-fault proofs,
   each with a self-test that fails on a bad copy. `make ci` passes from a
-  clean clone with an empty home folder in 17 minutes at 7b2b559, on a
-  machine shared with two sign-off runs (11 minutes alone at f648704).
+  clean clone with an empty home folder in 9 minutes at 4ca26aa.
 - RTL, testbench and reference model, two Murphi models (`make model`), and
   every row of the review table (`doc/design_review.rst`).
 
 Open (each sign-off row is in `signoff/pending`):
 
-- Bank mutants, a `tool:` row. Sign-off's proof observes the enables of each
-  lane's clock gates, so faults in one lane that the vote hides at every bank
-  port survive: 6 of 9 general and 8 of 13 control mutants are caught, against
-  85% and 70%. `make lane-fault-proofs` stands in: it proves the eight
-  remaining survivors equal to the bank at its ports and SRAM pins
+- Bank mutants, a `tool:` row. Sign-off's help says its proof cuts out
+  latches and instances, clock gates aside, but the run cuts the lanes'
+  clock-gate cell `sg13g2_slgcp_1` out as an empty box, like the SRAM. A
+  fault in one lane that the vote hides at every bank port then survives:
+  6 of 9 general and 8 of 13 control mutants are caught, against 85% and
+  70%. `make lane-fault-proofs` stands in: it proves the eight remaining
+  survivors equal to the bank at its ports and SRAM pins
   (`runs/bank_mutants.rst`). The bank's own bench, which caught the ninth,
   counts in sign-off as an extra bench, which a release run does not allow.
 - The top's check of levels, until the bank's run says PASS.
-- The top's whole run on the final bench (t7) had not finished when this page
-  was written; t6 ran on the bench before the resultport run.
+
+Known weaknesses, found by reading the layouts and reports:
+
+- The three lanes of a bank are placed intermixed (`runs/l2t_bank.png`), so
+  flops of two lanes can sit side by side. One particle that upsets adjacent
+  cells could then defeat the vote. Lane regions in the bank's floorplan
+  would keep the lanes apart, at some cost on the S2 loop and the voters.
+- The layout flow and flat timing read the kit's cell Liberty, revision
+  0.1.4, while sign-off reads the platform's copy, 0.1.3. On the top's worst
+  path the newer library costs 0.23 ns, and both pass.
+- The top's 5% cell derates also act on the bank views' clock-to-output arcs,
+  which already hold the bank's own derates, so outputs of a bank read up
+  to about 0.2 ns pessimistic at the top.
+- Power is at the typical corner without glitches, and the top counts every
+  bank at bank 0's power.
 
 ## RTL freeze
 
@@ -119,7 +144,8 @@ is IHP SG13G2 under `$PDK_ROOT`.
 | `make signoff` | rebuilds both levels from a clean checkout to GDS and runs sign-off and the project's own checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make review-sims`, `make lane-faults` | the review runs and the lane-fault proofs with the bank's bench; each has a `-selftest` target that must fail on a bad input |
-| `make pictures` | the layout pictures of this page and of `runs/`, from the final GDS |
+| `make antenna-strict` | the stricter antenna deck on the top's final GDS (about 11 minutes; `-selftest` on a bad case) |
+| `make pictures` | the layout pictures of this page and of `runs/`, from the final DEF |
 | `make bank-final`, `make top-final` | GDS of one level |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF |
 
