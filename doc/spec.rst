@@ -454,11 +454,14 @@ copy    lane  orientation  origin (um)       pin edge
   357.255 um right of copy 0's and 357.255 um left of copy 1's. The two pin
   rows face each other across a 520.46 um band.
 - Every SRAM has a 10 um placement halo.
-- Placement regions: the capture registers and port-B drivers in rows along
-  each pin edge, within 100 um of the pins; the S2 logic of all three lanes
-  in the middle of the band; the queue entries in the two areas beside copy 2,
-  under the bank's north pins; the output voters along the north edge and,
-  for the command, beside the gap.
+- The bank has no placement regions. Timing-driven global placement at a
+  target density of 0.60, about twice the cells' share of the free area,
+  gathers the cells near their SRAM pins and ports. The capture registers
+  end up along the pin edges and the three lanes' logic shares the band
+  between the pin rows, so cells of different lanes sit side by side.
+  Separate lane regions would keep one particle from upsetting two lanes'
+  flops at once, at some cost on the S2 loop and the voters. The layout
+  does not have them yet.
 
 Pins
 ~~~~
