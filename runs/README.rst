@@ -230,6 +230,17 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 226,348
      - 5,209 synthesized
+   * - b10
+     - l2t_bank
+     - 4ca26aa with lane regions, not committed
+     - lane regions; stopped at global route with congestion
+     - +0.411 (after the tree)
+     - 0
+     - +0.103 (after the tree)
+     - 67,446 (global route)
+     - n/a
+     - n/a
+     - 16,594 synthesized
 
 Records:
 
@@ -247,6 +258,8 @@ Records:
   timing views against flat timing, and the extraction fix (t9, t10).
 - ``top_antenna.rst``: the strict antenna deck on the top's final GDS.
 - ``whole_run.rst``: the whole run r8 (b9, t11) with its report excerpts.
+- ``bank_lane_regions.rst``: a lane region each in the bank (b10), which
+  doubled the wire length and overflowed global routing.
 - ``signoff.csv``: the figures recorded with ``--record`` by b9 and t11,
   which later runs are compared with.
 - ``l2t_bank.png``: the routed bank of b9, cells coloured by lane, the output

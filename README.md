@@ -97,8 +97,10 @@ Known weaknesses, found by reading the layouts and reports:
 
 - The three lanes of a bank are placed intermixed (`runs/l2t_bank.png`), so
   flops of two lanes can sit side by side. One particle that upsets adjacent
-  cells could then defeat the vote. Lane regions in the bank's floorplan
-  would keep the lanes apart, at some cost on the S2 loop and the voters.
+  cells could then defeat the vote. One region a lane doubled the wire
+  length and overflowed the bank's global routing, since every register
+  feeds a voter in each lane (`runs/bank_lane_regions.rst`). A finer
+  interleave with gaps between the lanes has not been tried.
 - The layout flow and flat timing read the kit's cell Liberty, revision
   0.1.4, while sign-off reads the platform's copy, 0.1.3. On the top's worst
   path the newer library costs 0.23 ns, and both pass.
