@@ -112,6 +112,20 @@ bank-check-floorplan: $(BANK_DIR)/6_detail.odb
 	$(BANK_CHECK_FLOORPLAN) --def $(BANK_DIR)/6_detail.def > $(BANK_DIR)/reports/check_floorplan.rpt || { cat $(BANK_DIR)/reports/check_floorplan.rpt; exit 1; }
 	cat $(BANK_DIR)/reports/check_floorplan.rpt
 
+# LANE SPACING
+# The three copies of every lane register should lie apart, so that one
+# particle cannot upset two of them. The present layout fails this check, so
+# it is in neither CI nor the sign-off run.
+BANK_CHECK_LANE_SPACING = $(PYTHON) scripts/check_lane_spacing.py --lef $(TECH_LEF) $(CELL_LEFS) \
+    --min-spacing $(BANK_LANE_MIN_SPACING)
+
+.PHONY: bank-check-lane-spacing bank-check-lane-spacing-final
+bank-check-lane-spacing: $(BANK_DIR)/6_detail.odb
+	$(BANK_CHECK_LANE_SPACING) --def $(BANK_DIR)/6_detail.def | tee $(BANK_DIR)/reports/lane_spacing.rpt
+
+bank-check-lane-spacing-final: $(BANK_DIR)/final/l2t_bank.gds
+	$(BANK_CHECK_LANE_SPACING) --def $(BANK_DIR)/final/l2t_bank.def | tee $(BANK_DIR)/reports/lane_spacing_final.rpt
+
 # EQUIVALENCE
 # The stitched netlist is proved against the RTL with scan_en held low and
 # without the scan outputs, which the RTL ties low.
