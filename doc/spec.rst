@@ -458,10 +458,11 @@ copy    lane  orientation  origin (um)       pin edge
   target density of 0.60, about twice the cells' share of the free area,
   gathers the cells near their SRAM pins and ports. The capture registers
   end up along the pin edges and the three lanes' logic shares the band
-  between the pin rows, so cells of different lanes sit side by side.
-  Separate lane regions would keep one particle from upsetting two lanes'
-  flops at once, at some cost on the S2 loop and the voters. The layout
-  does not have them yet.
+  between the pin rows, so cells of different lanes sit side by side, and
+  the three copies of a register often abut, since they feed the same
+  voters. The copies of each register should lie at least 10 um apart
+  (``make bank-check-lane-spacing``), so that one particle cannot upset two
+  of them. The present layout does not meet this.
 
 Pins
 ~~~~

@@ -241,6 +241,28 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - n/a
      - n/a
      - 16,594 synthesized
+   * - b11
+     - l2t_bank
+     - 5374b80 with lane columns, not committed
+     - routed, sign-off timing alone; register copies at least 15.36 um apart
+     - +0.297 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 575 (global route)
+     - 0 (router)
+     - n/a
+     - 16,594 synthesized
+   * - t12
+     - l2t_top
+     - 5374b80 on the b11 views, not committed
+     - routed, sign-off timing alone, setup margins 0.1 and 0.35 ns
+     - +0.001 to +0.133 (sign-off), -0.090 flat
+     - 0
+     - +0.121 (sign-off)
+     - 0 (0.6 ns margin: 1)
+     - 0 (router)
+     - n/a
+     - n/a
 
 Records:
 
@@ -258,8 +280,9 @@ Records:
   timing views against flat timing, and the extraction fix (t9, t10).
 - ``top_antenna.rst``: the strict antenna deck on the top's final GDS.
 - ``whole_run.rst``: the whole run r8 (b9, t11) with its report excerpts.
-- ``bank_lane_regions.rst``: a lane region each in the bank (b10), which
-  doubled the wire length and overflowed global routing.
+- ``bank_lane_separation.rst``: the spacing of the lanes' register copies, a
+  lane region each (b10), which overflowed global routing, and lane columns
+  for the registers (b11, t12), which left the top without margin.
 - ``signoff.csv``: the figures recorded with ``--record`` by b9 and t11,
   which later runs are compared with.
 - ``l2t_bank.png``: the routed bank of b9, cells coloured by lane, the output

@@ -95,12 +95,15 @@ Open (each sign-off row is in `signoff/pending`):
 
 Known weaknesses, found by reading the layouts and reports:
 
-- The three lanes of a bank are placed intermixed (`runs/l2t_bank.png`), so
-  flops of two lanes can sit side by side. One particle that upsets adjacent
-  cells could then defeat the vote. One region a lane doubled the wire
-  length and overflowed the bank's global routing, since every register
-  feeds a voter in each lane (`runs/bank_lane_regions.rst`). A finer
-  interleave with gaps between the lanes has not been tried.
+- The three copies of a lane register are not held apart. Placement pulls
+  them together, since they feed the same voters, and in b9 367 of the 550
+  registers have two copies within 10 um (179 abutting), so one particle
+  that upsets adjacent cells could defeat the vote. `make
+  bank-check-lane-spacing` measures it and fails, and is in neither CI nor
+  the sign-off run. Lane columns for the registers held every copy 15 um
+  apart and routed, but left the top's two cross-die paths without margin
+  (flat -0.090 ns), so they are not in the flow yet
+  (`runs/bank_lane_separation.rst`).
 - The layout flow and flat timing read the kit's cell Liberty, revision
   0.1.4, while sign-off reads the platform's copy, 0.1.3. On the top's worst
   path the newer library costs 0.23 ns, and both pass.
