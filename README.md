@@ -80,7 +80,8 @@ Closed:
 - RTL, testbench and reference model, two Murphi models (`make model`), and
   every row of the review table (`doc/design_review.rst`).
 
-Open (each sign-off row is in `signoff/pending`):
+Open (each sign-off row is in `signoff/pending`, and the lane spacing is a
+check of the project's own):
 
 - Bank mutants, a `tool:` row. Sign-off's help says its proof cuts out
   latches and instances, clock gates aside, but the run cuts the lanes'
@@ -92,18 +93,18 @@ Open (each sign-off row is in `signoff/pending`):
   (`runs/bank_mutants.rst`). The bank's own bench, which caught the ninth,
   counts in sign-off as an extra bench, which a release run does not allow.
 - The top's check of levels, until the bank's run says PASS.
-
-Known weaknesses, found by reading the layouts and reports:
-
 - The three copies of a lane register are not held apart. Placement pulls
   them together, since they feed the same voters, and in b9 367 of the 550
   registers have two copies within 10 um (179 abutting), so one particle
   that upsets adjacent cells could defeat the vote. `make
   bank-check-lane-spacing` measures it and fails, and is in neither CI nor
-  the sign-off run. Lane columns for the registers held every copy 15 um
+  the sign-off run, so no sign-off row holds it. Lane columns for the registers held every copy 15 um
   apart and routed, but left the top's two cross-die paths without margin
   (flat -0.090 ns), so they are not in the flow yet
   (`runs/bank_lane_separation.rst`).
+
+Known weaknesses, found by reading the layouts and reports:
+
 - The layout flow and flat timing read the kit's cell Liberty, revision
   0.1.4, while sign-off reads the platform's copy, 0.1.3. On the top's worst
   path the newer library costs 0.23 ns, and both pass.
@@ -149,6 +150,7 @@ is IHP SG13G2 under `$PDK_ROOT`.
 | `make signoff` | rebuilds both levels from a clean checkout to GDS and runs sign-off and the project's own checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make review-sims`, `make lane-faults` | the review runs and the lane-fault proofs with the bank's bench; each has a `-selftest` target that must fail on a bad input |
+| `make bank-check-lane-spacing` | the spacing of the three copies of every lane register in the placed bank (fails on the present layout) |
 | `make antenna-strict` | the stricter antenna deck on the top's final GDS (about 11 minutes; `-selftest` on a bad case) |
 | `make pictures` | the layout pictures of this page and of `runs/`, from the final DEF |
 | `make bank-final`, `make top-final` | GDS of one level |
