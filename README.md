@@ -98,10 +98,10 @@ check of the project's own):
   registers have two copies within 10 um (179 abutting), so one particle
   that upsets adjacent cells could defeat the vote. `make
   bank-check-lane-spacing` measures it and fails, and is in neither CI nor
-  the sign-off run, so no sign-off row holds it. Lane columns for the registers held every copy 15 um
-  apart and routed, but left the top's two cross-die paths without margin
-  (flat -0.090 ns), so they are not in the flow yet
-  (`runs/bank_lane_separation.rst`).
+  the sign-off run, so no sign-off row holds it. Lane columns for the
+  registers held every copy 15 um apart and routed, but left the top's two
+  cross-die paths without margin (flat -0.090 ns), so they are not in the
+  flow yet (`runs/bank_lane_separation.rst`).
 
 Known weaknesses, found by reading the layouts and reports:
 
