@@ -99,8 +99,7 @@ pin             frequency              notes
 
 - There are 20 scan chains. ``scan_in[4b+3:4b]`` and ``scan_out[4b+3:4b]`` are
   bank b's four chains, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the
-  top's four. A bank chain holds 438 flops and a top chain about 413
-  (estimate).
+  top's four. A bank chain holds 412 or 413 flops and a top chain 428.
 - ``scan_out`` is 0 outside test mode.
 - Scanning the banks needs VDD_TAG on. The test controller must hold
   ``test_mode`` high for the whole test and hold ``tag_pwr_good`` high.

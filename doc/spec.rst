@@ -708,11 +708,12 @@ Scan
 =======  ======  ======================  ======================  ============
 level    chains  inputs                  flops                   per chain
 =======  ======  ======================  ======================  ============
-bank b   4       ``scan_in[4b+3:4b]``    1,752                   438
-top      4       ``scan_in[19:16]``      about 1,650 (estimate)  about 413
+bank b   4       ``scan_in[4b+3:4b]``    1,650                   412 or 413
+top      4       ``scan_in[19:16]``      1,712                   428
 =======  ======  ======================  ======================  ============
 
-A shift of 438 flops at 25 MHz takes 17.5 us. No chain leaves its level, so
+The counts are those of the layout at QUEUE_DEPTH 7. A shift of the longest
+chain, 428 flops, at 25 MHz takes 17.1 us. No chain leaves its level, so
 no chain crosses between the domains. The bank chains reach ``scan_out``
 through the clamps, which ``test_mode`` holds open. The loss flag is clocked
 by the fall of ``tag_pwr_good`` in functional mode and by the scan clock in
