@@ -332,7 +332,7 @@ Throughput
   traffic at saturation a head that waits for a busy bank blocks the requests
   behind it, which holds the crossbar near 65% of its peak (an estimate from
   the known result for a 4x4 switch with in-order inputs, 65.5%). The
-  testbench's uniform run measures it as ``uniform_lookup_rate_pct``.
+  testbench's uniform run measures it as ``uniform_lookup_rate_pct``, 66.1%.
 
 Latency
 ~~~~~~~
@@ -642,8 +642,12 @@ of both ways, the choice between the ways' outcomes, the next-word
 multiplexer and the register's load multiplexer. Each way's next state is
 worked out beside the tag compare, which then only selects, and the per-copy
 write compare is outside the loop. That is about 14 gate levels, which at
-about 0.25 ns a level at the slow corner is about 3.5 ns (an estimate). The path from the capture registers adds up to 1 mm of
-wire to the voters of the other lanes, about 0.3 ns, and the read vote.
+about 0.25 ns a level at the slow corner is about 3.5 ns (an estimate). The
+path from the capture registers adds up to 1 mm of wire to the voters of the
+other lanes, about 0.3 ns, and the read vote. In the layout the loop has
+1.15 ns of slack at the slow corner, over 17 stages, and the read into the
+capture registers 0.73 ns (run record "Worst paths and the bank's timing
+views").
 
 Long wires
 ~~~~~~~~~~
