@@ -5,7 +5,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's timing view is written without these drivers, because the chip
+# times its own drivers into the block's pins.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -6,7 +6,7 @@ BANK_RTL ?= rtl/l2t_pkg.sv rtl/l2t_bank_pkg.sv rtl/l2t_sram.sv rtl/l2t_clock_gat
 BANK_SDC := constraints/l2t_bank.func.sdc
 BANK_SDC_FILES := constraints/l2t_bank.common.sdc constraints/l2t_bank.func.sdc constraints/l2t_bank.scan_shift.sdc
 BANK_NETLIST := $(BANK_DIR)/synth/l2t_bank.v
-BANK_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/common/save_stage.tcl flow/common/checks.tcl flow/common/via_resistance.tcl \
+BANK_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/common/save_stage.tcl flow/common/checks.tcl flow/common/via_resistance.tcl flow/common/corner_spef.tcl \
                $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(PLATFORM)/setRC.tcl
 
 # Settings that every layout stage reads
