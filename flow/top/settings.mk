@@ -18,10 +18,12 @@ TOP_CORE_PORT_ROWS := 10
 TOP_BANK_BAND_ROWS := 12
 
 # POWER GRID
-# Supply taps along the long axis, as fractions of the die width, and the
-# offset of each VSS tap from its VDD and VDD_TAG taps, in um
+# Supply taps along the long axis, as fractions of the die width, the offset
+# of each VSS tap from its VDD and VDD_TAG taps, and the side of each tap's
+# supply pin in the abstract, in um
 TOP_TAP_FRACTIONS := 0.1 0.3 0.5 0.7 0.9
 TOP_VSS_TAP_OFFSET := 20
+TOP_TAP_SIZE := 10
 # TopMetal1 straps of the strips and the west end: pitch and offset in um.
 # Each strap's via stacks down to the rails take Metal3 and Metal5 tracks
 # from every wire that crosses it, and the crossbar's buses cross all of them

@@ -11,7 +11,7 @@ TOP_FLOW_SDC := constraints/l2t_top.flow.sdc
 TOP_SDC_FILES := constraints/l2t_top.common.sdc constraints/l2t_top.func.sdc constraints/l2t_top.func_iso.sdc \
                  constraints/l2t_top.scan_shift.sdc constraints/l2t_top.flow.sdc
 TOP_NETLIST ?= $(TOP_DIR)/synth/l2t_top.v
-TOP_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/common/save_stage.tcl flow/common/checks.tcl flow/common/via_resistance.tcl \
+TOP_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/common/save_stage.tcl flow/common/checks.tcl flow/common/via_resistance.tcl flow/common/corner_spef.tcl \
               flow/top/settings.mk
 
 # The bank is a hard macro here: synthesis and layout read its abstract and
@@ -239,9 +239,60 @@ $(TOP_VIEWS)/l2t_top_%.spef: $(TOP_SIGNOFF_DIR)/parasitics/%.spef
 	mkdir -p $(TOP_VIEWS)
 	cp $< $@
 
+# Each corner's timing view comes from a session with that corner alone, on
+# the functional constraints. The slow session also writes the abstract, with
+# the supply pins at the taps.
+TOP_VIEW_CORNERS := slow typ fast
+
+.PRECIOUS: $(TOP_DIR)/stamps/view_%
+$(TOP_DIR)/stamps/view_%: $(TOP_FINAL).odb $(TOP_DIR)/power_sources.toml FORCE
+	$(call stamp,$(TOP_FINAL).odb $(TOP_DIR)/power_sources.toml flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS))
+
+$(TOP_VIEWS)/l2t_top_%.lib: $(TOP_DIR)/stamps/view_%
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_ENV) FLOW_SDC=constraints/l2t_top.func.sdc LIBRARY_CORNERS=$* TOP_VIEWS=$(TOP_VIEWS) \
+	TOP_POWER_SOURCES=$(TOP_DIR)/power_sources.toml TOP_TAP_SIZE=$(TOP_TAP_SIZE) FLOW_INPUT=$(TOP_FINAL).odb \
+	$(call LAYOUT_STAGE,flow/top/views.tcl,$(TOP_DIR)/logs/views_$*.log) > /dev/null
+
+$(TOP_VIEWS)/l2t_top.lef: $(TOP_VIEWS)/l2t_top_slow.lib
+
+# The views against the layout: each corner's view in a one-instance wrapper
+# and the layout flat with sign-off's parasitics, with the same clock, zero
+# port delays and the functional case analysis, compared port by port.
+TOP_VIEW_COMPARE := $(BUILD)/view_compare
+TOP_COMPARE_CORNERS := slow fast
+TOP_COMPARE_SPEF_slow := slow_1p08V_125C
+TOP_COMPARE_SPEF_fast := fast_1p32V_m40C
+TOP_COMPARE_LIBS_slow = $(SLOW_LIBS) $(TOP_BANK_LIB)
+TOP_COMPARE_LIBS_fast = $(TOP_FAST_LIBS) $(TOP_BANK_FAST_LIB)
+
+.PHONY: top-view-compare
+top-view-compare: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).lib) $(TOP_FINAL).v
+	mkdir -p $(TOP_VIEW_COMPARE)
+	$(PYTHON) scripts/view_wrapper.py $(TOP_FINAL).v --module l2t_top --output $(TOP_VIEW_COMPARE)/l2t_top_wrapper.v
+	for corner in $(TOP_COMPARE_CORNERS); do \
+	    COMPARE_STEP=view COMPARE_CORNER=$$corner COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/view_$$corner.txt \
+	    COMPARE_LEFS=$(TOP_VIEWS)/l2t_top.lef COMPARE_LIBS=$(TOP_VIEWS)/l2t_top_$$corner.lib \
+	    COMPARE_NETLIST=$(TOP_VIEW_COMPARE)/l2t_top_wrapper.v COMPARE_TOP=l2t_top_wrapper \
+	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/view_$$corner.log) > /dev/null; \
+	done
+	COMPARE_STEP=layout COMPARE_CORNER=slow COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_slow.txt \
+	COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_slow)" COMPARE_NETLIST=$(TOP_FINAL).v \
+	COMPARE_TOP=l2t_top COMPARE_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_slow).spef \
+	$(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_slow.log) > /dev/null
+	COMPARE_STEP=layout COMPARE_CORNER=fast COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_fast.txt \
+	COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_fast)" COMPARE_NETLIST=$(TOP_FINAL).v \
+	COMPARE_TOP=l2t_top COMPARE_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_fast).spef \
+	$(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_fast.log) > /dev/null
+	for corner in $(TOP_COMPARE_CORNERS); do \
+	    $(PYTHON) scripts/compare_views.py $(TOP_VIEW_COMPARE)/view_$$corner.txt $(TOP_VIEW_COMPARE)/layout_$$corner.txt \
+	        --label $$corner || exit 1; \
+	done | tee $(TOP_VIEW_COMPARE)/summary.txt
+
 .PHONY: top-views
 top-views: $(TOP_FINAL).gds $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/l2t_top.$(mode).sdc) \
-           $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).spef)
+           $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).spef) \
+           $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).lib) $(TOP_VIEWS)/l2t_top.lef
 
 # SIGN-OFF
 # The whole run of the top's configuration on the final DEF and GDS. It reads
