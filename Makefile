@@ -99,17 +99,23 @@ pictures: $(TOP_FINAL).def $(BANK_FINAL).def
 	$(PYTHON) scripts/render_layout.py bank $(BANK_FINAL).def --lef $(CELL_LEFS) --width 700 --png runs/l2t_bank.png
 
 # HAND-OFF VIEWS
-# The top's GDS, the bank's abstract, every level's netlist, SPEF, Liberty
-# views and SDC by mode, and the power intent, gathered in one folder.
+# The top's full GDS, abstract, Liberty by corner, netlist, SPEF by corner and
+# SDC by mode as written on the final layout, the bank's abstract, Liberty,
+# netlist and SPEF, and the power intent, with a manifest that names the
+# commit and the run. The raw constraints source the sign-off's helper, so
+# only the written SDC goes out.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN ?= local
 .PHONY: handoff
 handoff: bank-views top-views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_VIEWS)/*.spef $(TOP_VIEWS)/*.sdc $(HANDOFF)/
+	cp $(TOP_FINAL).gds $(TOP_VIEWS)/l2t_top.lef $(TOP_VIEWS)/l2t_top_*.lib $(TOP_FINAL).v $(HANDOFF)/
+	cp $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).spef) $(HANDOFF)/
+	cp $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/l2t_top.$(mode).sdc) $(HANDOFF)/
 	cp $(BANK_VIEWS)/l2t_bank.lef $(BANK_VIEWS)/l2t_bank.v $(BANK_VIEWS)/*.lib $(BANK_VIEWS)/*.spef $(HANDOFF)/
-	cp $(BANK_FINAL).gds $(HANDOFF)/
-	cp constraints/l2t_bank.*.sdc constraints/l2t_top.*.sdc upf/l2t.upf $(HANDOFF)/
-	ls $(HANDOFF)
+	cp upf/l2t.upf $(HANDOFF)/
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run $(HANDOFF_RUN)
 
 # CI
 # The benches and constraints of every level, the bank's flow through
