@@ -2,169 +2,571 @@ Integration notes
 =================
 
 vikingite-l2t is delivered as the hardened block ``l2t_top``, 6,000 x 1,200 um,
-which contains four placements of the hardened bank ``l2t_bank``. It sits
-between the four cores (north edge) and the four L2 data arrays (south edge),
-with the system bus snoop port, the power board and test on the west edge.
-Ports and fields are given in ``doc/interface.rst``, and the structure and
-timing behind them in ``doc/spec.rst``.
+which holds four placements of the hardened bank ``l2t_bank``. It sits between
+the four cores on its north edge and the four L2 data arrays on its south edge,
+with the system bus snoop port, the power board and test on its west edge. The
+ports and their fields are given in the Interface, and the structure and timing
+behind them in the Specification.
+
+Every layout and sign-off figure below comes from the whole run r8, one ``make
+signoff`` from a clean clone at commit 4ca26aa (run record "Whole run r8 at
+4ca26aa"), in which b9 is the bank's sign-off and t11 the top's. The design has
+not changed since. Build files named below are those of r8 under ``build/``.
+The block is not signed off, and `Open items`_ says why.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 6,000
+     - 0 to 1,200
+   * - rows
+     - 20.16 to 5,979.84
+     - 22.68 to 1,179.36
+   * - bank b (``u_bank0`` to ``u_bank3``)
+     - from 300 + 1,420.32 b, 1,400.16 wide
+     - 83.16 to 1,043.28
+   * - channels between banks
+     - 20.16 wide
+     - 83.16 to 1,043.28
+   * - west end
+     - up to 300
+     - every row
+   * - north strip
+     - east of the west end
+     - 1,043.28 to 1,179.36
+   * - south strip
+     - east of the west end
+     - 22.68 to 83.16
+
+The positions are those of r8's final DEF (``build/l2t_top/final/l2t_top.def``).
+The top's cells sit in the west end and the two strips, and the channels hold
+none. The last bank ends at x = 5,961.12.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - position (um)
+   * - north
+     - ``core0_*``
+     - 63
+     - Metal2
+     - x = 1,050.24 to 1,199.04
+   * - north
+     - ``core1_*``
+     - 63
+     - Metal2
+     - x = 2,471.04 to 2,619.84
+   * - north
+     - ``core2_*``
+     - 63
+     - Metal2
+     - x = 3,642.24 to 3,791.04
+   * - north
+     - ``core3_*``
+     - 63
+     - Metal2
+     - x = 5,063.04 to 5,211.84
+   * - north
+     - ``clk``
+     - 1
+     - Metal2
+     - x = 3,000.00
+   * - south
+     - ``darray0_cmd_*``
+     - 17
+     - Metal2
+     - x = 1,043.04 to 1,081.44
+   * - south
+     - ``darray1_cmd_*``
+     - 17
+     - Metal2
+     - x = 2,454.24 to 2,492.64
+   * - south
+     - ``darray2_cmd_*``
+     - 17
+     - Metal2
+     - x = 3,783.84 to 3,829.44
+   * - south
+     - ``darray3_cmd_*``
+     - 17
+     - Metal2
+     - x = 5,161.44 to 5,216.64
+   * - west
+     - ``snoop_req_*``, ``snoop_rsp_*``
+     - 55
+     - Metal3
+     - y = 1,003.38 to 1,152.48
+   * - west
+     - ``scan_en``, ``rst_n``, ``scan_clk``, ``tag_pwr_good``,
+       ``tag_pwr_off_ack``, ``tag_pwr_off_req``, ``test_mode``
+     - 7
+     - Metal3
+     - y = 667.38 to 679.98, in this order from the south
+   * - west
+     - ``scan_out[19:0]``, ``scan_in[15:0]``
+     - 36
+     - Metal3
+     - y = 465.78 to 539.28
+   * - west
+     - ``scan_in[19:16]``
+     - 4
+     - Metal3
+     - y = 100.38 to 106.68
+   * - east
+     - none
+     - 0
+     -
+     -
+
+That is 253 pins on the north edge, 68 on the south and 102 on the west, as
+r8's final DEF places them. Each core's group sits on the north edge above its
+own bank, and each command port on the south edge under its own bank. North
+and south pins are 0.2 x 0.72 um (``clk`` 0.2 x 1.0 um) at the die edge, 2.4 um
+apart within a group. West pins
+are 0.72 x 0.2 um, 2.1 um apart. ``clk`` is fixed at the middle of the north
+edge, and the flow places the others within their groups.
+
+Routing over the block
+----------------------
+
+The top routes its signals on Metal2 to Metal5 and the bank on Metal2 to
+Metal4. Neither routes a signal on Metal1, TopMetal1 or TopMetal2 (the
+``wire_length_*_um`` figures of r8 in ``build/signoff/l2t_top/report.json``
+and ``build/signoff/l2t_bank/report.json``). The top's final DEF shows these
+layers in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - over the banks
+     - over the strips, the west end and the channels
+   * - Metal1
+     - the bank's cell rails
+     - the top's cell rails, no signal
+   * - Metal2 to Metal4
+     - the bank's signals
+     - the top's signals (117, 750 and 154 mm of wire), and the via stacks
+       from the rails to TopMetal1
+   * - Metal5
+     - the bank's grid straps
+     - the top's signals (924 mm), most of them along the north strip
+   * - TopMetal1
+     - the bank's grid straps, which are its supply pins
+     - the top's VDD and VSS straps, 4 um wide and each every 151.2 um in
+       the strips, four across the west end, and a 7 um VDD strap in each
+       channel and east of bank 3
+   * - TopMetal2
+     - the top's straps
+     - the top's straps
+
+The top routes no signal over a bank, and its wires in the channels are almost
+all on Metal4.
+
+TopMetal2 carries 39 straps, each 10 um wide, from x = 20.16 to 5,979.84. Over
+the bank row VDD_TAG, VSS and VDD repeat every 87.81 um, 11 straps each. The
+south strip holds one VDD and VSS pair and the north strip two. TopMetal2 is
+clear only below y = 25.68 um, above y = 1,146.28 um, within 20.16 um of the
+east and west edges, and in the 12 to 26.5 um gaps between straps.
+
+No layer is therefore free over the block, and the abstract obstructs every
+layer over the whole outline. The chip should route nothing across it. We have
+not checked chip wires in the TopMetal2 gaps against the straps.
 
 Supplies
 --------
 
-=========  ======  ==========================================  ===============
-supply     volts   feeds                                       switched
-=========  ======  ==========================================  ===============
-VDD        1.2     the top: crossbar, snoop unit, walker,      never
-                   sequencer, clamps
-VDD_TAG    1.2     the four banks and their twelve SRAMs       by the power
-                                                               board
-VSS        0       both, one net joined in metal               never
-=========  ======  ==========================================  ===============
+.. list-table::
+   :header-rows: 1
 
-- VDD and VDD_TAG each enter at five TopMetal2 taps at x = 600, 1,800, 3,000,
-  4,200 and 5,400 um, with a VSS tap beside each. The chip grid must connect
-  at every tap.
-- The block's own static drop is at most 1.6% of 1.2 V on each rail at the
-  peak workload's power, so the chip grid must deliver the taps within the
-  rest of the chip's budget.
+   * - supply
+     - volts
+     - feeds
+     - switched
+   * - VDD
+     - 1.2
+     - the top: crossbar, snoop unit, walker, sequencer, clamps
+     - never
+   * - VDD_TAG
+     - 1.2
+     - the four banks and their twelve SRAMs
+     - by the power board
+   * - VSS
+     - 0
+     - both, one net joined in metal
+     - never
+
 - The block contains no power switch, no isolation cell, no level shifter and
   no retention. The board switches VDD_TAG. The block isolates the domain with
-  clamps written in its RTL, and ``upf/l2t.upf`` states the supplies, the
-  domains PD_TOP and PD_TAG and the isolation strategies that name those
-  clamps.
+  clamps written in its RTL, and the UPF states the supplies, the domains
+  PD_TOP and PD_TAG and the isolation strategies that name those clamps.
 - The contents of the banks are lost when VDD_TAG is off. The block
   invalidates every set itself before it serves requests again.
+
+Supply taps
+~~~~~~~~~~~
+
+Each rail enters at points on its own TopMetal2 straps, given in the top's
+sign-off configuration (``[power]`` sources). The chip grid must connect at
+every tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - taps on TopMetal2, x (um)
+     - y (um)
+   * - VDD
+     - 600, 1,800, 3,000, 4,200, 5,400
+     - 1,111.28
+   * - VDD_TAG
+     - 600, 1,800, 3,000, 4,200, 5,400
+     - 528.21
+   * - VSS
+     - 620, 1,820, 3,020, 4,220, 5,420
+     - 558.21 and 1,141.28
+
+Current at the taps
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off measured 171.26 mW over the peak workload's steady window, the 3,000
+cycles in which every bank and the snoop port are busy each cycle with a
+repair per lookup (r8 t11, ``build/signoff/l2t_top/report.json``, ``power_mw``).
+Of this, 150.64 mW is the four banks (``macro_power_mw``, 37.66 mW each from
+b9) on VDD_TAG, and 20.62 mW the top's cells on VDD. The current of a rail is
+its power over 1.2 V, as the static analysis draws it.
+
+======== ========== ============== ==================
+rail     power mW   current mA     at 1.25 times, mA
+======== ========== ============== ==================
+VDD      20.62      17.18          21.48
+VDD_TAG  150.64     125.54         156.92
+VSS      171.26     142.72         178.40
+======== ========== ============== ==================
+
+The share of each tap, in mA at the measured power, is the sum of the branch
+currents that leave it in the solver's output (``build/signoff/l2t_top/ir/``,
+``VDD.current.csv``, ``VDD_TAG.current.csv`` and ``VSS.current.csv``). The taps
+of one rail add up to the rail's current.
+
+=================  ======  ======  ======  ======  ======
+tap x (um)         600     1,800   3,000   4,200   5,400
+=================  ======  ======  ======  ======  ======
+VDD                3.55    3.88    4.04    3.39    2.32
+VDD_TAG            23.87   22.88   23.63   26.31   28.84
+VSS, y = 558.21    26.06   21.82   21.92   26.11   29.62
+VSS, y = 1,141.28  4.16    3.31    3.62    3.23    2.87
+=================  ======  ======  ======  ======  ======
+
+(VSS taps sit 20 um east of the x given.)
+
+These currents are estimates. They are averages over the window, not
+instantaneous peaks, and they come from power at the typical corner alone,
+from a simulation without cell delays that leaves glitches out. The split
+between taps holds every tap at the ideal rail voltage, and a chip grid with
+its own resistance will share the current differently.
+
+IR drop left to the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Specification ("IR drop") allows 2% of 1.2 V on each rail at 1.25 times
+the peak workload's power, with the drops of all levels added. The block's own
+drops at 1.25 times, bank and top summed, are those of r8's figures
+(``build/figures/figures.txt``). The rest is left to the chip grid, from its
+supply to the taps, at the currents above times 1.25.
+
+========  ==================  =====  ====================  =====
+rail      block at 1.25x, %   mV     left to the chip, %   mV
+========  ==================  =====  ====================  =====
+VDD       0.583               7.00   1.417                 17.0
+VDD_TAG   0.291               3.49   1.709                 20.5
+VSS       0.766               9.19   1.234                 14.8
+========  ==================  =====  ====================  =====
+
+The block's figures are static drops with every tap held at the ideal rail
+voltage. They rest on typical power, and on the SRAM's abstract, since the
+drop inside each SRAM is not counted. They are estimates too. The taps are
+points on the block's own straps, which run the whole length of the block.
+Sign-off counts the drop along the straps from each tap, but not the drop of
+any current that the chip brings along them from the block's east and west
+ends.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - edge and place
+     - use
+   * - ``clk``
+     - 120 MHz (8.333 ns)
+     - north, x = 3,000.00
+     - functional clock
+   * - ``scan_clk``
+     - 25 MHz (40 ns)
+     - west, y = 671.58
+     - scan shift clock, asynchronous to ``clk``
+
+A clock mux at the north centre, selected by ``test_mode``, drives the top's
+tree and the four domain clock gates, which drive the banks' own trees. The
+chip's tree must balance the block's insertion delay, the mean clock arrival
+at the block's port registers (midway between early and late) measured from
+the pin:
+
+=============  ===========  ========  ============  ========
+clock          mode         slow ns   typical ns    fast ns
+=============  ===========  ========  ============  ========
+``clk``        func         3.294     2.091         1.418
+``clk``        func_iso     3.296     2.090         1.416
+``scan_clk``   scan_shift   4.437     2.764         1.825
+=============  ===========  ========  ============  ========
+
+These are r8 t11's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures in
+``build/signoff/l2t_top/report.json``. Its ``clock_latency_ns``, 4.437 ns, is
+the largest of them, that of ``scan_clk`` at slow. The port registers spread
+at most 0.243 ns (slow), 0.151 ns (typical) and 0.086 ns (fast) about the
+mean, in every mode (``clocks`` check, ``port_skew`` items), and sign-off has
+already timed that spread inside the block.
+
+The insertion delay changes by 1.9 ns between the fast and slow corners, and the
+chip's tree to the registers that meet the block's ports must track it. Any
+skew between those registers and the block's mean arrival comes out of the
+port budgets below.
+
+Port timing
+-----------
+
+The budgets are the time that the chip may use outside the block. They count
+from the mean clock arrival at the block's port registers
+(Specification, "Budgets", "Ports"), and every port has a register at the
+block boundary. Sign-off timed them in r8 with 5% OCV derates, 0.25 ns setup
+and 0.05 ns hold uncertainty, inputs driven by an ``sg13g2_buf_4`` and outputs
+into 10 fF, at the slow, typical and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func and func_iso, ns
+     - scan_shift, ns
+   * - ``core<c>_req_valid``, ``core<c>_req_data``
+     - 3.3 in
+     - 10 in
+   * - ``core<c>_req_ready``, ``core<c>_rsp_*``
+     - 3.3 out
+     - 10 out
+   * - ``snoop_req_valid``, ``snoop_req_data``
+     - 4.5 in
+     - 10 in
+   * - ``snoop_req_ready``, ``snoop_rsp_*``
+     - 4.5 out
+     - 10 out
+   * - ``darray<b>_cmd_*``
+     - 3.8 out
+     - 10 out
+   * - ``tag_pwr_off_ack``
+     - 3.3 out
+     - 10 out
+   * - ``scan_in``, ``scan_out``
+     - 3.3 in and out (idle)
+     - 10 in and out
+   * - ``rst_n``
+     - at most 4.0 from the pin, no hold check
+     - at most 20.0 from the pin, no hold check
+   * - ``tag_pwr_good``, ``tag_pwr_off_req``
+     - at most 4.0 from the pin, no hold check
+     - at most 4.0 from the pin, no hold check
+   * - ``test_mode``, ``scan_en``
+     - constant, not timed
+     - constant, not timed
+
+In func and func_iso the reference is the mean arrival of ``clk``, in
+scan_shift that of ``scan_clk``. Every synchronous port has a hold budget of
+0 ns. The constraints are those of each mode
+(``constraints/l2t_top.<mode>.sdc``), and ``make handoff`` writes them with
+their reference resolved on the final layout.
+
+``tag_pwr_off_ack`` comes from a register on ``clk``, and the board may read it
+without a clock. No mode times a scan capture (``test_mode`` high with
+``scan_en`` low). ``test_mode`` and ``scan_en`` should change only while the
+clocks are stopped, since no path from them is timed.
+
+The Liberty views hold no OCV derate. A chip that applies its own 5% cell
+derate to the block's arcs reads the outputs as sign-off does. Without one,
+outputs read up to 0.25 ns optimistic at slow and 0.10 ns at fast (run record
+"Top: timing views against the layout").
+
+Resets
+------
+
+- ``rst_n`` is low-active and asserts asynchronously. It must be low for at
+  least 4 ``clk`` cycles with ``clk`` running (Specification, "Block reset
+  minimum length"). The release is synchronized by two flops in the west end.
+- After the release the block waits for ``tag_pwr_good``, then resets and
+  invalidates the banks, and only then opens the core ports.
+  ``snoop_req_ready`` rises at the third ``clk`` edge after ``rst_n`` rises,
+  and until the core ports open every snoop is answered with the miss code.
+- The banks' resets are the domain reset, which the power sequencer drives
+  and the chip never sees. It is held from the 13th cycle of ISOLATE to the
+  end of RESET, and RESET holds it for RESET_CYCLES = 16 cycles with the rail
+  up and the domain clock running (Specification, "Domain reset minimum
+  length").
+- In test mode ``rst_n`` drives every internal reset directly, the bank
+  resets among them.
 
 Power-board handshake
 ---------------------
 
-===================  =====  =================================================
-pin                  dir    use
-===================  =====  =================================================
-``tag_pwr_good``     in     VDD_TAG is within its operating range
-``tag_pwr_off_req``  in     level, the board asks for a planned power-down
-``tag_pwr_off_ack``  out    the domain is safe to switch off
-===================  =====  =================================================
+.. list-table::
+   :header-rows: 1
 
-Both inputs are asynchronous and are synchronized inside the block.
+   * - pin
+     - dir
+     - use
+   * - ``tag_pwr_good``
+     - in
+     - VDD_TAG is within its operating range
+   * - ``tag_pwr_off_req``
+     - in
+     - level, the board asks for a planned power-down
+   * - ``tag_pwr_off_ack``
+     - out
+     - the domain is safe to switch off
+
+Both inputs are asynchronous and pass two-flop synchronizers in the west end.
 
 Planned power-down and restore:
 
 1. The board raises ``tag_pwr_off_req`` and holds it.
 2. The block stops accepting core requests, completes those it has, writes
-   back every modified line through the data-array command ports, isolates
-   and resets the banks and raises ``tag_pwr_off_ack``. This takes about
-   1,100 cycles without snoops and up to about 2,100 under a continuous snoop
-   stream (estimates).
+   back every modified line through the data-array command ports, closes the
+   clamps, resets the banks and raises ``tag_pwr_off_ack``. Without snoops
+   the flush walk alone takes 1,024 cycles, and under a continuous snoop
+   stream up to about 2,048 (Specification, "FLUSH"). In r8's bench
+   (t11, ``build/signoff/l2t_top/bench``, runs ``powerdown``, ``loss`` and
+   ``resets``) six power-downs took 1,061 to 1,589 cycles from the request to
+   the acknowledge, the longest with 3,966 write-backs and 416 snoop hits.
 3. The board may switch VDD_TAG off only while ``tag_pwr_off_ack`` is high. It
    lowers ``tag_pwr_good`` when the rail leaves its range, and the block
    lowers the acknowledge.
 4. The board lowers ``tag_pwr_off_req`` no later than it raises
    ``tag_pwr_good`` again. A request still high when the block returns to
-   RUN starts a new power-down.
-5. After ``tag_pwr_good`` has been high for 16 cycles the block resets and
-   invalidates the banks and returns to RUN, about 560 cycles (4.7 us) later.
+   RUN starts a new power-down. The board may also withdraw the request while
+   the acknowledge is high without switching the rail, and the block then
+   restores the domain in the same way.
+5. Once the synchronized ``tag_pwr_good`` has been high for 16 cycles, the
+   block holds the banks in reset for 16 cycles, runs the invalidate walk in
+   INIT, about 530 cycles, and returns to RUN (Specification, "Power
+   sequence"). With the two synchronizer cycles that adds up to about 560
+   cycles (4.7 us) from the rise of ``tag_pwr_good``.
 
-``tag_pwr_good`` must be driven from a filtered rail monitor. Any fall outside
-the planned sequence is taken as an unplanned loss of the rail, such as a
-latch-up: the block closes its clamps at once without a clock, drops the core
-requests in flight, sets the lost-contents flag and restores the domain when
-``tag_pwr_good`` returns. A short low pulse is handled the same way.
+The Specification gives no shortest off time, and the sequencer needs none.
+How long the rail must stay off to clear a latch-up is for the board to set.
 
-Reset
------
+Outputs while the domain is isolated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_n`` is low-active and asserts asynchronously. It must be low for at
-  least 4 ``clk`` cycles with ``clk`` running. The release is synchronized
-  inside the block.
-- After the release the block waits for ``tag_pwr_good``, resets and
-  invalidates the banks and only then opens the core ports, about 560 cycles
-  after ``tag_pwr_good`` is high. ``snoop_req_ready`` rises at the third
-  ``clk`` edge after ``rst_n`` rises, and until the core ports open every
-  snoop is answered with the miss code.
-- In test mode ``rst_n`` drives every internal reset directly.
+From ISOLATE until RUN the ports read as follows (Specification, "Ports
+during reset" and "Clamps"):
 
-Clocks and scan
----------------
+.. list-table::
+   :header-rows: 1
 
-==============  =====================  ==========================================
-pin             frequency              notes
-==============  =====================  ==========================================
-``clk``         120 MHz                north edge, x = 3,000 um
-``scan_clk``    25 MHz                 west edge; asynchronous to ``clk``
-``test_mode``   static                 selects ``scan_clk``, opens the clamps,
-                                       takes the resets from the ``rst_n`` pin
-``scan_en``     scan                   shift enable
-==============  =====================  ==========================================
+   * - port
+     - value
+   * - ``core<c>_req_ready``
+     - low, from DRAIN on
+   * - ``core<c>_rsp_valid``, ``core<c>_rsp_data``
+     - 0
+   * - ``darray<b>_cmd_valid``, ``darray<b>_cmd_data``
+     - 0
+   * - ``snoop_req_ready``
+     - accepts packets
+   * - ``snoop_rsp_*``
+     - every packet is answered 8 cycles after acceptance. A snoop accepted
+       from ISOLATE on gets the miss code 0x00 without a lookup, an invalid
+       packet 0x80, and configuration packets are answered as in RUN
+   * - ``tag_pwr_off_ack``
+     - high in OFF only
+   * - ``scan_out``
+     - 0 outside test mode
 
-- There are 20 scan chains. ``scan_in[4b+3:4b]`` and ``scan_out[4b+3:4b]`` are
-  bank b's four chains, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the
-  top's four. A bank chain holds 412 or 413 flops and a top chain 428.
-- ``scan_out`` is 0 outside test mode.
-- Scanning the banks needs VDD_TAG on. The test controller must hold
-  ``test_mode`` high for the whole test and hold ``tag_pwr_good`` high.
-- The modes are ``func``, ``func_iso`` (domain isolated) and ``scan_shift``,
-  with the clocks named ``clk`` and ``scan_clk`` in the SDC.
+Inside the block every bank output passes an AND gate to 0, except the bank's
+idle flag, which an OR gate holds at 1. The clamped snoop response of a bank is
+therefore the miss code. ``test_mode`` holds every clamp open.
 
-Port timing
------------
+Unplanned loss
+~~~~~~~~~~~~~~
 
-The budgets are the time that the chip may use outside the block, counted from
-the mean clock arrival at the block's port registers. Every port of the block
-has a register at its boundary.
+Any fall of ``tag_pwr_good`` outside the planned sequence is taken as a loss
+of the rail, such as a latch-up. It sets the loss flag without a clock, which
+closes the clamps at once. The block then drops the core requests in flight,
+sets the lost-contents flag (SEQ_STATUS bit 3) and restores the domain when
+``tag_pwr_good`` returns. A short low pulse is handled the same way, and
+``tag_pwr_good`` should therefore come from a filtered rail monitor.
 
-====================================================  ===========  ===========
-ports                                                 input (ns)   output (ns)
-====================================================  ===========  ===========
-``core<c>_req_*``, ``core<c>_rsp_*``                  3.3          3.3
-``darray<b>_cmd_*``                                   none         3.8
-``snoop_req_*``, ``snoop_rsp_*``                      4.5          4.5
-``rst_n``, ``tag_pwr_good``, ``tag_pwr_off_req``      async        none
-``tag_pwr_off_ack``                                   none         async
-====================================================  ===========  ===========
+After a loss in RUN, DRAIN, FLUSH, ISOLATE or INIT the sequencer passes
+through OFF for one cycle (RTL of the power sequencer). ``tag_pwr_off_ack`` is
+then high for one ``clk`` cycle even with no request. The board should act on
+the acknowledge only while its request is high.
 
-The power-board pins and ``rst_n`` are asynchronous (async above).
-``tag_pwr_off_ack`` comes from a register on ``clk`` and is read by the board
-without a clock.
+Scan
+----
 
-The views assume inputs driven by an ``sg13g2_buf_4`` and outputs loaded with
-10 fF.
+There are 20 chains. No chain leaves its level, and none crosses between the
+domains. The lengths are those of r8's layout, traced and shifted on the
+routed netlists (``build/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS: 20
+chains, every bit checked").
 
-Pin edges
----------
+=============  ==========================  ==============================
+chains         ``scan_in``, ``scan_out``   flops a chain
+=============  ==========================  ==============================
+bank b, 4      bits 4b+3 to 4b             412 (even bits), 413 (odd bits)
+top, 4         bits 19 to 16               428
+=============  ==========================  ==============================
 
-=====  =========================================================  ============
-edge   ports                                                      layer
-=====  =========================================================  ============
-north  ``core<c>_*`` in core order, each above its bank           Metal4
-       (x = 300 + 1,420 c to 1,700 + 1,420 c); ``clk`` at 3,000
-west   snoop port, power board, ``rst_n``, ``scan_clk``,          Metal3
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-south  ``darray<b>_cmd_*`` under the centre of bank b             Metal4
-       (x = 1,000 + 1,420 b)
-=====  =========================================================  ============
+.. list-table::
+   :header-rows: 1
 
-Hand-off views
---------------
+   * - pin
+     - use
+   * - ``scan_clk``
+     - shift clock, 25 MHz. A shift of the longest chain takes 428 x 40 ns =
+       17.1 us
+   * - ``test_mode``
+     - static for the whole test. It selects ``scan_clk`` at the clock mux,
+       holds the domain clock gates on, opens the clamps, takes every reset
+       from ``rst_n`` and turns off the loss flag's asynchronous set
+   * - ``scan_en``
+     - shift enable, also the test enable of every other clock gate
+   * - ``scan_in[19:0]``
+     - chain inputs
+   * - ``scan_out[19:0]``
+     - chain outputs, held at 0 by an AND gate with ``test_mode`` outside
+       test mode
 
-=========================  ==================================================
-view                       content
-=========================  ==================================================
-GDS                        ``l2t_top`` with the banks and SRAMs merged
-LEF                        abstract of ``l2t_top``: outline, pins, obstructions
-                           on Metal1 to Metal5 and TopMetal1, supply pins on
-                           TopMetal2
-Liberty                    one per corner: slow (1.08 V, 125 C) and fast
-                           (1.32 V, -40 C for the cells, with the SRAM's fast
-                           model at -55 C)
-netlist                    Verilog of ``l2t_top`` and ``l2t_bank`` after
-                           layout, with the SRAMs as cells
-SPEF                       one per corner, for each level
-SDC                        one per mode: ``func``, ``func_iso``, ``scan_shift``
-UPF                        ``upf/l2t.upf``
-=========================  ==================================================
-
-The Makefile builds the views under ``build/``. They are never committed.
+Scanning the banks needs VDD_TAG on. The shift simulation held ``test_mode``,
+``scan_en``, ``rst_n`` and ``tag_pwr_good`` high and ``clk`` low, and we have
+not simulated a shift under other settings. The SDC names the modes ``func``,
+``func_iso`` (domain isolated) and ``scan_shift``, and the clocks ``clk`` and
+``scan_clk``.
 
 What the cores and the bus must do
 ----------------------------------
@@ -179,10 +581,10 @@ What the cores and the bus must do
   can be reused at once. The timeout must exceed the longest latency in RUN,
   which is a few hundred cycles when all four cores and a snoop stream load
   one bank (an estimate). We suggest 4,096 cycles.
-- After an unplanned loss the lost-contents flag (SEQ_STATUS bit 3) is set. The
-  tags of modified lines were lost with the rail, so the data arrays can hold
-  modified data that nothing refers to any more. The system must treat the
-  L2 contents as lost and clear the flag by writing 1 to it.
+- After an unplanned loss the lost-contents flag is set. The tags of modified
+  lines were lost with the rail, so the data arrays can hold modified data
+  that nothing refers to any more. The system must treat the L2 contents as
+  lost and clear the flag by writing 1 to it.
 - The snoop port can drop ``snoop_req_ready`` for single cycles to give the
   walker and starving queues an issue slot, and during a planned power-down
   it accepts in every other cycle at most. Every accepted packet is answered
@@ -199,7 +601,7 @@ What the data array must do
   request that the bank looked up before it and that memory serves.
 - On an EVICT with bit 0 (supply) set, supply the line to the bus request
   that waits for it, which the snoop hit in M found. An EVICT without it
-  writes the line back. It is served by that EVICT even when
+  writes the line back. The bus request is served by that EVICT even when
   the FILL that brought the line in is still queued ahead of it.
 - On a core READ, return the line as it stood at the READ's lookup.
 - Hold a bus request that memory serves behind a queued write-back of the
@@ -207,3 +609,79 @@ What the data array must do
 - A FILL does not carry the address of the line to fetch. The data array
   takes it from the core request that made the FILL, which the command's core
   field names.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views in ``build/handoff/`` from the final
+layouts. They are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``l2t_top.gds``
+     - the full stream of ``l2t_top``, with the banks, the SRAMs and the kit's
+       cells merged
+   * - ``l2t_top.lef``
+     - abstract of ``l2t_top``: outline, signal pins as in `Pins`_, every layer
+       obstructed over the outline, and each supply pin a 10 um square on
+       TopMetal2 at each of its taps
+   * - ``l2t_top_slow.lib``, ``l2t_top_typ.lib``, ``l2t_top_fast.lib``
+     - timing models of ``l2t_top`` in the functional mode, one a corner:
+       slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C for
+       the cells, with the kit's fast SRAM model at -55 C). They hold no input
+       drivers and no OCV derate
+   * - ``l2t_top.v``
+     - netlist of ``l2t_top`` after layout, with the banks as instances
+   * - ``l2t_top_slow_1p08V_125C.spef``, ``l2t_top_typ_1p20V_25C.spef``,
+       ``l2t_top_fast_1p32V_m40C.spef``
+     - the top's wires, one a corner, from sign-off's own extraction
+   * - ``l2t_top.func.sdc``, ``l2t_top.func_iso.sdc``,
+       ``l2t_top.scan_shift.sdc``
+     - constraints of each mode, written on the final layout
+   * - ``l2t_bank.lef``, ``l2t_bank.v``, ``l2t_bank_<corner>.lib``,
+       ``l2t_bank_<corner>.spef``
+     - the bank's abstract, netlist, timing models and wires
+   * - ``l2t.upf``
+     - the power intent
+   * - ``MANIFEST.txt``
+     - the commit and run that the views come from, and each file's level,
+       kind, corner or mode and checksum
+
+The SRAM's timing comes from the kit's Liberty at all three corners, and no
+timing view rests on a typical-only model. The kit's extraction rules are
+nominal only, and the slow and fast SPEF take their capacitance times 1.12
+and 0.88, as sign-off does. The figures in this document that rest on
+typical power or on the SRAM's abstract (tap currents and IR drop) are marked
+as estimates where they are given.
+
+Open items
+----------
+
+The block is not signed off. r8 ends SIGNOFF OPEN at both levels, each on the
+rows of ``signoff/pending`` alone, and every other check passed (bank 28, top
+29).
+
+- Bank mutants, a ``tool:`` row. Sign-off's mutant proof treats the lanes'
+  clock-gate cell ``sg13g2_slgcp_1`` as an empty box, like the SRAM. A fault
+  in one lane that the vote hides at every bank port then survives. The bank
+  catches 6 of 9 general and 8 of 13 control mutants, against 85% and 70%
+  (b9). ``make lane-fault-proofs`` proves the other eight survivors equal to
+  the bank at its ports and SRAM pins, and the bank's own bench catches the
+  ninth (run record "Bank: mutants that the vote hides").
+- The top's check of levels, which waits for the bank's PASS.
+- Lane spacing, a check of the project's own that no sign-off row holds. The
+  three copies of a lane register are not held apart, and in b9 367 of the
+  550 registers have two copies within 10 um (179 abutting). One particle
+  that upsets adjacent cells can then defeat the vote, which leaves the
+  block's upset tolerance below what its triplication intends. ``make
+  bank-check-lane-spacing`` measures it and fails (run record "Bank: lane
+  separation").
+
+Sign-off also leaves out some things that concern the chip. r8's top GDS
+holds no metal fill, and neither level's DRC checked density. Both are left to
+the chip. The SRAMs are black boxes to DRC and LVS, as the kit delivers them.
+Equivalence was proved with ``test_mode`` and ``scan_en`` at 0, and the scan
+chains are covered by the shift simulation instead.

@@ -470,14 +470,14 @@ Pins
 ==========  ==========================================================  ======  =====
 edge        ports                                                       layer   count
 ==========  ==========================================================  ======  =====
-top north   core ports in core order, core c above bank c, 63 pins      Metal4  253
+top north   core ports in core order, core c above bank c, 63 pins      Metal2  253
             each; ``clk`` at x = 3,000
 top west    snoop port, power board, ``rst_n``, ``scan_clk``,           Metal3  102
             ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
-top south   ``darray<b>_cmd_*`` under the centre of bank b              Metal4  68
-bank north  every port but the command; ``clk`` at x = 330, west of     Metal2  141
+top south   ``darray<b>_cmd_*`` under the centre of bank b              Metal2  68
+bank north  every port but the command; ``clk`` at x = 330, west of     Metal4  141
             copy 2's halo
-bank south  ``dcmd_valid`` and ``dcmd_data``, in the gap between        Metal2  17
+bank south  ``dcmd_valid`` and ``dcmd_data``, in the gap between        Metal4  17
             copies 0 and 1
 ==========  ==========================================================  ======  =====
 
