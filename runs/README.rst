@@ -263,6 +263,50 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0 (router)
      - n/a
      - n/a
+   * - b12
+     - l2t_bank
+     - 2d26d40
+     - release run r9 from a clean clone (same layout as b9)
+     - +0.404 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 21 (global route)
+     - 0
+     - 269,226
+     - 16,594 synthesized
+   * - t13
+     - l2t_top
+     - 2d26d40
+     - release run r9 from a clean clone (same layout as t11)
+     - +0.571 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 1 (global route)
+     - 0
+     - 226,348
+     - 5,209 synthesized
+   * - b13
+     - l2t_bank
+     - 2d26d40
+     - sign-off --release on the b12 layout
+     - +0.404 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - n/a
+     - 0
+     - 269,226
+     - 16,594 synthesized
+   * - t14
+     - l2t_top
+     - 2d26d40
+     - sign-off --release on the t13 layout
+     - +0.571 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - n/a
+     - 0
+     - 226,348
+     - 5,209 synthesized
 
 Records:
 
@@ -283,12 +327,17 @@ Records:
 - ``bank_lane_separation.rst``: the spacing of the lanes' register copies, a
   lane region each (b10), which overflowed global routing, and lane columns
   for the registers (b11, t12), which left the top without margin.
-- ``signoff.csv``: the figures recorded with ``--record`` by b9 and t11,
-  which later runs are compared with.
+- ``release_1_0.rst``: the release run r9 (b12, t13) and the release
+  verdicts (b13, t14), with the hand-off.
+- ``top_views.rst``: the top's Liberty views against the layout.
+- ``signoff.csv``: the figures recorded with ``--record`` by b9 and t11, and
+  again, unchanged, by b12 and t13.
 - ``l2t_bank.png``: the routed bank of b9, cells coloured by lane, the output
   voter and the clock tree, with the SRAMs outlined and the TopMetal1 straps.
 
-Sign-off verdicts: b9 ended SIGNOFF OPEN, with 28 checks passed and only the
+Sign-off verdicts: the release run r9 ended as r8 did, b12 SIGNOFF OPEN on
+mutants and t13 on levels, and the release verdicts b13 and t14 are SIGNOFF
+FAIL on the same two rows (``release_1_0.rst``). b9 ended SIGNOFF OPEN, with 28 checks passed and only the
 mutants open (the ``tool:`` row of ``signoff/pending``). t11 ended SIGNOFF
 OPEN, with 29 checks passed and only levels open, since the bank's run is not
 PASS. In the same ``make signoff`` all nine steps passed: the netlist runs,

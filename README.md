@@ -13,37 +13,74 @@ VDD_TAG and the top on VDD.
 
 ![Routed top level, 6000 x 1200 um: the four banks with their SRAMs, the top's cells coloured by unit in the west end and the north and south strips, the floorplan fences dashed, and the VDD, VDD_TAG and VSS rails (TopMetal2, with TopMetal1 paler)](doc/l2t_top.png)
 
+## Release 1.0
+
+Release 1.0 is commit 2d26d40. Its release run r9 rebuilt both levels from a
+clean clone with `make signoff`, wrote the hand-off views with `make handoff`,
+and ran `signoff run --release` at each level (`runs/release_1_0.rst`).
+
+| level | whole run | release run |
+|---|---|---|
+| `l2t_bank` | b12: SIGNOFF OPEN, 28 passed, open: mutants | b13: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
+| `l2t_top` | t13: SIGNOFF OPEN, 29 passed, open: levels | t14: SIGNOFF FAIL, 30 passed, failed: levels (the bank's run is not PASS) |
+
+Nothing is signed off, since no run ends SIGNOFF PASS. Every other check of
+sign-off passes at both levels, DRC, LVS, timing in every mode and corner, IR
+drop and the outline goals among them, and so do the project's own checks in
+`make signoff`. What stays open is listed under Status below: the bank's
+mutant row, which rests on a fault of the sign-off command and has the
+lane-fault proofs standing in, the top's levels check that follows from it,
+and the spacing of the lanes' register copies.
+
+The hand-off views go to `build/handoff/`, with `MANIFEST.txt` giving each
+file's level, kind, corner or mode, checksum, commit and run:
+
+| file | contents |
+|---|---|
+| `l2t_top.gds` | full stream, banks, SRAMs and cells merged, as DRC and LVS read it |
+| `l2t_top.lef` | abstract, supply pins at the TopMetal2 taps, every layer obstructed |
+| `l2t_top_{slow,typ,fast}.lib` | Liberty timing models, functional mode (`runs/top_views.rst`) |
+| `l2t_top.v`, `l2t_top_*.spef` | netlist and sign-off's SPEF of the top's wires at each corner |
+| `l2t_top.{func,func_iso,scan_shift}.sdc` | SDC by mode, written on the final layout, standing alone |
+| `l2t_bank.lef`, `l2t_bank_*.lib`, `l2t_bank.v`, `l2t_bank_*.spef` | the partition's abstract, timing models, netlist and SPEF |
+| `l2t.upf` | power intent |
+
+To rebuild them: `make signoff`, then `make handoff HANDOFF_RUN=name`. The
+integration notes (`doc/integration.rst`) give the pins, taps, currents, the
+drop left to the chip, the clock insertion and the power sequence.
+
 ## Targets and results
 
-Every figure below is from the whole run r8: one `make signoff` from a clean
-clone at commit 4ca26aa, in which b9 is the bank's sign-off and t11 the
-top's, followed by the netlist runs, the review runs, the lane-fault proofs,
-flat timing and the figures that sign-off does not measure
-(`runs/whole_run.rst`). See `runs/README.rst` for every run and
-`runs/signoff.csv` for the recorded figures.
+Every figure below is from the release run r9 at commit 2d26d40, in which
+b12 is the bank's sign-off and t13 the top's, followed by the netlist runs,
+the review runs, the lane-fault proofs, flat timing and the figures that
+sign-off does not measure (`runs/release_1_0.rst`). The whole run r8 at
+4ca26aa (b9, t11, `runs/whole_run.rst`) gave the same figures on the same
+layouts. See `runs/README.rst` for every run and `runs/signoff.csv` for the
+recorded figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +0.404 ns, top +0.571 ns, flat +0.377 ns | b9, t11, r8 flat |
-| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.096 ns, top +0.123 ns, flat +0.060 ns | b9, t11, r8 flat |
-| modes | func, func_iso, scan_shift | all three timed at slow, typical and fast, 69 slack items | t11 |
-| scan shift clock | 25 MHz | timed in scan_shift at every corner | t11 |
-| scan chains | full scan, no chain across levels | 4 per bank (412 or 413 flops each), 4 in the top, shifted through all 20 on the routed netlists | r8 netlist runs |
-| throughput | one lookup a bank a cycle (99.5%) | 100.00% (uniform random traffic 66.1%) | b9 bench |
-| snoop latency | at most 8 cycles | 8 | b9 bench |
-| same-set lookup sees the previous cycle's write | exact | `forward` and `cases` pass | b9 bench |
-| I/O budgets (core 3.3, data array 3.8, snoop 4.5 ns) | from the mean clock arrival | sdc, constrained and slack pass | t11 |
-| outline | 5:1, banks in a row, channels <= 25 um | 6000 x 1200 um, channels 20.16 um | r8 figures |
-| outline goals | bank <= 1,372,000 um2, top <= 7,200,000 um2 | 1,344,300 and 7,200,000 um2 | b9, t11 goals |
-| bank utilization, cells and SRAMs over the core area | 53% within 2 points | 53.2% placed, 54.1% routed | placement check, r8 figures |
-| cells | about 71,000 | 71,585 synthesized (4 x 16,594 in the banks, 5,209 in the top) | b9, t11 |
-| routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | b9, t11 |
-| power at the peak workload's steady window | none stated | bank 37.66 mW, top with four banks 171.26 mW | b9, t11 |
-| static IR drop at 1.25x peak power | 2% a rail summed over the levels | VDD 0.583%, VDD_TAG 0.291%, VSS 0.766% | r8 figures |
-| static IR drop, level share at peak power | 0.8% a level | bank VDD 0.037%, VSS 0.032%; top VDD 0.467%, VDD_TAG 0.196%, VSS 0.580% | b9, t11 |
-| DRC, LVS | clean | clean at both levels | b9, t11 |
-| antennas across the bank edge | kit's antenna ratios (200, up to 220 may stand) | no marker in a stricter copy of the kit's deck on the top's GDS | r8 GDS, `make antenna-strict` |
-| power-cycle simulation on the netlist | no output unknown, responses as the model | passes on the routed netlists: 6,600 flops, 192 latches and 12 SRAMs forced unknown in each off period | r8 netlist runs |
+| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +0.404 ns, top +0.571 ns, flat +0.377 ns | b12, t13, r9 flat |
+| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.096 ns, top +0.123 ns, flat +0.060 ns | b12, t13, r9 flat |
+| modes | func, func_iso, scan_shift | all three timed at slow, typical and fast, 69 slack items | t13 |
+| scan shift clock | 25 MHz | timed in scan_shift at every corner | t13 |
+| scan chains | full scan, no chain across levels | 4 per bank (412 or 413 flops each), 4 in the top, shifted through all 20 on the routed netlists | r9 netlist runs |
+| throughput | one lookup a bank a cycle (99.5%) | 100.00% (uniform random traffic 66.1%) | b12 bench |
+| snoop latency | at most 8 cycles | 8 | b12 bench |
+| same-set lookup sees the previous cycle's write | exact | `forward` and `cases` pass | b12 bench |
+| I/O budgets (core 3.3, data array 3.8, snoop 4.5 ns) | from the mean clock arrival | sdc, constrained and slack pass | t13 |
+| outline | 5:1, banks in a row, channels <= 25 um | 6000 x 1200 um, channels 20.16 um | r9 figures |
+| outline goals | bank <= 1,372,000 um2, top <= 7,200,000 um2 | 1,344,300 and 7,200,000 um2 | b12, t13 goals |
+| bank utilization, cells and SRAMs over the core area | 53% within 2 points | 53.2% placed, 54.1% routed | placement check, r9 figures |
+| cells | about 71,000 | 71,585 synthesized (4 x 16,594 in the banks, 5,209 in the top) | b12, t13 |
+| routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | b12, t13 |
+| power at the peak workload's steady window | none stated | bank 37.66 mW, top with four banks 171.26 mW | b12, t13 |
+| static IR drop at 1.25x peak power | 2% a rail summed over the levels | VDD 0.583%, VDD_TAG 0.291%, VSS 0.766% | r9 figures |
+| static IR drop, level share at peak power | 0.8% a level | bank VDD 0.037%, VSS 0.032%; top VDD 0.467%, VDD_TAG 0.196%, VSS 0.580% | b12, t13 |
+| DRC, LVS | clean | clean at both levels | b12, t13 |
+| antennas across the bank edge | kit's antenna ratios (200, up to 220 may stand) | no marker in a stricter copy of the kit's deck on the top's GDS | r8 GDS, same netlist as r9, `make antenna-strict` |
+| power-cycle simulation on the netlist | no output unknown, responses as the model | passes on the routed netlists: 6,600 flops, 192 latches and 12 SRAMs forced unknown in each off period | r9 netlist runs |
 
 Power and drop count the workload's 3,000-cycle steady window alone, in which
 every bank and the snoop port are busy each cycle with a repair per lookup
@@ -54,15 +91,15 @@ figure. The worst paths of each level and mode are in `runs/worst_paths.rst`.
 
 ## Status
 
-Not signed off. The bank's run b9 ends SIGNOFF OPEN on its mutants alone, and
-the top's run t11 ends SIGNOFF OPEN on levels alone, which waits for the
+Not signed off. The bank's run b12 ends SIGNOFF OPEN on its mutants alone, and
+the top's run t13 ends SIGNOFF OPEN on levels alone, which waits for the
 bank's PASS. This is the expected end state while the mutant row stays open.
 
 Closed:
 
-- The bank passes every check of sign-off but mutants (b9: 28 passed), the
+- The bank passes every check of sign-off but mutants (b12: 28 passed), the
   outline goal and the locked limits among them.
-- The top passes every check but levels (t11: 29 passed), DRC, LVS and the
+- The top passes every check but levels (t13: 29 passed), DRC, LVS and the
   outline goal among them.
 - The bank's timing views: each corner's view is extracted with the
   technology's via resistance and sign-off's corner capacitance scale. Before,
@@ -155,7 +192,8 @@ is IHP SG13G2 under `$PDK_ROOT`.
 | `make antenna-strict` | the stricter antenna deck on the top's final GDS (about 11 minutes; `-selftest` on a bad case) |
 | `make pictures` | the layout pictures of this page and of `runs/`, from the final DEF |
 | `make bank-final`, `make top-final` | GDS of one level |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF |
+| `make handoff` | the hand-off views and their manifest in `build/handoff/`, after `make signoff` |
+| `make top-view-compare` | the top's Liberty views against the layout, port by port |
 
 `build/` is where every result goes. It is not committed; a link to a folder
 with room is convenient.
