@@ -76,5 +76,5 @@ Not run
 
 The strict antenna deck was not run again on r9's GDS, whose netlist is the
 same as r8's, on which it found no marker. ``make bank-check-lane-spacing``
-was not part of the run and fails on this layout. CI was not run at the
-release commit itself (it passed at f06dde5, before the views were added).
+was not part of the run and fails on this layout. CI passed from a clean
+clone at b13086f, which adds only documents to the release commit.
