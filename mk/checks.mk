@@ -121,7 +121,7 @@ figures-selftest:
 # and the kit's deck passes a gate whose net reaches a diode only through a
 # higher metal. A stricter copy of the kit's deck, made here at run time,
 # counts every metal of such a net without the diode and is run on the top's
-# final GDS. It takes about 13 minutes and is not part of make signoff.
+# final GDS. It takes 11 to 13 minutes and is not part of make signoff.
 ANTENNA_DIR ?= $(BUILD)/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= $(THREADS)

@@ -5,6 +5,8 @@ from collections import Counter
 import klayout.db as db
 import klayout.lay as lay
 
+from figures import read_lef_sizes
+
 parser = argparse.ArgumentParser()
 parser.add_argument("level", choices=["top", "bank"])
 parser.add_argument("def_file")
@@ -128,21 +130,6 @@ def read_wires(words):
     return wires
 
 
-# LEF
-def read_sizes(paths, dbu):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = (round(float(words[1]) * dbu), round(float(words[3]) * dbu))
-    return sizes
-
-
 ORIENTATIONS = {"N": 0, "W": 1, "S": 2, "E": 3, "FN": 6, "FE": 7, "FS": 4, "FW": 5}
 
 
@@ -208,7 +195,7 @@ def assign_units(design, units, sizes, bank):
 design = read_def(args.def_file, {"COMPONENTS", "NETS", "SPECIALNETS"})
 bank = read_def(args.bank_def, {"COMPONENTS", "PINS"}) if args.bank_def else None
 dbu = design["dbu"]
-sizes = read_sizes(args.lef, dbu)
+sizes = {macro: (round(width * dbu), round(height * dbu)) for macro, (width, height) in read_lef_sizes(args.lef).items()}
 if bank:
     sizes[bank["name"]] = (bank["die"].width(), bank["die"].height())
 units = (TOP_UNITS if args.level == "top" else BANK_UNITS) + [OTHER]

@@ -270,24 +270,19 @@ TOP_COMPARE_LIBS_fast = $(TOP_FAST_LIBS) $(TOP_BANK_FAST_LIB)
 top-view-compare: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).lib) $(TOP_FINAL).v
 	mkdir -p $(TOP_VIEW_COMPARE)
 	$(PYTHON) scripts/view_wrapper.py $(TOP_FINAL).v --module l2t_top --output $(TOP_VIEW_COMPARE)/l2t_top_wrapper.v
-	for corner in $(TOP_COMPARE_CORNERS); do \
-	    COMPARE_STEP=view COMPARE_CORNER=$$corner COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/view_$$corner.txt \
-	    COMPARE_LEFS=$(TOP_VIEWS)/l2t_top.lef COMPARE_LIBS=$(TOP_VIEWS)/l2t_top_$$corner.lib \
+	rm -f $(TOP_VIEW_COMPARE)/summary.txt
+	$(foreach corner,$(TOP_COMPARE_CORNERS), \
+	    COMPARE_STEP=view COMPARE_CORNER=$(corner) COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/view_$(corner).txt \
+	    COMPARE_LEFS=$(TOP_VIEWS)/l2t_top.lef COMPARE_LIBS=$(TOP_VIEWS)/l2t_top_$(corner).lib \
 	    COMPARE_NETLIST=$(TOP_VIEW_COMPARE)/l2t_top_wrapper.v COMPARE_TOP=l2t_top_wrapper \
-	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/view_$$corner.log) > /dev/null; \
-	done
-	COMPARE_STEP=layout COMPARE_CORNER=slow COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_slow.txt \
-	COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_slow)" COMPARE_NETLIST=$(TOP_FINAL).v \
-	COMPARE_TOP=l2t_top COMPARE_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_slow).spef \
-	$(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_slow.log) > /dev/null
-	COMPARE_STEP=layout COMPARE_CORNER=fast COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_fast.txt \
-	COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_fast)" COMPARE_NETLIST=$(TOP_FINAL).v \
-	COMPARE_TOP=l2t_top COMPARE_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_fast).spef \
-	$(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_fast.log) > /dev/null
-	for corner in $(TOP_COMPARE_CORNERS); do \
-	    $(PYTHON) scripts/compare_views.py $(TOP_VIEW_COMPARE)/view_$$corner.txt $(TOP_VIEW_COMPARE)/layout_$$corner.txt \
-	        --label $$corner || exit 1; \
-	done | tee $(TOP_VIEW_COMPARE)/summary.txt
+	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/view_$(corner).log) > /dev/null && \
+	    COMPARE_STEP=layout COMPARE_CORNER=$(corner) COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_$(corner).txt \
+	    COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_$(corner))" COMPARE_NETLIST=$(TOP_FINAL).v \
+	    COMPARE_TOP=l2t_top COMPARE_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_$(corner)).spef \
+	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_$(corner).log) > /dev/null && \
+	    $(PYTHON) scripts/compare_views.py $(TOP_VIEW_COMPARE)/view_$(corner).txt $(TOP_VIEW_COMPARE)/layout_$(corner).txt \
+	        --label $(corner) >> $(TOP_VIEW_COMPARE)/summary.txt &&) true
+	cat $(TOP_VIEW_COMPARE)/summary.txt
 
 .PHONY: top-views
 top-views: $(TOP_FINAL).gds $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/l2t_top.$(mode).sdc) \
