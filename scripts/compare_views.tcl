@@ -1,5 +1,4 @@
 set output $::env(COMPARE_OUTPUT)
-set corner $::env(COMPARE_CORNER)
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)

@@ -272,11 +272,11 @@ top-view-compare: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/l2t_top_$(co
 	$(PYTHON) scripts/view_wrapper.py $(TOP_FINAL).v --module l2t_top --output $(TOP_VIEW_COMPARE)/l2t_top_wrapper.v
 	rm -f $(TOP_VIEW_COMPARE)/summary.txt
 	$(foreach corner,$(TOP_COMPARE_CORNERS), \
-	    COMPARE_STEP=view COMPARE_CORNER=$(corner) COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/view_$(corner).txt \
+	    COMPARE_STEP=view COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/view_$(corner).txt \
 	    COMPARE_LEFS=$(TOP_VIEWS)/l2t_top.lef COMPARE_LIBS=$(TOP_VIEWS)/l2t_top_$(corner).lib \
 	    COMPARE_NETLIST=$(TOP_VIEW_COMPARE)/l2t_top_wrapper.v COMPARE_TOP=l2t_top_wrapper \
 	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/view_$(corner).log) > /dev/null && \
-	    COMPARE_STEP=layout COMPARE_CORNER=$(corner) COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_$(corner).txt \
+	    COMPARE_STEP=layout COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_$(corner).txt \
 	    COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_$(corner))" COMPARE_NETLIST=$(TOP_FINAL).v \
 	    COMPARE_TOP=l2t_top COMPARE_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_$(corner)).spef \
 	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_$(corner).log) > /dev/null && \
