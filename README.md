@@ -114,7 +114,7 @@ Closed:
   torn capture with SDF, queue depths 4, 8 and 12) and the lane-fault proofs,
   each with a self-test that fails on a bad copy. `make ci` passes from a
   clean clone with an empty home folder, in 9 minutes at 4ca26aa and at
-  b13086f, the README of the release.
+  b13086f, and in 8 at 4d03738.
 - RTL, testbench and reference model, two Murphi models (`make model`), and
   every row of the review table (`doc/design_review.rst`).
 
