@@ -408,10 +408,15 @@ without a clock. No mode times a scan capture (``test_mode`` high with
 ``scan_en`` low). ``test_mode`` and ``scan_en`` should change only while the
 clocks are stopped, since no path from them is timed.
 
-The Liberty views hold no OCV derate. A chip that applies its own 5% cell
-derate to the block's arcs reads the outputs as sign-off does. Without one,
-outputs read up to 0.25 ns optimistic at slow and 0.10 ns at fast (run record
-"Top: timing views against the layout").
+The Liberty views of both levels keep one derate convention. The setup and
+hold checks at the inputs already hold sign-off's 5% OCV derates, and the
+chip adds none to them. The clock-to-output arcs hold none, and the chip's
+own 5% cell derate applies to them once, as the top's does to the bank's
+views. The clock tree arcs give the insertion delay without derate. Read so,
+the top's views agree with the layout within 45 ps at every port and corner.
+Without the chip's derate the outputs read up to 0.25 ns optimistic at slow,
+0.15 ns at typical and 0.10 ns at fast (run record "Timing views: one derate
+convention at both levels").
 
 Resets
 ------

@@ -14,8 +14,10 @@ against the layout it came from:
   delays, and ``test_mode``, ``scan_en`` and ``scan_clk`` held at 0;
 - the worst setup and hold slack of every port, view minus layout.
 
-The layout gets the constraints' 5% OCV derates. The view gets none, since a
-chip applies its own.
+In this run the layout had the constraints' 5% OCV derates and the view
+none, since a chip applies its own. The comparison now times each side with
+and without them, as the run record "Timing views: one derate convention at
+both levels" describes.
 
 Result
 ------
@@ -55,7 +57,8 @@ insertion, as the integration notes give it.
 Not checked
 -----------
 
-The typical view was not compared. The abstract's supply pins and
-obstructions were read, not checked by a router: every layer is obstructed
-over the whole outline, and each supply pin is a 10 um square on TopMetal2 at
-each of its taps (five each for VDD and VDD_TAG, ten for VSS).
+The typical view was not compared here. It is compared in the run record
+"Timing views: one derate convention at both levels". The abstract's supply
+pins and obstructions were read, not checked by a router: every layer is
+obstructed over the whole outline, and each supply pin is a 10 um square on
+TopMetal2 at each of its taps (five each for VDD and VDD_TAG, ten for VSS).

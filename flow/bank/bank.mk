@@ -266,7 +266,7 @@ BANK_VIEW_CORNERS := slow typ fast
 
 .PRECIOUS: $(BANK_DIR)/stamps/view_%
 $(BANK_DIR)/stamps/view_%: $(BANK_FINAL).odb FORCE
-	$(call stamp,$< flow/bank/views.tcl $(BANK_LAYOUT_COMMON) $(TYP_LIBS) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+	$(call stamp,$< flow/bank/views.tcl flow/common/timing_view.tcl $(BANK_LAYOUT_COMMON) $(TYP_LIBS) $(BANK_SDC_FILES),$(BANK_SETTINGS))
 
 $(BANK_VIEWS)/l2t_bank_%.lib: $(BANK_DIR)/stamps/view_% | $(BANK_DIR)/logs
 	mkdir -p $(BANK_VIEWS)
@@ -277,6 +277,46 @@ $(BANK_VIEWS)/l2t_bank.lef $(BANK_VIEWS)/l2t_bank.v: $(BANK_VIEWS)/l2t_bank_slow
 
 .PHONY: bank-views
 bank-views: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2t_bank_$(corner).lib) $(BANK_VIEWS)/l2t_bank.lef
+
+# The views against the layout: each corner's view in a one-instance wrapper
+# and the layout flat with sign-off's parasitics, with the same clock, zero
+# port delays and the functional case analysis, compared port by port. The
+# comparison fails where a view breaks the derate convention of
+# flow/common/timing_view.tcl, or where a port differs by more than the limit.
+# The view session's extraction differs from sign-off's by up to about 50 ps
+# on these ports at slow. A derate applied twice or left out moves the median
+# port by 0.10 to 0.23 ns there.
+VIEW_COMPARE_LIMIT := 0.1
+BANK_VIEW_COMPARE := $(BUILD)/view_compare/l2t_bank
+BANK_SIGNOFF_DIR := $(BUILD)/signoff/l2t_bank
+BANK_COMPARE_SPEF_slow := slow_1p08V_125C
+BANK_COMPARE_SPEF_typ := typ_1p20V_25C
+BANK_COMPARE_SPEF_fast := fast_1p32V_m40C
+BANK_COMPARE_LIBS_slow = $(SLOW_LIBS)
+BANK_COMPARE_LIBS_typ = $(TYP_LIBS)
+BANK_COMPARE_LIBS_fast = $(FAST_LIBS)
+BANK_COMPARE_HELD := test_mode scan_en
+
+.PHONY: bank-view-compare
+bank-view-compare: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2t_bank_$(corner).lib) $(BANK_FINAL).v
+	mkdir -p $(BANK_VIEW_COMPARE)
+	$(PYTHON) scripts/view_wrapper.py $(BANK_VIEWS)/l2t_bank.v --module l2t_bank --output $(BANK_VIEW_COMPARE)/l2t_bank_wrapper.v
+	rm -f $(BANK_VIEW_COMPARE)/summary.txt $(BANK_VIEW_COMPARE)/failed
+	$(foreach corner,$(BANK_VIEW_CORNERS), \
+	    COMPARE_HELD="$(BANK_COMPARE_HELD)" COMPARE_UNTIMED= \
+	    COMPARE_STEP=view COMPARE_OUTPUT=$(BANK_VIEW_COMPARE)/view_$(corner).txt \
+	    COMPARE_LEFS=$(BANK_VIEWS)/l2t_bank.lef COMPARE_LIBS=$(BANK_VIEWS)/l2t_bank_$(corner).lib \
+	    COMPARE_NETLIST=$(BANK_VIEW_COMPARE)/l2t_bank_wrapper.v COMPARE_TOP=l2t_bank_wrapper \
+	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(BANK_VIEW_COMPARE)/view_$(corner).log) > /dev/null && \
+	    COMPARE_HELD="$(BANK_COMPARE_HELD)" COMPARE_UNTIMED= \
+	    COMPARE_STEP=layout COMPARE_OUTPUT=$(BANK_VIEW_COMPARE)/layout_$(corner).txt \
+	    COMPARE_LEFS="$(CELL_LEFS)" COMPARE_LIBS="$(BANK_COMPARE_LIBS_$(corner))" COMPARE_NETLIST=$(BANK_FINAL).v \
+	    COMPARE_TOP=l2t_bank COMPARE_SPEF=$(BANK_SIGNOFF_DIR)/parasitics/$(BANK_COMPARE_SPEF_$(corner)).spef \
+	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(BANK_VIEW_COMPARE)/layout_$(corner).log) > /dev/null && \
+	    { $(PYTHON) scripts/compare_views.py $(BANK_VIEW_COMPARE)/view_$(corner).txt $(BANK_VIEW_COMPARE)/layout_$(corner).txt \
+	        --label $(corner) --limit $(VIEW_COMPARE_LIMIT) >> $(BANK_VIEW_COMPARE)/summary.txt || touch $(BANK_VIEW_COMPARE)/failed; } &&) true
+	cat $(BANK_VIEW_COMPARE)/summary.txt
+	test ! -e $(BANK_VIEW_COMPARE)/failed
 
 # SIGN-OFF
 # The whole run of the bank's configuration, on the final DEF and GDS.

@@ -246,7 +246,7 @@ TOP_VIEW_CORNERS := slow typ fast
 
 .PRECIOUS: $(TOP_DIR)/stamps/view_%
 $(TOP_DIR)/stamps/view_%: $(TOP_FINAL).odb $(TOP_DIR)/power_sources.toml FORCE
-	$(call stamp,$(TOP_FINAL).odb $(TOP_DIR)/power_sources.toml flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS))
+	$(call stamp,$(TOP_FINAL).odb $(TOP_DIR)/power_sources.toml flow/top/views.tcl flow/common/timing_view.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS))
 
 $(TOP_VIEWS)/l2t_top_%.lib: $(TOP_DIR)/stamps/view_%
 	mkdir -p $(TOP_VIEWS)
@@ -256,33 +256,41 @@ $(TOP_VIEWS)/l2t_top_%.lib: $(TOP_DIR)/stamps/view_%
 
 $(TOP_VIEWS)/l2t_top.lef: $(TOP_VIEWS)/l2t_top_slow.lib
 
-# The views against the layout: each corner's view in a one-instance wrapper
-# and the layout flat with sign-off's parasitics, with the same clock, zero
-# port delays and the functional case analysis, compared port by port.
-TOP_VIEW_COMPARE := $(BUILD)/view_compare
-TOP_COMPARE_CORNERS := slow fast
+# The views against the layout, as the bank's are held (bank-view-compare):
+# each corner's view in a one-instance wrapper and the layout flat with
+# sign-off's parasitics, compared port by port, against the derate convention
+# and the same limit.
+TOP_VIEW_COMPARE := $(BUILD)/view_compare/l2t_top
 TOP_COMPARE_SPEF_slow := slow_1p08V_125C
+TOP_COMPARE_SPEF_typ := typ_1p20V_25C
 TOP_COMPARE_SPEF_fast := fast_1p32V_m40C
 TOP_COMPARE_LIBS_slow = $(SLOW_LIBS) $(TOP_BANK_LIB)
+TOP_COMPARE_LIBS_typ = $(TOP_TYP_LIBS) $(TOP_BANK_TYP_LIB)
 TOP_COMPARE_LIBS_fast = $(TOP_FAST_LIBS) $(TOP_BANK_FAST_LIB)
+TOP_COMPARE_HELD := test_mode scan_en scan_clk
+# Reset and power-board inputs have a bound from the pin, not a port budget
+TOP_COMPARE_UNTIMED := rst_n tag_pwr_good tag_pwr_off_req
 
 .PHONY: top-view-compare
 top-view-compare: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).lib) $(TOP_FINAL).v
 	mkdir -p $(TOP_VIEW_COMPARE)
 	$(PYTHON) scripts/view_wrapper.py $(TOP_FINAL).v --module l2t_top --output $(TOP_VIEW_COMPARE)/l2t_top_wrapper.v
-	rm -f $(TOP_VIEW_COMPARE)/summary.txt
-	$(foreach corner,$(TOP_COMPARE_CORNERS), \
+	rm -f $(TOP_VIEW_COMPARE)/summary.txt $(TOP_VIEW_COMPARE)/failed
+	$(foreach corner,$(TOP_VIEW_CORNERS), \
+	    COMPARE_HELD="$(TOP_COMPARE_HELD)" COMPARE_UNTIMED="$(TOP_COMPARE_UNTIMED)" \
 	    COMPARE_STEP=view COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/view_$(corner).txt \
 	    COMPARE_LEFS=$(TOP_VIEWS)/l2t_top.lef COMPARE_LIBS=$(TOP_VIEWS)/l2t_top_$(corner).lib \
 	    COMPARE_NETLIST=$(TOP_VIEW_COMPARE)/l2t_top_wrapper.v COMPARE_TOP=l2t_top_wrapper \
 	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/view_$(corner).log) > /dev/null && \
+	    COMPARE_HELD="$(TOP_COMPARE_HELD)" COMPARE_UNTIMED="$(TOP_COMPARE_UNTIMED)" \
 	    COMPARE_STEP=layout COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_$(corner).txt \
 	    COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_$(corner))" COMPARE_NETLIST=$(TOP_FINAL).v \
 	    COMPARE_TOP=l2t_top COMPARE_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_$(corner)).spef \
 	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_$(corner).log) > /dev/null && \
-	    $(PYTHON) scripts/compare_views.py $(TOP_VIEW_COMPARE)/view_$(corner).txt $(TOP_VIEW_COMPARE)/layout_$(corner).txt \
-	        --label $(corner) >> $(TOP_VIEW_COMPARE)/summary.txt &&) true
+	    { $(PYTHON) scripts/compare_views.py $(TOP_VIEW_COMPARE)/view_$(corner).txt $(TOP_VIEW_COMPARE)/layout_$(corner).txt \
+	        --label $(corner) --limit $(VIEW_COMPARE_LIMIT) >> $(TOP_VIEW_COMPARE)/summary.txt || touch $(TOP_VIEW_COMPARE)/failed; } &&) true
 	cat $(TOP_VIEW_COMPARE)/summary.txt
+	test ! -e $(TOP_VIEW_COMPARE)/failed
 
 .PHONY: top-views
 top-views: $(TOP_FINAL).gds $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/l2t_top.$(mode).sdc) \

@@ -1,19 +1,10 @@
-# One corner is loaded, and the functional constraints are read without their
-# driving cells, because the chip times its own drivers into the block's pins.
-set ::timing_view 1
-set ::clock_tree_built 1
-source flow/common/load_stage.tcl
-set_propagated_clock [all_clocks]
 set corner $::env(LIBRARY_CORNERS)
 set views $::env(TOP_VIEWS)
-file mkdir $views
-
-# PARASITICS
+set view_name l2t_top_$corner
 set spef $views/l2t_top_view_$corner.spef
-source flow/common/corner_spef.tcl
+source flow/common/timing_view.tcl
 
-# TIMING VIEW
-write_timing_model -library_name l2t_top_$corner $views/l2t_top_$corner.lib
+# The hand-off SPEF comes from sign-off's own extraction
 file delete $spef
 if {$corner ne "slow"} {
     exit
