@@ -637,7 +637,8 @@ layouts. They are never committed.
      - timing models of ``l2t_top`` in the functional mode, one a corner:
        slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C for
        the cells, with the kit's fast SRAM model at -55 C). They hold no input
-       drivers and no OCV derate
+       drivers. Their input checks hold the 5% OCV derates and their
+       clock-to-output arcs none (see `Port timing`_)
    * - ``l2t_top.v``
      - netlist of ``l2t_top`` after layout, with the banks as instances
    * - ``l2t_top_slow_1p08V_125C.spef``, ``l2t_top_typ_1p20V_25C.spef``,

@@ -150,9 +150,12 @@ Over all 24 the view's error went from -0.149 to +0.275 ns at slow and from
 -0.085 to +0.047 ns at fast, to -0.187 to +0.018 and -0.077 to -0.016. What
 is left is pessimistic but for one path:
 
-- The top's 5% cell derates also act on the views' clock-to-output arcs,
-  which hold the bank's own derates (``walk_ready``: 3.689 ns in the view,
-  3.872 ns in the top's path).
+- Not a cause, though first read as one: the top's 5% cell derate acts on
+  the views' clock-to-output arcs (``walk_ready``: 3.689 ns in the view,
+  3.872 ns, 1.05 times as much, in the top's path). The arcs hold no derate
+  of their own, so it is applied once, as flat timing applies it to the
+  bank's cells (run record "Timing views: one derate convention at both
+  levels").
 - The flow reads the kit's cell Liberty (revision 0.1.4, with pin capacitance
   ranges) and sign-off the platform's copy (0.1.3). A view written with the
   latter took ``req_valid`` to -0.030 but ``tag_wr_hold`` to +0.046.

@@ -146,9 +146,6 @@ Known weaknesses, found by reading the layouts and reports:
 - The layout flow and flat timing read the kit's cell Liberty, revision
   0.1.4, while sign-off reads the platform's copy, 0.1.3. On the top's worst
   path the newer library costs 0.23 ns, and both pass.
-- The top's 5% cell derates also act on the bank views' clock-to-output arcs,
-  which already hold the bank's own derates, so outputs of a bank read up
-  to about 0.2 ns pessimistic at the top.
 - Power is at the typical corner without glitches, and the top counts every
   bank at bank 0's power.
 
