@@ -143,9 +143,9 @@ ci-flow: bank-place bank-modes bank-check-floorplan check-floorplan-selftest ban
 ci-early: bank-early
 
 # The review runs (upset reload, torn capture, queue depths), the proofs that
-# a fault in one lane changes no bank port, and the bank's own bench, each
-# with its self-test.
-ci-review: review-sims review-sims-selftest lane-faults lane-faults-selftest
+# a fault in one lane changes no bank port, the bank's own bench and the
+# directed runs of one loss-flag copy set alone, each with its self-test.
+ci-review: review-sims review-sims-selftest lane-faults lane-faults-selftest loss-copies loss-copies-selftest
 
 .PHONY: lane-faults lane-faults-selftest
 lane-faults: lane-fault-proofs bank-bench

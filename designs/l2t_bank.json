@@ -33,6 +33,7 @@
       "rtl/l2t_keep_buffer.sv",
       "rtl/l2t_scan_out_gate.sv",
       "rtl/l2t_clamp.sv",
+      "rtl/l2t_bank_guard.sv",
       "rtl/l2t_core_port.sv",
       "rtl/l2t_arbiter.sv",
       "rtl/l2t_result_fifo.sv",

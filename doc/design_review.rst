@@ -8,7 +8,10 @@ plans, and the design's own hazards. Each row below is a fault shown by a
 failing case, with the fix now in the specification and the run that covers
 it. Rows R15 to R19 were found by a second review of the fixed plan, and
 rows R20 to R23 by the protocol models and R24 by the power-cycle simulation
-on the placed netlist.
+on the placed netlist. Rows R25 to R28 were found by a review of the change
+that gave each bank a guard of its own, with copies of the loss flag and of
+the clamp-enable registers beside its clamps and ``walk_ready`` registered
+there (specification, "Guards").
 
 Checked and found sound: the address map and the 256 KB sum; forwarding from
 S3, S4 and S5; the snoop latency count; the bank area at 1,400 x 960 um and the
@@ -318,3 +321,55 @@ while its run does not exist yet.
      - Power-cycle simulation on the final netlist; the four-state
        simulation in which no control output is unknown after reset.
      - covered (``make power-cycle-netlist`` and ``make xprop-netlist``)
+   * - R25
+     - One bank's loss-flag copy is set alone (an upset, or a short fall of
+       ``tag_pwr_good`` that reaches one copy only) while a snoop that hits a
+       line in M of another bank is in flight. The snoop unit blanks the
+       response to a miss, but that bank's data-array port, which sampled
+       only its own bank's enable, still sends the EVICT with supply. The bus
+       sees a miss and the data array supplies a line that no request waits
+       for.
+     - serious
+     - Every port stage that blanks a torn word (snoop response, core result,
+       data-array command) samples all four banks' ``tag_iso``, one flop a
+       bank, and blanks when any is set.
+     - ``make loss-copies`` forces each copy alone at offsets of 2 to 8
+       cycles after such a snoop and requires response and command to agree;
+       ``make loss-copies-selftest`` fails on ports that sample their own
+       bank only.
+     - covered (CI)
+   * - R26
+     - With one copy set alone, the other banks' clamps stay open until the
+       sequencer reaches OFF, three to five cycles later, where one flag
+       closed every clamp at once.
+     - minor
+     - No change. From the first copy every blanking stage blanks, so no
+       bank output reaches a port in between, and the sequencer runs the
+       domain through OFF and RESET as for any loss. The specification
+       ("Unplanned loss") states it.
+     - ``make loss-copies``; the ``loss`` run.
+     - covered
+   * - R27
+     - An upset of a guard's ``iso_q`` closes one bank's clamps for a cycle,
+       losing results and queue credits with no status, and an upset of a
+       loss-flag copy costs a full OFF, RESET and INIT with the contents
+       lost. There are now four of each flop where there was one.
+     - minor
+     - No change. The top is not triplicated, and the same holds for one
+       ``iso_q`` and one loss flag. Four guards expose four times the area
+       of one, about 8 flops against 2.
+     - Not tested (an upset of a top register).
+     - accepted
+   * - R28
+     - Files that name the old single enables (the kept buffers' names in
+       the floorplan and the isolated mode's constraints, the isolation
+       strategies of the UPF) and a floorplan with no place for the guards,
+       which would then be fenced in the west end and cross the die twice.
+     - serious
+     - The floorplan places each guard in the north strip over its bank;
+       the constraints and the floorplan name the eight kept buffers by
+       pattern; the UPF has three strategies a bank, each with its bank's
+       enable.
+     - ``make top-place`` (unconstrained endpoints, unmatched constraints);
+       sign-off's timing of ``func_iso``; the layout picture.
+     - covered

@@ -522,7 +522,10 @@ Unplanned loss
 
 Any fall of ``tag_pwr_good`` outside the planned sequence is taken as a loss
 of the rail, such as a latch-up. It sets the loss flag without a clock, which
-closes the clamps at once. The block then drops the core requests in flight,
+closes the clamps at once. Each bank keeps its own copy of the flag beside
+its clamps, and the pin reaches all four within 4.0 ns. A pulse too short to
+set every copy still counts as a loss, and from the first copy that is set
+no bank output reaches a port. The block then drops the core requests in flight,
 sets the lost-contents flag (SEQ_STATUS bit 3) and restores the domain when
 ``tag_pwr_good`` returns. A short low pulse is handled the same way, and
 ``tag_pwr_good`` should therefore come from a filtered rail monitor.

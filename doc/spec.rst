@@ -167,6 +167,34 @@ on the first clock.
 
 The top is not triplicated, and its gated registers have no such rule.
 
+Separation of the copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The vote masks an upset of one copy only. A single ion can upset several
+cells next to its track, so the copies of one lane's state must not lie side
+by side. The rule is:
+
+- The cell outlines of any two copies of one lane's sequential cell lie at
+  least 10 um apart. That covers the lane registers, the capture registers,
+  the lane's reset synchronizer and the latch inside each clock gate of a
+  lane.
+- The figure is several times the few micrometres over which one ion track's
+  charge is collected in a bulk process of this generation, and clears the
+  next two rows of cells on every side (rows are 3.78 um high).
+- ``make bank-check-lane-spacing-final`` measures it on the routed bank, in CI
+  and in ``make signoff``.
+
+The voters and the rest of each lane's combinational logic are not held
+apart. Every register feeds a voter in each of the three lanes, so a lane's
+logic that sits in a region of its own pulls every voter input across a
+region edge. Tried with one placement region a lane, that doubled the bank's
+global-route wire length (1.44 to 3.23 m) and left 67,446 overflowed edges on
+Metal2 to Metal4 (run record "Bank: lane separation"). Logic of two lanes can
+therefore lie side by side, and one ion can disturb both. A static upset of
+logic changes no state by itself, and a transient is captured only if it
+reaches two lanes' registers at one clock edge and at the same bit, which
+the spacing of the registers does not prevent. We accept that exposure.
+
 SRAM copies
 ~~~~~~~~~~~
 
@@ -281,7 +309,9 @@ Walker
 
 One set counter drives all four banks through a register per bank. It issues
 only while every bank reports ``walk_ready`` and in a cycle with no snoop at
-any bank.
+any bank. Each bank's ``walk_ready`` is registered in its guard beside the
+bank's pins (see `Clamps`_) and again in the walker, so the walker acts on
+it two cycles after the bank's lanes leave reset.
 
 - The invalidate walk runs in INIT and writes the all-zero word to every set.
 - The flush walk runs in FLUSH, one operation per way.
@@ -426,7 +456,8 @@ Contents of the top regions:
 
 - North strip above bank b: core port b, arbiter b, result FIFO b, the snoop
   unit's register for bank b, the walker's register for bank b, the domain
-  clock gate of bank b and the clamps of bank b's outputs except the command.
+  clock gate of bank b, bank b's guard (its clamp enables and loss flag copy)
+  and the clamps of bank b's outputs except the command.
   The clock mux sits in the north strip at x = 3,000.
 - South strip under bank b: the command port of bank b and the clamps of its
   command outputs.
@@ -719,9 +750,9 @@ top      4       ``scan_in[19:16]``      1,712                   428
 The counts are those of the layout at QUEUE_DEPTH 7. A shift of the longest
 chain, 428 flops, at 25 MHz takes 17.1 us. No chain leaves its level, so
 no chain crosses between the domains. The bank chains reach ``scan_out``
-through the clamps, which ``test_mode`` holds open. The loss flag is clocked
-by the fall of ``tag_pwr_good`` in functional mode and by the scan clock in
-test mode, through a clock mux, so that it sits on a top chain.
+through the clamps, which ``test_mode`` holds open. The four copies of the
+loss flag are ``clk`` registers whose asynchronous set is off in test mode,
+so they shift on the top chains like any other register.
 
 A chain ends in a register that may have no reset, so outside test mode every
 ``scan_out`` bit is held at 0 by an AND gate with ``test_mode`` at the pin.
@@ -963,7 +994,7 @@ INIT
 
 INIT releases the bank resets and ``tag_wr_hold`` in its first cycle and
 ``tag_iso_ctl`` in its 5th. The walker then runs the invalidate walk as soon
-as every bank reports ``walk_ready``. Its writes are the only ones made while
+as the guards' registers show ``walk_ready`` from every bank. Its writes are the only ones made while
 ``tag_iso`` is set. Nine cycles after the walk's last issue, when its last
 write has landed, the sequencer pulses ``stat_clear`` and moves to RUN, where
 ``tag_iso`` falls and the core ports open. INIT takes about 530 cycles
@@ -975,13 +1006,23 @@ Unplanned loss
 A fall of ``tag_pwr_good`` that is not the board's planned switch-off is a
 loss of the rail, such as a latch-up.
 
-- The fall sets a sticky loss flag at once, without a clock (it clocks the
-  flag's flop). The flag closes both clamps directly, ahead of any register,
-  so that no bank output reaches a port while the rail collapses.
-- The flag is synchronized by two flops, and in RUN, DRAIN, FLUSH, ISOLATE or
-  INIT it always forces the move to OFF. A short low pulse therefore never
-  leaves the clamps closed while the sequencer stays in RUN.
-- The flag is cleared only in RESET and by the block reset.
+- The fall sets a sticky loss flag at once, without a clock, through the
+  flag's asynchronous set. Each bank's guard holds its own copy, so four
+  copies are set, one beside each bank's clamps. A copy closes both clamps of
+  its bank directly, ahead of any register, so that no bank output reaches a
+  port while the rail collapses.
+- The sequencer synchronizes the OR of the four copies by two flops, and in
+  RUN, DRAIN, FLUSH, ISOLATE or INIT it always forces the move to OFF. A short
+  low pulse therefore never leaves a clamp closed while the sequencer stays in
+  RUN.
+- A pulse shorter than the set pins need can set some copies and not others,
+  and an upset can set one copy alone. Any copy that is set counts as a loss.
+  Its bank's clamps close at once and the other banks' clamps close with the
+  sequencer's enables on entering OFF, three to five cycles later. From the
+  first copy that is set, every port stage that blanks a torn word blanks
+  (see `Words caught by a closing clamp`_), so no bank output reaches a port
+  in between either.
+- The copies are cleared together, only in RESET and by the block reset.
 - Core requests in flight are lost. Results already in the FIFOs are not
   popped while the port's blanking flop is set, and the FIFOs, the core input
   buffers and the credits are cleared from OFF on with the bank resets.
@@ -1029,9 +1070,30 @@ bank output            bits   enable           value  read by
 =====================  =====  ===============  =====  ========================
 
 That is 65 clamped outputs a bank. The clamped snoop response is the miss
-code. ``tag_iso`` and ``tag_iso_ctl`` are each the OR of the sequencer's
-registered enable and the loss flag. An isolated bank reads as idle, because
-it holds no core work.
+code. An isolated bank reads as idle, because it holds no core work.
+
+Guards
+~~~~~~
+
+Each bank's clamp enables come from its guard (``g_south[b].u_guard``, module
+``l2t_bank_guard``), which sits in the north strip over the bank's pins, so
+that no enable crosses the die on its way to a clamp.
+
+================  ======  =====================================================
+register          reset   next value
+================  ======  =====================================================
+``iso_q``         1       the sequencer's next ``tag_iso``
+``iso_ctl_q``     1       the sequencer's next ``tag_iso_ctl``
+``loss_flag``     none    1 at once while ``tag_pwr_good`` is low outside test
+                          mode; 0 while the sequencer's clear register is set
+``walk_ready_q``  0       the bank's clamped ``walk_ready``
+================  ======  =====================================================
+
+The bank's ``tag_iso`` is ``iso_q | loss_flag`` and its ``tag_iso_ctl`` is
+``iso_ctl_q | loss_flag``, each through a kept buffer. The four guards load the
+same next values in the same cycle, so in normal operation their enables
+change together, as one register's would. The sequencer's clear register
+resets to 1, which clears the flag on the clock edges of a block reset.
 
 Words caught by a closing clamp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1039,9 +1101,14 @@ Words caught by a closing clamp
 After an unplanned loss the clamps close at an arbitrary time, and a register
 that samples a clamped word near that moment can take some bits clamped and
 some not. Each output path that carries a word therefore has two register
-stages after its clamps and a single flop that samples ``tag_iso`` on the edge
-that loads the second stage. While that flop is set, the whole word leaving
-the second stage is blanked at once.
+stages after its clamps and four flops, one for each bank's ``tag_iso``, that
+sample on the edge that loads the second stage. While any of them is set, the
+whole word leaving the second stage is blanked at once. Every path blanks on
+every bank's enable, not only on the enable of its own clamp, so that when a
+loss sets one guard's copy first the snoop response and the data-array
+command of one snoop are blanked together, and no EVICT leaves for a snoop
+that was answered as a miss. One flop a bank keeps each of these paths to one
+crossing of the die.
 
 =====================  ==========================  =========================
 path                   first stage                 second stage and blanking
@@ -1058,7 +1125,7 @@ core result            result FIFO                 core port output register;
 =====================  ==========================  =========================
 
 A word torn at one edge is in the second stage one edge later, when the
-blanking flop has already sampled the closed clamp. The snoop response uses
+blanking flops have already sampled the closed clamp. The snoop response uses
 its spare eighth cycle for the extra stage.
 
 Protocol models
@@ -1135,14 +1202,18 @@ bank ``rst_n``              asynchronous assertion, two-flop        lanes
 ``tag_pwr_off_req``         two-flop synchronizer                   sequencer
 ``tag_pwr_good``            two-flop synchronizer, 16-cycle         sequencer
                             debounce in WAIT_GOOD
-fall of ``tag_pwr_good``    clocks the loss flag; the flag closes   clamps,
-                            the clamps without a clock and is       sequencer
+fall of ``tag_pwr_good``    sets the four loss flag copies          clamps,
+                            without a clock; each closes its        sequencer
+                            bank's clamps, and their OR is
                             synchronized by two flops
-``tag_iso`` after a loss    sampled by one flop per word path,      port
-                            which blanks the whole word             outputs
+``tag_iso`` after a loss    each bank's enable sampled by one flop  port
+                            per word path; any of them blanks the   outputs
+                            whole word
 ==========================  ======================================  =========
 
 ``clk`` and ``scan_clk`` are used in different modes and never meet in one.
 A blanking flop that samples ``tag_iso`` as it changes has the part of the
 cycle before the port's output budget to settle, and this happens once per
-loss.
+loss. The asynchronous set of each copy is bounded at 4.0 ns from the pin, as
+the synchronizer's input is, so the copies are set within that time of each
+other by a fall that reaches them all.

@@ -93,13 +93,13 @@ upset-reload-selftest:
 torn-capture-selftest: torn-capture-dcmd
 	rm -rf $(REVIEW_SELFTEST_DIR)/dcmd_port $(REVIEW_SELFTEST_DIR)/snoop_unit
 	mkdir -p $(REVIEW_SELFTEST_DIR)/dcmd_port $(REVIEW_SELFTEST_DIR)/snoop_unit
-	sed 's/^  assign port_valid = stage2_valid_q & ~iso_q;$$/  assign port_valid = stage2_valid_q;/' \
+	sed 's/^  assign port_valid = stage2_valid_q & ~blank;$$/  assign port_valid = stage2_valid_q;/' \
 	    rtl/l2t_dcmd_port.sv > $(UNBLANKED_DCMD_PORT)
 	test "$$(diff rtl/l2t_dcmd_port.sv $(UNBLANKED_DCMD_PORT) | grep -c '^>')" = 1
 	$(call torn_netlist,$(REVIEW_SELFTEST_DIR)/dcmd,dcmd,$(subst rtl/l2t_dcmd_port.sv,$(UNBLANKED_DCMD_PORT),$(TORN_DCMD_RTL)))
 	$(call expect_failure,$(REVIEW_SELFTEST_DIR)/dcmd/slow.log,close sweep point [0-9]*: port valid 1,$(TIMED_slow) \
 	    -f $(REVIEW_SELFTEST_DIR)/dcmd/files.f --top l2t_dcmd_path_tb +sdf=$(REVIEW_SELFTEST_DIR)/dcmd/slow.sdf)
-	sed 's/^  assign snoop_rsp_data = out_data_q & {SNOOP_RSP_W{~(out_from_bank_q & iso_q)}};$$/  assign snoop_rsp_data = out_data_q;/' \
+	sed 's/^  assign snoop_rsp_data = out_data_q & {SNOOP_RSP_W{~(out_from_bank_q & blank)}};$$/  assign snoop_rsp_data = out_data_q;/' \
 	    rtl/l2t_snoop_unit.sv > $(UNBLANKED_SNOOP_UNIT)
 	test "$$(diff rtl/l2t_snoop_unit.sv $(UNBLANKED_SNOOP_UNIT) | grep -c '^>')" = 1
 	$(call torn_netlist,$(REVIEW_SELFTEST_DIR)/snoop,snoop,$(subst rtl/l2t_snoop_unit.sv,$(UNBLANKED_SNOOP_UNIT),$(TORN_SNOOP_RTL)))
@@ -157,3 +157,30 @@ queue-depths-selftest:
 	grep -q '^BENCH FAIL' $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log
 	grep -m 1 'unexpected result' $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log
 	echo "self-test: the truncating lane fails the fifo run at a depth of 8"
+
+# LOSS-FLAG COPIES
+# One bank's copy of the loss flag set alone at each offset from 2 to 8 cycles
+# after a snoop hit in M is accepted. The snoop response and the data-array
+# commands must agree, and the sequencer must pass OFF, RESET and INIT to RUN.
+LOSS_COPIES_DIR = $(REVIEW_SIMS_DIR)/loss_copies
+LOSS_COPIES_BENCH := tests/loss/l2t_loss_copy_tb.sv
+
+.PHONY: loss-copies loss-copies-selftest
+loss-copies:
+	mkdir -p $(LOSS_COPIES_DIR)
+	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BLOCK_RTL) $(LOSS_COPIES_BENCH) > $(LOSS_COPIES_DIR)/files.f
+	$(call simulate,$(LOSS_COPIES_DIR)/sim.log,LOSS COPIES,-f $(LOSS_COPIES_DIR)/files.f --top l2t_loss_copy_tb)
+
+# Self-test: a copy of the top in which each data-array port samples its own
+# bank's clamp enable only, so that a copy set in another bank blanks the
+# snoop response but not the command.
+OWN_BANK_TOP = $(LOSS_COPIES_DIR)/selftest/l2t_top.sv
+loss-copies-selftest:
+	rm -rf $(LOSS_COPIES_DIR)/selftest
+	mkdir -p $(LOSS_COPIES_DIR)/selftest
+	sed 's/^      \.tag_iso    (tag_iso),$$/      .tag_iso    ({NUM_BANKS{tag_iso[b]}}),/' rtl/l2t_top.sv > $(OWN_BANK_TOP)
+	test "$$(diff rtl/l2t_top.sv $(OWN_BANK_TOP) | grep -c '^>')" = 1
+	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(subst rtl/l2t_top.sv,$(OWN_BANK_TOP),$(BLOCK_RTL)) \
+	    $(LOSS_COPIES_BENCH) > $(LOSS_COPIES_DIR)/selftest/files.f
+	$(call expect_failure,$(LOSS_COPIES_DIR)/selftest/sim.log,^LOSS COPIES FAIL: .*agreement broken in [1-9],\
+	    -f $(LOSS_COPIES_DIR)/selftest/files.f --top l2t_loss_copy_tb)

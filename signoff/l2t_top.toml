@@ -47,8 +47,8 @@ reason = "block reset, asserted asynchronously, released through the two-flop re
 [[crossing]]
 scheme = "other"
 from = ["tag_pwr_good"]
-to = ["u_power_seq.loss_flag"]
-reason = "asynchronous set of the loss flag, which closes the clamps without a clock; the sequencer reads the flag through u_loss_sync"
+to = ["g_south[0].u_guard.loss_flag", "g_south[1].u_guard.loss_flag", "g_south[2].u_guard.loss_flag", "g_south[3].u_guard.loss_flag"]
+reason = "asynchronous set of each bank's copy of the loss flag, which closes that bank's clamps without a clock; the sequencer reads the OR of the copies through u_loss_sync"
 
 
 # SUPPLY TAPS

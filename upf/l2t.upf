@@ -40,75 +40,36 @@ set_level_shifter ls_tag -domain PD_TAG -applies_to both -no_shift
 # ISOLATION
 # The clamps are AND and OR gates written in the RTL of l2t_top, one l2t_clamp
 # instance per bank, so these strategies name them and no cell is inserted.
+# Each bank's clamps take their enables from that bank's guard
+# (g_south[b]/u_guard), so each bank has strategies of its own.
 # test_mode also opens every clamp, so that the bank scan chains reach the pins.
 set_isolation iso_tag_inputs -domain PD_TAG -applies_to inputs -no_isolation
 
-set_isolation iso_tag_port -domain PD_TAG -applies_to outputs -location parent \
-  -isolation_supply_set SS_TOP \
-  -isolation_signal tag_iso -isolation_sense high \
-  -clamp_value 0 \
-  -elements {
-    u_bank0/req_credit u_bank0/rsp_valid u_bank0/rsp_core u_bank0/rsp_data
-    u_bank0/snp_rsp_valid u_bank0/snp_rsp_data u_bank0/dcmd_valid u_bank0/dcmd_data u_bank0/scan_out
-    u_bank1/req_credit u_bank1/rsp_valid u_bank1/rsp_core u_bank1/rsp_data
-    u_bank1/snp_rsp_valid u_bank1/snp_rsp_data u_bank1/dcmd_valid u_bank1/dcmd_data u_bank1/scan_out
-    u_bank2/req_credit u_bank2/rsp_valid u_bank2/rsp_core u_bank2/rsp_data
-    u_bank2/snp_rsp_valid u_bank2/snp_rsp_data u_bank2/dcmd_valid u_bank2/dcmd_data u_bank2/scan_out
-    u_bank3/req_credit u_bank3/rsp_valid u_bank3/rsp_core u_bank3/rsp_data
-    u_bank3/snp_rsp_valid u_bank3/snp_rsp_data u_bank3/dcmd_valid u_bank3/dcmd_data u_bank3/scan_out
-  } \
-  -instance {
-    {g_south[0]/u_clamp u_bank0/req_credit} {g_south[0]/u_clamp u_bank0/rsp_valid}
-    {g_south[0]/u_clamp u_bank0/rsp_core} {g_south[0]/u_clamp u_bank0/rsp_data}
-    {g_south[0]/u_clamp u_bank0/snp_rsp_valid} {g_south[0]/u_clamp u_bank0/snp_rsp_data}
-    {g_south[0]/u_clamp u_bank0/dcmd_valid} {g_south[0]/u_clamp u_bank0/dcmd_data}
-    {g_south[0]/u_clamp u_bank0/scan_out}
-    {g_south[1]/u_clamp u_bank1/req_credit} {g_south[1]/u_clamp u_bank1/rsp_valid}
-    {g_south[1]/u_clamp u_bank1/rsp_core} {g_south[1]/u_clamp u_bank1/rsp_data}
-    {g_south[1]/u_clamp u_bank1/snp_rsp_valid} {g_south[1]/u_clamp u_bank1/snp_rsp_data}
-    {g_south[1]/u_clamp u_bank1/dcmd_valid} {g_south[1]/u_clamp u_bank1/dcmd_data}
-    {g_south[1]/u_clamp u_bank1/scan_out}
-    {g_south[2]/u_clamp u_bank2/req_credit} {g_south[2]/u_clamp u_bank2/rsp_valid}
-    {g_south[2]/u_clamp u_bank2/rsp_core} {g_south[2]/u_clamp u_bank2/rsp_data}
-    {g_south[2]/u_clamp u_bank2/snp_rsp_valid} {g_south[2]/u_clamp u_bank2/snp_rsp_data}
-    {g_south[2]/u_clamp u_bank2/dcmd_valid} {g_south[2]/u_clamp u_bank2/dcmd_data}
-    {g_south[2]/u_clamp u_bank2/scan_out}
-    {g_south[3]/u_clamp u_bank3/req_credit} {g_south[3]/u_clamp u_bank3/rsp_valid}
-    {g_south[3]/u_clamp u_bank3/rsp_core} {g_south[3]/u_clamp u_bank3/rsp_data}
-    {g_south[3]/u_clamp u_bank3/snp_rsp_valid} {g_south[3]/u_clamp u_bank3/snp_rsp_data}
-    {g_south[3]/u_clamp u_bank3/dcmd_valid} {g_south[3]/u_clamp u_bank3/dcmd_data}
-    {g_south[3]/u_clamp u_bank3/scan_out}
-  }
+foreach bank {0 1 2 3} {
+    set clamp "g_south\[$bank\]/u_clamp"
+    set port_outputs {req_credit rsp_valid rsp_core rsp_data snp_rsp_valid snp_rsp_data dcmd_valid dcmd_data scan_out}
+    set control_outputs {walk_ready stat_repair_count stat_upset}
 
-# walk_ready and the status are enabled earlier, in INIT, so that the invalidate walk can run
-set_isolation iso_tag_control -domain PD_TAG -applies_to outputs -location parent \
-  -isolation_supply_set SS_TOP \
-  -isolation_signal tag_iso_ctl -isolation_sense high \
-  -clamp_value 0 \
-  -elements {
-    u_bank0/walk_ready u_bank0/stat_repair_count u_bank0/stat_upset
-    u_bank1/walk_ready u_bank1/stat_repair_count u_bank1/stat_upset
-    u_bank2/walk_ready u_bank2/stat_repair_count u_bank2/stat_upset
-    u_bank3/walk_ready u_bank3/stat_repair_count u_bank3/stat_upset
-  } \
-  -instance {
-    {g_south[0]/u_clamp u_bank0/walk_ready} {g_south[0]/u_clamp u_bank0/stat_repair_count}
-    {g_south[0]/u_clamp u_bank0/stat_upset}
-    {g_south[1]/u_clamp u_bank1/walk_ready} {g_south[1]/u_clamp u_bank1/stat_repair_count}
-    {g_south[1]/u_clamp u_bank1/stat_upset}
-    {g_south[2]/u_clamp u_bank2/walk_ready} {g_south[2]/u_clamp u_bank2/stat_repair_count}
-    {g_south[2]/u_clamp u_bank2/stat_upset}
-    {g_south[3]/u_clamp u_bank3/walk_ready} {g_south[3]/u_clamp u_bank3/stat_repair_count}
-    {g_south[3]/u_clamp u_bank3/stat_upset}
-  }
+    set_isolation iso_tag_port_$bank -domain PD_TAG -applies_to outputs -location parent \
+      -isolation_supply_set SS_TOP \
+      -isolation_signal "tag_iso\[$bank\]" -isolation_sense high \
+      -clamp_value 0 \
+      -elements [lmap output $port_outputs {string cat u_bank$bank/ $output}] \
+      -instance [lmap output $port_outputs {list $clamp u_bank$bank/$output}]
 
-# an isolated bank holds no core work, so its idle flag clamps to 1
-set_isolation iso_tag_idle -domain PD_TAG -applies_to outputs -location parent \
-  -isolation_supply_set SS_TOP \
-  -isolation_signal tag_iso_ctl -isolation_sense high \
-  -clamp_value 1 \
-  -elements {u_bank0/stat_core_idle u_bank1/stat_core_idle u_bank2/stat_core_idle u_bank3/stat_core_idle} \
-  -instance {
-    {g_south[0]/u_clamp u_bank0/stat_core_idle} {g_south[1]/u_clamp u_bank1/stat_core_idle}
-    {g_south[2]/u_clamp u_bank2/stat_core_idle} {g_south[3]/u_clamp u_bank3/stat_core_idle}
-  }
+    # walk_ready and the status are enabled earlier, in INIT, so that the invalidate walk can run
+    set_isolation iso_tag_control_$bank -domain PD_TAG -applies_to outputs -location parent \
+      -isolation_supply_set SS_TOP \
+      -isolation_signal "tag_iso_ctl\[$bank\]" -isolation_sense high \
+      -clamp_value 0 \
+      -elements [lmap output $control_outputs {string cat u_bank$bank/ $output}] \
+      -instance [lmap output $control_outputs {list $clamp u_bank$bank/$output}]
+
+    # an isolated bank holds no core work, so its idle flag clamps to 1
+    set_isolation iso_tag_idle_$bank -domain PD_TAG -applies_to outputs -location parent \
+      -isolation_supply_set SS_TOP \
+      -isolation_signal "tag_iso_ctl\[$bank\]" -isolation_sense high \
+      -clamp_value 1 \
+      -elements [list u_bank$bank/stat_core_idle] \
+      -instance [list [list $clamp u_bank$bank/stat_core_idle]]
+}

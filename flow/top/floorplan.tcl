@@ -8,9 +8,10 @@ read_sdc $::env(FLOW_SDC)
 check_constraint_queries
 
 # KEPT CELLS
-# The clamp enables leave the sequencer through kit buffers whose outputs the
-# isolated mode's constraints hold, so no later step may remove or resize them.
-set_dont_touch [get_cells {u_power_seq.u_tag_iso_buffer.u_cell u_power_seq.u_tag_iso_ctl_buffer.u_cell}]
+# The clamp enables leave each bank's guard through kit buffers whose outputs
+# the isolated mode's constraints hold, so no later step may remove or resize
+# them.
+set_dont_touch [get_cells {*u_guard.u_tag_iso_buffer.u_cell *u_guard.u_tag_iso_ctl_buffer.u_cell}]
 
 # OUTLINE
 # The core lies one margin inside the die, rounded down to whole rows and sites.
@@ -118,6 +119,7 @@ set units {
     {^u_snoop_unit\.snp_valid_q\[([0-3])\]}          bank  l2t_snoop_unit
     {^u_walker\.g_bank\[([0-3])\]\.}                bank  l2t_walker
     {^u_walker\.out_valid_q\[([0-3])\]}              bank  l2t_walker
+    {^g_south\[([0-3])\]\.u_guard\.}                bank  l2t_bank_guard
     {^g_south\[([0-3])\]\.u_dcmd_port\.}            south l2t_dcmd_port
     {^u_snoop_unit\.}                               west  l2t_snoop_unit
     {^u_config\.}                                   west  l2t_config

@@ -3,7 +3,7 @@ include flow/top/settings.mk
 # INPUTS
 TOP_DIR ?= $(BUILD)/l2t_top
 TOP_RTL := rtl/l2t_pkg.sv rtl/l2t_clock_gate.sv rtl/l2t_clock_mux.sv rtl/l2t_reset_sync.sv rtl/l2t_sync.sv \
-           rtl/l2t_keep_buffer.sv rtl/l2t_scan_out_gate.sv rtl/l2t_arbiter.sv rtl/l2t_clamp.sv rtl/l2t_config.sv \
+           rtl/l2t_keep_buffer.sv rtl/l2t_scan_out_gate.sv rtl/l2t_arbiter.sv rtl/l2t_clamp.sv rtl/l2t_bank_guard.sv rtl/l2t_config.sv \
            rtl/l2t_core_port.sv rtl/l2t_dcmd_port.sv rtl/l2t_power_seq.sv rtl/l2t_result_fifo.sv rtl/l2t_snoop_unit.sv rtl/l2t_walker.sv rtl/l2t_top.sv
 TOP_MODES := func func_iso scan_shift
 TOP_SDC := constraints/l2t_top.func.sdc

@@ -54,7 +54,7 @@ module l2t_dcmd_path
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .tag_iso    (tag_iso),
+    .tag_iso    ({NUM_BANKS{tag_iso}}),
     .cmd_valid  (dcmd_valid),
     .cmd_data   (dcmd_data),
     .port_valid (port_valid),

@@ -62,7 +62,7 @@ module l2t_snoop_path
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .steer_enable    (steer_enable),
-    .tag_iso         (tag_iso),
+    .tag_iso         ({NUM_BANKS{tag_iso}}),
     .snoop_req_valid (snoop_req_valid),
     .snoop_req_ready (snoop_req_ready),
     .snoop_req_data  (snoop_req_data),
