@@ -86,7 +86,7 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 # the project's own checks on the final netlists and layouts.
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh bank-views bank-signoff top-signoff top-views netlist-sims review-sims lane-faults flat-timing figures
+	scripts/run_steps.sh bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views netlist-sims review-sims lane-faults flat-timing figures
 
 # PICTURES
 # The layout pictures of the README and the run records, drawn from each
@@ -128,7 +128,7 @@ handoff: bank-views top-views
 # under build/signoff is never emptied by them.
 .PHONY: ci ci-function ci-review ci-flow ci-early
 ci:
-	scripts/run_steps.sh ci-function ci-review ci-flow bank-views ci-early
+	scripts/run_steps.sh ci-function ci-review ci-flow bank-views bank-check-lane-spacing-final ci-early
 
 # The mutant runs are the longest part of CI, and CI has the machine to itself.
 CI_JOBS ?= 8
@@ -138,7 +138,7 @@ ci-function:
 	    --out $(BUILD)/signoff/ci/l2t_top
 	$(SIGNOFF) run signoff/l2t_bank.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci/l2t_bank
 
-ci-flow: bank-place bank-modes bank-check-floorplan check-floorplan-selftest bank-equivalence
+ci-flow: bank-place bank-modes bank-check-floorplan check-floorplan-selftest bank-check-lane-spacing bank-equivalence
 
 ci-early: bank-early
 

@@ -75,11 +75,14 @@ $(BANK_DIR)/5_scan_stitch.odb: $(BANK_DIR)/stamps/scan_stitch | $(BANK_DIR)/logs
 	$(call LAYOUT_STAGE,flow/bank/scan_stitch.tcl,$(BANK_DIR)/logs/5_scan_stitch.log) > /dev/null
 
 # DETAILED PLACEMENT AND TIMING
+BANK_COLUMN_SETTINGS = LANE_COLUMN_WIDTH=$(BANK_LANE_COLUMN_WIDTH) LANE_COLUMN_GAP=$(BANK_LANE_COLUMN_GAP) \
+                       WRITE_DATA_REACH=$(BANK_WRITE_DATA_REACH)
+
 $(BANK_DIR)/stamps/detail: $(BANK_DIR)/5_scan_stitch.odb FORCE
-	$(call stamp,$< flow/bank/detail.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
+	$(call stamp,$< flow/bank/detail.tcl flow/bank/lane_columns.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_COLUMN_SETTINGS))
 
 $(BANK_DIR)/6_detail.odb: $(BANK_DIR)/stamps/detail | $(BANK_DIR)/logs
-	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/5_scan_stitch.odb FLOW_OUTPUT=$@ \
+	$(BANK_ENV) $(BANK_COLUMN_SETTINGS) FLOW_INPUT=$(BANK_DIR)/5_scan_stitch.odb FLOW_OUTPUT=$@ \
 	$(call LAYOUT_STAGE,flow/bank/detail.tcl,$(BANK_DIR)/logs/6_detail.log) > /dev/null
 
 $(BANK_DIR)/6_detail.def $(BANK_DIR)/6_detail.v: $(BANK_DIR)/6_detail.odb
@@ -113,11 +116,11 @@ bank-check-floorplan: $(BANK_DIR)/6_detail.odb
 	cat $(BANK_DIR)/reports/check_floorplan.rpt
 
 # LANE SPACING
-# The three copies of every lane register should lie apart, so that one
-# particle cannot upset two of them. The present layout fails this check, so
-# it is in neither CI nor the sign-off run.
+# The three copies of every sequential cell of a lane (register flip-flops,
+# reset synchronizer stages and clock gates, as the cells' Liberty tells them)
+# must lie apart, so that one particle cannot upset two of them.
 BANK_CHECK_LANE_SPACING = $(PYTHON) scripts/check_lane_spacing.py --lef $(TECH_LEF) $(CELL_LEFS) \
-    --min-spacing $(BANK_LANE_MIN_SPACING)
+    --liberty $(filter-out $(KIT)/sg13g2_sram/%,$(SLOW_LIBS)) --min-spacing $(BANK_LANE_MIN_SPACING)
 
 .PHONY: bank-check-lane-spacing bank-check-lane-spacing-final
 bank-check-lane-spacing: $(BANK_DIR)/6_detail.odb

@@ -3,6 +3,9 @@ source flow/common/load_stage.tcl
 # GLOBAL PLACEMENT WITH THE CHAINS
 global_placement -incremental -timing_driven -density $::env(BANK_PLACE_DENSITY)
 
+# LANE COLUMNS
+source flow/bank/lane_columns.tcl
+
 # PORT BUFFERS
 # Every switching port meets one buffer beside its pin, so that the top sees
 # a known load and drive. The port nets stay as they are through the later

@@ -18,7 +18,12 @@ BANK_SUPPLY_PIN_LAYER := TopMetal1
 BANK_PLACE_DENSITY := 0.60
 
 # LANE SPACING
+# Each lane's sequential cells keep to columns of their own lane, and the gap
+# between two columns is wider than the least spacing that the check asks.
 BANK_LANE_MIN_SPACING := 10
+BANK_LANE_COLUMN_WIDTH := 45
+BANK_LANE_COLUMN_GAP := 15
+BANK_WRITE_DATA_REACH := 150
 
 # SCAN
 BANK_SCAN_CHAINS := 4
