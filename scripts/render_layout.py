@@ -29,6 +29,7 @@ TOP_UNITS = [
     ("configuration", r"u_config\.", "#edc948"),
     ("power sequencer, reset", r"u_(power_seq|reset_sync)\.", "#9c755f"),
     ("data-array ports", r"g_south\[\d+\]\.u_dcmd_port\.", "#76b7b2"),
+    ("bank guards", r"g_south\[\d+\]\.u_guard\.", "#000000"),
     ("isolation clamps", r"g_scan_out\[\d+\]\.", "#ff5fb0"),
     ("clock tree", r"clkbuf_|g_domain_clock\[|u_clock_mux\.|bank\d+_clock_buffer", "#606060"),
 ]

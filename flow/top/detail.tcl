@@ -11,6 +11,24 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# PORT NETS
+# A port's net to its buffer is kept as it is, so that every repair buffers
+# behind the port buffer. Without this, the repair at global route hung the
+# synchronizer of tag_pwr_good on the pin itself, beside a new buffer for the
+# four guards' loss flags. The scan ports are stitched by now, so their nets
+# can be kept too.
+set kept_port_nets 0
+foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set cell_pins [get_pins -quiet -of_objects $net]
+    if {[llength $cell_pins] != 1} continue
+    if {![string match "sg13g2_buf_*" [get_property [get_cells -of_objects $cell_pins] ref_name]]} continue
+    set_dont_touch $net
+    incr kept_port_nets
+}
+puts "port nets kept: $kept_port_nets"
+
 # ELECTRICAL REPAIR
 # Repair also builds the buffer trees of scan_en, the reset and the clamp enables.
 estimate_parasitics -placement
