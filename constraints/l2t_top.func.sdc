@@ -69,8 +69,9 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports tag_pwr_off_req]
 # A level that the synchronizer samples has no hold check.
 set_false_path -hold -from [get_ports tag_pwr_off_req]
 
-# tag_pwr_good feeds a two-flop synchronizer and sets the loss flag without a
-# clock. The bound keeps its wires to both short.
+# tag_pwr_good feeds a two-flop synchronizer and sets the four banks' copies
+# of the loss flag without a clock. The bound keeps its wires to all of them
+# short, so a fall sets the copies within 4 ns of each other.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports tag_pwr_good]
 # Neither the synchronizer's sample nor the flag's set has a hold relation to clk.
 set_false_path -hold -from [get_ports tag_pwr_good]

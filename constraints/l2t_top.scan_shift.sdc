@@ -50,8 +50,8 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports tag_pwr_off_req]
 # A level that the synchronizer samples has no hold check.
 set_false_path -hold -from [get_ports tag_pwr_off_req]
 
-# tag_pwr_good feeds a two-flop synchronizer. In test mode the loss flag's
-# asynchronous set is off, and the flag shifts with the scan clock.
+# tag_pwr_good feeds a two-flop synchronizer. In test mode the asynchronous
+# set of the loss-flag copies is off, and the copies shift with the scan clock.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports tag_pwr_good]
 # A level that the synchronizer samples has no hold check.
 set_false_path -hold -from [get_ports tag_pwr_good]

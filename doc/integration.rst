@@ -8,11 +8,14 @@ with the system bus snoop port, the power board and test on its west edge. The
 ports and their fields are given in the Interface, and the structure and timing
 behind them in the Specification.
 
-Every layout and sign-off figure below comes from the whole run r8, one ``make
-signoff`` from a clean clone at commit 4ca26aa (run record "Whole run r8 at
-4ca26aa"), in which b9 is the bank's sign-off and t11 the top's. The design has
-not changed since. Build files named below are those of r8 under ``build/``.
-The block is not signed off, and `Open items`_ says why.
+Every layout and sign-off figure below comes from the release run r10, one
+``make signoff`` from a clean clone at commit e6b8ff1 (run records "Release 1.1
+run r10 at e6b8ff1" and "Guards beside the banks and lane columns"), in which
+b15 is the bank's sign-off and t17 the top's. It is the first whole run with
+a guard beside each bank in the top and with the bank's sequential cells in
+lane columns (Specification, "Guards" and "Separation of the copies"). Build
+files named below are those of r10 under ``build/``. The block is not signed
+off, and `Open items`_ says why.
 
 Outline
 -------
@@ -45,7 +48,7 @@ Outline
      - east of the west end
      - 22.68 to 83.16
 
-The positions are those of r8's final DEF (``build/l2t_top/final/l2t_top.def``).
+The positions are those of r10's final DEF (``build/l2t_top/final/l2t_top.def``).
 The top's cells sit in the west end and the two strips, and the channels hold
 none. The last bank ends at x = 5,961.12.
 
@@ -89,27 +92,27 @@ Pins
      - ``darray0_cmd_*``
      - 17
      - Metal2
-     - x = 1,043.04 to 1,081.44
+     - x = 1,014.24 to 1,055.04
    * - south
      - ``darray1_cmd_*``
      - 17
      - Metal2
-     - x = 2,454.24 to 2,492.64
+     - x = 2,372.64 to 2,418.24
    * - south
      - ``darray2_cmd_*``
      - 17
      - Metal2
-     - x = 3,783.84 to 3,829.44
+     - x = 3,743.04 to 3,815.04
    * - south
      - ``darray3_cmd_*``
      - 17
      - Metal2
-     - x = 5,161.44 to 5,216.64
+     - x = 5,161.44 to 5,221.44
    * - west
      - ``snoop_req_*``, ``snoop_rsp_*``
      - 55
      - Metal3
-     - y = 1,003.38 to 1,152.48
+     - y = 938.28 to 1,102.08
    * - west
      - ``scan_en``, ``rst_n``, ``scan_clk``, ``tag_pwr_good``,
        ``tag_pwr_off_ack``, ``tag_pwr_off_req``, ``test_mode``
@@ -133,19 +136,19 @@ Pins
      -
 
 That is 253 pins on the north edge, 68 on the south and 102 on the west, as
-r8's final DEF places them. Each core's group sits on the north edge above its
+r10's final DEF places them. Each core's group sits on the north edge above its
 own bank, and each command port on the south edge under its own bank. North
-and south pins are 0.2 x 0.72 um (``clk`` 0.2 x 1.0 um) at the die edge, 2.4 um
-apart within a group. West pins
-are 0.72 x 0.2 um, 2.1 um apart. ``clk`` is fixed at the middle of the north
-edge, and the flow places the others within their groups.
+and south pins are 0.2 x 0.72 um (``clk`` 0.2 x 1.0 um) at the die edge, on a
+2.4 um pitch within a group. West pins are 0.72 x 0.2 um, on a 2.1 um pitch.
+``clk`` is fixed at the middle of the north edge, and the flow places the
+others within their groups.
 
 Routing over the block
 ----------------------
 
 The top routes its signals on Metal2 to Metal5 and the bank on Metal2 to
 Metal4. Neither routes a signal on Metal1, TopMetal1 or TopMetal2 (the
-``wire_length_*_um`` figures of r8 in ``build/signoff/l2t_top/report.json``
+``wire_length_*_um`` figures of r10 in ``build/signoff/l2t_top/report.json``
 and ``build/signoff/l2t_bank/report.json``). The top's final DEF shows these
 layers in use:
 
@@ -160,11 +163,11 @@ layers in use:
      - the top's cell rails, no signal
    * - Metal2 to Metal4
      - the bank's signals
-     - the top's signals (117, 750 and 154 mm of wire), and the via stacks
+     - the top's signals (123, 781 and 179 mm of wire), and the via stacks
        from the rails to TopMetal1
    * - Metal5
      - the bank's grid straps
-     - the top's signals (924 mm), most of them along the north strip
+     - the top's signals (940 mm), most of them along the north strip
    * - TopMetal1
      - the bank's grid straps, which are its supply pins
      - the top's VDD and VSS straps, 4 um wide and each every 151.2 um in
@@ -243,19 +246,19 @@ every tap.
 Current at the taps
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off measured 171.26 mW over the peak workload's steady window, the 3,000
+Sign-off measured 174.84 mW over the peak workload's steady window, the 3,000
 cycles in which every bank and the snoop port are busy each cycle with a
-repair per lookup (r8 t11, ``build/signoff/l2t_top/report.json``, ``power_mw``).
-Of this, 150.64 mW is the four banks (``macro_power_mw``, 37.66 mW each from
-b9) on VDD_TAG, and 20.62 mW the top's cells on VDD. The current of a rail is
+repair per lookup (r10 t17, ``build/signoff/l2t_top/report.json``, ``power_mw``).
+Of this, 153.79 mW is the four banks (``macro_power_mw``, 38.45 mW each from
+b15) on VDD_TAG, and 21.05 mW the top's cells on VDD. The current of a rail is
 its power over 1.2 V, as the static analysis draws it.
 
 ======== ========== ============== ==================
 rail     power mW   current mA     at 1.25 times, mA
 ======== ========== ============== ==================
-VDD      20.62      17.18          21.48
-VDD_TAG  150.64     125.54         156.92
-VSS      171.26     142.72         178.40
+VDD      21.05      17.54          21.92
+VDD_TAG  153.79     128.16         160.20
+VSS      174.84     145.70         182.12
 ======== ========== ============== ==================
 
 The share of each tap, in mA at the measured power, is the sum of the branch
@@ -266,10 +269,10 @@ of one rail add up to the rail's current.
 =================  ======  ======  ======  ======  ======
 tap x (um)         600     1,800   3,000   4,200   5,400
 =================  ======  ======  ======  ======  ======
-VDD                3.55    3.88    4.04    3.39    2.32
-VDD_TAG            23.87   22.88   23.63   26.31   28.84
-VSS, y = 558.21    26.06   21.82   21.92   26.11   29.62
-VSS, y = 1,141.28  4.16    3.31    3.62    3.23    2.87
+VDD                3.56    4.00    4.21    3.44    2.33
+VDD_TAG            24.37   23.37   24.12   26.86   29.44
+VSS, y = 558.21    26.59   22.27   22.37   26.65   30.21
+VSS, y = 1,141.28  4.19    3.41    3.81    3.30    2.89
 =================  ======  ======  ======  ======  ======
 
 (VSS taps sit 20 um east of the x given.)
@@ -285,16 +288,16 @@ IR drop left to the chip
 
 The Specification ("IR drop") allows 2% of 1.2 V on each rail at 1.25 times
 the peak workload's power, with the drops of all levels added. The block's own
-drops at 1.25 times, bank and top summed, are those of r8's figures
+drops at 1.25 times, bank and top summed, are those of r10's figures
 (``build/figures/figures.txt``). The rest is left to the chip grid, from its
 supply to the taps, at the currents above times 1.25.
 
 ========  ==================  =====  ====================  =====
 rail      block at 1.25x, %   mV     left to the chip, %   mV
 ========  ==================  =====  ====================  =====
-VDD       0.583               7.00   1.417                 17.0
-VDD_TAG   0.291               3.49   1.709                 20.5
-VSS       0.766               9.19   1.234                 14.8
+VDD       0.602               7.22   1.398                 16.8
+VDD_TAG   0.289               3.47   1.711                 20.5
+VSS       0.753               9.03   1.247                 15.0
 ========  ==================  =====  ====================  =====
 
 The block's figures are static drops with every tap held at the ideal rail
@@ -333,15 +336,15 @@ the pin:
 =============  ===========  ========  ============  ========
 clock          mode         slow ns   typical ns    fast ns
 =============  ===========  ========  ============  ========
-``clk``        func         3.294     2.091         1.418
-``clk``        func_iso     3.296     2.090         1.416
-``scan_clk``   scan_shift   4.437     2.764         1.825
+``clk``        func         3.376     2.141         1.454
+``clk``        func_iso     3.377     2.140         1.452
+``scan_clk``   scan_shift   4.758     2.948         1.934
 =============  ===========  ========  ============  ========
 
-These are r8 t11's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures in
-``build/signoff/l2t_top/report.json``. Its ``clock_latency_ns``, 4.437 ns, is
+These are r10 t17's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures in
+``build/signoff/l2t_top/report.json``. Its ``clock_latency_ns``, 4.758 ns, is
 the largest of them, that of ``scan_clk`` at slow. The port registers spread
-at most 0.243 ns (slow), 0.151 ns (typical) and 0.086 ns (fast) about the
+at most 0.283 ns (slow), 0.162 ns (typical) and 0.089 ns (fast) about the
 mean, in every mode (``clocks`` check, ``port_skew`` items), and sign-off has
 already timed that spread inside the block.
 
@@ -356,7 +359,7 @@ Port timing
 The budgets are the time that the chip may use outside the block. They count
 from the mean clock arrival at the block's port registers
 (Specification, "Budgets", "Ports"), and every port has a register at the
-block boundary. Sign-off timed them in r8 with 5% OCV derates, 0.25 ns setup
+block boundary. Sign-off timed them in r10 with 5% OCV derates, 0.25 ns setup
 and 0.05 ns hold uncertainty, inputs driven by an ``sg13g2_buf_4`` and outputs
 into 10 fF, at the slow, typical and fast corners.
 
@@ -413,10 +416,11 @@ hold checks at the inputs already hold sign-off's 5% OCV derates, and the
 chip adds none to them. The clock-to-output arcs hold none, and the chip's
 own 5% cell derate applies to them once, as the top's does to the bank's
 views. The clock tree arcs give the insertion delay without derate. Read so,
-the top's views agree with the layout within 45 ps at every port and corner.
-Without the chip's derate the outputs read up to 0.25 ns optimistic at slow,
-0.15 ns at typical and 0.10 ns at fast (run record "Timing views: one derate
-convention at both levels").
+r10's views of the top agree with its layout within 63 ps at every port and
+corner. Without the chip's derate the outputs read up to 0.27 ns optimistic
+at slow, 0.17 ns at typical and 0.12 ns at fast (``make top-view-compare`` on
+r10, ``build/view_compare/l2t_top/``, by the method of the run record "Timing
+views: one derate convention at both levels").
 
 Resets
 ------
@@ -464,10 +468,10 @@ Planned power-down and restore:
    back every modified line through the data-array command ports, closes the
    clamps, resets the banks and raises ``tag_pwr_off_ack``. Without snoops
    the flush walk alone takes 1,024 cycles, and under a continuous snoop
-   stream up to about 2,048 (Specification, "FLUSH"). In r8's bench
-   (t11, ``build/signoff/l2t_top/bench``, runs ``powerdown``, ``loss`` and
-   ``resets``) six power-downs took 1,061 to 1,589 cycles from the request to
-   the acknowledge, the longest with 3,966 write-backs and 416 snoop hits.
+   stream up to about 2,048 (Specification, "FLUSH"). In r10's bench
+   (t17, ``build/signoff/l2t_top/bench``, runs ``powerdown``, ``loss`` and
+   ``resets``) six power-downs took 1,061 to 1,574 cycles from the request to
+   the acknowledge, the longest with 3,959 write-backs and 418 snoop hits.
 3. The board may switch VDD_TAG off only while ``tag_pwr_off_ack`` is high. It
    lowers ``tag_pwr_good`` when the rail leaves its range, and the block
    lowers the acknowledge.
@@ -539,7 +543,7 @@ Scan
 ----
 
 There are 20 chains. No chain leaves its level, and none crosses between the
-domains. The lengths are those of r8's layout, traced and shifted on the
+domains. The lengths are those of r10's layout, traced and shifted on the
 routed netlists (``build/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS: 20
 chains, every bit checked").
 
@@ -547,7 +551,7 @@ chains, every bit checked").
 chains         ``scan_in``, ``scan_out``   flops a chain
 =============  ==========================  ==============================
 bank b, 4      bits 4b+3 to 4b             412 (even bits), 413 (odd bits)
-top, 4         bits 19 to 16               428
+top, 4         bits 19 to 16               438
 =============  ==========================  ==============================
 
 .. list-table::
@@ -556,8 +560,8 @@ top, 4         bits 19 to 16               428
    * - pin
      - use
    * - ``scan_clk``
-     - shift clock, 25 MHz. A shift of the longest chain takes 428 x 40 ns =
-       17.1 us
+     - shift clock, 25 MHz. A shift of the longest chain takes 438 x 40 ns =
+       17.5 us
    * - ``test_mode``
      - static for the whole test. It selects ``scan_clk`` at the clock mux,
        holds the domain clock gates on, opens the clamps, takes every reset
@@ -669,7 +673,7 @@ as estimates where they are given.
 Open items
 ----------
 
-The block is not signed off. r8 ends SIGNOFF OPEN at both levels, each on the
+The block is not signed off. r10 ends SIGNOFF OPEN at both levels, each on the
 rows of ``signoff/pending`` alone, and every other check passed (bank 28, top
 29).
 
@@ -677,19 +681,18 @@ rows of ``signoff/pending`` alone, and every other check passed (bank 28, top
   clock-gate cell ``sg13g2_slgcp_1`` as an empty box, like the SRAM. A fault
   in one lane that the vote hides at every bank port then survives. The bank
   catches 6 of 9 general and 8 of 13 control mutants, against 85% and 70%
-  (b9). ``make lane-fault-proofs`` proves the other eight survivors equal to
+  (b15). ``make lane-fault-proofs`` proves the other eight survivors equal to
   the bank at its ports and SRAM pins, and the bank's own bench catches the
   ninth (run record "Bank: mutants that the vote hides").
 - The top's check of levels, which waits for the bank's PASS.
-- Lane spacing, a check of the project's own that no sign-off row holds. The
-  three copies of a lane register are not held apart, and in b9 367 of the
-  550 registers have two copies within 10 um (179 abutting). One particle
-  that upsets adjacent cells can then defeat the vote, which leaves the
-  block's upset tolerance below what its triplication intends. ``make
-  bank-check-lane-spacing`` measures it and fails (run record "Bank: lane
-  separation").
 
-Sign-off also leaves out some things that concern the chip. r8's top GDS
+The three copies of every sequential cell of a lane are held apart. In
+b15 the closest copies of the 566 sequential cells a lane lie 15.84 um apart,
+and none within 10 um (``make bank-check-lane-spacing-final``, which runs in
+CI and in ``make signoff``). The lanes' voters and other logic are not held
+apart (Specification, "Separation of the copies").
+
+Sign-off also leaves out some things that concern the chip. r10's top GDS
 holds no metal fill, and neither level's DRC checked density. Both are left to
 the chip. The SRAMs are black boxes to DRC and LVS, as the kit delivers them.
 Equivalence was proved with ``test_mode`` and ``scan_en`` at 0, and the scan

@@ -182,7 +182,8 @@ by side. The rule is:
   charge is collected in a bulk process of this generation, and clears the
   next two rows of cells on every side (rows are 3.78 um high).
 - ``make bank-check-lane-spacing-final`` measures it on the routed bank, in CI
-  and in ``make signoff``.
+  and in ``make signoff``. In the release run r10 (b15) the closest copies of
+  the 566 sequential cells a lane lie 15.84 um apart.
 
 The voters and the rest of each lane's combinational logic are not held
 apart. Every register feeds a voter in each of the three lanes, so a lane's
@@ -362,7 +363,8 @@ Throughput
   traffic at saturation a head that waits for a busy bank blocks the requests
   behind it, which holds the crossbar near 65% of its peak (an estimate from
   the known result for a 4x4 switch with in-order inputs, 65.5%). The
-  testbench's uniform run measures it as ``uniform_lookup_rate_pct``, 66.1%.
+  testbench's uniform run measures it as ``uniform_lookup_rate_pct``, 65.65%
+  in the release run r10 (t17).
 
 Latency
 ~~~~~~~
@@ -487,13 +489,20 @@ copy    lane  orientation  origin (um)       pin edge
 - Every SRAM has a 10 um placement halo.
 - The bank has no placement regions. Timing-driven global placement at a
   target density of 0.60, about twice the cells' share of the free area,
-  gathers the cells near their SRAM pins and ports. The capture registers
-  end up along the pin edges and the three lanes' logic shares the band
-  between the pin rows, so cells of different lanes sit side by side, and
-  the three copies of a register often abut, since they feed the same
-  voters. The copies of each register should lie at least 10 um apart
-  (``make bank-check-lane-spacing``), so that one particle cannot upset two
-  of them. The present layout does not meet this.
+  gathers the cells near their SRAM pins and ports, and the three lanes'
+  logic shares the band between the pin rows.
+- The sequential cells of each lane then go to columns of their own lane
+  (``flow/bank/lane_columns.tcl``): 45 um wide, the three lanes in turn,
+  with 15 um gaps that hold only logic, so the copies of a cell lie at
+  least 15 um apart across the gap (the rule in `Separation of the
+  copies`_ asks 10 um). Each cell takes the nearest free site in a column
+  of its lane and is locked, and the logic is placed again around them.
+  The lanes repeat every 180 um, so the copies of one bit stay within one
+  pitch of each other and every lane reaches all three pin rows alike.
+- Write-data pins whose driver lies over 150 um away get a buffer beside
+  the SRAM's pin edge, so that no long wire ends on an SRAM input, where
+  the SRAM's small antenna allowance and its halo leave no room for a
+  diode.
 
 Pins
 ~~~~
@@ -506,8 +515,8 @@ top north   core ports in core order, core c above bank c, 63 pins      Metal2  
 top west    snoop port, power board, ``rst_n``, ``scan_clk``,           Metal3  102
             ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
 top south   ``darray<b>_cmd_*`` under the centre of bank b              Metal2  68
-bank north  every port but the command; ``clk`` at x = 330, west of     Metal4  141
-            copy 2's halo
+bank north  every port but the command; ``clk`` at x = 1,072.80, east   Metal4  141
+            of copy 2's halo
 bank south  ``dcmd_valid`` and ``dcmd_data``, in the gap between        Metal4  17
             copies 0 and 1
 ==========  ==========================================================  ======  =====
@@ -550,8 +559,8 @@ Budgets
 
 The sizes below are measured at QUEUE_DEPTH 7 by synthesis (``make
 bank-synth``, ``make top-synth``) and by the bank's placement (``make
-bank-place``). Synthesis counts cells without taps, scan chain buffers or the
-clock tree.
+bank-place``), as the release run r10 built them. Synthesis counts cells
+without taps, scan chain buffers or the clock tree.
 
 Bank area
 ~~~~~~~~~
@@ -564,10 +573,10 @@ three SRAMs                            451,950
 registers, 1,650 flops                 81,370           synthesis
 other cells, 14,944                    136,090          synthesis
 cells, 16,594 and three SRAMs          669,410          synthesis
-placed, with taps and buffers          709,190          placement
+placed, with taps and buffers          715,240          placement
 bank, 1,400 x 960 um                   1,344,000
 core area                              1,332,820        rows
-utilization, SRAMs and cells           53.2%            placement
+utilization, SRAMs and cells           53.7%            placement
 =====================================  ===============  ====================
 
 Utilization is the area of every placed cell and SRAM over the core area,
@@ -589,15 +598,19 @@ Top area
 =============  ===========  ============  ===============  =========
 region         area (um2)   placed cells  cell area (um2)  density
 =============  ===========  ============  ===============  =========
-north strip    798,000      7,934         153,320          19%
-west end       301,600      1,072         27,740           9%
-south strip    342,000      583           14,420           4%
+north strip    779,304      10,366        183,390          23.53%
+west end       324,800      1,226         29,670           9.14%
+south strip    360,012      874           18,170           5.05%
 =============  ===========  ============  ===============  =========
 
-Synthesis gives the top 5,209 cells of its own (117,270 um2), 1,712 of them
-flops, besides the four banks, so the block has about 71,600 cells in all.
-Placement (``make top-place``) adds buffers on the wires along the 6 mm
-strips, and the table counts the placed cells without taps.
+Synthesis gives the top 5,205 cells of its own (118,760 um2), 1,752 of them
+flops, besides the four banks, so the block has 4 x 16,594 + 5,205 = 71,581
+cells in all. The table gives the final layout of the release run r10 (t17).
+Areas and densities are those of ``build/figures/figures.txt``, whose strips
+span x = 280 to 5,980 um and whose west end takes the channel west of bank 0.
+The cells are counted in the final DEF by the region that holds their centre,
+without fill cells. They include the buffers that the flow adds along the 6 mm
+strips, the clock tree, hold buffers and antenna diodes, 12,466 cells in all.
 The top is about half the planned 11,000 cells because it is not triplicated
 and most of its flops are FIFO entries and port registers, which need a load
 enable and a read multiplexer each and little other logic. The strips are
@@ -675,10 +688,11 @@ worked out beside the tag compare, which then only selects, and the per-copy
 write compare is outside the loop. That is about 14 gate levels, which at
 about 0.25 ns a level at the slow corner is about 3.5 ns (an estimate). The
 path from the capture registers adds up to 1 mm of wire to the voters of the
-other lanes, about 0.3 ns, and the read vote. In the layout the loop has
-1.15 ns of slack at the slow corner, over 17 stages, and the read into the
-capture registers 0.73 ns (run record "Worst paths and the bank's timing
-views").
+other lanes, about 0.3 ns, and the read vote. In the layout of release 1.0
+the loop had 1.15 ns of slack at the slow corner, over 17 stages (run record
+"Worst paths and the bank's timing views"). With the lane columns the read
+into the capture registers is the bank's worst path, at +0.689 ns in
+sign-off (b15); the loop was not reported separately there.
 
 Long wires
 ~~~~~~~~~~
@@ -714,7 +728,7 @@ injection in all four banks for a repair per lookup, so it looks up no set
 twice within three cycles (see `Protocol models`_).
 
 Power and drop are taken over the workload's steady window alone, the 3,000
-cycles (12,788.5 to 37,790.5 ns of the run) in which the bench measures a
+cycles (12,863.5 to 37,865.5 ns of the run) in which the bench measures a
 lookup rate of 100%. The reset, configuration, fill and quiet phases around it
 would lower the average by about 12%. The bank's figure is that of bank 0, and
 the top counts it for each of the four banks. Static drop is proportional to
@@ -724,18 +738,19 @@ a bank the rail is named VDD, and it is VDD_TAG at the top.
 =============================================  =========  =======  ========  =======
 drop in % of 1.2 V                             power mW   VDD      VDD_TAG   VSS
 =============================================  =========  =======  ========  =======
-bank, at the peak workload's power             37.66               0.037     0.032
-bank, at 1.25 times                            47.08               0.046     0.040
-top with four banks, at the peak power         171.26     0.467    0.196     0.580
-top with four banks, at 1.25 times             214.08     0.583    0.245     0.725
-both levels summed, at 1.25 times                         0.583    0.291     0.766
+bank, at the peak workload's power             38.45               0.032     0.035
+bank, at 1.25 times                            48.06               0.040     0.043
+top with four banks, at the peak power         174.84     0.482    0.200     0.568
+top with four banks, at 1.25 times             218.55     0.602    0.250     0.710
+both levels summed, at 1.25 times                         0.602    0.289     0.753
 =============================================  =========  =======  ========  =======
 
 Each level stays within its 0.8% share at the workload's power (1.0% at 1.25
 times), and the sum stays within 2% on every rail. The largest is the top's
-VSS, at 0.580% (0.725% at 1.25 times). The figures come from sign-off's power
-and ir checks in the whole run r8 at commit 4ca26aa (see the run record
-"Power and IR drop at the peak workload's window").
+VSS, at 0.568% (0.710% at 1.25 times). The figures come from sign-off's power
+and ir checks in the release run r10 at commit e6b8ff1 (b15 for the bank, t17
+for the top), by the method of the run record "Power and IR drop at the peak
+workload's window". The sums are taken from the unrounded drops.
 
 Scan
 ~~~~
@@ -744,11 +759,12 @@ Scan
 level    chains  inputs                  flops                   per chain
 =======  ======  ======================  ======================  ============
 bank b   4       ``scan_in[4b+3:4b]``    1,650                   412 or 413
-top      4       ``scan_in[19:16]``      1,712                   428
+top      4       ``scan_in[19:16]``      1,752                   438
 =======  ======  ======================  ======================  ============
 
-The counts are those of the layout at QUEUE_DEPTH 7. A shift of the longest
-chain, 428 flops, at 25 MHz takes 17.1 us. No chain leaves its level, so
+The counts are those of the layout of the release run r10 at QUEUE_DEPTH 7,
+traced and shifted on its routed netlists. A shift of the longest chain, 438
+flops, at 25 MHz takes 438 x 40 ns = 17.5 us. No chain leaves its level, so
 no chain crosses between the domains. The bank chains reach ``scan_out``
 through the clamps, which ``test_mode`` holds open. The four copies of the
 loss flag are ``clk`` registers whose asynchronous set is off in test mode,

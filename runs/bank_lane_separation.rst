@@ -99,3 +99,10 @@ two paths have margin, and the spacing stays open:
   fixed first, for example a copy of the loss flag beside each bank's clamps
   and ``walk_ready`` registered in the bank, which the frozen RTL does not
   allow without a reason on record.
+
+Outcome
+-------
+
+The columns are now in the bank flow, after the top's two cross-die paths
+were given a guard beside each bank (run record "Guards beside the banks and
+lane columns"). The check now also counts the lanes' clock gates.

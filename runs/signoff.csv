@@ -2,37 +2,37 @@ name,figure,value
 l2t_bank,bench_lookup_rate_pct,100
 l2t_bank,bench_snoop_latency_cycles,8
 l2t_bank,bench_stream_bank_rate_pct,75
-l2t_bank,bench_uniform_lookup_rate_pct,66.1
-l2t_bank,bench_workload_window_end_ns,37790.5
-l2t_bank,bench_workload_window_start_ns,12788.5
-l2t_bank,cell_area_um2,269226
+l2t_bank,bench_uniform_lookup_rate_pct,65.65
+l2t_bank,bench_workload_window_end_ns,37865.5
+l2t_bank,bench_workload_window_start_ns,12863.5
+l2t_bank,cell_area_um2,274700
 l2t_bank,core_area_um2,1.33282e+06
 l2t_bank,die_area_um2,1.34432e+06
 l2t_bank,excepted_endpoints,0
 l2t_bank,exceptions,4
-l2t_bank,hold_slack_ns,0.096302
+l2t_bank,hold_slack_ns,0.076229
 l2t_bank,period_ns,8.333
-l2t_bank,power_mw,37.6611
-l2t_bank,setup_slack_ns,0.404192
+l2t_bank,power_mw,38.4482
+l2t_bank,setup_slack_ns,0.688829
 l2t_bank,synth_cells,16594
 l2t_bank,timed_endpoints,10280
-l2t_bank,wire_length_um,1.10165e+06
+l2t_bank,wire_length_um,1.2092e+06
 l2t_top,bench_lookup_rate_pct,100
 l2t_top,bench_snoop_latency_cycles,8
 l2t_top,bench_stream_bank_rate_pct,75
-l2t_top,bench_uniform_lookup_rate_pct,66.1
-l2t_top,bench_workload_window_end_ns,37790.5
-l2t_top,bench_workload_window_start_ns,12788.5
-l2t_top,cell_area_um2,226348
+l2t_top,bench_uniform_lookup_rate_pct,65.65
+l2t_top,bench_workload_window_end_ns,37865.5
+l2t_top,bench_workload_window_start_ns,12863.5
+l2t_top,cell_area_um2,231231
 l2t_top,core_area_um2,6.89344e+06
 l2t_top,die_area_um2,7.2e+06
-l2t_top,excepted_endpoints,736
+l2t_top,excepted_endpoints,822
 l2t_top,exceptions,21
-l2t_top,hold_slack_ns,0.122662
+l2t_top,hold_slack_ns,0.104508
 l2t_top,max_delays_ns,24
 l2t_top,period_ns,8.333
-l2t_top,power_mw,171.265
-l2t_top,setup_slack_ns,0.570606
-l2t_top,synth_cells,5209
-l2t_top,timed_endpoints,11707
-l2t_top,wire_length_um,1.94648e+06
+l2t_top,power_mw,174.838
+l2t_top,setup_slack_ns,0.285572
+l2t_top,synth_cells,5205
+l2t_top,timed_endpoints,12034
+l2t_top,wire_length_um,2.02355e+06
