@@ -307,6 +307,83 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 226,348
      - 5,209 synthesized
+   * - t15
+     - l2t_top
+     - b5e62b8 on the b12 views
+     - routed, sign-off slack and electrical alone
+     - +0.273 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - 0 (after repair)
+     - 0 (router)
+     - n/a
+     - 5,205 synthesized
+   * - b14
+     - l2t_bank
+     - ec2f034
+     - routed, lane columns, whole sign-off in the working build
+     - +0.689 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 1 (global route)
+     - 0
+     - 274,700
+     - 16,594 synthesized
+   * - t16
+     - l2t_top
+     - 7d00f2a on the b14 views
+     - routed, sign-off slack and electrical alone, flat timing
+     - +0.286 (sign-off), +0.267 flat
+     - 0
+     - +0.105 (sign-off), +0.047 flat
+     - 0 (after repair)
+     - 0 (router)
+     - n/a
+     - 5,205 synthesized
+   * - b15
+     - l2t_bank
+     - e6b8ff1
+     - release run r10 from a clean clone (same layout as b14)
+     - +0.689 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 1 (global route)
+     - 0
+     - 274,700
+     - 16,594 synthesized
+   * - t17
+     - l2t_top
+     - e6b8ff1
+     - release run r10 from a clean clone (same layout as t16)
+     - +0.286 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0 (after repair)
+     - 0
+     - 231,231
+     - 5,205 synthesized
+   * - b16
+     - l2t_bank
+     - e6b8ff1
+     - sign-off --release on the b15 layout
+     - +0.689 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - n/a
+     - 0
+     - 274,700
+     - 16,594 synthesized
+   * - t18
+     - l2t_top
+     - e6b8ff1
+     - sign-off --release on the t17 layout
+     - +0.286 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - n/a
+     - 0
+     - 231,231
+     - 5,205 synthesized
 
 Records:
 
@@ -330,14 +407,22 @@ Records:
 - ``release_1_0.rst``: the release run r9 (b12, t13) and the release
   verdicts (b13, t14), with the hand-off.
 - ``top_views.rst``: the top's Liberty views against the layout.
-- ``signoff.csv``: the figures recorded with ``--record`` by b9 and t11, and
-  again, unchanged, by b12 and t13.
-- ``l2t_bank.png``: the routed bank of b9, cells coloured by lane, the output
-  voter and the clock tree, with the SRAMs outlined and the TopMetal1 straps.
+- ``timing_views.rst``: what the views of each level hold, one script and
+  one derate convention for both, and the bank's views against its layout.
+- ``guards_and_lane_columns.rst``: the guard beside each bank (t15, t16) and
+  the lane columns in the bank flow (b14), with the figures before and after.
+- ``release_1_1.rst``: the release run r10 (b15, t17) and the release
+  verdicts (b16, t18), with the hand-off.
+- ``signoff.csv``: the figures recorded with ``--record`` by b15 and t17.
+- ``l2t_bank.png``: the routed bank of b15, cells coloured by lane, the output
+  voter and the clock tree, with the SRAMs outlined and the TopMetal1 straps;
+  the lanes' columns show as vertical stripes.
 
-Sign-off verdicts: the release run r9 ended as r8 did, b12 SIGNOFF OPEN on
-mutants and t13 on levels, and the release verdicts b13 and t14 are SIGNOFF
-FAIL on the same two rows (``release_1_0.rst``). b9 ended SIGNOFF OPEN, with 28 checks passed and only the
+Sign-off verdicts: the release run r10 ended as r9 did, b15 SIGNOFF OPEN on
+mutants and t17 on levels, and the release verdicts b16 and t18 are
+SIGNOFF FAIL on the same two rows (``release_1_1.rst``). The release run r9 ended as r8 did,
+b12 SIGNOFF OPEN on mutants and t13 on levels, and the release verdicts b13
+and t14 are SIGNOFF FAIL on the same two rows (``release_1_0.rst``). b9 ended SIGNOFF OPEN, with 28 checks passed and only the
 mutants open (the ``tool:`` row of ``signoff/pending``). t11 ended SIGNOFF
 OPEN, with 29 checks passed and only levels open, since the bank's run is not
 PASS. In the same ``make signoff`` all nine steps passed: the netlist runs,
