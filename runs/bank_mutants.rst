@@ -74,3 +74,9 @@ With the eight counted as equal, the check would read 6 of 6 general and 8 of
 8 control mutants caught. The row stays open in ``signoff/pending`` with a
 reason that starts with ``tool:``. Sign-off does not count an extra bench at
 a release.
+
+We ran the check again in release run r10 (b15, sign-off 1.6d), on the bank
+with its lane columns. The draw, the eight survivors that the vote hides and
+the verdict are the same, 6 of 9 general and 8 of 13 control mutants caught,
+and ``mutants/boxes.v`` still lists the clock-gate cell as an empty box at
+line 72.
