@@ -173,6 +173,14 @@ A missing SPEF stops the target with the layout session's error, and a view
 session given two corners stops at once ("a timing view takes one corner, not
 slow fast").
 
+Release 1.1
+-----------
+
+On release 1.1's layouts (run r10, e6b8ff1) the same comparisons pass with
+the worst port at 45, 25 and 14 ps for the bank and 63, 33 and 26 ps for the
+top at slow, typical and fast, with the same convention at both levels (run
+record "Release 1.1 run r10 at e6b8ff1").
+
 Not checked
 -----------
 
