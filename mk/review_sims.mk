@@ -168,7 +168,7 @@ LOSS_COPIES_BENCH := tests/loss/l2t_loss_copy_tb.sv
 .PHONY: loss-copies loss-copies-selftest
 loss-copies:
 	mkdir -p $(LOSS_COPIES_DIR)
-	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BLOCK_RTL) $(LOSS_COPIES_BENCH) > $(LOSS_COPIES_DIR)/files.f
+	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BLOCK_RTL) tb/l2t_ref_model.sv $(LOSS_COPIES_BENCH) > $(LOSS_COPIES_DIR)/files.f
 	$(call simulate,$(LOSS_COPIES_DIR)/sim.log,LOSS COPIES,-f $(LOSS_COPIES_DIR)/files.f --top l2t_loss_copy_tb)
 
 # Self-test: a copy of the top in which each data-array port samples its own
@@ -181,6 +181,6 @@ loss-copies-selftest:
 	sed 's/^      \.tag_iso    (tag_iso),$$/      .tag_iso    ({NUM_BANKS{tag_iso[b]}}),/' rtl/l2t_top.sv > $(OWN_BANK_TOP)
 	test "$$(diff rtl/l2t_top.sv $(OWN_BANK_TOP) | grep -c '^>')" = 1
 	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(subst rtl/l2t_top.sv,$(OWN_BANK_TOP),$(BLOCK_RTL)) \
-	    $(LOSS_COPIES_BENCH) > $(LOSS_COPIES_DIR)/selftest/files.f
+	    tb/l2t_ref_model.sv $(LOSS_COPIES_BENCH) > $(LOSS_COPIES_DIR)/selftest/files.f
 	$(call expect_failure,$(LOSS_COPIES_DIR)/selftest/sim.log,^LOSS COPIES FAIL: .*agreement broken in [1-9],\
 	    -f $(LOSS_COPIES_DIR)/selftest/files.f --top l2t_loss_copy_tb)

@@ -3,6 +3,7 @@
 module l2t_loss_copy_tb;
 
   import l2t_pkg::*;
+  import l2t_ref_model_pkg::*;
 
   localparam real CLOCK_PERIOD = 8.333;
   localparam int FIRST_OFFSET = 2;
@@ -116,23 +117,6 @@ module l2t_loss_copy_tb;
     #1;
   endtask
 
-  // PACKETS
-  function automatic logic [24:0] line_address(int bank, int set, logic [13:0] tag);
-    return {tag, 9'(set), 2'(bank)};
-  endfunction
-
-  function automatic logic [43:0] snoop_packet(logic [1:0] op, logic [24:0] line);
-    return {PK_SNOOP, op, 9'd0, line, 6'd0};
-  endfunction
-
-  function automatic logic [43:0] config_packet(logic [1:0] kind, logic [7:0] address, logic [7:0] data);
-    return {kind, 26'd0, address, data};
-  endfunction
-
-  function automatic logic [47:0] core_packet(logic [2:0] op, logic [3:0] id, logic [24:0] line);
-    return {op, id, 10'd0, line, 6'd0};
-  endfunction
-
   // LOSS-FLAG COPIES
   // A copy is set by a force released a fraction of a cycle later. The flop
   // keeps the value until the sequencer's clear in RESET, as after an upset.
@@ -208,7 +192,7 @@ module l2t_loss_copy_tb;
   endfunction
 
   function automatic logic is_status_read(logic [43:0] data);
-    return data == config_packet(PK_CFG_READ, CFG_SEQ_STATUS, 8'h00);
+    return data == l2t_ref_model::cfg_data(PK_CFG_READ, CFG_SEQ_STATUS, 8'h00);
   endfunction
 
   function automatic void monitor_snoop_port();
@@ -236,7 +220,7 @@ module l2t_loss_copy_tb;
   // transfer at the next rising edge.
   function automatic void drive_snoop_port();
     if (stream_status && (packet_queue.size() == 0))
-      void'(send_packet(config_packet(PK_CFG_READ, CFG_SEQ_STATUS, 8'h00)));
+      void'(send_packet(l2t_ref_model::cfg_data(PK_CFG_READ, CFG_SEQ_STATUS, 8'h00)));
     snoop_req_valid = packet_queue.size() > 0;
     snoop_req_data = (packet_queue.size() > 0) ? packet_queue[0].data : 44'd0;
     if ((packet_queue.size() > 0) && (snoop_req_ready === 1'b1)) begin
@@ -266,12 +250,12 @@ module l2t_loss_copy_tb;
   endtask
 
   task automatic config_read(logic [7:0] address, output logic [7:0] value);
-    wait_answer(send_packet(config_packet(PK_CFG_READ, address, 8'h00)), value);
+    wait_answer(send_packet(l2t_ref_model::cfg_data(PK_CFG_READ, address, 8'h00)), value);
   endtask
 
   task automatic config_write(logic [7:0] address, logic [7:0] data);
     logic [7:0] value;
-    wait_answer(send_packet(config_packet(PK_CFG_WRITE, address, data)), value);
+    wait_answer(send_packet(l2t_ref_model::cfg_data(PK_CFG_WRITE, address, data)), value);
   endtask
 
   task automatic expect_status(string what, logic [7:0] expected);
@@ -462,7 +446,6 @@ module l2t_loss_copy_tb;
     int          set;
     int          core;
     logic [13:0] tag;
-    logic [24:0] line;
     logic [1:0]  snoop_op;
     logic [11:0] result;
     bit          answered;
@@ -490,7 +473,6 @@ module l2t_loss_copy_tb;
     set = 40 + 17 * index;
     core = index % 4;
     tag = 14'h0A50 + 14'(index);
-    line = line_address(bank, set, tag);
     snoop_op = index[0] ? SNP_INVAL : SNP_SHARED;
     name = $sformatf("copy %0d offset %0d (bank %0d set %0d %s)", copy, offset, bank, set,
                      index[0] ? "SNP_INVAL" : "SNP_SHARED");
@@ -501,7 +483,7 @@ module l2t_loss_copy_tb;
     end
 
     // line in M
-    core_request(core, core_packet(OP_READ_EXCL, 4'(index), line), result, answered);
+    core_request(core, l2t_ref_model::core_data(OP_READ_EXCL, 4'(index), bank, set, tag), result, answered);
     if (!answered) begin
       fail($sformatf("%s: no result for READ_EXCL", name));
       return;
@@ -515,7 +497,7 @@ module l2t_loss_copy_tb;
 
     // snoop, then the copy set alone in cycle accepted + offset
     commands = {};
-    ticket = send_packet(snoop_packet(snoop_op, line));
+    ticket = send_packet(l2t_ref_model::snoop_data(snoop_op, bank, set, tag));
     while (!accept_cycle.exists(ticket))
       wait_cycles(1);
     accepted = accept_cycle[ticket];
