@@ -133,7 +133,8 @@ Closed:
   values after reset), the review runs (`make review-sims`: upset reload,
   torn capture with SDF, queue depths 4, 8 and 12) and the lane-fault proofs,
   each with a self-test that fails on a bad copy. `make ci` passes from a
-  clean clone with an empty home folder in 7 minutes at e6b8ff1.
+  clean clone with an empty home folder, in 7 minutes at e6b8ff1 and in 11
+  at 2601d59.
 - RTL, testbench and reference model, two Murphi models (`make model`), and
   every row of the review table (`doc/design_review.rst`).
 
