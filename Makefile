@@ -35,6 +35,13 @@ CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
 LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
+# SPARE CELLS
+# Every input of a spare cell is tied, and no tie cell drives more inputs
+# than the library's fanout limit.
+SPARE_TIE_LOW := sg13g2_tielo
+SPARE_TIE_HIGH := sg13g2_tiehi
+SPARE_TIE_FANOUT := 8
+
 export THREADS TECH_LEF CELL_LEFS SLOW_LIBS TYP_LIBS FAST_LIBS SYNTH_LEFS LAYOUT_DONT_USE PLATFORM
 
 # CONTENT STAMPS

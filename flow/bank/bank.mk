@@ -66,12 +66,25 @@ $(BANK_DIR)/4_place.odb: $(BANK_DIR)/stamps/place | $(BANK_DIR)/logs
 	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/3_pdn.odb FLOW_OUTPUT=$@ \
 	$(call LAYOUT_STAGE,flow/bank/place.tcl,$(BANK_DIR)/logs/4_place.log) > /dev/null
 
+# SPARE CELLS
+# Placed and fixed after global placement, ahead of the scan chains and the
+# clock tree, which take their flops.
+BANK_SPARE_SETTINGS = SPARE_GRID="$(BANK_SPARE_GRID)" SPARE_MIX="$(BANK_SPARE_MIX)" \
+                      SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT)
+
+$(BANK_DIR)/stamps/spares: $(BANK_DIR)/4_place.odb FORCE
+	$(call stamp,$< flow/bank/spares.tcl flow/common/spare_cells.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_SPARE_SETTINGS))
+
+$(BANK_DIR)/4_spares.odb: $(BANK_DIR)/stamps/spares | $(BANK_DIR)/logs
+	$(BANK_ENV) $(BANK_SPARE_SETTINGS) FLOW_INPUT=$(BANK_DIR)/4_place.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/bank/spares.tcl,$(BANK_DIR)/logs/4_spares.log) > /dev/null
+
 # SCAN CHAINS
-$(BANK_DIR)/stamps/scan_stitch: $(BANK_DIR)/4_place.odb FORCE
+$(BANK_DIR)/stamps/scan_stitch: $(BANK_DIR)/4_spares.odb FORCE
 	$(call stamp,$< flow/bank/scan_stitch.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS))
 
 $(BANK_DIR)/5_scan_stitch.odb: $(BANK_DIR)/stamps/scan_stitch | $(BANK_DIR)/logs
-	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/4_place.odb FLOW_OUTPUT=$@ \
+	$(BANK_ENV) FLOW_INPUT=$(BANK_DIR)/4_spares.odb FLOW_OUTPUT=$@ \
 	$(call LAYOUT_STAGE,flow/bank/scan_stitch.tcl,$(BANK_DIR)/logs/5_scan_stitch.log) > /dev/null
 
 # DETAILED PLACEMENT AND TIMING
@@ -87,10 +100,11 @@ $(BANK_DIR)/6_detail.odb: $(BANK_DIR)/stamps/detail | $(BANK_DIR)/logs
 
 $(BANK_DIR)/6_detail.def $(BANK_DIR)/6_detail.v: $(BANK_DIR)/6_detail.odb
 
-.PHONY: bank-floorplan bank-pdn bank-place bank-stitch bank-detail
+.PHONY: bank-floorplan bank-pdn bank-place bank-spares bank-stitch bank-detail
 bank-floorplan: $(BANK_DIR)/1_floorplan.odb
 bank-pdn: $(BANK_DIR)/3_pdn.odb
 bank-place: $(BANK_DIR)/6_detail.odb
+bank-spares: $(BANK_DIR)/4_spares.odb
 bank-stitch: $(BANK_DIR)/5_scan_stitch.odb
 bank-detail: $(BANK_DIR)/6_detail.odb
 

@@ -34,6 +34,17 @@ for {set piece 0} {$piece < [llength $row_pieces]} {incr piece} {
     set occupied($piece) {}
 }
 
+# Sites of cells locked before, the spare cells, are taken.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    for {set piece 0} {$piece < [llength $row_pieces]} {incr piece} {
+        lassign [lindex $row_pieces $piece] row_y row_left row_right
+        if {$row_y != [$box yMin] || [$box xMax] <= $row_left || [$box xMin] >= $row_right} continue
+        lappend occupied($piece) [list [$box xMin] [$box xMax]]
+    }
+}
+
 # NEAREST FREE SITE
 # Moves a cell to the free site nearest to its place within any of the given
 # spans {left right}, and locks it there. One site is kept free to the right

@@ -25,6 +25,13 @@ BANK_LANE_COLUMN_WIDTH := 45
 BANK_LANE_COLUMN_GAP := 15
 BANK_WRITE_DATA_REACH := 150
 
+# SPARE CELLS
+# Clusters on a grid of columns and rows over the core, and the mix of one
+# cluster as master and count
+BANK_SPARE_GRID := 3 3
+BANK_SPARE_MIX := sg13g2_sdfbbp_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_o21ai_1 2 sg13g2_a21oi_1 1 \
+                  sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
+
 # SCAN
 BANK_SCAN_CHAINS := 4
 BANK_SCAN_LENGTH_SPREAD := 1

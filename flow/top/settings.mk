@@ -35,6 +35,13 @@ TOP_STRAP_OFFSET := 10.0
 TOP_PLACE_DENSITY := 0.55
 TOP_PORT_BUFFER := sg13g2_buf_4
 
+# SPARE CELLS
+# Offsets along x of the three clusters beside each guard from the guard's
+# centre, in um, and the mix of one cluster as master and count
+TOP_GUARD_SPARE_OFFSETS := -45 45 90
+TOP_SPARE_MIX := sg13g2_sdfbbp_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_o21ai_1 2 sg13g2_a21oi_1 1 \
+                 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
+
 # SCAN
 # Chains of the top's own registers, on scan_in and scan_out bits 19:16
 TOP_SCAN_FIRST_BIT := 16

@@ -94,12 +94,25 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/place
 	$(TOP_ENV) FLOW_INPUT=$(TOP_DIR)/3_pdn.odb FLOW_OUTPUT=$@ \
 	$(call LAYOUT_STAGE,flow/top/place.tcl,$(TOP_DIR)/logs/4_place.log) > /dev/null
 
+# SPARE CELLS
+# Placed and fixed after global placement, ahead of the scan chains and the
+# clock tree, which take their flops.
+TOP_SPARE_SETTINGS = SPARE_MIX="$(TOP_SPARE_MIX)" GUARD_SPARE_OFFSETS="$(TOP_GUARD_SPARE_OFFSETS)" SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) \
+                     SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT)
+
+$(TOP_DIR)/stamps/spares: $(TOP_DIR)/4_place.odb FORCE
+	$(call stamp,$< flow/top/spares.tcl flow/common/spare_cells.tcl $(TOP_COMMON),$(TOP_SETTINGS) $(TOP_SPARE_SETTINGS))
+
+$(TOP_DIR)/4_spares.odb: $(TOP_DIR)/stamps/spares
+	$(TOP_ENV) $(TOP_SPARE_SETTINGS) FLOW_INPUT=$(TOP_DIR)/4_place.odb FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/top/spares.tcl,$(TOP_DIR)/logs/4_spares.log) > /dev/null
+
 # SCAN CHAINS
-$(TOP_DIR)/stamps/scan_stitch: $(TOP_DIR)/4_place.odb FORCE
+$(TOP_DIR)/stamps/scan_stitch: $(TOP_DIR)/4_spares.odb FORCE
 	$(call stamp,$< flow/top/scan_stitch.tcl $(TOP_COMMON),$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/stamps/scan_stitch
-	$(TOP_ENV) FLOW_INPUT=$(TOP_DIR)/4_place.odb FLOW_OUTPUT=$@ \
+	$(TOP_ENV) FLOW_INPUT=$(TOP_DIR)/4_spares.odb FLOW_OUTPUT=$@ \
 	$(call LAYOUT_STAGE,flow/top/scan_stitch.tcl,$(TOP_DIR)/logs/5_scan_stitch.log) > /dev/null
 
 # REPAIR, DETAILED PLACEMENT AND TIMING
@@ -112,10 +125,11 @@ $(TOP_DIR)/6_detail.odb: $(TOP_DIR)/stamps/detail
 
 $(TOP_DIR)/6_detail.def $(TOP_DIR)/6_detail.v: $(TOP_DIR)/6_detail.odb
 
-.PHONY: top-floorplan top-pdn top-place top-stitch top-detail
+.PHONY: top-floorplan top-pdn top-place top-spares top-stitch top-detail
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/6_detail.odb
+top-spares: $(TOP_DIR)/4_spares.odb
 top-stitch: $(TOP_DIR)/5_scan_stitch.odb
 top-detail: $(TOP_DIR)/6_detail.odb
 
