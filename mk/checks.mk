@@ -18,15 +18,23 @@ FLAT_ENV = FLAT_LEFS="$(CELL_LEFS)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BA
 
 # A report passes with the parasitics of every loaded driver, setup and hold
 # paths under their headings, no violated path, and a summary line whose
-# worst slacks are read as numbers, found and not negative.
-FLAT_CHECK = awk '/^SETUP PATHS$$/ { section = "setup" } /^HOLD PATHS$$/ { section = "hold" } \
+# worst slacks are read as numbers, found and not negative. The named paths
+# have a heading of their own, and pass when every one that the session
+# counts has a figure or is untimed in its mode.
+FLAT_CHECK = awk '/^SETUP PATHS$$/ { section = "setup" } /^HOLD PATHS$$/ { section = "hold" } /^NAMED PATHS$$/ { section = "named" } \
     /slack \(/ { paths[section]++ } /slack \(VIOLATED\)/ { violated++ } \
     /^ANNOTATION loaded unannotated drivers 0$$/ { annotated = 1 } \
+    /^NAMED [a-z_]+ bank [0-9]+ (setup|hold) slack [-+][0-9]+\.[0-9]+ / { figures++ } \
+    /^NAMED [a-z_]+ bank [0-9]+ (setup|hold) untimed / { untimed++ } \
+    /^NAMED [a-z_]+ bank [0-9]+ (setup|hold) FAIL / { failed++ } \
+    /^NAMED TOTAL / && NF == 9 { named = $$3 == figures + untimed + failed && $$5 == figures && $$7 == untimed && $$9 == failed } \
     /^SUMMARY / && NF == 13 && $$6 ~ /^-?[0-9]+\.[0-9]+$$/ && $$11 ~ /^-?[0-9]+\.[0-9]+$$/ { summary = 1; setup = $$6; hold = $$11 } \
-    END { pass = annotated && paths["setup"] && paths["hold"] && !violated && summary && setup >= 0 && hold >= 0 && setup < 1000 && hold < 1000; \
-          printf "%s %s: setup WNS %s, hold WNS %s, %d setup and %d hold paths, %d violated%s%s\n", pass ? "PASS" : "FAIL", FILENAME, \
-              summary ? setup : "unread", summary ? hold : "unread", paths["setup"], paths["hold"], violated, \
-              annotated ? "" : ", unannotated or unchecked drivers", summary ? "" : ", no summary line"; exit !pass }'
+    END { pass = annotated && paths["setup"] && paths["hold"] && !violated && summary && setup >= 0 && hold >= 0 && setup < 1000 && hold < 1000 \
+              && named && figures && !failed; \
+          printf "%s %s: setup WNS %s, hold WNS %s, %d setup and %d hold paths, %d violated, %d named figures, %d untimed, %d named paths failed%s%s%s\n", \
+              pass ? "PASS" : "FAIL", FILENAME, summary ? setup : "unread", summary ? hold : "unread", paths["setup"], paths["hold"], violated, \
+              figures, untimed, failed, annotated ? "" : ", unannotated or unchecked drivers", summary ? "" : ", no summary line", \
+              named ? "" : ", named paths incomplete"; exit !pass }'
 
 .PHONY: flat-timing
 flat-timing:
@@ -54,8 +62,13 @@ flat-timing:
 	! grep -q '^FAIL ' $(FLAT_DIR)/summary.txt
 
 # The bad input raises the setup uncertainty past the worst path's slack, and
-# the cut report has no hold section and no summary line.
+# the cut report has no hold section and no summary line. The renamed input
+# gives bank 2's loss-flag copy another name in the top's netlist and
+# parasitics, so that one named path matches nothing. The held input times
+# the functional mode with the isolated mode's clamp enables, so that the loss
+# flag's paths and the clamped walk_ready have no path where func times them.
 FLAT_SELFTEST_DIR := $(BUILD)/flat_timing_selftest
+FLAT_RENAME = sed -E 's/(g_south\\?\[2\\?\]\\?\.u_guard\\?\.loss)_flag/\1_copy/'
 
 .PHONY: flat-timing-selftest
 flat-timing-selftest:
@@ -71,7 +84,25 @@ flat-timing-selftest:
 	    echo "the report check passed a report with no hold section"; exit 1; fi
 	cat $(FLAT_SELFTEST_DIR)/cut.log
 	grep -q '0 hold paths.*no summary line' $(FLAT_SELFTEST_DIR)/cut.log
-	echo "flat-timing self-test: a negative setup slack and a cut report both fail"
+	mkdir -p $(FLAT_SELFTEST_DIR)/inputs/parasitics
+	$(FLAT_RENAME) $(FLAT_TOP_NETLIST) > $(FLAT_SELFTEST_DIR)/inputs/l2t_top.v
+	$(FLAT_RENAME) $(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_slow) > $(FLAT_SELFTEST_DIR)/inputs/parasitics/$(FLAT_SPEF_slow)
+	test "$$(diff $(FLAT_TOP_NETLIST) $(FLAT_SELFTEST_DIR)/inputs/l2t_top.v | grep -c '^>')" = 1
+	test "$$(diff $(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_slow) $(FLAT_SELFTEST_DIR)/inputs/parasitics/$(FLAT_SPEF_slow) | grep -c '^>')" = 1
+	if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_SELFTEST_DIR)/renamed FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_TOP_NETLIST=$(FLAT_SELFTEST_DIR)/inputs/l2t_top.v FLAT_TOP_PARASITICS=$(FLAT_SELFTEST_DIR)/inputs/parasitics \
+	    > $(FLAT_SELFTEST_DIR)/renamed.log 2>&1; then \
+	    echo "flat-timing passed a named path that matches nothing"; exit 1; fi
+	grep '^NAMED loss_to_blanking bank 2 setup FAIL nothing matches' $(FLAT_SELFTEST_DIR)/renamed/func_slow.rpt
+	grep -E '^FAIL .*func_slow.rpt: setup WNS [0-9.]+, hold WNS [0-9.]+, .*, 0 violated, .*, 2 named paths failed$$' $(FLAT_SELFTEST_DIR)/renamed/summary.txt
+	echo "source constraints/l2t_top.func_iso.sdc" > $(FLAT_SELFTEST_DIR)/held.func.sdc
+	if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_SELFTEST_DIR)/held FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_SDC_PREFIX=$(FLAT_SELFTEST_DIR)/held > $(FLAT_SELFTEST_DIR)/held.log 2>&1; then \
+	    echo "flat-timing passed a named path with no path"; exit 1; fi
+	grep '^NAMED loss_to_blanking bank 3 setup FAIL no path$$' $(FLAT_SELFTEST_DIR)/held/func_slow.rpt
+	grep -E '^FAIL .*func_slow.rpt: setup WNS [0-9.]+, hold WNS [0-9.]+, .*, 0 violated, 16 named figures, 0 untimed, 16 named paths failed$$' \
+	    $(FLAT_SELFTEST_DIR)/held/summary.txt
+	echo "flat-timing self-test: a negative setup slack, a cut report, a named path that matches nothing and one with no path all fail"
 
 # FIGURES
 # Targets that sign-off does not measure, from the final layouts and the

@@ -82,7 +82,96 @@ puts $report "HOLD PATHS"
 close $report
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $output
 
+# NAMED PATHS
+# The guards' paths across the die, each bank's found by name. An entry gives
+# the modes that time it, its start registers, the pins it passes and its end
+# pins, and with no end pins it ends at any register. The isolated mode holds
+# both clamp enables at 1, which blocks the loss flag's paths and the clamped
+# walk_ready, and in test mode the lanes' reset synchronizers are bypassed. A
+# pattern that matches nothing, or a path missing where its mode times it, is
+# a failure.
+set named_paths {
+    loss_to_blanking {func scan_shift} {g_south[BANK].u_guard.loss_flag*}
+        {g_south[BANK].u_guard.u_tag_iso_buffer.u_cell/X g_south[BANK].u_guard.u_tag_iso_ctl_buffer.u_cell/X} {}
+    sequencer_to_enables {func func_iso scan_shift} {u_power_seq.*} {}
+        {g_south[BANK].u_guard.iso_q*/D g_south[BANK].u_guard.iso_ctl_q*/D}
+    reset_sync_to_guard {func} {u_bankBANK/*u_reset_sync.stage2*} {} {g_south[BANK].u_guard.walk_ready_q*/D}
+    guard_to_walker {func func_iso scan_shift} {g_south[BANK].u_guard.walk_ready_q*} {} {u_walker.*/D}
+}
+
+# Every pattern must match, and a pattern may match several objects.
+proc named_objects {kind patterns bank} {
+    set objects {}
+    set unmatched {}
+    foreach pattern [string map [list BANK $bank] $patterns] {
+        set found [get_$kind -quiet $pattern]
+        if {$found eq ""} {
+            lappend unmatched $pattern
+        }
+        set objects [concat $objects $found]
+    }
+    return [list $objects $unmatched]
+}
+
 set report [open $output a]
+puts $report ""
+puts $report "NAMED PATHS"
+set registers [all_registers -data_pins]
+set total 0
+set figures 0
+set untimed 0
+set failed 0
+foreach {name modes from_patterns through_patterns to_patterns} $named_paths {
+    for {set bank 0} {$bank < [llength $banks]} {incr bank} {
+        set label "NAMED $name bank $bank"
+        set arguments {}
+        set unmatched {}
+        foreach {option kind patterns} [list -from cells $from_patterns -through pins $through_patterns -to pins $to_patterns] {
+            if {$patterns eq ""} continue
+            lassign [named_objects $kind $patterns $bank] objects missing
+            lappend arguments $option $objects
+            set unmatched [concat $unmatched $missing]
+        }
+        if {$to_patterns eq ""} {
+            lappend arguments -to $registers
+        }
+
+        foreach check {setup hold} delay {max min} {
+            incr total
+            if {[llength $unmatched]} {
+                puts $report "$label $check FAIL nothing matches [join $unmatched {, }]"
+                incr failed
+                continue
+            }
+            set ends [find_timing_paths {*}$arguments -path_delay $delay]
+            if {![llength $ends]} {
+                if {$mode in $modes} {
+                    puts $report "$label $check FAIL no path"
+                    incr failed
+                } else {
+                    puts $report "$label $check untimed in $mode"
+                    incr untimed
+                }
+                continue
+            }
+            set worst [lindex $ends 0]
+            foreach end $ends {
+                if {[get_property $end slack] < [get_property $worst slack]} {
+                    set worst $end
+                }
+            }
+            puts $report [format "%s %s slack %+.3f from %s to %s" $label $check [get_property $worst slack] \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+            incr figures
+            with_output_to_variable text {
+                report_checks {*}$arguments -path_delay $delay -fields {slew capacitance fanout} -digits 3
+            }
+            puts $report $text
+        }
+    }
+}
+puts $report "NAMED TOTAL $total figures $figures untimed $untimed failed $failed"
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts $report ""
