@@ -5,7 +5,7 @@ import sys
 
 import netlist
 
-SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf(rbp|bbp)")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate|dlymet)")
 INVERTER = re.compile(r"^sg13g2_inv")
 
