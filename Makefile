@@ -58,6 +58,7 @@ endef
 # The top reads the bank's views, so its fragment comes second.
 include flow/bank/bank.mk
 include flow/top/top.mk
+include eco/eco.mk
 include tools/netlist_sims.mk
 include mk/review_sims.mk
 include mk/lane_faults.mk
@@ -90,10 +91,15 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each level (the
 # bank first, because the top's check of levels reads the bank's run), then
-# the project's own checks on the final netlists and layouts.
+# the ECO on the base's routed top and its own sign-off, and the project's own
+# checks on the final netlists and layouts. The netlist runs cover the base's
+# top and the ECO's, and flat timing and the figures the ECO's, which is the
+# top that is handed off.
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views netlist-sims review-sims lane-faults flat-timing figures
+	scripts/run_steps.sh bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views \
+	    top-eco-signoff top-eco-views eco-check-copy-spacing netlist-sims eco-netlist-sims \
+	    review-sims lane-faults flat-timing figures
 
 # PICTURES
 # The layout pictures of the README and the run records, drawn from each
@@ -106,20 +112,20 @@ pictures: $(TOP_FINAL).def $(BANK_FINAL).def
 	$(PYTHON) scripts/render_layout.py bank $(BANK_FINAL).def --lef $(CELL_LEFS) --width 700 --png runs/l2t_bank.png
 
 # HAND-OFF VIEWS
-# The top's full GDS, abstract, Liberty by corner, netlist, SPEF by corner and
-# SDC by mode as written on the final layout, the bank's abstract, Liberty,
-# netlist and SPEF, and the power intent, with a manifest that names the
-# commit and the run. The raw constraints source the sign-off's helper, so
-# only the written SDC goes out.
+# The ECO'd top's full GDS, abstract, Liberty by corner, netlist, SPEF by
+# corner and SDC by mode as written on its final layout, the bank's abstract,
+# Liberty, netlist and SPEF, and the power intent, with a manifest that names
+# the commit and the run. The raw constraints source the sign-off's helper,
+# so only the written SDC goes out.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= local
 .PHONY: handoff
-handoff: bank-views top-views
+handoff: bank-views top-eco-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP_FINAL).gds $(TOP_VIEWS)/l2t_top.lef $(TOP_VIEWS)/l2t_top_*.lib $(TOP_FINAL).v $(HANDOFF)/
-	cp $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).spef) $(HANDOFF)/
-	cp $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/l2t_top.$(mode).sdc) $(HANDOFF)/
+	cp $(TOP_ECO_FINAL).gds $(TOP_ECO_VIEWS)/l2t_top.lef $(TOP_ECO_VIEWS)/l2t_top_*.lib $(TOP_ECO_VIEWS)/l2t_top.v $(HANDOFF)/
+	cp $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_ECO_VIEWS)/l2t_top_$(corner).spef) $(HANDOFF)/
+	cp $(foreach mode,$(TOP_MODES),$(TOP_ECO_VIEWS)/l2t_top.$(mode).sdc) $(HANDOFF)/
 	cp $(BANK_VIEWS)/l2t_bank.lef $(BANK_VIEWS)/l2t_bank.v $(BANK_VIEWS)/*.lib $(BANK_VIEWS)/*.spef $(HANDOFF)/
 	cp upf/l2t.upf $(HANDOFF)/
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run $(HANDOFF_RUN)

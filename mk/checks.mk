@@ -2,14 +2,15 @@
 # The top and the four banks are linked as one netlist, in one session a mode
 # and corner. Each level's parasitics are sign-off's own extraction of its
 # final layout, with the corner's capacitance scale and the technology's via
-# resistance, read under each bank's instance. The inputs are read where they
-# are and never rebuilt here, so run both sign-offs first.
+# resistance, read under each bank's instance. The top is the ECO's, which is
+# handed off. The inputs are read where they are and never rebuilt here, so
+# run the sign-offs first.
 FLAT_DIR ?= $(BUILD)/flat_timing
 FLAT_MODES := func func_iso scan_shift
 FLAT_CORNERS := slow fast
-FLAT_TOP_NETLIST ?= $(BUILD)/l2t_top/final/l2t_top.v
+FLAT_TOP_NETLIST ?= $(TOP_ECO_FINAL).v
 FLAT_BANK_NETLIST ?= $(BUILD)/l2t_bank/final/l2t_bank.v
-FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/l2t_top/parasitics
+FLAT_TOP_PARASITICS ?= $(TOP_ECO_SIGNOFF_DIR)/parasitics
 FLAT_BANK_PARASITICS ?= $(BUILD)/signoff/l2t_bank/parasitics
 FLAT_SPEF_slow := slow_1p08V_125C.spef
 FLAT_SPEF_fast := fast_1p32V_m40C.spef
@@ -106,15 +107,15 @@ flat-timing-selftest:
 
 # FIGURES
 # Targets that sign-off does not measure, from the final layouts and the
-# sign-off reports. Both sign-off runs are read as they are, at the workload's
-# power, and a report of another layout than the present one counts as
-# missing.
+# sign-off reports, the top's from the ECO. Both sign-off runs are read as
+# they are, at the workload's power, and a report of another layout than the
+# present one counts as missing.
 FIGURES_DIR ?= $(BUILD)/figures
 FIGURES_BANK_DEF ?= $(BUILD)/l2t_bank/final/l2t_bank.def
-FIGURES_TOP_DEF ?= $(BUILD)/l2t_top/final/l2t_top.def
+FIGURES_TOP_DEF ?= $(TOP_ECO_FINAL).def
 FIGURES_BANK_LEF ?= $(BUILD)/l2t_bank/views/l2t_bank.lef
 FIGURES_BANK_REPORT ?= $(BUILD)/signoff/l2t_bank/report.json
-FIGURES_TOP_REPORT ?= $(BUILD)/signoff/l2t_top/report.json
+FIGURES_TOP_REPORT ?= $(TOP_ECO_SIGNOFF_DIR)/report.json
 # The specification's targets: channels, outline, IR drop on each rail at
 # 1.25 times the peak workload's power, and the 0.6 ns of lane skew in the
 # bank's S2 loop budget
