@@ -41,6 +41,8 @@ LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 SPARE_TIE_LOW := sg13g2_tielo
 SPARE_TIE_HIGH := sg13g2_tiehi
 SPARE_TIE_FANOUT := 8
+# Shortest row that takes spare cells, in um
+SPARE_MIN_ROW := 100
 
 export THREADS TECH_LEF CELL_LEFS SLOW_LIBS TYP_LIBS FAST_LIBS SYNTH_LEFS LAYOUT_DONT_USE PLATFORM
 
@@ -102,12 +104,12 @@ signoff:
 	    review-sims lane-faults flat-timing figures
 
 # PICTURES
-# The layout pictures of the README and the run records, drawn from each
-# level's final DEF with its cells coloured by unit. The top's fences are
-# read from its floorplan, since they are removed before repair.
+# The layout pictures of the README and the run records, drawn from the bank's
+# and the ECO'd top's final DEF with their cells coloured by unit. The top's
+# fences are read from its floorplan, since they are removed before repair.
 .PHONY: pictures
-pictures: $(TOP_FINAL).def $(BANK_FINAL).def
-	$(PYTHON) scripts/render_layout.py top $(TOP_FINAL).def --lef $(CELL_LEFS) --bank-def $(BANK_FINAL).def \
+pictures: $(TOP_ECO_FINAL).def $(BANK_FINAL).def
+	$(PYTHON) scripts/render_layout.py top $(TOP_ECO_FINAL).def --lef $(CELL_LEFS) --bank-def $(BANK_FINAL).def \
 	    --fences $(TOP_DIR)/1_floorplan.def --width 1200 --png doc/l2t_top.png
 	$(PYTHON) scripts/render_layout.py bank $(BANK_FINAL).def --lef $(CELL_LEFS) --width 700 --png runs/l2t_bank.png
 

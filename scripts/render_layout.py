@@ -21,6 +21,7 @@ args = parser.parse_args()
 # A cell belongs to the first unit whose pattern matches its name. Cells that
 # synthesis and repair named after no unit take the unit of their neighbours.
 TOP_UNITS = [
+    ("spare cells", r"^spare_", "#00b8d9"),
     ("core ports", r"g_core\[\d+\]\.u_core_port\.", "#4e79a7"),
     ("arbiters", r"g_crossbar\[\d+\]\.u_arbiter\.", "#f28e2b"),
     ("result FIFOs", r"g_crossbar\[\d+\]\.u_result_fifo\.", "#e15759"),
@@ -34,6 +35,7 @@ TOP_UNITS = [
     ("clock tree", r"clkbuf_|g_domain_clock\[|u_clock_mux\.|bank\d+_clock_buffer", "#606060"),
 ]
 BANK_UNITS = [
+    ("spare cells", r"^spare_", "#00b8d9"),
     ("lane 0", r"g_lane\[0\]\.", "#4e79a7"),
     ("lane 1", r"g_lane\[1\]\.", "#59a14f"),
     ("lane 2", r"g_lane\[2\]\.", "#f28e2b"),
@@ -41,7 +43,7 @@ BANK_UNITS = [
     ("clock tree", r"clkbuf_", "#606060"),
 ]
 OTHER = ("other", None, "#b8b8b8")
-FIXED_UNITS = ("isolation clamps", "clock tree")
+FIXED_UNITS = ("isolation clamps", "clock tree", "spare cells")
 SKIPPED_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna)")
 SUPPLY_COLOURS = {
     "VDD": {"TopMetal2": "#f4b8b8", "TopMetal1": "#f6cccc"},

@@ -70,7 +70,7 @@ $(BANK_DIR)/4_place.odb: $(BANK_DIR)/stamps/place | $(BANK_DIR)/logs
 # Placed and fixed after global placement, ahead of the scan chains and the
 # clock tree, which take their flops.
 BANK_SPARE_SETTINGS = SPARE_GRID="$(BANK_SPARE_GRID)" SPARE_MIX="$(BANK_SPARE_MIX)" \
-                      SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT)
+                      SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) SPARE_MIN_ROW=$(SPARE_MIN_ROW)
 
 $(BANK_DIR)/stamps/spares: $(BANK_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/bank/spares.tcl flow/common/spare_cells.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_SPARE_SETTINGS))

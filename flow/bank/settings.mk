@@ -52,3 +52,9 @@ BANK_ROUTE_ITERATIONS := 100
 BANK_DIODE_CELL := sg13g2_antennanp
 BANK_ANTENNA_MARGIN := 30
 BANK_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO ON THE ROUTED BANK
+# Hold is repaired once more on the routed bank's own extraction, where the
+# global route's estimate left an SRAM data input 5 ps short at the fast
+# corner once the spare cells were in.
+BANK_ECO := hold

@@ -10,12 +10,15 @@ set ::spare_cells {}
 
 # ROWS
 # Each row keeps the spans that fixed cells and macros take in it, and spare
-# cells are added to them as they are placed. Cells that global placement
+# cells are added to them as they are placed. Short rows, such as those in the
+# channels between SRAMs, carry the macros' pin wiring and take no spares. Cells that global placement
 # left on top of each other are not fixed, and detailed placement moves them
 # around the spares later.
 set ::spare_rows {}
+set shortest [ord::microns_to_dbu $::env(SPARE_MIN_ROW)]
 foreach row [$::spare_block getRows] {
     set box [$row getBBox]
+    if {[$box dx] < $shortest} continue
     lappend ::spare_rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient]]
 }
 set ::spare_rows [lsort -integer -index 0 $::spare_rows]

@@ -98,7 +98,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/place
 # Placed and fixed after global placement, ahead of the scan chains and the
 # clock tree, which take their flops.
 TOP_SPARE_SETTINGS = SPARE_MIX="$(TOP_SPARE_MIX)" GUARD_SPARE_OFFSETS="$(TOP_GUARD_SPARE_OFFSETS)" SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) \
-                     SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT)
+                     SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) SPARE_MIN_ROW=$(SPARE_MIN_ROW)
 
 $(TOP_DIR)/stamps/spares: $(TOP_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/top/spares.tcl flow/common/spare_cells.tcl $(TOP_COMMON),$(TOP_SETTINGS) $(TOP_SPARE_SETTINGS))
