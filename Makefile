@@ -63,6 +63,7 @@ include flow/top/top.mk
 include eco/eco.mk
 include tools/netlist_sims.mk
 include mk/review_sims.mk
+include mk/eco_tests.mk
 include mk/lane_faults.mk
 include mk/model.mk
 include mk/checks.mk
@@ -100,7 +101,7 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 .PHONY: signoff
 signoff:
 	scripts/run_steps.sh bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views \
-	    top-eco-signoff top-eco-views eco-check-copy-spacing netlist-sims eco-netlist-sims \
+	    top-eco-signoff top-eco-views eco-check-copy-spacing netlist-sims eco-netlist-sims eco-tests \
 	    review-sims lane-faults flat-timing figures
 
 # PICTURES
@@ -158,9 +159,11 @@ ci-flow: bank-place bank-modes bank-check-floorplan check-floorplan-selftest ban
 ci-early: bank-early
 
 # The review runs (upset reload, torn capture, queue depths), the proofs that
-# a fault in one lane changes no bank port, the bank's own bench and the
-# directed runs of one loss-flag copy set alone, each with its self-test.
-ci-review: review-sims review-sims-selftest lane-faults lane-faults-selftest loss-copies loss-copies-selftest
+# a fault in one lane changes no bank port, the bank's own bench, the
+# directed runs of one loss-flag copy set alone and the upsets of each copy of
+# the ECO's voted clamp enables on the patched RTL, each with its self-test.
+ci-review: review-sims review-sims-selftest lane-faults lane-faults-selftest loss-copies loss-copies-selftest \
+           eco-vote-upsets-rtl eco-vote-upsets-selftest
 
 .PHONY: lane-faults lane-faults-selftest
 lane-faults: lane-fault-proofs bank-bench
