@@ -152,12 +152,14 @@ figures-selftest:
 # Sign-off reads the bank through its abstract, which has no antenna values,
 # and the kit's deck passes a gate whose net reaches a diode only through a
 # higher metal. A stricter copy of the kit's deck, made here at run time,
-# counts every metal of such a net without the diode and is run on the top's
-# final GDS. It takes 11 to 13 minutes and is not part of make signoff.
+# counts every metal of such a net without the diode and is run on the
+# ECO'd top's final GDS, which is handed off. It takes 11 to 13 minutes and is
+# not part of make signoff.
 ANTENNA_DIR ?= $(BUILD)/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= $(THREADS)
 KLAYOUT ?= klayout
+ANTENNA_GDS ?= $(TOP_ECO_FINAL).gds
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	mkdir -p $(@D)
@@ -167,9 +169,9 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	mv $@.new $@
 
 .PHONY: antenna-strict antenna-strict-selftest
-antenna-strict: $(ANTENNA_DIR)/strict.drc $(TOP_FINAL).gds
+antenna-strict: $(ANTENNA_DIR)/strict.drc $(ANTENNA_GDS)
 	rm -f $(ANTENNA_DIR)/antenna.lyrdb
-	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(TOP_FINAL).gds) -rd topcell=l2t_top \
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=l2t_top \
 	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1
 	$(PYTHON) scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/summary.txt
 
