@@ -64,6 +64,7 @@ include eco/eco.mk
 include tools/netlist_sims.mk
 include mk/review_sims.mk
 include mk/eco_tests.mk
+include mk/guard_upsets.mk
 include mk/lane_faults.mk
 include mk/model.mk
 include mk/checks.mk
