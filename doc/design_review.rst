@@ -11,7 +11,15 @@ rows R20 to R23 by the protocol models and R24 by the power-cycle simulation
 on the placed netlist. Rows R25 to R28 were found by a review of the change
 that gave each bank a guard of its own, with copies of the loss flag and of
 the clamp-enable registers beside its clamps and ``walk_ready`` registered
-there (specification, "Guards").
+there (specification, "Guards"). Rows R29 to R31 were found by a review of
+the release 1.2 ECO that votes the guards' clamp enables on spare cells
+(specification, "Spare cells" and "Voted clamp enables"). That review also
+worked through single upsets of each copy in every sequencer state, upsets in
+consecutive cycles, reset and isolation in mid-traffic, test mode and the
+isolated mode's case analysis, and the timing of the vote, and found them
+sound. Rows R32 to R34, and the severity of R27, come from the upsets of
+every guard register and blanking flop in every sequencer state
+(specification, "Upsets in the guards").
 
 Checked and found sound: the address map and the 256 KB sum; forwarding from
 S3, S4 and S5; the snoop latency count; the bank area at 1,400 x 960 um and the
@@ -353,13 +361,21 @@ while its run does not exist yet.
      - An upset of a guard's ``iso_q`` closes one bank's clamps for a cycle,
        losing results and queue credits with no status, and an upset of a
        loss-flag copy costs a full OFF, RESET and INIT with the contents
-       lost. There are now four of each flop where there was one.
-     - minor
-     - No change. The top is not triplicated, and the same holds for one
-       ``iso_q`` and one loss flag. Four guards expose four times the area
-       of one, about 8 flops against 2.
-     - Not tested (an upset of a top register).
-     - accepted
+       lost. There are now four of each flop where there was one. Accepted
+       as minor in release 1.1, but a queue credit lost this way is lost
+       until the block reset, and DRAIN then never ends, so no planned
+       power-down is acknowledged again.
+     - serious
+     - Release 1.2 votes ``iso_q`` and ``iso_ctl_q`` in three copies each by
+       a metal-only ECO on spare cells (specification, "Voted clamp
+       enables"). The loss-flag copies, ``walk_ready_q`` and the blanking
+       flops stay single (rows R32 to R34).
+     - ``make guard-upsets`` (DRAIN stuck after 8 of 16 upsets in RUN);
+       ``make guard-upsets-eco`` and ``make eco-vote-upsets-rtl`` and
+       ``-netlist`` (each copy upset in each of the 8 states changes no
+       port and no clamp enable; the self-tests fail on the unpatched guard
+       and the base netlist).
+     - covered for the clamp enables
    * - R28
      - Files that name the old single enables (the kept buffers' names in
        the floorplan and the isolated mode's constraints, the isolation
@@ -373,3 +389,69 @@ while its run does not exist yet.
      - ``make top-place`` (unconstrained endpoints, unmatched constraints);
        sign-off's timing of ``func_iso``; the layout picture.
      - covered
+   * - R29
+     - The voted registers' copies hold equal values in every fault-free
+       state, so any wiring of the vote that returns a copy's value when all
+       three agree (its third input on copy 0, or a copy held in the other
+       polarity) proves equal to the patched RTL. The equivalence checks
+       cannot see a wrong vote.
+     - serious
+     - The vote is tested by upsets on the ECO's own netlist, with the
+       copies named by the ECO's map, and the bench also upsets every pair
+       of copies, which must turn the enable. The plan's option of a copy
+       held in true polarity on the set pin was dropped.
+     - ``make eco-vote-upsets-netlist`` (192 single and 24 paired upsets);
+       its self-tests fail on a copy of another bank named in the map and
+       on the base netlist.
+     - covered (make signoff)
+   * - R30
+     - Two copies made from the two flops of one spare cluster sit side by
+       side, so one particle upsets both and outvotes the third. A
+       metal-only ECO cannot move them afterwards.
+     - serious
+     - Each guard has three clusters 45 to 135 um apart along the row. The
+       ECO takes copies 1 and 2 from the pair of free spare flops that stand
+       farthest from the register and from each other, and stops below
+       10 um.
+     - ``make eco-check-copy-spacing`` (closest copies 27.9 um apart); its
+       self-test fails two copies from one cluster.
+     - covered (make signoff)
+   * - R31
+     - Wiring the spares' reset pins to the register's own reset net puts up
+       to 9 loads on nets that the fanout limit holds to 8, and an ECO can
+       add no buffer.
+     - minor
+     - Each copy takes the nearest leaf of the same reset tree (the same
+       first cell behind the buffers) that has room for one more load.
+     - Sign-off's electrical check on the ECO'd top.
+     - covered
+   * - R32
+     - An upset of the snoop unit's blanking flop for a bank answers a hit in
+       M as a miss while the EVICT with supply of that lookup still leaves,
+       and an upset of a command port's blanking flop drops such an EVICT or
+       a FILL. One flop breaks the agreement that R25 established.
+     - serious
+     - Not in this ECO. Three copies of each of the 36 blanking flops in the
+       snoop unit, the core ports and the command ports take 72 spare flops,
+       more than the top holds, so the vote waits for a change of the RTL.
+     - ``make guard-upsets`` (snoop hit as miss after 8 of 16 upsets in
+       RUN, command dropped after 16 of 16).
+     - open
+   * - R33
+     - An upset of a core port's blanking flop blanks a result after the
+       FIFO has popped it. The result is lost, its credit is not.
+     - minor
+     - As R32. The core times out a request that gets no result, as after a
+       loss.
+     - ``make guard-upsets``.
+     - open
+   * - R34
+     - An upset of a loss-flag copy in ISOLATE after the flush walk, in the
+       last two cycles of RESET or in INIT sets the lost-contents flag
+       although the domain held no contents, and late in INIT it also loses
+       requests accepted in the first cycles of RUN.
+     - minor
+     - No change. An upset of a copy counts as a loss by design, and the
+       specification ("Upsets in the guards") says so.
+     - ``make guard-upsets``.
+     - accepted

@@ -758,13 +758,14 @@ Scan
 =======  ======  ======================  ======================  ============
 level    chains  inputs                  flops                   per chain
 =======  ======  ======================  ======================  ============
-bank b   4       ``scan_in[4b+3:4b]``    1,650                   412 or 413
-top      4       ``scan_in[19:16]``      1,752                   438
+bank b   4       ``scan_in[4b+3:4b]``    1,668 (18 spare)        417
+top      4       ``scan_in[19:16]``      1,804 (52 spare)        451
 =======  ======  ======================  ======================  ============
 
-The counts are those of the layout of the release run r10 at QUEUE_DEPTH 7,
-traced and shifted on its routed netlists. A shift of the longest chain, 438
-flops, at 25 MHz takes 438 x 40 ns = 17.5 us. No chain leaves its level, so
+The counts are those of the layouts with spare cells at QUEUE_DEPTH 7,
+traced and shifted on their routed netlists. The spare flops are on the
+chains (see `Spare cells`_). A shift of the longest chain, 451 flops, at
+25 MHz takes 451 x 40 ns = 18.0 us. No chain leaves its level, so
 no chain crosses between the domains. The bank chains reach ``scan_out``
 through the clamps, which ``test_mode`` holds open. The four copies of the
 loss flag are ``clk`` registers whose asynchronous set is off in test mode,
@@ -773,6 +774,77 @@ so they shift on the top chains like any other register.
 A chain ends in a register that may have no reset, so outside test mode every
 ``scan_out`` bit is held at 0 by an AND gate with ``test_mode`` at the pin.
 No block output is then unknown in functional mode.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a fix found after the
+masks are made needs new metal layers only. Every cluster has the same mix,
+drawn from the cells that the control logic of both levels uses:
+
+==================  =====  ====================================================
+cell                count  use
+==================  =====  ====================================================
+``sg13g2_sdfbbp_1``  2     scan flip-flop with set and reset
+``sg13g2_nand2_1``   4     the vote of one register takes two and an o21ai
+``sg13g2_nor2_1``    2
+``sg13g2_o21ai_1``   2
+``sg13g2_a21oi_1``   1
+``sg13g2_inv_1``     2
+``sg13g2_mux2_1``    1     a load enable or a select
+``sg13g2_xor2_1``    1     a compare or a parity
+``sg13g2_buf_2``     1
+``sg13g2_tielo``     4     every input of the cluster tied low, at most 8 a cell
+``sg13g2_tiehi``     1     the set and reset pins of the flops
+==================  =====  ====================================================
+
+A cluster is 21 cells and 286.7 um2. Outputs stay open, and each gate input
+is tied low. The flops have their data input tied low, their set and reset
+tied high, and take the level's free-running clock (the bank's ``clk`` pin
+ahead of the lanes' clock gates, and the top's clock behind its clock mux).
+They are stitched into their level's chains like any other flop, so scan
+stays full and an ECO that uses a spare flop changes neither the clock tree
+nor the chains. A spare flop stands in for a register that resets to 0 with
+its reset pin on the level's reset tree, and for one that resets to 1 with its
+set pin there.
+
+=======  ========  ======================================  =====  ===========
+level    clusters  places                                  flops  share of
+                                                                  cell area
+=======  ========  ======================================  =====  ===========
+bank     9         a 3 x 3 grid over the core              18     1.0%
+top      26        three beside each guard, one beside the  52     3.2%
+                   sequencer, each core port, each command
+                   port, each crossbar and the
+                   configuration registers
+=======  ========  ======================================  =====  ===========
+
+The bank follows the usual 1% of cell area, spread evenly, since a change in
+its lanes or voters can fall anywhere. The top's count follows its control
+logic. The guards are where the known change lands (see `Voted clamp
+enables`_), which takes two flops and three gates a register, so two of each
+guard's clusters serve the vote of both clamp enables and the third keeps the
+same again for a further change there, such as the vote of ``walk_ready_q``.
+The sequencer and the port stages are the other control that a protocol fix
+would touch. The shares count the spare cells against the rest of the final
+cell area, fill aside.
+
+Each cluster takes the free sites nearest to its point, in a stage after
+global placement, and is locked there before the scan chains, the lane
+columns and the clock tree are made. The three clusters beside a guard stand
+45 um west, 45 um east and 90 um east of the guard's centre, so that copies
+of a guard register made from two of them and the register itself are more
+than the 10 um of `Separation of the copies`_ apart. The bank's spares belong
+to no lane. The lane columns fill around them, and the lane spacing check
+still covers every lane's sequential cells by their names. An ECO that makes
+a lane register's copy from a bank spare must pick flops at that spacing and
+add them to the check, which no script does yet.
+
+Cells are named ``spare_<cluster>_<kind><n>`` (for example
+``spare_guard2_b_flop1`` or ``spare_grid0_2_nand23``), and their tie nets
+``spare_<cluster>_low<n>`` and ``spare_<cluster>_high<n>``. A spare is free
+while all its inputs but clock and chain are on its own cluster's tie nets.
+The ECO script takes only free spares, and it fails where none is left.
 
 Resets
 ------
@@ -1051,6 +1123,40 @@ loss of the rail, such as a latch-up.
 A core must therefore time out a request that gets no result (see
 ``doc/integration.rst``).
 
+Bound on tag_pwr_good
+^^^^^^^^^^^^^^^^^^^^^
+
+The pin has five loads: the two-flop synchronizer of the good level in the
+west end and the asynchronous sets of the four loss-flag copies, the farthest
+over bank 3, about 4.4 mm from the pin. The constraints bound the wire from
+the pin to every one of them by one figure, B = 4.0 ns at the slow corner. B
+must give three things.
+
+- Response. A fall closes every bank's clamps within one clock period, which
+  is what the board may count on as the architecture's "at once". That is
+  B + d_close <= T - 0.25 ns of setup uncertainty, where d_close runs from a
+  copy's set to its bank's clamp outputs. In the flat timing of release 1.1
+  (``make flat-timing``, named path ``loss_to_blanking`` of bank 3), the
+  flag's clock pin is at 3.50 ns, its output at 3.93 ns and the clamp gate's
+  output at 5.71 ns, so d_close is about 2.2 ns, with the flop's clock to
+  output standing in for its set to output. B may then be up to
+  8.333 - 0.25 - 2.2 = 5.9 ns.
+- Release before clear. When the rail returns, each copy's set must let go,
+  with the flop's recovery time met, before the sequencer's clear in RESET.
+  The sequencer enters RESET only after the synchronized good level has held
+  for 16 cycles, so B may be up to about 18 periods (150 ns).
+- Reach. The wire must reach the farthest copy. With repeaters it takes
+  3.71 ns at the slow corner to bank 3's copy (4.0 ns less the 0.286 ns of
+  slack in release 1.1's sign-off).
+
+B = 4.0 ns is the reach with about 0.3 ns for repair and extraction, inside
+the response bound with 1.9 ns to spare. A looser bound would only slow the
+response, and a tighter one would need a second pin nearer the east end. The
+synchronizer's wire needs only to be shorter than a period. A fall that
+reaches all copies sets them within B of each other, which no logic depends
+on, since every blanking stage samples all four banks' enables and the
+sequencer reads the OR of the copies.
+
 Power-up
 ~~~~~~~~
 
@@ -1110,6 +1216,89 @@ The bank's ``tag_iso`` is ``iso_q | loss_flag`` and its ``tag_iso_ctl`` is
 same next values in the same cycle, so in normal operation their enables
 change together, as one register's would. The sequencer's clear register
 resets to 1, which clears the flag on the clock edges of a block reset.
+
+Voted clamp enables
+^^^^^^^^^^^^^^^^^^^
+
+From release 1.2 on, ``iso_q`` and ``iso_ctl_q`` are each three copies with a
+bitwise two-of-three vote, and the vote takes the register's place ahead of
+the OR with the loss flag. Every copy loads the same next value and resets
+to 1, so in normal operation the vote equals each copy and the ports behave
+exactly as before. An upset of one copy changes no clamp. The change is a
+metal-only ECO on the release 1.1 layout with spare cells (patch
+``eco/l2t_bank_guard.patch``, script ``eco/vote_clamp_enables.tcl``).
+
+- Copy 0 is the register of the base layout. Synthesis keeps it inverted in a
+  flop that resets to 0, so copies 1 and 2 are spare flops that take the same
+  data net and a leaf of the same reset tree, and hold the same inverted
+  value. Their set pins stay tied.
+- The vote is ``nand2(nand2(a, b), o21ai(a, b, c))``, three spare gates from
+  the cluster of copy 1. It drives every load of copy 0 outside the scan
+  chain. Each copy keeps its own place on a chain, so in shift the three
+  copies are independent bits.
+- Copies 1 and 2 come from two of the guard's three clusters, chosen to stand
+  farthest from copy 0 and from each other, at least 10 um apart as lane
+  copies are (``make eco-check-copy-spacing``).
+- The loss flag, ``walk_ready_q`` and the blanking flops stay single (see
+  `Upsets in the guards`_).
+
+Upsets in the guards
+^^^^^^^^^^^^^^^^^^^^
+
+One upset of each guard register and of each flop that samples a bank's
+``tag_iso`` in a port stage was made on the RTL in every sequencer state, one
+trial for each cycle swept, under core and snoop traffic to that bank with a
+planned power cycle in each trial (``make guard-upsets``, 56 cases and 1,526
+trials on bank 1, core port 0 and bank 1's command port). An upset is the
+inverted value held for one cycle. Every register but the loss flag reloads at
+the next edge, which the testbench checks, and the loss flag holds the upset
+until its clear. Outcomes are measured against the bank's own outputs ahead
+of the clamps.
+
+=====================  ==========================  ===================  =================  ===================
+register               RUN, DRAIN                  FLUSH                ISOLATE to RESET   INIT
+=====================  ==========================  ===================  =================  ===================
+``iso_q``              result, queue or result     snoop hit as miss,   clamp open in      harmless
+                       credit, snoop answer and    command dropped      reset (rail up)
+                       command lost; DRAIN stuck
+``iso_ctl_q``          harmless                    delay                clamp open in      delay
+                                                                        reset (rail up)
+``walk_ready_q``       harmless                    delay                harmless           delay
+loss flag              power cycle, with the       power cycle          power cycle or     power cycle, lost
+                       work in flight lost                              delay              contents flagged
+snoop blanking flop    snoop hit as miss, EVICT    the same             harmless           harmless
+                       still sent
+core blanking flop     one result lost             harmless             harmless           harmless
+command blanking flop  one command dropped         the same             harmless           harmless
+=====================  ==========================  ===================  =================  ===================
+
+- An upset of ``iso_q`` while the clamps are open closes them for one cycle.
+  Whatever the bank sends in that cycle is lost, and the blanking flops
+  blank the cycle after it on every port. A lost queue credit is permanent:
+  DRAIN waits for every arbiter to hold all 7, so the next planned power-down
+  never leaves DRAIN and ``tag_pwr_off_ack`` never rises (8 of 16 trials in
+  RUN, 12 of 24 in DRAIN). A lost result credit lasts until the next domain
+  reset. Lost results, snoop answers and commands are not retried.
+- An upset of ``iso_q`` or ``iso_ctl_q`` while the clamps are closed opens
+  them for one cycle. With the rail off the loss-flag copies keep them
+  closed. With the rail up the bank is in reset and drives reset values, so
+  no harm was seen, but a rail that collapses in that cycle ahead of
+  ``tag_pwr_good`` was not simulated.
+- An upset of a loss-flag copy is an unplanned loss of the domain. In
+  ISOLATE after the flush walk, in the last two cycles of RESET and in INIT
+  it also sets the lost-contents flag, although the domain held no contents
+  that a core could miss.
+- An upset of a blanking flop blanks its own port's second stage for one
+  cycle. That of the snoop unit answers a hit in M as a miss while the EVICT
+  with supply of the same lookup still leaves, which is the disagreement of
+  review row R25 from one flop.
+
+With the ECO's voted enables (``make guard-upsets-eco``, one copy upset) every
+``iso_q`` and ``iso_ctl_q`` case is harmless and the other 40 cases are
+unchanged. No upset left in the block loses a credit. The loss flag, the
+blanking flops and ``walk_ready_q`` keep the outcomes above. Voting the 36
+blanking flops would take 72 spare flops, more than the top holds, so they are
+listed in the review table and left for a change of the RTL.
 
 Words caught by a closing clamp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1230,6 +1419,5 @@ fall of ``tag_pwr_good``    sets the four loss flag copies          clamps,
 ``clk`` and ``scan_clk`` are used in different modes and never meet in one.
 A blanking flop that samples ``tag_iso`` as it changes has the part of the
 cycle before the port's output budget to settle, and this happens once per
-loss. The asynchronous set of each copy is bounded at 4.0 ns from the pin, as
-the synchronizer's input is, so the copies are set within that time of each
-other by a fall that reaches them all.
+loss. The asynchronous set of each copy is bounded at 4.0 ns from the pin (see
+`Bound on tag_pwr_good`_).
