@@ -48,8 +48,10 @@ Fix
   first top with guards (t15). Each port's net to its port buffer is now kept
   from repair.
 
-The two paths after the change, in a scratch session of flat timing on the
-layouts of b14 and t16 (same figures as the release run r10 below):
+The two paths after the change were first read in a scratch session of flat
+timing on the layouts of b14 and t16. ``make flat-timing`` now reports them as
+named paths of every bank, and on the release run r10's layouts it gives the
+same four figures for bank 3 (functional mode, slow corner):
 
 ::
 
