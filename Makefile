@@ -65,6 +65,7 @@ include tools/netlist_sims.mk
 include mk/review_sims.mk
 include mk/eco_tests.mk
 include mk/guard_upsets.mk
+include mk/clamp_forces.mk
 include mk/lane_faults.mk
 include mk/model.mk
 include mk/checks.mk
@@ -102,7 +103,7 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 .PHONY: signoff
 signoff:
 	scripts/run_steps.sh bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views \
-	    top-eco-signoff top-eco-views eco-check-copy-spacing netlist-sims eco-netlist-sims eco-tests \
+	    top-eco-signoff top-eco-views eco-check-copy-spacing netlist-sims eco-netlist-sims eco-tests clamp-forces \
 	    review-sims lane-faults flat-timing figures
 
 # PICTURES
@@ -161,10 +162,11 @@ ci-early: bank-early
 
 # The review runs (upset reload, torn capture, queue depths), the proofs that
 # a fault in one lane changes no bank port, the bank's own bench, the
-# directed runs of one loss-flag copy set alone and the upsets of each copy of
-# the ECO's voted clamp enables on the patched RTL, each with its self-test.
+# directed runs of one loss-flag copy set alone, the upsets of each copy of
+# the ECO's voted clamp enables on the patched RTL and the power cycles with
+# the banks' outputs forced behind closed clamps, each with its self-test.
 ci-review: review-sims review-sims-selftest lane-faults lane-faults-selftest loss-copies loss-copies-selftest \
-           eco-vote-upsets-rtl eco-vote-upsets-selftest
+           eco-vote-upsets-rtl eco-vote-upsets-selftest clamp-forces-rtl clamp-forces-selftest
 
 .PHONY: lane-faults lane-faults-selftest
 lane-faults: lane-fault-proofs bank-bench
