@@ -812,7 +812,7 @@ set pin there.
 level    clusters  places                                  flops  share of
                                                                   cell area
 =======  ========  ======================================  =====  ===========
-bank     9         a 3 x 3 grid over the core              18     1.0%
+bank     9         a 3 x 3 grid over the core              18     0.9%
 top      26        three beside each guard, one beside the  52     3.2%
                    sequencer, each core port, each command
                    port, each crossbar and the
@@ -826,8 +826,8 @@ enables`_), which takes two flops and three gates a register, so two of each
 guard's clusters serve the vote of both clamp enables and the third keeps the
 same again for a further change there, such as the vote of ``walk_ready_q``.
 The sequencer and the port stages are the other control that a protocol fix
-would touch. The shares count the spare cells against the rest of the final
-cell area, fill aside.
+would touch. The shares count the spare cells against the whole final cell
+area, without fill, decap and antenna cells (``make spare-report``).
 
 Each cluster takes the free sites nearest to its point, in a stage after
 global placement, and is locked there before the scan chains, the lane
@@ -1145,12 +1145,13 @@ must give three things.
   with the flop's recovery time met, before the sequencer's clear in RESET.
   The sequencer enters RESET only after the synchronized good level has held
   for 16 cycles, so B may be up to about 18 periods (150 ns).
-- Reach. The wire must reach the farthest copy. With repeaters it takes
-  3.71 ns at the slow corner to bank 3's copy (4.0 ns less the 0.286 ns of
-  slack in release 1.1's sign-off).
+- Reach. The wire must reach the farthest copy. With repeaters it took
+  3.71 ns at the slow corner to bank 3's copy in release 1.1 (4.0 ns less
+  the 0.286 ns of slack in its sign-off), and 2.05 ns in the layout of
+  release 1.2 (slack +1.947 ns).
 
-B = 4.0 ns is the reach with about 0.3 ns for repair and extraction, inside
-the response bound with 1.9 ns to spare. A looser bound would only slow the
+B = 4.0 ns is release 1.1's reach with about 0.3 ns for repair and
+extraction, inside the response bound with 1.9 ns to spare. A looser bound would only slow the
 response, and a tighter one would need a second pin nearer the east end. The
 synchronizer's wire needs only to be shorter than a period. A fall that
 reaches all copies sets them within B of each other, which no logic depends

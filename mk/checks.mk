@@ -189,3 +189,11 @@ antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc
 	    echo "the strict antenna deck passed a ratio of 830"; exit 1; fi
 	grep -q '^Ant.b_Metal2 *2$$' $(ANTENNA_DIR)/selftest/summary.txt
 	echo "antenna self-test: the strict deck marks the 400 um wire"
+
+# SPARE CELLS
+# The spare cells of the bank's and the ECO'd top's final layouts, counted
+# apart from the function's cells. A layout with none of either fails.
+.PHONY: spare-report
+spare-report:
+	mkdir -p $(FIGURES_DIR)
+	$(PYTHON) scripts/spare_cells.py --def $(BANK_FINAL).def $(TOP_ECO_FINAL).def --lef $(CELL_LEFS) | tee $(FIGURES_DIR)/spare_cells.txt
