@@ -9,7 +9,9 @@ parser.add_argument("--def", dest="def_files", nargs="+", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 arguments = parser.parse_args()
 
-# Fill, decap and antenna cells have no function and are left out.
+# Standard cells only: SRAMs are left out, and so are fill, decap and antenna
+# cells, which have no function.
+CELLS = re.compile(r"^sg13g2_")
 SKIPPED = re.compile(r"^sg13g2_(fill|decap|antenna)")
 
 _, _, cells = read_lef(arguments.lef)
@@ -18,7 +20,7 @@ for path in arguments.def_files:
     counts = {"spare": [0, 0.0, 0], "function": [0, 0.0, 0]}
     for name, component in design["components"].items():
         master = component["master"]
-        if master not in cells or SKIPPED.match(master):
+        if master not in cells or not CELLS.match(master) or SKIPPED.match(master):
             continue
         width, height = cells[master]["size"]
         kind = "spare" if name.startswith("spare_") else "function"
