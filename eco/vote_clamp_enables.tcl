@@ -105,28 +105,27 @@ proc loads {net} {
     return $count
 }
 
-# A load that reaches only scan data pins, directly or through the hold
-# buffers of the chain, belongs to the chain.
-proc scan_only {iterm} {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SCD"} {
-        return 1
-    }
-    set master [[$iterm getInst] getMaster]
-    if {![string match {sg13g2_buf_*} [$master getName]] && ![string match {sg13g2_dlygate*} [$master getName]]} {
-        return 0
-    }
-    set output [[$iterm getInst] findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![scan_only $load]} {
-            return 0
+# The loads of a register's output outside the scan chain. A scan data pin
+# belongs to the chain. A buffer or delay cell is followed, since repair can
+# share one buffer between the chain and the logic, and the buffer then stays
+# on the register for the chain while the logic behind it moves to the vote.
+proc functional_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SCD"} continue
+        if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+            set output [[[$iterm getInst] findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[functional_loads $output]
+            }
+            continue
         }
+        lappend found $iterm
     }
-    return 1
+    return $found
 }
 
 # The first cell behind a net that is no buffer, so that two leaves of one
@@ -189,8 +188,9 @@ set copies [open $reports/eco_copies.txt w]
 # own D net and a leaf of its reset tree, so it holds the same value as the
 # register, which synthesis keeps inverted in a flop that resets to 0. Three
 # spare gates vote the three outputs, and the vote takes the register's place
-# on every load outside the scan chain. Each register keeps its chain, so the
-# chains and the clock tree are as before.
+# on every load outside the scan chain, behind any buffer that the chain
+# shares. Each register keeps its chain, so the chains and the clock tree are
+# as before.
 foreach bank {0 1 2 3} {
     set clusters [list guard${bank}_a guard${bank}_b guard${bank}_c]
     foreach register {iso_q iso_ctl_q} {
@@ -225,12 +225,7 @@ foreach bank {0 1 2 3} {
         # y = ab + c(a + b), as nand2(nand2(a, b), o21ai(a, b, c)), from the
         # cluster of the first copy
         regexp {^spare_(.*)_flop[0-9]+$} [$first_flop getName] -> cluster
-        set functional {}
-        foreach iterm [$q0 getITerms] {
-            if {[$iterm isInputSignal] && ![scan_only $iterm]} {
-                lappend functional $iterm
-            }
-        }
+        set functional [functional_loads $q0]
         if {![llength $functional]} {
             error "[$original getName] drives nothing outside the scan chain"
         }
@@ -251,6 +246,7 @@ foreach bank {0 1 2 3} {
         reconnect $last B $either
         [$last findITerm Y] connect $voted
         foreach iterm $functional {
+            lappend touched [$iterm getNet]
             $iterm disconnect
             $iterm connect $voted
         }
