@@ -413,7 +413,7 @@ while its run does not exist yet.
        ECO takes copies 1 and 2 from the pair of free spare flops that stand
        farthest from the register and from each other, and stops below
        10 um.
-     - ``make eco-check-copy-spacing`` (closest copies 27.9 um apart); its
+     - ``make eco-check-copy-spacing`` (closest copies 27.84 um apart); its
        self-test fails two copies from one cluster.
      - covered (make signoff)
    * - R31

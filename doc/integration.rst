@@ -8,14 +8,16 @@ with the system bus snoop port, the power board and test on its west edge. The
 ports and their fields are given in the Interface, and the structure and timing
 behind them in the Specification.
 
-Every layout and sign-off figure below comes from the release run r10, one
-``make signoff`` from a clean clone at commit e6b8ff1 (run records "Release 1.1
-run r10 at e6b8ff1" and "Guards beside the banks and lane columns"), in which
-b15 is the bank's sign-off and t17 the top's. It is the first whole run with
-a guard beside each bank in the top and with the bank's sequential cells in
-lane columns (Specification, "Guards" and "Separation of the copies"). Build
-files named below are those of r10 under ``build/``. The block is not signed
-off, and `Open items`_ says why.
+Every layout and sign-off figure below comes from the release run r12, one
+``make signoff``, in which b19 is the bank's sign-off, t21 the base top's and
+e2 that of the top after its ECO (configuration ``l2t_top_eco``). Both levels
+carry spare cells, and the ECO votes each guard's clamp enables
+(run record "Spare cells and the ECO of the guards' clamp enables"). The
+hand-off top is the ECO'd one, and every figure of the top is e2's unless
+another run is named. Build files named below are those of r12 under
+``build/``, the ECO'd top's in ``build/l2t_top_eco/`` and
+``build/signoff/l2t_top_eco/``. The block is not signed off, and
+`Open items`_ says why.
 
 Outline
 -------
@@ -48,9 +50,10 @@ Outline
      - east of the west end
      - 22.68 to 83.16
 
-The positions are those of r10's final DEF (``build/l2t_top/final/l2t_top.def``).
-The top's cells sit in the west end and the two strips, and the channels hold
-none. The last bank ends at x = 5,961.12.
+The positions are those of r12's final DEF of the ECO'd top
+(``build/l2t_top_eco/final/l2t_top.def``), the same as in release 1.1. The
+top's cells, its spare cells among them, sit in the west end and the two
+strips, and the channels hold none. The last bank ends at x = 5,961.12.
 
 Pins
 ----
@@ -92,22 +95,22 @@ Pins
      - ``darray0_cmd_*``
      - 17
      - Metal2
-     - x = 1,014.24 to 1,055.04
+     - x = 1,045.44 to 1,093.44
    * - south
      - ``darray1_cmd_*``
      - 17
      - Metal2
-     - x = 2,372.64 to 2,418.24
+     - x = 2,430.24 to 2,475.84
    * - south
      - ``darray2_cmd_*``
      - 17
      - Metal2
-     - x = 3,743.04 to 3,815.04
+     - x = 3,743.04 to 3,834.24
    * - south
      - ``darray3_cmd_*``
      - 17
      - Metal2
-     - x = 5,161.44 to 5,221.44
+     - x = 5,161.44 to 5,240.64
    * - west
      - ``snoop_req_*``, ``snoop_rsp_*``
      - 55
@@ -136,20 +139,23 @@ Pins
      -
 
 That is 253 pins on the north edge, 68 on the south and 102 on the west, as
-r10's final DEF places them. Each core's group sits on the north edge above its
-own bank, and each command port on the south edge under its own bank. North
-and south pins are 0.2 x 0.72 um (``clk`` 0.2 x 1.0 um) at the die edge, on a
-2.4 um pitch within a group. West pins are 0.72 x 0.2 um, on a 2.1 um pitch.
-``clk`` is fixed at the middle of the north edge, and the flow places the
-others within their groups.
+r12's final DEF places them. The ECO moved no pin. Against release 1.1 the
+command ports' groups reach up to 57.6 um further east, and pins changed
+places within the core groups, whose ends stayed. Each core's group sits on
+the north edge above its own bank, and each command port on the south edge
+under its own bank. North and south pins are 0.2 x 0.72 um
+(``clk`` 0.2 x 1.0 um) at the die edge, on a 2.4 um pitch within a group.
+West pins are 0.72 x 0.2 um, on a 2.1 um pitch. ``clk`` is fixed at the
+middle of the north edge, and the flow places the others within their groups.
 
 Routing over the block
 ----------------------
 
 The top routes its signals on Metal2 to Metal5 and the bank on Metal2 to
 Metal4. Neither routes a signal on Metal1, TopMetal1 or TopMetal2 (the
-``wire_length_*_um`` figures of r10 in ``build/signoff/l2t_top/report.json``
-and ``build/signoff/l2t_bank/report.json``). The top's final DEF shows these
+``wire_length_*_um`` figures of r12 in
+``build/signoff/l2t_top_eco/report.json`` and
+``build/signoff/l2t_bank/report.json``). The top's final DEF shows these
 layers in use:
 
 .. list-table::
@@ -163,11 +169,11 @@ layers in use:
      - the top's cell rails, no signal
    * - Metal2 to Metal4
      - the bank's signals
-     - the top's signals (123, 781 and 179 mm of wire), and the via stacks
+     - the top's signals (128, 829 and 170 mm of wire), and the via stacks
        from the rails to TopMetal1
    * - Metal5
      - the bank's grid straps
-     - the top's signals (940 mm), most of them along the north strip
+     - the top's signals (913 mm), most of them along the north strip
    * - TopMetal1
      - the bank's grid straps, which are its supply pins
      - the top's VDD and VSS straps, 4 um wide and each every 151.2 um in
@@ -246,33 +252,35 @@ every tap.
 Current at the taps
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off measured 174.84 mW over the peak workload's steady window, the 3,000
+Sign-off measured 178.33 mW over the peak workload's steady window, the 3,000
 cycles in which every bank and the snoop port are busy each cycle with a
-repair per lookup (r10 t17, ``build/signoff/l2t_top/report.json``, ``power_mw``).
-Of this, 153.79 mW is the four banks (``macro_power_mw``, 38.45 mW each from
-b15) on VDD_TAG, and 21.05 mW the top's cells on VDD. The current of a rail is
-its power over 1.2 V, as the static analysis draws it.
+repair per lookup (r12 e2, ``build/signoff/l2t_top_eco/report.json``,
+``power_mw``). Of this, 156.74 mW is the four banks (``macro_power_mw``,
+39.19 mW each from b19) on VDD_TAG, and 21.59 mW the top's cells on VDD.
+The current of a rail is its power over 1.2 V, as the static analysis draws
+it.
 
 ======== ========== ============== ==================
 rail     power mW   current mA     at 1.25 times, mA
 ======== ========== ============== ==================
-VDD      21.05      17.54          21.92
-VDD_TAG  153.79     128.16         160.20
-VSS      174.84     145.70         182.12
+VDD      21.59      17.99          22.49
+VDD_TAG  156.74     130.62         163.27
+VSS      178.33     148.61         185.76
 ======== ========== ============== ==================
 
 The share of each tap, in mA at the measured power, is the sum of the branch
-currents that leave it in the solver's output (``build/signoff/l2t_top/ir/``,
-``VDD.current.csv``, ``VDD_TAG.current.csv`` and ``VSS.current.csv``). The taps
-of one rail add up to the rail's current.
+currents that leave it in the solver's output
+(``build/signoff/l2t_top_eco/ir/``, ``VDD.current.csv``,
+``VDD_TAG.current.csv`` and ``VSS.current.csv``). The taps of one rail add up
+to the rail's current.
 
 =================  ======  ======  ======  ======  ======
 tap x (um)         600     1,800   3,000   4,200   5,400
 =================  ======  ======  ======  ======  ======
-VDD                3.56    4.00    4.21    3.44    2.33
-VDD_TAG            24.37   23.37   24.12   26.86   29.44
-VSS, y = 558.21    26.59   22.27   22.37   26.65   30.21
-VSS, y = 1,141.28  4.19    3.41    3.81    3.30    2.89
+VDD                3.69    4.13    4.21    3.55    2.42
+VDD_TAG            24.83   23.82   24.59   27.38   30.01
+VSS, y = 558.21    27.23   22.75   22.83   27.17   30.81
+VSS, y = 1,141.28  4.26    3.47    3.75    3.36    2.97
 =================  ======  ======  ======  ======  ======
 
 (VSS taps sit 20 um east of the x given.)
@@ -288,16 +296,17 @@ IR drop left to the chip
 
 The Specification ("IR drop") allows 2% of 1.2 V on each rail at 1.25 times
 the peak workload's power, with the drops of all levels added. The block's own
-drops at 1.25 times, bank and top summed, are those of r10's figures
-(``build/figures/figures.txt``). The rest is left to the chip grid, from its
-supply to the taps, at the currents above times 1.25.
+drops at 1.25 times, bank and top summed, are those of r12's figures
+(``build/figures/figures.txt``), with the ECO'd top's share. The rest is
+left to the chip grid, from its supply to the taps, at the currents above
+times 1.25.
 
 ========  ==================  =====  ====================  =====
 rail      block at 1.25x, %   mV     left to the chip, %   mV
 ========  ==================  =====  ====================  =====
-VDD       0.602               7.22   1.398                 16.8
-VDD_TAG   0.289               3.47   1.711                 20.5
-VSS       0.753               9.03   1.247                 15.0
+VDD       0.588               7.06   1.412                 16.9
+VDD_TAG   0.294               3.53   1.706                 20.5
+VSS       0.738               8.86   1.262                 15.1
 ========  ==================  =====  ====================  =====
 
 The block's figures are static drops with every tap held at the ideal rail
@@ -336,19 +345,21 @@ the pin:
 =============  ===========  ========  ============  ========
 clock          mode         slow ns   typical ns    fast ns
 =============  ===========  ========  ============  ========
-``clk``        func         3.376     2.141         1.454
-``clk``        func_iso     3.377     2.140         1.452
-``scan_clk``   scan_shift   4.758     2.948         1.934
+``clk``        func         4.048     2.591         1.773
+``clk``        func_iso     4.047     2.587         1.767
+``scan_clk``   scan_shift   5.283     3.312         2.209
 =============  ===========  ========  ============  ========
 
-These are r10 t17's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures in
-``build/signoff/l2t_top/report.json``. Its ``clock_latency_ns``, 4.758 ns, is
-the largest of them, that of ``scan_clk`` at slow. The port registers spread
-at most 0.283 ns (slow), 0.162 ns (typical) and 0.089 ns (fast) about the
-mean, in every mode (``clocks`` check, ``port_skew`` items), and sign-off has
-already timed that spread inside the block.
+These are r12 e2's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures in
+``build/signoff/l2t_top_eco/report.json``. Its ``clock_latency_ns``, 5.283 ns,
+is the largest of them, that of ``scan_clk`` at slow. The port registers
+spread at most 0.355 ns (slow), 0.197 ns (typical) and 0.107 ns (fast) about
+the mean, in every mode (``clocks`` check, ``port_skew`` items), and sign-off
+has already timed that spread inside the block. The insertion delay of
+``clk`` at slow is 0.672 ns above release 1.1's, so a chip tree balanced for
+release 1.1 must be balanced again.
 
-The insertion delay changes by 1.9 ns between the fast and slow corners, and the
+The insertion delay changes by 2.3 ns between the fast and slow corners, and the
 chip's tree to the registers that meet the block's ports must track it. Any
 skew between those registers and the block's mean arrival comes out of the
 port budgets below.
@@ -357,11 +368,11 @@ Port timing
 -----------
 
 The budgets are the time that the chip may use outside the block. They count
-from the mean clock arrival at the block's port registers
-(Specification, "Budgets", "Ports"), and every port has a register at the
-block boundary. Sign-off timed them in r10 with 5% OCV derates, 0.25 ns setup
-and 0.05 ns hold uncertainty, inputs driven by an ``sg13g2_buf_4`` and outputs
-into 10 fF, at the slow, typical and fast corners.
+from the mean clock arrival at the block's port registers (Specification,
+"Budgets", "Ports"), and every port has a register at the block boundary.
+Sign-off timed them in r12 (e2) with 5% OCV derates, 0.25 ns setup and 0.05 ns
+hold uncertainty, inputs driven by an ``sg13g2_buf_4`` and outputs into 10 fF,
+at the slow, typical and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -416,11 +427,12 @@ hold checks at the inputs already hold sign-off's 5% OCV derates, and the
 chip adds none to them. The clock-to-output arcs hold none, and the chip's
 own 5% cell derate applies to them once, as the top's does to the bank's
 views. The clock tree arcs give the insertion delay without derate. Read so,
-r10's views of the top agree with its layout within 63 ps at every port and
-corner. Without the chip's derate the outputs read up to 0.27 ns optimistic
-at slow, 0.17 ns at typical and 0.12 ns at fast (``make top-view-compare`` on
-r10, ``build/view_compare/l2t_top/``, by the method of the run record "Timing
-views: one derate convention at both levels").
+release 1.1's views of the top (r10) agreed with its layout within 63 ps at
+every port and corner, and without the chip's derate their outputs read up to
+0.27 ns optimistic at slow, 0.17 ns at typical and 0.12 ns at fast
+(``make top-view-compare`` on r10, by the method of the run record "Timing
+views: one derate convention at both levels"). These are r10's figures. The
+comparison has not been run on r12's views of the ECO'd top.
 
 Resets
 ------
@@ -468,8 +480,8 @@ Planned power-down and restore:
    back every modified line through the data-array command ports, closes the
    clamps, resets the banks and raises ``tag_pwr_off_ack``. Without snoops
    the flush walk alone takes 1,024 cycles, and under a continuous snoop
-   stream up to about 2,048 (Specification, "FLUSH"). In r10's bench
-   (t17, ``build/signoff/l2t_top/bench``, runs ``powerdown``, ``loss`` and
+   stream up to about 2,048 (Specification, "FLUSH"). In r12's bench
+   (e2, ``build/signoff/l2t_top_eco/bench``, runs ``powerdown``, ``loss`` and
    ``resets``) six power-downs took 1,061 to 1,574 cycles from the request to
    the acknowledge, the longest with 3,959 write-backs and 418 snoop hits.
 3. The board may switch VDD_TAG off only while ``tag_pwr_off_ack`` is high. It
@@ -543,16 +555,24 @@ Scan
 ----
 
 There are 20 chains. No chain leaves its level, and none crosses between the
-domains. The lengths are those of r10's layout, traced and shifted on the
-routed netlists (``build/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS: 20
-chains, every bit checked").
+domains. The lengths are those of r12's layout, traced and shifted on the
+routed netlists of the bank and the base top
+(``build/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS: 20 chains, every
+bit checked"). The spare flops are on the chains, 18 in each bank and 52 in
+the top (``build/netlist_sims/scan_bank/chains.json`` and
+``build/netlist_sims/scan_top/chains.json``).
 
 =============  ==========================  ==============================
 chains         ``scan_in``, ``scan_out``   flops a chain
 =============  ==========================  ==============================
-bank b, 4      bits 4b+3 to 4b             412 (even bits), 413 (odd bits)
-top, 4         bits 19 to 16               438
+bank b, 4      bits 4b+3 to 4b             417
+top, 4         bits 19 to 16               451
 =============  ==========================  ==============================
+
+The same lengths trace and shift on the ECO'd top's netlist, which is handed
+off (``build/netlist_sims_eco/scan_top/sim.log``: "TOP SCAN PASS: 20 chains,
+every bit checked"). The spare flops that the ECO took keep their places on
+the chains.
 
 .. list-table::
    :header-rows: 1
@@ -560,8 +580,8 @@ top, 4         bits 19 to 16               438
    * - pin
      - use
    * - ``scan_clk``
-     - shift clock, 25 MHz. A shift of the longest chain takes 438 x 40 ns =
-       17.5 us
+     - shift clock, 25 MHz. A shift of the longest chain takes 451 x 40 ns =
+       18.0 us
    * - ``test_mode``
      - static for the whole test. It selects ``scan_clk`` at the clock mux,
        holds the domain clock gates on, opens the clamps, takes every reset
@@ -601,6 +621,8 @@ What the cores and the bus must do
   walker and starving queues an issue slot, and during a planned power-down
   it accepts in every other cycle at most. Every accepted packet is answered
   exactly 8 cycles later, in acceptance order.
+- An upset of a single flop of the top can lose a result, drop a data-array
+  command or answer a snoop hit as a miss (`Single flops and their upsets`_).
 
 What the data array must do
 ---------------------------
@@ -622,11 +644,85 @@ What the data array must do
   takes it from the core request that made the FILL, which the command's core
   field names.
 
+Spare cells and the ECO
+-----------------------
+
+Both levels contain clusters of spare cells, so that a later fix needs new
+metal only (Specification, "Spare cells"). A cluster is 21 cells. The bank
+holds 9 clusters, 189 cells with 18 flops, and the top 26, 546 cells with 52
+flops (r12's final DEFs).
+
+- Every spare cell is named ``spare_*`` in the netlist, the DEF and the GDS,
+  and its tie nets ``spare_*_low<n>`` and ``spare_*_high<n>``. The inputs of
+  the spare gates are tied and their outputs open, so a tool can take them
+  for dead logic. The chip's flow must keep them, neither removing, resizing
+  nor optimizing any of them.
+- The spare flops are clocked by their level's free-running clock and sit on
+  the scan chains (`Scan`_). Removing one breaks its chain.
+
+The ECO on the routed top makes each guard's clamp-enable registers
+``iso_q`` and ``iso_ctl_q`` three copies with a two-of-three vote, built from
+spare flops and gates (Specification, "Voted clamp enables"). It is metal
+only. e2 counts 0 cells added, removed, resized or moved and 101 nets routed
+again, and its frozen check finds no change to the base layers, ports, pins,
+outline or clock tree. The copies of one register stand at least 27.84 um
+apart (``build/l2t_top_eco/reports/copy_spacing.rpt``). In normal operation
+the vote equals each copy, so the behaviour at the ports is that of release
+1.1, and one upset of a copy closes or opens no clamp.
+
+Every hand-off view of the top comes from the ECO'd top
+(``build/l2t_top_eco/final/``). Views of the base top must not be mixed with
+them.
+
+Single flops and their upsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some flops of the top that decide what leaves a port are still single. One
+upset of each was simulated on the RTL of one bank in every sequencer state
+(Specification, "Upsets in the guards"). Those that can change a port are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - one upset, as seen at the ports
+   * - blanking flop of the snoop response, one a bank
+     - a snoop that hits a line in M is answered as a miss, while the EVICT
+       with supply of the same lookup still leaves on the bank's command
+       port
+   * - blanking flop of a core result port, one a bank on each port
+     - one result is lost and never answered
+   * - blanking flop of a data-array command port, one a bank on each port
+     - one command is dropped and never repeated
+   * - loss-flag copy, one a guard
+     - an unplanned loss (`Unplanned loss`_): the requests in flight are
+       dropped and the domain is restored, and in some states the
+       lost-contents flag is set although nothing was lost
+   * - ``walk_ready_q``, one a guard
+     - a power-down or restore takes longer, nothing is lost
+
+There are 36 blanking flops. A vote of them needs 72 spare flops, more than
+the top holds, so they stay single until the RTL changes. The chip should
+plan for these outcomes:
+
+- A core must already time out a request that gets no result
+  (`What the cores and the bus must do`_), which covers a lost result. A
+  dropped FILL can leave a core request without its line, and the same
+  timeout covers it.
+- A dropped EVICT with supply leaves the bus request that waits for it
+  unserved. The bus should time out such a request as the cores do theirs.
+- After a snoop hit answered as a miss the bus takes the line from memory,
+  whose copy of a line in M is out of date, and the data array is given an
+  EVICT with supply for which no bus request waits. The data array should
+  complete such a command without a waiting request. The block does not
+  detect the stale data, and only a change of the RTL removes this case
+  (Design review, row R32).
+
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views in ``build/handoff/`` from the final
-layouts. They are never committed.
+layouts of the bank and the ECO'd top. They are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +730,8 @@ layouts. They are never committed.
    * - file
      - content
    * - ``l2t_top.gds``
-     - the full stream of ``l2t_top``, with the banks, the SRAMs and the kit's
-       cells merged
+     - the full stream of the ECO'd ``l2t_top``, with the banks, the SRAMs
+       and the kit's cells merged
    * - ``l2t_top.lef``
      - abstract of ``l2t_top``: outline, signal pins as in `Pins`_, every layer
        obstructed over the outline, and each supply pin a 10 um square on
@@ -647,7 +743,8 @@ layouts. They are never committed.
        drivers. Their input checks hold the 5% OCV derates and their
        clock-to-output arcs none (see `Port timing`_)
    * - ``l2t_top.v``
-     - netlist of ``l2t_top`` after layout, with the banks as instances
+     - netlist of ``l2t_top`` after layout and the ECO, with the banks as
+       instances and the spare cells included
    * - ``l2t_top_slow_1p08V_125C.spef``, ``l2t_top_typ_1p20V_25C.spef``,
        ``l2t_top_fast_1p32V_m40C.spef``
      - the top's wires, one a corner, from sign-off's own extraction
@@ -673,27 +770,28 @@ as estimates where they are given.
 Open items
 ----------
 
-The block is not signed off. r10 ends SIGNOFF OPEN at both levels, each on the
-rows of ``signoff/pending`` alone, and every other check passed (bank 28, top
-29).
+The block is not signed off. r12 ends SIGNOFF OPEN in every configuration,
+each on the rows of ``signoff/pending`` alone, and every other check passed
+(bank 28 in b19, base top 29 in t21, ECO'd top 30 in e2).
 
 - Bank mutants, a ``tool:`` row. Sign-off's mutant proof treats the lanes'
   clock-gate cell ``sg13g2_slgcp_1`` as an empty box, like the SRAM. A fault
   in one lane that the vote hides at every bank port then survives. The bank
   catches 6 of 9 general and 8 of 13 control mutants, against 85% and 70%
-  (b15). ``make lane-fault-proofs`` proves the other eight survivors equal to
+  (b19). ``make lane-fault-proofs`` proves the other eight survivors equal to
   the bank at its ports and SRAM pins, and the bank's own bench catches the
   ninth (run record "Bank: mutants that the vote hides").
-- The top's check of levels, which waits for the bank's PASS.
+- The top's check of levels, base and ECO'd, which waits for the bank's PASS.
 
 The three copies of every sequential cell of a lane are held apart. In
-b15 the closest copies of the 566 sequential cells a lane lie 15.84 um apart,
+r12 the closest copies of the 566 sequential cells a lane lie 15.84 um apart,
 and none within 10 um (``make bank-check-lane-spacing-final``, which runs in
 CI and in ``make signoff``). The lanes' voters and other logic are not held
 apart (Specification, "Separation of the copies").
 
-Sign-off also leaves out some things that concern the chip. r10's top GDS
-holds no metal fill, and neither level's DRC checked density. Both are left to
-the chip. The SRAMs are black boxes to DRC and LVS, as the kit delivers them.
-Equivalence was proved with ``test_mode`` and ``scan_en`` at 0, and the scan
-chains are covered by the shift simulation instead.
+Sign-off also leaves out some things that concern the chip. r12's final top
+DEF holds no metal fill, and neither level's DRC checked density. Both are
+left to the chip. The SRAMs are black boxes to DRC and LVS, as the kit
+delivers them. Equivalence was proved with ``test_mode`` and ``scan_en`` at 0,
+and the scan chains are covered by the shift simulation instead, which ran
+on the base top's netlist only (`Scan`_).

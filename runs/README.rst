@@ -384,6 +384,127 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 231,231
      - 5,205 synthesized
+   * - b17
+     - l2t_bank
+     - 9b02979
+     - release run r11 from a clean clone, spare cells, hold repair on the routed bank
+     - +0.640 (sign-off)
+     - 0
+     - +0.156 (sign-off)
+     - 2 (global route)
+     - 0
+     - 279,773
+     - 16,594 synthesized, 189 spare
+   * - t19
+     - l2t_top
+     - 9b02979
+     - release run r11, base top with spare cells
+     - +0.856 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0 (after repair)
+     - 0
+     - 237,864
+     - 5,203 synthesized, 546 spare
+   * - e1
+     - l2t_top_eco
+     - 9b02979
+     - r11, metal-only ECO on t19; the ECO netlist broke scan chain 18
+     - +0.862 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - n/a
+     - 0
+     - 237,864
+     - 5,386 resynthesized
+   * - b18
+     - l2t_bank
+     - 9b02979
+     - sign-off --release on the b17 layout
+     - +0.640 (sign-off)
+     - 0
+     - +0.156 (sign-off)
+     - n/a
+     - 0
+     - 279,773
+     - 16,594 synthesized
+   * - t20
+     - l2t_top
+     - 9b02979
+     - sign-off --release on the t19 layout
+     - +0.856 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - n/a
+     - 0
+     - 237,864
+     - 5,203 synthesized
+   * - b19
+     - l2t_bank
+     - 2ba5517
+     - release run r12 from a clean clone (same layout as b17)
+     - +0.640 (sign-off)
+     - 0
+     - +0.156 (sign-off)
+     - 2 (global route)
+     - 0
+     - 279,773
+     - 16,594 synthesized, 189 spare
+   * - t21
+     - l2t_top
+     - 2ba5517
+     - release run r12 (same layout as t19)
+     - +0.856 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0 (after repair)
+     - 0
+     - 237,864
+     - 5,203 synthesized, 546 spare
+   * - e2
+     - l2t_top_eco
+     - 2ba5517
+     - r12, metal-only ECO on t21, shared chain buffers left on the registers
+     - E2WNS (sign-off)
+     - 0
+     - E2HOLD (sign-off)
+     - n/a
+     - 0
+     - 237,864
+     - 5,386 resynthesized
+   * - b20
+     - l2t_bank
+     - 2ba5517
+     - sign-off --release on the b19 layout
+     - +0.640 (sign-off)
+     - 0
+     - +0.156 (sign-off)
+     - n/a
+     - 0
+     - 279,773
+     - 16,594 synthesized
+   * - t22
+     - l2t_top
+     - 2ba5517
+     - sign-off --release on the t21 layout
+     - +0.856 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - n/a
+     - 0
+     - 237,864
+     - 5,203 synthesized
+   * - e3
+     - l2t_top_eco
+     - 2ba5517
+     - sign-off --release on the e2 layout
+     - E2WNS (sign-off)
+     - 0
+     - E2HOLD (sign-off)
+     - n/a
+     - 0
+     - 237,864
+     - 5,386 resynthesized
 
 Records:
 
@@ -413,12 +534,21 @@ Records:
   the lane columns in the bank flow (b14), with the figures before and after.
 - ``release_1_1.rst``: the release run r10 (b15, t17) and the release
   verdicts (b16, t18), with the hand-off.
-- ``signoff.csv``: the figures recorded with ``--record`` by b15 and t17.
-- ``l2t_bank.png``: the routed bank of b15, cells coloured by lane, the output
+- ``spares_and_eco.rst``: spare cells in both levels and the metal-only ECO
+  that votes the guards' clamp enables, with the figures before (r10) and
+  after (r12).
+- ``release_1_2.rst``: the release runs r11, which failed a netlist run of
+  the ECO, and r12 (b19, t21, e2), with the release verdicts (b20, t22, e3)
+  and the hand-off.
+- ``signoff.csv``: the figures recorded with ``--record`` by b19, t21 and e2.
+- ``l2t_bank.png``: the routed bank of b19, cells coloured by lane, the spare cells, the output
   voter and the clock tree, with the SRAMs outlined and the TopMetal1 straps;
   the lanes' columns show as vertical stripes.
 
-Sign-off verdicts: the release run r10 ended as r9 did, b15 SIGNOFF OPEN on
+Sign-off verdicts: the release run r12 ended as r10 did, b19 SIGNOFF OPEN on
+mutants, t21 and e2 on levels, and the release verdicts b20, t22 and e3 are
+SIGNOFF FAIL on the same rows (``release_1_2.rst``); r11 gave the same
+verdicts but failed a netlist run of its ECO. The release run r10 ended as r9 did, b15 SIGNOFF OPEN on
 mutants and t17 on levels, and the release verdicts b16 and t18 are
 SIGNOFF FAIL on the same two rows (``release_1_1.rst``). The release run r9 ended as r8 did,
 b12 SIGNOFF OPEN on mutants and t13 on levels, and the release verdicts b13
