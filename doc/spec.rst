@@ -617,6 +617,12 @@ enable and a read multiplexer each and little other logic. The strips are
 sized by their routing and pin edges, not by their cells, so the smaller
 count leaves the outline unchanged.
 
+Release 1.2 adds the spare cells (see `Spare cells`_), 546 cells and
+7,454 um2 in the top and 189 cells and 2,580 um2 in each bank. In its release
+run r12 the densities are 24.08% in the north strip, 9.37% in the west end and
+5.50% in the south strip, and the bank's utilization is 53.7% placed and
+54.90% routed, inside the 53% +- 2 band (``build/figures/figures.txt``).
+
 North strip routing
 ~~~~~~~~~~~~~~~~~~~
 

@@ -465,9 +465,9 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - l2t_top_eco
      - 2ba5517
      - r12, metal-only ECO on t21, shared chain buffers left on the registers
-     - E2WNS (sign-off)
+     - +0.862 (sign-off)
      - 0
-     - E2HOLD (sign-off)
+     - +0.105 (sign-off)
      - n/a
      - 0
      - 237,864
@@ -498,9 +498,9 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - l2t_top_eco
      - 2ba5517
      - sign-off --release on the e2 layout
-     - E2WNS (sign-off)
+     - +0.862 (sign-off)
      - 0
-     - E2HOLD (sign-off)
+     - +0.105 (sign-off)
      - n/a
      - 0
      - 237,864
