@@ -72,7 +72,7 @@ t21    l2t_top      whole run    SIGNOFF OPEN, 29 passed, open: levels
 e2     l2t_top_eco  whole run    SIGNOFF OPEN, 30 passed, open: levels
 b20    l2t_bank     --release    SIGNOFF FAIL, 29 passed, failed: mutants
 t22    l2t_top      --release    SIGNOFF FAIL, 30 passed, failed: levels
-e3     l2t_top_eco  --release    ECORELEASE
+e3     l2t_top_eco  --release    SIGNOFF FAIL, 31 passed, failed: levels
 =====  ===========  ===========  ==========================================================
 
 A release run allows no open row, so the pending rows fail there. The
@@ -86,6 +86,8 @@ box:
          fail all: 66.667 % (at least 85), 6 of 9 caught (80 others proved equivalent, 1 set aside)
          fail control: 53.846 % (at least 70), 7 of 13 caught (45 others proved equivalent, 2 set aside)
    t22 FAIL  levels       0 of 1 items passed
+   e3  FAIL  levels       0 of 1 items passed
+       SIGNOFF FAIL l2t_top_eco (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
 
 The whole runs wrote their figures to ``runs/signoff.csv``, against which the
 release runs' record check passed.

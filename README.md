@@ -32,9 +32,9 @@ and r12 run from a new clean clone.
 
 | configuration | whole run | release run |
 |---|---|---|
-| `l2t_bank` | b19: SIGNOFF OPEN, 28 passed, open: mutants | b20: SIGNOFF FAIL, failed: mutants |
-| `l2t_top` (base) | t21: SIGNOFF OPEN, 29 passed, open: levels | t22: SIGNOFF FAIL, failed: levels |
-| `l2t_top_eco` | e2: SIGNOFF OPEN, 30 passed, open: levels | e3: SIGNOFF FAIL, failed: levels |
+| `l2t_bank` | b19: SIGNOFF OPEN, 28 passed, open: mutants | b20: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
+| `l2t_top` (base) | t21: SIGNOFF OPEN, 29 passed, open: levels | t22: SIGNOFF FAIL, 30 passed, failed: levels |
+| `l2t_top_eco` | e2: SIGNOFF OPEN, 30 passed, open: levels | e3: SIGNOFF FAIL, 31 passed, failed: levels |
 
 Nothing is signed off, since no run ends SIGNOFF PASS. Every other check of
 sign-off passes in every configuration, DRC, LVS, timing in every mode and
@@ -154,8 +154,8 @@ Closed:
   at the peak workload's window within every share, the netlist runs on the
   base and the ECO'd top, the review runs and the lane-fault proofs, each
   check with a self-test that fails on a bad input. `make ci` passes from a
-  clean clone with an empty home folder, in 11 minutes 24 seconds at
-  2ba5517.
+  clean clone with an empty home folder, in 9 minutes at 8786fa2, whose
+  build is that of 2ba5517, and in 11 minutes 24 seconds at 9b02979.
 
 Open (each sign-off row is in `signoff/pending`):
 
