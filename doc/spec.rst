@@ -788,21 +788,21 @@ Both levels carry clusters of spare cells, so that a fix found after the
 masks are made needs new metal layers only. Every cluster has the same mix,
 drawn from the cells that the control logic of both levels uses:
 
-==================  =====  ====================================================
-cell                count  use
-==================  =====  ====================================================
-``sg13g2_sdfbbp_1``  2     scan flip-flop with set and reset
-``sg13g2_nand2_1``   4     the vote of one register takes two and an o21ai
-``sg13g2_nor2_1``    2
-``sg13g2_o21ai_1``   2
-``sg13g2_a21oi_1``   1
-``sg13g2_inv_1``     2
-``sg13g2_mux2_1``    1     a load enable or a select
-``sg13g2_xor2_1``    1     a compare or a parity
-``sg13g2_buf_2``     1
-``sg13g2_tielo``     4     every input of the cluster tied low, at most 8 a cell
-``sg13g2_tiehi``     1     the set and reset pins of the flops
-==================  =====  ====================================================
+====================  =====  ====================================================
+cell                  count  use
+====================  =====  ====================================================
+``sg13g2_sdfbbp_1``   2      scan flip-flop with set and reset
+``sg13g2_nand2_1``    4      the vote of one register takes two and an o21ai
+``sg13g2_nor2_1``     2
+``sg13g2_o21ai_1``    2
+``sg13g2_a21oi_1``    1
+``sg13g2_inv_1``      2
+``sg13g2_mux2_1``     1      a load enable or a select
+``sg13g2_xor2_1``     1      a compare or a parity
+``sg13g2_buf_2``      1
+``sg13g2_tielo``      4      every input of the cluster tied low, at most 8 a cell
+``sg13g2_tiehi``      1      the set and reset pins of the flops
+====================  =====  ====================================================
 
 A cluster is 21 cells and 286.7 um2. Outputs stay open, and each gate input
 is tied low. The flops have their data input tied low, their set and reset
@@ -814,16 +814,15 @@ nor the chains. A spare flop stands in for a register that resets to 0 with
 its reset pin on the level's reset tree, and for one that resets to 1 with its
 set pin there.
 
-=======  ========  ======================================  =====  ===========
-level    clusters  places                                  flops  share of
-                                                                  cell area
-=======  ========  ======================================  =====  ===========
-bank     9         a 3 x 3 grid over the core              18     0.9%
-top      26        three beside each guard, one beside the  52     3.2%
-                   sequencer, each core port, each command
-                   port, each crossbar and the
-                   configuration registers
-=======  ========  ======================================  =====  ===========
+=======  ========  =============================================  =====  ===========
+level    clusters  places                                         flops  share of
+                                                                         cell area
+=======  ========  =============================================  =====  ===========
+bank     9         a 3 x 3 grid over the core                     18     0.9%
+top      26        three beside each guard, one beside the        52     3.2%
+                   sequencer, each core port, each command port,
+                   each crossbar and the configuration registers
+=======  ========  =============================================  =====  ===========
 
 The bank follows the usual 1% of cell area, spread evenly, since a change in
 its lanes or voters can fall anywhere. The top's count follows its control

@@ -1,5 +1,5 @@
 Spare cells and the ECO of the guards' clamp enables
-===================================================
+====================================================
 
 Release 1.1 had no spare cells, so a fix found after the masks would have
 needed every layer again, and its design review accepted single clamp-enable
