@@ -7,7 +7,35 @@ THREADS ?= 4
 ifneq ($(shell test $(THREADS) -ge 1 -a $(THREADS) -le 8 && echo ok),ok)
 $(error THREADS must lie between 1 and 8)
 endif
+
+# SPEED GRADE
+# GRADE selects the grade: empty for the 120 MHz product, 133 for the
+# 133 MHz grade. Each grade has its own clock period, build folder and
+# sign-off configurations, and runs the same scripts. The period reaches
+# every constraint file through the environment, and sign-off sets it from
+# each configuration's modes.
+GRADE ?=
+ifeq ($(GRADE),)
+CLOCK_PERIOD := 8.333
+GRADE_SUFFIX :=
 BUILD ?= build
+else ifeq ($(GRADE),133)
+CLOCK_PERIOD := 7.5
+GRADE_SUFFIX := _133
+BUILD ?= build/grade_133
+else
+$(error GRADE must be empty or 133)
+endif
+export CLOCK_PERIOD
+
+# Sign-off writes each configuration's run under its name there.
+SIGNOFF_RUNS := build/signoff
+BANK_CONFIG := signoff/l2t_bank$(GRADE_SUFFIX).toml
+TOP_CONFIG := signoff/l2t_top$(GRADE_SUFFIX).toml
+
+# The RTL with the patches of eco/ applied
+ECO_RTL_DIR ?= $(BUILD)/eco/rtl
+
 # --record for a run whose figures are to be written to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 PYTHON ?= python3
@@ -49,10 +77,11 @@ export THREADS TECH_LEF CELL_LEFS SLOW_LIBS TYP_LIBS FAST_LIBS SYNTH_LEFS LAYOUT
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's input files and settings, and is
 # rewritten only when that hash changes, so a stage reruns on new content
-# and never on a new date alone.
+# and never on a new date alone. The clock period counts as a setting of
+# every stage.
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ printf '%s\n' '$(2) CLOCK_PERIOD=$(CLOCK_PERIOD)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 

@@ -4,14 +4,13 @@
 # for the equivalence checks, and the layout change is a script on the
 # base's final database that uses only the base's spare cells.
 TOP_ECO_DIR ?= $(BUILD)/l2t_top_eco
-ECO_RTL_DIR ?= $(BUILD)/eco/rtl
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # The patched guard votes with the bank's own voter module.
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,rtl/l2t_voter.sv $(TOP_RTL))
 ECO_BLOCK_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BLOCK_RTL))
 TOP_ECO_FINAL := $(TOP_ECO_DIR)/final/l2t_top
 TOP_ECO_VIEWS := $(TOP_ECO_DIR)/views
-TOP_ECO_SIGNOFF_DIR := $(BUILD)/signoff/l2t_top_eco
+TOP_ECO_SIGNOFF_DIR := $(SIGNOFF_RUNS)/l2t_top_eco
 
 # PATCHED RTL
 $(ECO_RTL_DIR)/stamp: FORCE
@@ -150,3 +149,23 @@ eco-check-copy-spacing-selftest: $(TOP_ECO_FINAL).def
 .PHONY: eco-netlist-sims
 eco-netlist-sims: $(TOP_ECO_FINAL).v
 	$(MAKE) --no-print-directory netlist-sims NETLIST_TOP=$(TOP_ECO_FINAL).v NETLIST_SIMS_DIR=$(BUILD)/netlist_sims_eco
+
+# THE TOP THAT IS HANDED OFF
+# The 120 MHz product hands off the ECO'd top. The 133 MHz grade hands off
+# its own top, synthesized from the patched RTL, whose placement writes the
+# copies of each voted register in the same form as the ECO's map.
+ifeq ($(GRADE),)
+PRODUCT_TOP_DIR := $(TOP_ECO_DIR)
+PRODUCT_TOP_FINAL := $(TOP_ECO_FINAL)
+PRODUCT_TOP_VIEWS := $(TOP_ECO_VIEWS)
+PRODUCT_TOP_SIGNOFF_DIR := $(TOP_ECO_SIGNOFF_DIR)
+PRODUCT_TOP_VIEWS_TARGET := top-eco-views
+PRODUCT_COPIES := $(ECO_COPIES)
+else
+PRODUCT_TOP_DIR := $(TOP_DIR)
+PRODUCT_TOP_FINAL := $(TOP_FINAL)
+PRODUCT_TOP_VIEWS := $(TOP_VIEWS)
+PRODUCT_TOP_SIGNOFF_DIR := $(TOP_SIGNOFF_DIR)
+PRODUCT_TOP_VIEWS_TARGET := top-views
+PRODUCT_COPIES := $(TOP_DIR)/reports/copies.txt
+endif

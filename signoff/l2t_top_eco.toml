@@ -19,14 +19,17 @@ lib = { slow = "build/l2t_bank/views/l2t_bank_slow.lib", typical = "build/l2t_ba
 [[mode]]
 name = "func"
 sdc = ["constraints/l2t_top.func.sdc"]
+vars = { CLOCK_PERIOD = "8.333" }
 
 [[mode]]
 name = "func_iso"
 sdc = ["constraints/l2t_top.func_iso.sdc"]
+vars = { CLOCK_PERIOD = "8.333" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/l2t_top.scan_shift.sdc"]
+vars = { CLOCK_PERIOD = "8.333" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -5,6 +5,15 @@ TOP_DIR ?= $(BUILD)/l2t_top
 TOP_RTL := rtl/l2t_pkg.sv rtl/l2t_clock_gate.sv rtl/l2t_clock_mux.sv rtl/l2t_reset_sync.sv rtl/l2t_sync.sv \
            rtl/l2t_keep_buffer.sv rtl/l2t_scan_out_gate.sv rtl/l2t_arbiter.sv rtl/l2t_clamp.sv rtl/l2t_bank_guard.sv rtl/l2t_config.sv \
            rtl/l2t_core_port.sv rtl/l2t_dcmd_port.sv rtl/l2t_power_seq.sv rtl/l2t_result_fifo.sv rtl/l2t_snoop_unit.sv rtl/l2t_walker.sv rtl/l2t_top.sv
+# The 133 MHz grade lays out the RTL with the patches of eco/ applied, which
+# the 120 MHz product takes as a metal-only ECO.
+ifeq ($(GRADE),)
+TOP_SOURCES = $(TOP_RTL)
+TOP_SOURCES_MADE :=
+else
+TOP_SOURCES = $(ECO_TOP_RTL)
+TOP_SOURCES_MADE := $(ECO_RTL_DIR)/patched
+endif
 TOP_MODES := func func_iso scan_shift
 TOP_SDC := constraints/l2t_top.func.sdc
 TOP_FLOW_SDC := constraints/l2t_top.flow.sdc
@@ -45,12 +54,12 @@ TOP_ENV = DESIGN=l2t_top RESULTS=$(TOP_DIR) FLOW_SDC=$(TOP_FLOW_SDC) $(TOP_SETTI
 
 # SYNTHESIS
 # The bank is a cell of its timing view, so its RTL is not read.
-$(TOP_DIR)/stamps/synth: FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BANK_LIB) $(TOP_BANK_LEF) tools/synth.tcl tools/tools.mk $(SLOW_LIBS),$(SYNTH_DONT_USE))
+$(TOP_DIR)/stamps/synth: $(TOP_SOURCES_MADE) FORCE
+	$(call stamp,$(TOP_SOURCES) $(TOP_SDC_FILES) $(TOP_BANK_LIB) $(TOP_BANK_LEF) tools/synth.tcl tools/tools.mk $(SLOW_LIBS),$(SYNTH_DONT_USE))
 
 $(TOP_DIR)/synth/l2t_top.v: $(TOP_DIR)/stamps/synth
 	mkdir -p $(TOP_DIR)/synth/reports $(TOP_DIR)/logs
-	DESIGN=l2t_top RTL_FILES="$(TOP_RTL)" KEEP_MODULES="" \
+	DESIGN=l2t_top RTL_FILES="$(TOP_SOURCES)" KEEP_MODULES="" \
 	SLOW_LIBS="$(SLOW_LIBS) $(TOP_BANK_LIB)" SYNTH_LEFS="$(SYNTH_LEFS) $(TOP_BANK_LEF)" \
 	SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(TOP_DIR)/synth/stages \
 	SYNTH_REPORTS=$(TOP_DIR)/synth/reports DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
@@ -94,11 +103,12 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/place
 	$(TOP_ENV) FLOW_INPUT=$(TOP_DIR)/3_pdn.odb FLOW_OUTPUT=$@ \
 	$(call LAYOUT_STAGE,flow/top/place.tcl,$(TOP_DIR)/logs/4_place.log) > /dev/null
 
-# SPARE CELLS
+# SPARE CELLS AND VOTED COPIES
 # Placed and fixed after global placement, ahead of the scan chains and the
 # clock tree, which take their flops.
 TOP_SPARE_SETTINGS = SPARE_MIX="$(TOP_SPARE_MIX)" GUARD_SPARE_OFFSETS="$(TOP_GUARD_SPARE_OFFSETS)" SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) \
-                     SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) SPARE_MIN_ROW=$(SPARE_MIN_ROW)
+                     SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) SPARE_MIN_ROW=$(SPARE_MIN_ROW) \
+                     VOTED_REGISTERS="$(TOP_VOTED_REGISTERS)" COPY_OFFSETS="$(TOP_COPY_OFFSETS)"
 
 $(TOP_DIR)/stamps/spares: $(TOP_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/top/spares.tcl flow/common/spare_cells.tcl $(TOP_COMMON),$(TOP_SETTINGS) $(TOP_SPARE_SETTINGS))
@@ -242,7 +252,7 @@ top-power-sources: $(TOP_DIR)/power_sources.toml
 # HAND-OFF VIEWS
 # The netlist without fill comes from the final stage, one SDC a mode from
 # the final layout, and one SPEF a corner from the sign-off's own extraction.
-TOP_SIGNOFF_DIR := $(BUILD)/signoff/l2t_top
+TOP_SIGNOFF_DIR := $(SIGNOFF_RUNS)/l2t_top$(GRADE_SUFFIX)
 TOP_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 $(TOP_VIEWS)/l2t_top.%.sdc: $(TOP_FINAL).odb flow/top/write_sdc.tcl $(TOP_SDC_FILES)
@@ -316,7 +326,7 @@ top-views: $(TOP_FINAL).gds $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/l2t_top.$(m
 # the bank's views, GDS and passing run, which the bank's own targets make.
 .PHONY: top-signoff
 top-signoff: $(TOP_NETLIST) $(TOP_FINAL).gds
-	$(SIGNOFF) run signoff/l2t_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(TOP_DIR)/logs/signoff.log
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(TOP_DIR)/logs/signoff.log
 
 # PICTURE
 $(TOP_DIR)/l2t_top_placed.png: $(TOP_DIR)/6_detail.def flow/top/render.tcl
@@ -353,12 +363,12 @@ top-modes: $(TOP_MODE_REPORTS)
 TOP_SCAN_OUTPUTS := scan_out
 TOP_SCAN_CONSTANTS := scan_en
 $(TOP_DIR)/stamps/equivalence: $(TOP_DIR)/6_detail.odb FORCE
-	$(call stamp,$(TOP_DIR)/6_detail.v $(TOP_RTL) $(SLOW_LIBS) $(TOP_BANK_LIB) tools/tools.mk tools/equivalence.sh,$(TOP_SCAN_OUTPUTS) $(TOP_SCAN_CONSTANTS))
+	$(call stamp,$(TOP_DIR)/6_detail.v $(TOP_SOURCES) $(SLOW_LIBS) $(TOP_BANK_LIB) tools/tools.mk tools/equivalence.sh,$(TOP_SCAN_OUTPUTS) $(TOP_SCAN_CONSTANTS))
 
 $(TOP_DIR)/equivalence/pass: $(TOP_DIR)/stamps/equivalence
 	rm -f $@
 	SLOW_LIBS="$(SLOW_LIBS) $(abspath $(TOP_BANK_LIB))" \
-	$(EQUIVALENCE) l2t_top $(TOP_DIR)/6_detail.v $(TOP_DIR)/equivalence "$(TOP_RTL)" \
+	$(EQUIVALENCE) l2t_top $(TOP_DIR)/6_detail.v $(TOP_DIR)/equivalence "$(TOP_SOURCES)" \
 	    "$(TOP_SCAN_OUTPUTS)" "$(TOP_SCAN_CONSTANTS)" $(TOP_DIR)/synth/stages > $(TOP_DIR)/logs/equivalence.log 2>&1
 	touch $@
 
@@ -369,7 +379,7 @@ top-equivalence: $(TOP_DIR)/equivalence/pass
 # Constraints of the placed top, in every mode, before routing.
 .PHONY: top-early
 top-early: $(TOP_DIR)/6_detail.odb
-	$(SIGNOFF) run signoff/l2t_top.toml -j $(THREADS) --early $(TOP_DIR)/6_detail.def | tee $(TOP_DIR)/logs/early.log
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) --early $(TOP_DIR)/6_detail.def | tee $(TOP_DIR)/logs/early.log
 
 ci-early: top-early
 

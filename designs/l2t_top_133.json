@@ -1,0 +1,95 @@
+{
+  "top": "l2t_top",
+  "files": [
+    "build/grade_133/eco/rtl/l2t_pkg.sv",
+    "build/grade_133/eco/rtl/l2t_bank_pkg.sv",
+    "build/grade_133/eco/rtl/l2t_sram.sv",
+    "build/grade_133/eco/rtl/l2t_clock_gate.sv",
+    "build/grade_133/eco/rtl/l2t_clock_mux.sv",
+    "build/grade_133/eco/rtl/l2t_reset_sync.sv",
+    "build/grade_133/eco/rtl/l2t_sync.sv",
+    "build/grade_133/eco/rtl/l2t_voter.sv",
+    "build/grade_133/eco/rtl/l2t_lane_register.sv",
+    "build/grade_133/eco/rtl/l2t_lane_lookup.sv",
+    "build/grade_133/eco/rtl/l2t_lane.sv",
+    "build/grade_133/eco/rtl/l2t_bank.sv",
+    "build/grade_133/eco/rtl/l2t_keep_buffer.sv",
+    "build/grade_133/eco/rtl/l2t_scan_out_gate.sv",
+    "build/grade_133/eco/rtl/l2t_clamp.sv",
+    "build/grade_133/eco/rtl/l2t_bank_guard.sv",
+    "build/grade_133/eco/rtl/l2t_core_port.sv",
+    "build/grade_133/eco/rtl/l2t_arbiter.sv",
+    "build/grade_133/eco/rtl/l2t_result_fifo.sv",
+    "build/grade_133/eco/rtl/l2t_snoop_unit.sv",
+    "build/grade_133/eco/rtl/l2t_config.sv",
+    "build/grade_133/eco/rtl/l2t_walker.sv",
+    "build/grade_133/eco/rtl/l2t_power_seq.sv",
+    "build/grade_133/eco/rtl/l2t_dcmd_port.sv",
+    "build/grade_133/eco/rtl/l2t_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "l2t_tb",
+    "files": [
+      "tb/l2t_ref_model.sv",
+      "tb/l2t_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=resets +seed=3",
+      "+test=powerdown",
+      "+test=loss",
+      "+test=fifo",
+      "+test=resultport",
+      "+test=config",
+      "+test=snoopstream",
+      "+test=uniform",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/l2t_ref_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "l2t_bank"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/l2t_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
