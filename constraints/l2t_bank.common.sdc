@@ -21,8 +21,12 @@ set north_outputs [get_ports {req_credit rsp_valid rsp_core[*] rsp_data[*]}]
 # Command registers of the south strip, under the bank's south pins
 set south_outputs [get_ports {dcmd_valid dcmd_data[*]}]
 
-# Walker, sequencer, configuration registers and snoop unit in the west end
-set west_inputs [get_ports {rst_n walk_valid walk_op[*] walk_way walk_set[*] tag_wr_hold inj_enable inj_lane[*] inj_bit[*] inj_every stat_clear}]
+# Walker, sequencer, configuration registers and snoop unit in the west end.
+# The walker's request to each bank comes from registers of its own beside
+# the bank.
+set walk_inputs [get_ports {walk_valid walk_op[*] walk_way walk_set[*]}]
+set control_inputs [get_ports {tag_wr_hold inj_enable inj_lane[*] inj_bit[*] inj_every stat_clear}]
+set west_inputs [concat [get_ports rst_n] $walk_inputs $control_inputs]
 set west_outputs [get_ports {walk_ready stat_repair_count[*] stat_upset stat_core_idle snp_rsp_valid snp_rsp_data[*]}]
 
 # Scan pins, wired to the block's west edge

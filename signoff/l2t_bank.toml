@@ -10,6 +10,35 @@ gds = "build/l2t_bank/final/l2t_bank.gds"
 # The top's share of each bank path: its register, the wire across the die and,
 # on outputs, one clamp gate. The north strip sits beside the bank's north
 # pins; the west end is up to 4.5 mm away, so its ports get the longer budget.
+# The walker's requests come from registers beside each bank. The least input
+# delays are the earliest arrivals in the top's layout, less some margin. The
+# named ports come first, so that their entries bind ahead of the default.
+[[timing.port]]
+name = "walk_*"
+modes = ["func"]
+input_ns = [0.1, 2.0]
+
+[[timing.port]]
+name = "inj_*"
+modes = ["func"]
+input_ns = [0.2, 4.5]
+
+[[timing.port]]
+name = "tag_wr_hold"
+modes = ["func"]
+input_ns = [0.2, 4.5]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+input_ns = [0.2, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "snp_rsp_*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -17,32 +46,6 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-[[timing.port]]
-name = "walk_*"
-modes = ["func"]
-input_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "inj_*"
-modes = ["func"]
-input_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "tag_wr_hold"
-modes = ["func"]
-input_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "stat_*"
-modes = ["func"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "snp_rsp_*"
-modes = ["func"]
-output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "*"
@@ -66,10 +69,12 @@ plusargs = ["+seed=1", "+seed=2"]
 [[mode]]
 name = "func"
 sdc = ["constraints/l2t_bank.func.sdc"]
+vars = { CLOCK_PERIOD = "8.333" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/l2t_bank.scan_shift.sdc"]
+vars = { CLOCK_PERIOD = "8.333" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

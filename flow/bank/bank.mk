@@ -13,7 +13,8 @@ BANK_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/co
 BANK_SETTINGS = BANK_WIDTH=$(BANK_WIDTH) BANK_HEIGHT=$(BANK_HEIGHT) BANK_SRAM_HALO=$(BANK_SRAM_HALO) \
                 SIGNAL_LAYERS=$(BANK_SIGNAL_LAYERS) BANK_PIN_LAYERS="$(BANK_PIN_LAYERS)" \
                 BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS) SYNC_FIRST_STAGES="$(BANK_SYNC_FIRST_STAGES)" \
-                SUPPLY_PIN_LAYER=$(BANK_SUPPLY_PIN_LAYER) SRAM=$(SRAM)
+                SUPPLY_PIN_LAYER=$(BANK_SUPPLY_PIN_LAYER) SRAM=$(SRAM) RESET_TREE_FANOUT=$(BANK_RESET_TREE_FANOUT) \
+                RESET_TREE_LEAF_BUFFER=$(BANK_RESET_TREE_LEAF_BUFFER) RESET_TREE_BUFFER=$(BANK_RESET_TREE_BUFFER)
 BANK_ENV = DESIGN=l2t_bank RESULTS=$(BANK_DIR) FLOW_SDC=$(BANK_SDC) $(BANK_SETTINGS)
 
 $(BANK_DIR)/logs:
@@ -92,7 +93,7 @@ BANK_COLUMN_SETTINGS = LANE_COLUMN_WIDTH=$(BANK_LANE_COLUMN_WIDTH) LANE_COLUMN_G
                        WRITE_DATA_REACH=$(BANK_WRITE_DATA_REACH)
 
 $(BANK_DIR)/stamps/detail: $(BANK_DIR)/5_scan_stitch.odb FORCE
-	$(call stamp,$< flow/bank/detail.tcl flow/bank/lane_columns.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_COLUMN_SETTINGS))
+	$(call stamp,$< flow/bank/detail.tcl flow/bank/lane_columns.tcl flow/bank/reset_trees.tcl flow/bank/reset_tree_report.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_COLUMN_SETTINGS))
 
 $(BANK_DIR)/6_detail.odb: $(BANK_DIR)/stamps/detail | $(BANK_DIR)/logs
 	$(BANK_ENV) $(BANK_COLUMN_SETTINGS) FLOW_INPUT=$(BANK_DIR)/5_scan_stitch.odb FLOW_OUTPUT=$@ \
@@ -194,20 +195,22 @@ bank-abstract: $(BANK_DIR)/l2t_bank.lef
 # Constraints and taps of the placed bank, in every mode, before routing.
 .PHONY: bank-early
 bank-early: $(BANK_DIR)/6_detail.odb
-	$(SIGNOFF) run signoff/l2t_bank.toml --early $(BANK_DIR)/6_detail.def | tee $(BANK_DIR)/logs/early.log
+	$(SIGNOFF) run $(BANK_CONFIG) --early $(BANK_DIR)/6_detail.def | tee $(BANK_DIR)/logs/early.log
 
 # CLOCK TREE, ROUTING AND REPAIR
 # These stages read the slow and fast corners together, so that repair
 # holds setup at the slow corner and hold at both.
-BANK_LAYOUT_COMMON := $(BANK_COMMON) flow/common/report_stage.tcl $(FAST_LIBS)
+BANK_LAYOUT_COMMON := $(BANK_COMMON) flow/common/report_stage.tcl flow/bank/reset_tree_report.tcl $(FAST_LIBS)
 BANK_REPAIR_SETTINGS = LIBRARY_CORNERS="slow fast" SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
 BANK_CTS_SETTINGS = CTS_CLUSTER_SIZE=$(BANK_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(BANK_CTS_CLUSTER_DIAMETER) \
-                    CTS_TOOL_OPTIONS="$(call CTS_SKEW_BOUND,$(BANK_CTS_MAX_SKEW))"
+                    CTS_TOOL_OPTIONS="$(call CTS_SKEW_BOUND,$(BANK_CTS_MAX_SKEW))" \
+                    SRAM_READ_CLOCK_PIN=$(BANK_SRAM_READ_CLOCK_PIN) SRAM_CLOCK_ADVANCE=$(BANK_SRAM_CLOCK_ADVANCE) \
+                    SRAM_CLOCK_BUFFER=$(BANK_SRAM_CLOCK_BUFFER) SRAM_CLOCK_BUFFER_DELAY=$(BANK_SRAM_CLOCK_BUFFER_DELAY)
 BANK_ROUTE_SETTINGS = ROUTE_ADJUSTMENTS="$(BANK_ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(BANK_ROUTE_ITERATIONS) \
                       DIODE_CELL=$(BANK_DIODE_CELL) ANTENNA_MARGIN=$(BANK_ANTENNA_MARGIN) FILL_CELLS="$(BANK_FILL_CELLS)"
 
 $(BANK_DIR)/stamps/cts: $(BANK_DIR)/6_detail.odb FORCE
-	$(call stamp,$< flow/bank/cts.tcl $(BANK_LAYOUT_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_REPAIR_SETTINGS) $(BANK_CTS_SETTINGS))
+	$(call stamp,$< flow/bank/cts.tcl flow/bank/sram_clocks.tcl $(BANK_LAYOUT_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_REPAIR_SETTINGS) $(BANK_CTS_SETTINGS))
 
 $(BANK_DIR)/7_cts.odb: $(BANK_DIR)/stamps/cts | $(BANK_DIR)/logs
 	$(BANK_ENV) $(BANK_REPAIR_SETTINGS) $(BANK_CTS_SETTINGS) FLOW_INPUT=$(BANK_DIR)/6_detail.odb FLOW_OUTPUT=$@ \
@@ -305,7 +308,7 @@ bank-views: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2t_bank_$(corne
 # port by 0.10 to 0.23 ns there.
 VIEW_COMPARE_LIMIT := 0.1
 BANK_VIEW_COMPARE := $(BUILD)/view_compare/l2t_bank
-BANK_SIGNOFF_DIR := $(BUILD)/signoff/l2t_bank
+BANK_SIGNOFF_DIR := $(SIGNOFF_RUNS)/l2t_bank$(GRADE_SUFFIX)
 BANK_COMPARE_SPEF_slow := slow_1p08V_125C
 BANK_COMPARE_SPEF_typ := typ_1p20V_25C
 BANK_COMPARE_SPEF_fast := fast_1p32V_m40C
@@ -339,4 +342,4 @@ bank-view-compare: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2t_bank_
 # The whole run of the bank's configuration, on the final DEF and GDS.
 .PHONY: bank-signoff
 bank-signoff: $(BANK_NETLIST) $(BANK_FINAL).gds
-	$(SIGNOFF) run signoff/l2t_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BANK_DIR)/logs/signoff.log
+	$(SIGNOFF) run $(BANK_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BANK_DIR)/logs/signoff.log

@@ -1,5 +1,6 @@
 source flow/common/load_stage.tcl
 source flow/common/report_stage.tcl
+source flow/bank/reset_tree_report.tcl
 
 # CLOCK TREE
 # The cell library's fanout limit of 8 holds on clock nets too, so no leaf
@@ -9,6 +10,10 @@ clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     {*}$::env(CTS_TOOL_OPTIONS)
+
+# SRAM READ CLOCKS
+set_propagated_clock [all_clocks]
+source flow/bank/sram_clocks.tcl
 
 # PORT BUDGETS FROM THE TREE
 # The constraints are read again with the tree built, so that every port
@@ -45,6 +50,7 @@ check_supplies
 # TIMING WITH THE TREE
 estimate_parasitics -placement
 report_stage 7
+report_reset_trees $::env(RESULTS)/reports/7_reset_trees.rpt $::env(RESET_TREE_FANOUT)
 
 # SRAM READ PATHS
 # Each path shows the SRAM's clock arrival against that of the capture

@@ -6,6 +6,9 @@ global_placement -incremental -timing_driven -density $::env(BANK_PLACE_DENSITY)
 # LANE COLUMNS
 source flow/bank/lane_columns.tcl
 
+# LANE RESET TREES
+source flow/bank/reset_trees.tcl
+
 # PORT BUFFERS
 # Every switching port meets one buffer beside its pin, so that the top sees
 # a known load and drive. The port nets stay as they are through the later
@@ -61,6 +64,8 @@ with_output_to_variable summary {
     report_design_area
 }
 puts $summary
+source flow/bank/reset_tree_report.tcl
+report_reset_trees $reports/6_reset_trees.rpt $::env(RESET_TREE_FANOUT)
 set file [open $reports/6_summary.rpt w]
 puts $file $summary
 close $file

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/common/load_stage.tcl
 source flow/common/report_stage.tcl
+source flow/bank/reset_tree_report.tcl
 set_propagated_clock [all_clocks]
 
 # CHECKS OF THE ROUTED BANK
@@ -19,6 +20,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef [file rootname $::env(FLOW_OUTPUT)].spef
 read_spef [file rootname $::env(FLOW_OUTPUT)].spef
 report_stage final
+report_reset_trees $::env(RESULTS)/reports/final_reset_trees.rpt $::env(RESET_TREE_FANOUT)
 
 # SRAM READ PATHS
 # Each path shows the SRAM's clock arrival against that of the capture

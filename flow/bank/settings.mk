@@ -32,6 +32,14 @@ BANK_SPARE_GRID := 3 3
 BANK_SPARE_MIX := sg13g2_sdfbbp_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_o21ai_1 2 sg13g2_a21oi_1 1 \
                   sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
 
+# RESET TREES
+# Each lane's reset reaches its registers through a tree of this fanout,
+# the library's limit, with the first size at the registers and the second
+# above them.
+BANK_RESET_TREE_FANOUT := 8
+BANK_RESET_TREE_LEAF_BUFFER := sg13g2_buf_4
+BANK_RESET_TREE_BUFFER := sg13g2_buf_8
+
 # SCAN
 BANK_SCAN_CHAINS := 4
 BANK_SCAN_LENGTH_SPREAD := 1
@@ -41,6 +49,14 @@ BANK_SYNC_FIRST_STAGES := *sync.stage1*
 BANK_CTS_CLUSTER_SIZE := 8
 BANK_CTS_CLUSTER_DIAMETER := 60
 BANK_CTS_MAX_SKEW := 0.15
+
+# SRAM READ CLOCKS
+# The read port's clock arrives this much ahead of the capture registers, in
+# ns, through a buffer of the given size and delay at the slow corner.
+BANK_SRAM_READ_CLOCK_PIN := A_CLK
+BANK_SRAM_CLOCK_ADVANCE := 0.35
+BANK_SRAM_CLOCK_BUFFER := sg13g2_buf_8
+BANK_SRAM_CLOCK_BUFFER_DELAY := 0.2
 
 # REPAIR
 BANK_SETUP_MARGIN := 0.05
