@@ -12,9 +12,20 @@ set ::scan_enable_free 1
 set ::input_hold_margin 0.1
 source constraints/l2t_top.func.sdc
 
-# Scan enable, a west-edge control
-set_input_delay {*}$outside -max 3.3 [get_ports scan_en]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+# Scan enable, a west-edge control. Sign-off holds it in every mode, and it
+# switches only between shifts, which the 40 ns scan clock paces. Layout
+# leaves it free for the shift paths' hold repair, so it is timed here to a
+# clock of the scan period on the functional clock's port, exclusive with clk
+# and with the budget of the other scan pins. Its hold is kept, and repair
+# spends nothing on a setup at the functional period that never occurs.
+create_clock -name scan_shift_clk -period 40.0 -add [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks scan_shift_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_shift_clk]
+set_clock_groups -physically_exclusive -group [get_clocks clk] -group [get_clocks scan_shift_clk]
+set ::exclusive_clock_pair {clk scan_shift_clk}
+set shift_outside [at_mean_arrival scan_shift_clk]
+set_input_delay {*}$shift_outside -max 10.0 [get_ports scan_en]
+set_input_delay {*}$shift_outside -min 0.0 [get_ports scan_en]
 
 # Slew limit for layout. Weak buffers on the long strip wires left 1.5 ns
 # edges, which the sign-off's max-RC extraction made slower than the repair

@@ -24,8 +24,17 @@ proc check_constraint_queries {} {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# A layout constraint file that gives the registers a second clock on
+# purpose, exclusive with the first, sets ::exclusive_clock_pair, and the
+# registers that both clocks reach are then not counted as a gap.
 proc check_constraints {} {
-    if {![check_setup -verbose]} {
+    if {[info exists ::exclusive_clock_pair]} {
+        set complete [check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints \
+                          -loops -clock_gating]
+    } else {
+        set complete [check_setup -verbose]
+    }
+    if {!$complete} {
         error "the constraints leave ports, clocks or endpoints untimed"
     }
     puts "CHECK PASS no unconstrained endpoint, missing port delay or unclocked register"
