@@ -22,6 +22,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
+# The reader only warns where a constraint file's variable is missing, and
+# would leave the clock out, so the grade's period must be set.
+if {![info exists ::env(CLOCK_PERIOD)]} {
+    error "CLOCK_PERIOD is not set"
+}
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
