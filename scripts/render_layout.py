@@ -331,8 +331,13 @@ for number, (text, shapes) in enumerate(entries):
         layer_shapes.insert(db.Box(x, y, x + swatch, y + swatch))
     label(text, x + indent, y + swatch // 2, centre=False)
     x += widths[number]
+# The size goes at the right end of the last row, or on a row of its own
+# where the legend reaches too close to it.
 scale = f"{die.width() / dbu:.0f} x {die.height() / dbu:.0f} um"
-label(scale, die.right - pixels(CHARACTER_WIDTH * len(scale)), y + swatch // 2, centre=False)
+scale_width = pixels(CHARACTER_WIDTH * len(scale))
+if x + scale_width > die.right - pixels(20):
+    y -= row_height
+label(scale, die.right - scale_width, y + swatch // 2, centre=False)
 picture = db.Box(die.left, y - pixels(6), die.right, die.top)
 
 # IMAGE
