@@ -35,16 +35,37 @@ GATE_LEVEL := -nospecify -DFUNCTIONAL
 # $(call need_netlist,FILE)
 need_netlist = test -f $(1) || { echo "missing netlist $(1)"; exit 1; }
 
+# CLOCK PERIOD
+# Every bench runs at the speed grade's period. A bench on clk prints the
+# period that it ran at, which must be the grade's.
+PERIOD_PLUSARG = +period_ns=$(CLOCK_PERIOD)
+
+# $(call check_period,LOG)
+define check_period
+	printed="$$(sed -n 's/^clock period \([0-9.]*\) ns$$/\1/p' $(1))"; \
+	if [ "$$printed" != "$$(printf '%.3f' $(CLOCK_PERIOD))" ]; then \
+	    echo "$(1): clock period '$$printed' ns printed, $(CLOCK_PERIOD) ns expected"; exit 1; fi; \
+	echo "clock period $$printed ns in $(1)"
+endef
+
 # $(call simulate,LOG,VERDICT,ARGUMENTS) runs one bench and keeps its verdict line.
 define simulate
-	$(SIMULATE) $(3) > $(1) 2>&1 || { tail -40 $(1); echo "$(2) FAIL: see $(1)"; exit 1; }
+	$(SIMULATE) $(3) $(PERIOD_PLUSARG) > $(1) 2>&1 || { tail -40 $(1); echo "$(2) FAIL: see $(1)"; exit 1; }
 	grep -q '^$(2) PASS' $(1) || { tail -40 $(1); echo "$(2) FAIL: no verdict in $(1)"; exit 1; }
 	grep '^$(2) PASS' $(1)
 endef
 
+# $(call simulate_clocked,LOG,VERDICT,ARGUMENTS) runs one bench on clk.
+define simulate_clocked
+	$(call simulate,$(1),$(2),$(3))
+	$(call check_period,$(1))
+endef
+
 # $(call expect_failure,LOG,MESSAGE,ARGUMENTS) runs one bench on a bad input.
+# A bench without its period fails too, and must not pass for the bad input.
 define expect_failure
-	if $(SIMULATE) $(3) > $(1) 2>&1; then echo "self-test: a bad input passed, see $(1)"; exit 1; fi
+	if $(SIMULATE) $(3) $(PERIOD_PLUSARG) > $(1) 2>&1; then echo "self-test: a bad input passed, see $(1)"; exit 1; fi
+	! grep -q 'no clock period given' $(1) || { echo "self-test: $(1) ran without a clock period"; exit 1; }
 	grep -q '$(2)' $(1) || { tail -40 $(1); echo "self-test: '$(2)' not found in $(1)"; exit 1; }
 	@echo "self-test: $(1) failed as it must: $$(grep -m1 '$(2)' $(1))"
 endef
@@ -94,7 +115,7 @@ power-cycle-rtl:
 	$(PYTHON) -B tests/netlist/make_domain_forces.py --rtl-json $(POWER_RTL_DIR)/bank_rtl.json --scope $(POWER_SCOPE) \
 	    --instances $(DOMAIN_INSTANCES) --output $(POWER_RTL_DIR)/domain_forces.svh
 	printf '%s\n' -DFUNCTIONAL +incdir+$(POWER_RTL_DIR) $(CELL_MODELS) $(SRAM_MODELS) $(BLOCK_RTL) $(POWER_BENCH) > $(POWER_RTL_DIR)/files.f
-	$(call simulate,$(POWER_RTL_DIR)/sim.log,POWER CYCLE,-f $(POWER_RTL_DIR)/files.f --top l2t_power_cycle_tb)
+	$(call simulate_clocked,$(POWER_RTL_DIR)/sim.log,POWER CYCLE,-f $(POWER_RTL_DIR)/files.f --top l2t_power_cycle_tb)
 
 power-cycle-netlist:
 	$(call need_netlist,$(NETLIST_BANK))
@@ -105,7 +126,7 @@ power-cycle-netlist:
 	    --instances $(DOMAIN_INSTANCES) --output $(POWER_NETLIST_DIR)/domain_forces.svh
 	printf '%s\n' +incdir+$(POWER_NETLIST_DIR) $(CELL_MODELS) $(SRAM_MODELS) $(NETLIST_BANK) $(NETLIST_TOP) rtl/l2t_pkg.sv \
 	    $(POWER_BENCH) > $(POWER_NETLIST_DIR)/files.f
-	$(call simulate,$(POWER_NETLIST_DIR)/sim.log,POWER CYCLE,$(GATE_LEVEL) -f $(POWER_NETLIST_DIR)/files.f --top l2t_power_cycle_tb)
+	$(call simulate_clocked,$(POWER_NETLIST_DIR)/sim.log,POWER CYCLE,$(GATE_LEVEL) -f $(POWER_NETLIST_DIR)/files.f --top l2t_power_cycle_tb)
 
 # CONTROL OUTPUTS FROM AN UNKNOWN START
 XPROP_RTL_DIR := $(NETLIST_SIMS_DIR)/xprop_rtl
@@ -115,7 +136,7 @@ XPROP_NETLIST_DIR := $(NETLIST_SIMS_DIR)/xprop_netlist
 xprop-rtl:
 	mkdir -p $(XPROP_RTL_DIR)
 	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BLOCK_RTL) tests/netlist/l2t_xprop_tb.sv > $(XPROP_RTL_DIR)/files.f
-	$(call simulate,$(XPROP_RTL_DIR)/sim.log,XPROP,-f $(XPROP_RTL_DIR)/files.f --top l2t_xprop_tb)
+	$(call simulate_clocked,$(XPROP_RTL_DIR)/sim.log,XPROP,-f $(XPROP_RTL_DIR)/files.f --top l2t_xprop_tb)
 
 xprop-netlist:
 	$(call need_netlist,$(NETLIST_BANK))
@@ -123,7 +144,7 @@ xprop-netlist:
 	mkdir -p $(XPROP_NETLIST_DIR)
 	@echo "control outputs on $(NETLIST_TOP) with $(NETLIST_BANK)"
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(NETLIST_BANK) $(NETLIST_TOP) tests/netlist/l2t_xprop_tb.sv > $(XPROP_NETLIST_DIR)/files.f
-	$(call simulate,$(XPROP_NETLIST_DIR)/sim.log,XPROP,$(GATE_LEVEL) -f $(XPROP_NETLIST_DIR)/files.f --top l2t_xprop_tb)
+	$(call simulate_clocked,$(XPROP_NETLIST_DIR)/sim.log,XPROP,$(GATE_LEVEL) -f $(XPROP_NETLIST_DIR)/files.f --top l2t_xprop_tb)
 
 xprop-top: xprop-rtl xprop-netlist
 
