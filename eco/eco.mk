@@ -117,38 +117,11 @@ top-eco-views: $(TOP_ECO_FINAL).gds $(foreach mode,$(TOP_MODES),$(TOP_ECO_VIEWS)
 clean-top-eco:
 	rm -rf $(TOP_ECO_DIR)
 
-# COPY SPACING
-# The three copies of each voted register keep the least spacing of the
-# lanes' copies. The self-test moves bank 0's third copy of iso_q to the flop
-# beside its second, in the same cluster, which the check must fail.
+# COPY MAP
+# The ECO writes the cells of each voted register's copies there, a line a
+# copy: bank, register, copy and cell. The spacing check and the netlist runs
+# of the top that is handed off follow in mk/checks.mk.
 ECO_COPIES := $(TOP_ECO_DIR)/reports/eco_copies.txt
-ECO_COPY_SPACING = $(PYTHON) scripts/check_copy_spacing.py --lef $(CELL_LEFS) --min-spacing $(BANK_LANE_MIN_SPACING)
-ECO_SPACING_SELFTEST := $(BUILD)/eco_copy_spacing_selftest
-
-.PHONY: eco-check-copy-spacing eco-check-copy-spacing-selftest
-eco-check-copy-spacing: $(TOP_ECO_FINAL).def
-	$(ECO_COPY_SPACING) --def $(TOP_ECO_FINAL).def --copies $(ECO_COPIES) | tee $(TOP_ECO_DIR)/reports/copy_spacing.rpt
-
-eco-check-copy-spacing-selftest: $(TOP_ECO_FINAL).def
-	mkdir -p $(ECO_SPACING_SELFTEST)
-	awk '$$1 == 0 && $$2 == "iso_q" && $$3 == 1 { sibling = $$4; sub(/flop0$$/, "flopX", sibling); sub(/flop1$$/, "flop0", sibling); \
-	    sub(/flopX$$/, "flop1", sibling) } { lines[NR] = $$0 } \
-	    END { for (n = 1; n <= NR; n++) { split(lines[n], f, " "); \
-	        if (f[1] == 0 && f[2] == "iso_q" && f[3] == 2) print "0 iso_q 2 " sibling; else print lines[n] } }' \
-	    $(ECO_COPIES) > $(ECO_SPACING_SELFTEST)/copies.txt
-	test "$$(diff $(ECO_COPIES) $(ECO_SPACING_SELFTEST)/copies.txt | grep -c '^>')" = 1
-	if $(ECO_COPY_SPACING) --def $(TOP_ECO_FINAL).def --copies $(ECO_SPACING_SELFTEST)/copies.txt > $(ECO_SPACING_SELFTEST)/check.log; then \
-	    echo "the copy spacing check passed two copies in one cluster"; exit 1; fi
-	cat $(ECO_SPACING_SELFTEST)/check.log
-	grep -q '^under or unread: bank 0 iso_q: copies .* apart$$' $(ECO_SPACING_SELFTEST)/check.log
-	echo "copy spacing self-test: two copies side by side in one cluster fail"
-
-# NETLIST RUNS ON THE ECO'D TOP
-# Scan shift through every chain, the power cycle and the unknown-state check,
-# on the ECO's netlist with the base's banks.
-.PHONY: eco-netlist-sims
-eco-netlist-sims: $(TOP_ECO_FINAL).v
-	$(MAKE) --no-print-directory netlist-sims NETLIST_TOP=$(TOP_ECO_FINAL).v NETLIST_SIMS_DIR=$(BUILD)/netlist_sims_eco
 
 # THE TOP THAT IS HANDED OFF
 # The 120 MHz product hands off the ECO'd top. The 133 MHz grade hands off

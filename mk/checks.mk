@@ -2,16 +2,16 @@
 # The top and the four banks are linked as one netlist, in one session a mode
 # and corner. Each level's parasitics are sign-off's own extraction of its
 # final layout, with the corner's capacitance scale and the technology's via
-# resistance, read under each bank's instance. The top is the ECO's, which is
-# handed off. The inputs are read where they are and never rebuilt here, so
-# run the sign-offs first.
+# resistance, read under each bank's instance. The top is the one that is
+# handed off: the ECO's at 120 MHz, the grade's own at 133 MHz. The inputs are
+# read where they are and never rebuilt here, so run the sign-offs first.
 FLAT_DIR ?= $(BUILD)/flat_timing
 FLAT_MODES := func func_iso scan_shift
 FLAT_CORNERS := slow fast
-FLAT_TOP_NETLIST ?= $(TOP_ECO_FINAL).v
-FLAT_BANK_NETLIST ?= $(BUILD)/l2t_bank/final/l2t_bank.v
-FLAT_TOP_PARASITICS ?= $(TOP_ECO_SIGNOFF_DIR)/parasitics
-FLAT_BANK_PARASITICS ?= $(BUILD)/signoff/l2t_bank/parasitics
+FLAT_TOP_NETLIST ?= $(PRODUCT_TOP_FINAL).v
+FLAT_BANK_NETLIST ?= $(BANK_FINAL).v
+FLAT_TOP_PARASITICS ?= $(PRODUCT_TOP_SIGNOFF_DIR)/parasitics
+FLAT_BANK_PARASITICS ?= $(BANK_SIGNOFF_DIR)/parasitics
 FLAT_SPEF_slow := slow_1p08V_125C.spef
 FLAT_SPEF_fast := fast_1p32V_m40C.spef
 FLAT_SDC_PREFIX ?= constraints/l2t_top
@@ -22,20 +22,7 @@ FLAT_ENV = FLAT_LEFS="$(CELL_LEFS)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BA
 # worst slacks are read as numbers, found and not negative. The named paths
 # have a heading of their own, and pass when every one that the session
 # counts has a figure or is untimed in its mode.
-FLAT_CHECK = awk '/^SETUP PATHS$$/ { section = "setup" } /^HOLD PATHS$$/ { section = "hold" } /^NAMED PATHS$$/ { section = "named" } \
-    /slack \(/ { paths[section]++ } /slack \(VIOLATED\)/ { violated++ } \
-    /^ANNOTATION loaded unannotated drivers 0$$/ { annotated = 1 } \
-    /^NAMED [a-z_]+ bank [0-9]+ (setup|hold) slack [-+][0-9]+\.[0-9]+ / { figures++ } \
-    /^NAMED [a-z_]+ bank [0-9]+ (setup|hold) untimed / { untimed++ } \
-    /^NAMED [a-z_]+ bank [0-9]+ (setup|hold) FAIL / { failed++ } \
-    /^NAMED TOTAL / && NF == 9 { named = $$3 == figures + untimed + failed && $$5 == figures && $$7 == untimed && $$9 == failed } \
-    /^SUMMARY / && NF == 13 && $$6 ~ /^-?[0-9]+\.[0-9]+$$/ && $$11 ~ /^-?[0-9]+\.[0-9]+$$/ { summary = 1; setup = $$6; hold = $$11 } \
-    END { pass = annotated && paths["setup"] && paths["hold"] && !violated && summary && setup >= 0 && hold >= 0 && setup < 1000 && hold < 1000 \
-              && named && figures && !failed; \
-          printf "%s %s: setup WNS %s, hold WNS %s, %d setup and %d hold paths, %d violated, %d named figures, %d untimed, %d named paths failed%s%s%s\n", \
-              pass ? "PASS" : "FAIL", FILENAME, summary ? setup : "unread", summary ? hold : "unread", paths["setup"], paths["hold"], violated, \
-              figures, untimed, failed, annotated ? "" : ", unannotated or unchecked drivers", summary ? "" : ", no summary line", \
-              named ? "" : ", named paths incomplete"; exit !pass }'
+FLAT_CHECK = $(PYTHON) scripts/check_flat_report.py
 
 .PHONY: flat-timing
 flat-timing:
@@ -107,15 +94,15 @@ flat-timing-selftest:
 
 # FIGURES
 # Targets that sign-off does not measure, from the final layouts and the
-# sign-off reports, the top's from the ECO. Both sign-off runs are read as
-# they are, at the workload's power, and a report of another layout than the
-# present one counts as missing.
+# sign-off reports, the top's from the top that is handed off. Both sign-off
+# runs are read as they are, at the workload's power, and a report of another
+# layout than the present one counts as missing.
 FIGURES_DIR ?= $(BUILD)/figures
-FIGURES_BANK_DEF ?= $(BUILD)/l2t_bank/final/l2t_bank.def
-FIGURES_TOP_DEF ?= $(TOP_ECO_FINAL).def
-FIGURES_BANK_LEF ?= $(BUILD)/l2t_bank/views/l2t_bank.lef
-FIGURES_BANK_REPORT ?= $(BUILD)/signoff/l2t_bank/report.json
-FIGURES_TOP_REPORT ?= $(TOP_ECO_SIGNOFF_DIR)/report.json
+FIGURES_BANK_DEF ?= $(BANK_FINAL).def
+FIGURES_TOP_DEF ?= $(PRODUCT_TOP_FINAL).def
+FIGURES_BANK_LEF ?= $(BANK_VIEWS)/l2t_bank.lef
+FIGURES_BANK_REPORT ?= $(BANK_SIGNOFF_DIR)/report.json
+FIGURES_TOP_REPORT ?= $(PRODUCT_TOP_SIGNOFF_DIR)/report.json
 # The specification's targets: channels, outline, IR drop on each rail at
 # 1.25 times the peak workload's power, and the 0.6 ns of lane skew in the
 # bank's S2 loop budget
@@ -152,14 +139,14 @@ figures-selftest:
 # Sign-off reads the bank through its abstract, which has no antenna values,
 # and the kit's deck passes a gate whose net reaches a diode only through a
 # higher metal. A stricter copy of the kit's deck, made here at run time,
-# counts every metal of such a net without the diode and is run on the
-# ECO'd top's final GDS, which is handed off. It takes 11 to 13 minutes and is
-# not part of make signoff.
+# counts every metal of such a net without the diode and is run on the final
+# GDS of the top that is handed off. It takes 11 to 13 minutes and is not part
+# of make signoff.
 ANTENNA_DIR ?= $(BUILD)/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= $(THREADS)
 KLAYOUT ?= klayout
-ANTENNA_GDS ?= $(TOP_ECO_FINAL).gds
+ANTENNA_GDS ?= $(PRODUCT_TOP_FINAL).gds
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	mkdir -p $(@D)
@@ -191,9 +178,55 @@ antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc
 	echo "antenna self-test: the strict deck marks the 400 um wire"
 
 # SPARE CELLS
-# The spare cells of the bank's and the ECO'd top's final layouts, counted
-# apart from the function's cells. A layout with none of either fails.
+# The spare cells of the bank's final layout and that of the top that is
+# handed off, counted apart from the function's cells. A layout with none of
+# either fails.
 .PHONY: spare-report
 spare-report:
 	mkdir -p $(FIGURES_DIR)
-	$(PYTHON) scripts/spare_cells.py --def $(BANK_FINAL).def $(TOP_ECO_FINAL).def --lef $(CELL_LEFS) | tee $(FIGURES_DIR)/spare_cells.txt
+	$(PYTHON) scripts/spare_cells.py --def $(BANK_FINAL).def $(PRODUCT_TOP_FINAL).def --lef $(CELL_LEFS) | tee $(FIGURES_DIR)/spare_cells.txt
+
+# COPY SPACING
+# The three copies of each voted register of the top that is handed off keep
+# the least spacing of the lanes' copies. The self-test names, as bank 0's
+# third copy of iso_q, the cell of its type placed nearest to the second (at
+# 120 MHz the other flop of the second's spare cluster), which the check must
+# fail.
+COPY_SPACING = $(PYTHON) scripts/check_copy_spacing.py --lef $(CELL_LEFS) --min-spacing $(BANK_LANE_MIN_SPACING)
+COPY_SPACING_SELFTEST := $(BUILD)/eco_copy_spacing_selftest
+
+.PHONY: check-copy-spacing check-copy-spacing-selftest eco-check-copy-spacing eco-check-copy-spacing-selftest
+check-copy-spacing: $(PRODUCT_TOP_FINAL).def
+	test -f $(PRODUCT_COPIES) || { echo "missing copy list $(PRODUCT_COPIES)"; exit 1; }
+	$(COPY_SPACING) --def $(PRODUCT_TOP_FINAL).def --copies $(PRODUCT_COPIES) | tee $(PRODUCT_TOP_DIR)/reports/copy_spacing.rpt
+
+check-copy-spacing-selftest: $(PRODUCT_TOP_FINAL).def
+	mkdir -p $(COPY_SPACING_SELFTEST)
+	$(PYTHON) scripts/make_copy_spacing_case.py --def $(PRODUCT_TOP_FINAL).def --copies $(PRODUCT_COPIES) \
+	    --output $(COPY_SPACING_SELFTEST)/copies.txt
+	test "$$(diff $(PRODUCT_COPIES) $(COPY_SPACING_SELFTEST)/copies.txt | grep -c '^>')" = 1
+	if $(COPY_SPACING) --def $(PRODUCT_TOP_FINAL).def --copies $(COPY_SPACING_SELFTEST)/copies.txt > $(COPY_SPACING_SELFTEST)/check.log; then \
+	    echo "the copy spacing check passed two copies side by side"; exit 1; fi
+	cat $(COPY_SPACING_SELFTEST)/check.log
+	grep -q '^under or unread: bank 0 iso_q: copies .* apart$$' $(COPY_SPACING_SELFTEST)/check.log
+	echo "copy spacing self-test: two copies side by side fail"
+
+eco-check-copy-spacing: check-copy-spacing
+eco-check-copy-spacing-selftest: check-copy-spacing-selftest
+
+# NETLIST RUNS ON THE TOP THAT IS HANDED OFF
+# Scan shift through every chain, the power cycle and the unknown-state check,
+# on that top's netlist with the bank netlist. At 120 MHz this is the ECO's
+# netlist, beside the base's runs of netlist-sims. The 133 MHz grade hands off
+# its own top, so there the runs are those of netlist-sims.
+ifeq ($(GRADE),)
+PRODUCT_NETLIST_SIMS_DIR := $(BUILD)/netlist_sims_eco
+else
+PRODUCT_NETLIST_SIMS_DIR := $(BUILD)/netlist_sims
+endif
+
+.PHONY: product-netlist-sims eco-netlist-sims
+product-netlist-sims: $(PRODUCT_TOP_FINAL).v
+	$(MAKE) --no-print-directory netlist-sims NETLIST_TOP=$(PRODUCT_TOP_FINAL).v NETLIST_SIMS_DIR=$(PRODUCT_NETLIST_SIMS_DIR)
+
+eco-netlist-sims: product-netlist-sims

@@ -2,13 +2,14 @@
 # The testbench's powerdown run, built with every clamped output of each bank
 # forced active from OFF until the first edge of INIT, in a power cycle with
 # the rail kept on and one with it cut. No forced value may reach a port. It
-# runs on the RTL, on the patched RTL of the ECO and on the ECO's netlist
+# runs on the RTL, on the patched RTL of the ECO, and on the netlist of the
+# top that is handed off (the ECO's at 120 MHz, the grade's own at 133 MHz)
 # with the bank's netlist. The forces reach inside the design, which the
 # bench that sign-off runs must not, so the sign-off's mutants that leave a
 # clamp open are caught here (specification, "Clamps").
 CLAMP_FORCES_DIR = $(REVIEW_SIMS_DIR)/clamp_forces
-CLAMP_FORCES_BENCH := +define+CLAMP_FORCES +incdir+tests/clamp +incdir+tests/cases tb/l2t_ref_model.sv tb/l2t_tb.sv
-CLAMP_FORCES_RUN := --top l2t_tb +test=powerdown +period_ns=8.333
+CLAMP_FORCES_BENCH := +define+CLAMP_FORCES +define+PERIOD_REPORT +incdir+tests/clamp +incdir+tests/cases tb/l2t_ref_model.sv tb/l2t_tb.sv
+CLAMP_FORCES_RUN := --top l2t_tb +test=powerdown
 
 # $(call clamp_forces_files,FOLDER,SOURCES) lists the bench's files.
 define clamp_forces_files
@@ -21,19 +22,19 @@ clamp-forces: clamp-forces-rtl clamp-forces-eco clamp-forces-netlist
 
 clamp-forces-rtl:
 	$(call clamp_forces_files,$(CLAMP_FORCES_DIR)/rtl,$(BLOCK_RTL))
-	$(call simulate,$(CLAMP_FORCES_DIR)/rtl/sim.log,BENCH,-f $(CLAMP_FORCES_DIR)/rtl/files.f $(CLAMP_FORCES_RUN))
+	$(call simulate_clocked,$(CLAMP_FORCES_DIR)/rtl/sim.log,BENCH,-f $(CLAMP_FORCES_DIR)/rtl/files.f $(CLAMP_FORCES_RUN))
 	grep 'clamped power cycle' $(CLAMP_FORCES_DIR)/rtl/sim.log
 
 clamp-forces-eco: $(ECO_RTL_DIR)/patched
 	$(call clamp_forces_files,$(CLAMP_FORCES_DIR)/eco,$(ECO_BLOCK_RTL))
-	$(call simulate,$(CLAMP_FORCES_DIR)/eco/sim.log,BENCH,-f $(CLAMP_FORCES_DIR)/eco/files.f $(CLAMP_FORCES_RUN))
+	$(call simulate_clocked,$(CLAMP_FORCES_DIR)/eco/sim.log,BENCH,-f $(CLAMP_FORCES_DIR)/eco/files.f $(CLAMP_FORCES_RUN))
 	grep 'clamped power cycle' $(CLAMP_FORCES_DIR)/eco/sim.log
 
 clamp-forces-netlist:
 	$(call need_netlist,$(ECO_NETLIST))
 	$(call need_netlist,$(NETLIST_BANK))
 	$(call clamp_forces_files,$(CLAMP_FORCES_DIR)/netlist,$(NETLIST_BANK) $(ECO_NETLIST) rtl/l2t_pkg.sv)
-	$(call simulate,$(CLAMP_FORCES_DIR)/netlist/sim.log,BENCH,$(GATE_LEVEL) -f $(CLAMP_FORCES_DIR)/netlist/files.f $(CLAMP_FORCES_RUN))
+	$(call simulate_clocked,$(CLAMP_FORCES_DIR)/netlist/sim.log,BENCH,$(GATE_LEVEL) -f $(CLAMP_FORCES_DIR)/netlist/files.f $(CLAMP_FORCES_RUN))
 	grep 'clamped power cycle' $(CLAMP_FORCES_DIR)/netlist/sim.log
 
 # Self-test: the guard's enable held at 0 ahead of the OR with the loss flag,
@@ -43,7 +44,8 @@ CLAMP_SELFTEST_DIR = $(CLAMP_FORCES_DIR)/selftest
 # $(call bench_fails,FOLDER) runs the bench of FOLDER, which must end in
 # BENCH FAIL; the bench prints its verdict and leaves the exit status alone.
 define bench_fails
-	$(SIMULATE) -f $(1)/files.f $(CLAMP_FORCES_RUN) > $(1)/sim.log 2>&1 || true
+	$(SIMULATE) -f $(1)/files.f $(CLAMP_FORCES_RUN) $(PERIOD_PLUSARG) > $(1)/sim.log 2>&1 || true
+	$(call check_period,$(1)/sim.log)
 	if grep -q '^BENCH PASS' $(1)/sim.log; then echo "self-test: a bad input passed, see $(1)/sim.log"; exit 1; fi
 	grep -q '^BENCH FAIL' $(1)/sim.log || { tail -20 $(1)/sim.log; echo "self-test: no verdict in $(1)/sim.log"; exit 1; }
 endef

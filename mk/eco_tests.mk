@@ -4,12 +4,21 @@
 # is not upset. No port and no clamp enable may differ.
 #
 #   eco-vote-upsets-rtl               the patched RTL
-#   eco-vote-upsets-netlist           the ECO netlist of the top with the bank RTL, copies from the ECO's map
+#   eco-vote-upsets-netlist           the netlist of the top that is handed off with the bank RTL, copies from its map
 #   eco-vote-upsets-selftest          the unpatched guard RTL and spoiled copy lists, which must fail
 #   eco-vote-upsets-netlist-selftest  the base netlist, its single registers as copy 0, which must fail
-ECO_NETLIST ?= $(TOP_ECO_FINAL).v
-ECO_COPIES_MAP ?= $(ECO_COPIES)
+#
+# The top that is handed off is the ECO's at 120 MHz, with the ECO's map, and
+# the grade's own top at 133 MHz, with the map of its placement. The grade's
+# top has three copies from synthesis, so its self-test takes the 120 MHz
+# product's base netlist for the single registers.
+ECO_NETLIST ?= $(PRODUCT_TOP_FINAL).v
+ECO_COPIES_MAP ?= $(PRODUCT_COPIES)
+ifeq ($(GRADE),)
 ECO_BASE_NETLIST ?= $(TOP_DIR)/final/l2t_top.v
+else
+ECO_BASE_NETLIST ?= build/l2t_top/final/l2t_top.v
+endif
 ECO_TESTS_DIR = $(BUILD)/eco_tests
 
 VOTE_UPSET_BENCH := tb/l2t_ref_model.sv tests/eco/l2t_vote_upset_tb.sv
@@ -33,7 +42,7 @@ eco-vote-upsets-rtl: $(ECO_RTL_DIR)/patched
 	mkdir -p $(ECO_TESTS_DIR)/rtl
 	$(MAKE_VOTE_COPIES) --rtl-copies 3 --output $(ECO_TESTS_DIR)/rtl/vote_copies.svh
 	$(call vote_upset_files,$(ECO_TESTS_DIR)/rtl,$(ECO_BLOCK_RTL))
-	$(call simulate,$(ECO_TESTS_DIR)/rtl/sim.log,VOTE UPSETS,-f $(ECO_TESTS_DIR)/rtl/files.f --top l2t_vote_upset_tb)
+	$(call simulate_clocked,$(ECO_TESTS_DIR)/rtl/sim.log,VOTE UPSETS,-f $(ECO_TESTS_DIR)/rtl/files.f --top l2t_vote_upset_tb)
 
 # The top netlist instantiates the bank, which runs as RTL.
 eco-vote-upsets-netlist:
@@ -45,7 +54,7 @@ eco-vote-upsets-netlist:
 	$(MAKE_VOTE_COPIES) --map $(ECO_COPIES_MAP) --netlist $(ECO_NETLIST) --models $(CELL_MODELS) --require-copies 3 \
 	    --output $(ECO_TESTS_DIR)/netlist/vote_copies.svh
 	$(call vote_upset_files,$(ECO_TESTS_DIR)/netlist,$(BANK_RTL) $(ECO_NETLIST))
-	$(call simulate,$(ECO_TESTS_DIR)/netlist/sim.log,VOTE UPSETS,$(GATE_LEVEL) -f $(ECO_TESTS_DIR)/netlist/files.f --top l2t_vote_upset_tb)
+	$(call simulate_clocked,$(ECO_TESTS_DIR)/netlist/sim.log,VOTE UPSETS,$(GATE_LEVEL) -f $(ECO_TESTS_DIR)/netlist/files.f --top l2t_vote_upset_tb)
 
 # SELF-TEST ON BAD INPUTS
 # - the unpatched guard, which holds each enable in one register, so that one

@@ -14,7 +14,7 @@ endef
 .PHONY: guard-upsets guard-upsets-eco guard-upsets-selftest
 guard-upsets:
 	$(call guard_upsets_files,$(GUARD_UPSETS_DIR),$(BLOCK_RTL))
-	$(call simulate,$(GUARD_UPSETS_DIR)/sim.log,GUARD UPSETS,-f $(GUARD_UPSETS_DIR)/files.f --top l2t_guard_upset_tb)
+	$(call simulate_clocked,$(GUARD_UPSETS_DIR)/sim.log,GUARD UPSETS,-f $(GUARD_UPSETS_DIR)/files.f --top l2t_guard_upset_tb)
 	grep -c '^case ' $(GUARD_UPSETS_DIR)/sim.log
 
 # The clamp-enable registers in three copies with a vote, as the ECO's patch
@@ -23,7 +23,7 @@ VOTED_GUARD_DIR = $(GUARD_UPSETS_DIR)/voted_guard
 
 guard-upsets-eco: $(ECO_RTL_DIR)/patched
 	$(call guard_upsets_files,$(VOTED_GUARD_DIR),+define+VOTED_GUARD $(ECO_BLOCK_RTL))
-	$(call simulate,$(VOTED_GUARD_DIR)/sim.log,GUARD UPSETS,-f $(VOTED_GUARD_DIR)/files.f --top l2t_guard_upset_tb)
+	$(call simulate_clocked,$(VOTED_GUARD_DIR)/sim.log,GUARD UPSETS,-f $(VOTED_GUARD_DIR)/files.f --top l2t_guard_upset_tb)
 
 # Self-test on bad inputs:
 # - a copy of the core port whose result port ignores its blanking flops, so

@@ -78,7 +78,7 @@ bank-bench:
 bank-bench-seed-%:
 	mkdir -p $(BANK_BENCH_DIR)
 	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BANK_RTL) $(BANK_BENCH) > $(BANK_BENCH_DIR)/files.f
-	$(call simulate,$(BANK_BENCH_DIR)/seed_$*.log,BENCH,-f $(BANK_BENCH_DIR)/files.f --top l2t_bank_tb +seed=$* +period_ns=8.333)
+	$(call simulate_clocked,$(BANK_BENCH_DIR)/seed_$*.log,BENCH,-f $(BANK_BENCH_DIR)/files.f --top l2t_bank_tb +seed=$*)
 
 # Self-test: the table's copy of the bank whose lane 2 takes its synchronized
 # reset from the second stage in test mode.
@@ -91,8 +91,9 @@ bank-bench-selftest:
 	$(MAKE_LANE_FAULT) --fault sync_test_select_inverted --output $(BANK_BENCH_SELFTEST_DIR) $(BANK_RTL)
 	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(addprefix $(BANK_BENCH_SELFTEST_DIR)/rtl/,$(notdir $(BANK_RTL))) \
 	    $(BANK_BENCH) > $(BANK_BENCH_SELFTEST_DIR)/files.f
-	$(SIMULATE) -f $(BANK_BENCH_SELFTEST_DIR)/files.f --top l2t_bank_tb +seed=1 +period_ns=8.333 \
+	$(SIMULATE) -f $(BANK_BENCH_SELFTEST_DIR)/files.f --top l2t_bank_tb +seed=1 $(PERIOD_PLUSARG) \
 	    > $(BANK_BENCH_SELFTEST_DIR)/sim.log 2>&1 || true
+	$(call check_period,$(BANK_BENCH_SELFTEST_DIR)/sim.log)
 	if grep -q '^BENCH PASS' $(BANK_BENCH_SELFTEST_DIR)/sim.log; then \
 	    echo "self-test: the bank with lane 2's test-mode select inverted passed, see $(BANK_BENCH_SELFTEST_DIR)/sim.log"; exit 1; fi
 	test "$$(tail -n 1 $(BANK_BENCH_SELFTEST_DIR)/sim.log)" = "BENCH FAIL"

@@ -10,7 +10,7 @@ UPSET_BENCH := tests/upset/l2t_upset_tb.sv
 upset-reload:
 	mkdir -p $(UPSET_DIR)
 	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BANK_RTL) $(UPSET_BENCH) > $(UPSET_DIR)/files.f
-	$(call simulate,$(UPSET_DIR)/sim.log,UPSET,-f $(UPSET_DIR)/files.f --top l2t_upset_tb)
+	$(call simulate_clocked,$(UPSET_DIR)/sim.log,UPSET,-f $(UPSET_DIR)/files.f --top l2t_upset_tb)
 
 # TORN CAPTURE
 # The clamp of one bank and the port stages behind it are synthesized alone,
@@ -37,9 +37,18 @@ define torn_netlist
 	printf '%s\n' $(CELL_MODELS) $(1)/synth/l2t_$(2)_path.v tests/netlist/l2t_$(2)_path_tb.sv > $(1)/files.f
 endef
 
+# $(call check_sweep,LOG) fails unless the sweep's offsets cover one whole
+# clock period, from the edge to the last step before the next.
+define check_sweep
+	awk -v period=$(CLOCK_PERIOD) '/^sweep of [0-9]+ points at [0-9]+ ps steps / { points = $$3; step = $$6 / 1000 } \
+	    END { span = points * step; print "sweep spans " span " ns of the " period " ns period"; \
+	          exit !(points > 0 && span >= period - 0.0005 && span < period + step - 0.0005) }' $(1)
+endef
+
 # $(call torn_simulate,FOLDER,PATH,CORNER) runs the sweep with one corner's delays.
 define torn_simulate
-	$(call simulate,$(1)/$(3).log,TORN CAPTURE,$(TIMED_$(3)) -f $(1)/files.f --top l2t_$(2)_path_tb +sdf=$(1)/$(3).sdf)
+	$(call simulate_clocked,$(1)/$(3).log,TORN CAPTURE,$(TIMED_$(3)) -f $(1)/files.f --top l2t_$(2)_path_tb +sdf=$(1)/$(3).sdf)
+	$(call check_sweep,$(1)/$(3).log)
 	$(call sdf_applied,$(1)/$(3).log)
 	grep -E '^(sweep|close|release)' $(1)/$(3).log
 	$(call timing_checks,$(1)/$(3).log) > $(1)/$(3)_timing_checks.txt
@@ -126,7 +135,7 @@ define depth_files
 	mkdir -p $(1)
 	sed 's/^  localparam int QUEUE_DEPTH = 7;$$/  localparam int QUEUE_DEPTH = $(2);/' rtl/l2t_pkg.sv > $(1)/l2t_pkg.sv
 	test "$$(diff rtl/l2t_pkg.sv $(1)/l2t_pkg.sv | grep -c '^>')" = 1
-	printf '%s\n' +incdir+tests/cases $(CELL_MODELS) $(SRAM_MODELS) \
+	printf '%s\n' +define+PERIOD_REPORT +incdir+tests/cases $(CELL_MODELS) $(SRAM_MODELS) \
 	    $(subst rtl/l2t_lane.sv,$(3),$(subst rtl/l2t_pkg.sv,$(1)/l2t_pkg.sv,$(BLOCK_RTL))) $(DEPTH_BENCH) > $(1)/files.f
 endef
 
@@ -137,7 +146,7 @@ queue-depths:
 
 queue-depth-%:
 	$(call depth_files,$(DEPTH_DIR)/$*,$*,rtl/l2t_lane.sv)
-	$(call simulate,$(DEPTH_DIR)/$*/fifo.log,BENCH,-f $(DEPTH_DIR)/$*/files.f --top l2t_tb +test=fifo +period_ns=8.333)
+	$(call simulate_clocked,$(DEPTH_DIR)/$*/fifo.log,BENCH,-f $(DEPTH_DIR)/$*/files.f --top l2t_tb +test=fifo)
 
 # Self-test: a copy of the lane whose guard of unused pointer codes compares
 # in the pointer's own width, so that at a depth of 8 the depth truncates to
@@ -150,8 +159,9 @@ queue-depths-selftest:
 	    rtl/l2t_lane.sv > $(TRUNCATING_LANE)
 	test "$$(diff rtl/l2t_lane.sv $(TRUNCATING_LANE) | grep -c '^>')" = 1
 	$(call depth_files,$(REVIEW_SELFTEST_DIR)/depth/8,8,$(TRUNCATING_LANE))
-	$(SIMULATE) -f $(REVIEW_SELFTEST_DIR)/depth/8/files.f --top l2t_tb +test=fifo +period_ns=8.333 \
+	$(SIMULATE) -f $(REVIEW_SELFTEST_DIR)/depth/8/files.f --top l2t_tb +test=fifo $(PERIOD_PLUSARG) \
 	    > $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log 2>&1 || true
+	$(call check_period,$(REVIEW_SELFTEST_DIR)/depth/8/fifo.log)
 	if grep -q '^BENCH PASS' $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log; then \
 	    echo "self-test: the truncating lane passed, see $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log"; exit 1; fi
 	grep -q '^BENCH FAIL' $(REVIEW_SELFTEST_DIR)/depth/8/fifo.log
@@ -169,7 +179,7 @@ LOSS_COPIES_BENCH := tests/loss/l2t_loss_copy_tb.sv
 loss-copies:
 	mkdir -p $(LOSS_COPIES_DIR)
 	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BLOCK_RTL) tb/l2t_ref_model.sv $(LOSS_COPIES_BENCH) > $(LOSS_COPIES_DIR)/files.f
-	$(call simulate,$(LOSS_COPIES_DIR)/sim.log,LOSS COPIES,-f $(LOSS_COPIES_DIR)/files.f --top l2t_loss_copy_tb)
+	$(call simulate_clocked,$(LOSS_COPIES_DIR)/sim.log,LOSS COPIES,-f $(LOSS_COPIES_DIR)/files.f --top l2t_loss_copy_tb)
 
 # Self-test: a copy of the top in which each data-array port samples its own
 # bank's clamp enable only, so that a copy set in another bank blanks the

@@ -18,7 +18,7 @@ link_design $::env(COMPARE_TOP)
 if {$::env(COMPARE_STEP) eq "layout"} {
     read_spef $::env(COMPARE_SPEF)
 }
-create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name clk -period $::env(CLOCK_PERIOD) [get_ports clk]
 set_propagated_clock [get_clocks clk]
 foreach name $::env(COMPARE_HELD) {
     set_case_analysis 0 [get_ports $name]

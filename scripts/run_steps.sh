@@ -5,9 +5,13 @@ set -u
 passed=0
 failed=0
 failed_names=()
-mkdir -p build/ci
+
+# A speed grade other than the product's passes its own folder, so that its
+# logs stand apart.
+log_dir=${STEP_LOGS:-build/ci}
+mkdir -p "$log_dir"
 for target in "$@"; do
-  log="build/ci/${target}.log"
+  log="$log_dir/${target}.log"
   start=$(date +%s)
   if make --no-print-directory "$target" > "$log" 2>&1; then
     status=PASS

@@ -85,9 +85,15 @@ module l2t_bank_tb;
   real period_ns;
   int cycle;
 
+  // The period comes from +period_ns alone, and a run without it fails, so
+  // that the bench never runs at another grade's period by default.
   initial begin
-    period_ns = 8.333;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("BANK BENCH ERROR: no clock period given (+period_ns=NS)");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("clock period %0.3f ns", period_ns);
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end

@@ -42,3 +42,20 @@ task automatic replay_cases();
     case_end();
   end
 endtask
+
+// CLOCK PERIOD
+// The bench falls back to the 120 MHz period when a run names none. The
+// project's own builds of the bench (PERIOD_REPORT) refuse a run without
+// one and print the period for make to check. Sign-off's runs always name
+// it, and their bench is built without this block.
+`ifdef PERIOD_REPORT
+initial begin
+  if (!$test$plusargs("period_ns=")) begin
+    $display("no clock period given (+period_ns=NS)");
+    $display("BENCH FAIL");
+    $finish;
+  end
+  @(posedge clk);
+  $display("clock period %0.3f ns", period_ns);
+end
+`endif

@@ -5,7 +5,6 @@ module l2t_vote_upset_tb;
   import l2t_pkg::*;
   import l2t_ref_model_pkg::*;
 
-  localparam real CLOCK_PERIOD = 8.333;
   localparam int DUT = 0;
   localparam int REFERENCE = 1;
   localparam int NUM_STATES = 8;
@@ -150,11 +149,28 @@ module l2t_vote_upset_tb;
   // number seen there names the cycle whose rising edge ends it.
   int cycle;
 
+  // The period is the run's +period_ns, which make takes from the speed
+  // grade. A run without it fails, so that no run is timed at a default.
+  function automatic real plusarg_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.0;
+    return period;
+  endfunction
+
+  real clock_period = plusarg_period();
+
   initial begin
+    if (clock_period <= 0.0) begin
+      $display("VOTE UPSETS FAIL: no clock period given (+period_ns=NS)");
+      $error("no clock period");
+      $finish;
+    end
+    $display("clock period %0.3f ns", clock_period);
     clk = 1'b0;
     cycle = 0;
+    forever #(clock_period / 2) clk = ~clk;
   end
-  always #(CLOCK_PERIOD / 2) clk = ~clk;
 
   // ERRORS
   int errors;
@@ -275,11 +291,11 @@ module l2t_vote_upset_tb;
     spacing = 0;
     forever begin
       @(posedge clk);
-      #(CLOCK_PERIOD / 8);
+      #(clock_period / 8);
       if (active >= 0) begin
         if (RELEASE_AFTER_EDGE)
           release_copy(records[active].copy);
-        #(CLOCK_PERIOD / 100);
+        #(clock_period / 100);
         records[active].reloaded = copy_value(DUT, records[active].copy);
         if ((records[active].reloaded !== copy_value(REFERENCE, records[active].copy)) ||
             $isunknown(records[active].reloaded)) begin
@@ -312,7 +328,7 @@ module l2t_vote_upset_tb;
                          item.original, copy_value(REFERENCE, item.copy)));
         end
         force_copy(item.copy);
-        #(CLOCK_PERIOD / 100);
+        #(clock_period / 100);
         item.forced = copy_value(DUT, item.copy);
         if ((item.forced !== ~item.original) || (copy_value(REFERENCE, item.copy) !== item.original)) begin
           copy_failures++;
@@ -329,7 +345,7 @@ module l2t_vote_upset_tb;
         spacing = 0;
         // A variable released before the edge keeps its forced value until it reloads there.
         if (!RELEASE_AFTER_EDGE) begin
-          #(CLOCK_PERIOD * 3 / 4);
+          #(clock_period * 3 / 4);
           release_copy(item.copy);
         end
       end
@@ -676,7 +692,7 @@ module l2t_vote_upset_tb;
                          copy_number(first), copy_number(second), copy_name(first), copy_name(second));
         wait_cycles(UPSET_SPACING);
         @(posedge clk);
-        #(CLOCK_PERIOD / 8);
+        #(clock_period / 8);
         if ((state_raw(DUT) !== state_raw(REFERENCE)) || (current_state() !== SEQ_RUN)) begin
           state_failures++;
           fail($sformatf("%s: not both tops in RUN", name));
@@ -684,7 +700,7 @@ module l2t_vote_upset_tb;
         end
         force_copy(first);
         force_copy(second);
-        #(CLOCK_PERIOD / 100);
+        #(clock_period / 100);
         upset_enable = guard_enable(DUT, first);
         untouched_enable = guard_enable(REFERENCE, first);
         if ((upset_enable === ~untouched_enable) && !$isunknown(untouched_enable)) begin
@@ -697,9 +713,9 @@ module l2t_vote_upset_tb;
         end
         if (RELEASE_AFTER_EDGE) begin
           @(posedge clk);
-          #(CLOCK_PERIOD / 8);
+          #(clock_period / 8);
         end else begin
-          #(CLOCK_PERIOD * 3 / 4);
+          #(clock_period * 3 / 4);
         end
         release_copy(first);
         release_copy(second);

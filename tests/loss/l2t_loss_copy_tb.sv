@@ -5,7 +5,6 @@ module l2t_loss_copy_tb;
   import l2t_pkg::*;
   import l2t_ref_model_pkg::*;
 
-  localparam real CLOCK_PERIOD = 8.333;
   localparam int FIRST_OFFSET = 2;
   localparam int LAST_OFFSET = 8;
   localparam int NUM_OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1;
@@ -91,11 +90,28 @@ module l2t_loss_copy_tb;
   // number seen there names the cycle whose rising edge ends it.
   int cycle;
 
+  // The period is the run's +period_ns, which make takes from the speed
+  // grade. A run without it fails, so that no run is timed at a default.
+  function automatic real plusarg_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.0;
+    return period;
+  endfunction
+
+  real clock_period = plusarg_period();
+
   initial begin
+    if (clock_period <= 0.0) begin
+      $display("LOSS COPIES FAIL: no clock period given (+period_ns=NS)");
+      $error("no clock period");
+      $finish;
+    end
+    $display("clock period %0.3f ns", clock_period);
     clk = 1'b0;
     cycle = 0;
+    forever #(clock_period / 2) clk = ~clk;
   end
-  always #(CLOCK_PERIOD / 2) clk = ~clk;
 
   // ERRORS
   int errors;
@@ -130,7 +146,7 @@ module l2t_loss_copy_tb;
     always @(set_copy) begin
       if (set_copy_index == g) begin
         force dut.g_south[g].u_guard.loss_flag = 1'b1;
-        #(CLOCK_PERIOD / 4);
+        #(clock_period / 4);
         release dut.g_south[g].u_guard.loss_flag;
       end
     end
@@ -505,10 +521,10 @@ module l2t_loss_copy_tb;
     while (cycle < accepted + offset - 1)
       wait_cycles(1);
     @(posedge clk);
-    #(CLOCK_PERIOD / 8);
+    #(clock_period / 8);
     set_copy_index = copy;
     -> set_copy;
-    #(CLOCK_PERIOD / 4 + 0.1);
+    #(clock_period / 4 + 0.1);
     if (copy_value !== (NUM_BANKS'(1) << copy)) begin
       copy_failures++;
       fail($sformatf("%s: copies %b after the set, expected copy %0d alone", name, copy_value, copy));

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 8.333 [get_ports clk]
+# The period is the speed grade's, set by make.
+create_clock -name clk -period $::env(CLOCK_PERIOD) [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

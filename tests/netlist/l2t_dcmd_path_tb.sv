@@ -2,11 +2,9 @@
 `timescale 1ns/1ps
 module l2t_dcmd_path_tb;
 
-  localparam real CLOCK_PERIOD = 8.333;
   localparam real LAUNCH_DELAY = 1.5;   // the bank's command changes this long after the edge
   localparam real SAMPLE_DELAY = 7.0;   // registers and ports are read this long after the edge
   localparam real SWEEP_STEP = 0.01;
-  localparam int SWEEP_POINTS = 834;    // 8.34 ns, one period and one step
   localparam real STABLE_MARGIN = 2.0;  // a change this far from both edges is outside every window
   localparam int RESET_CYCLES = 4;
   localparam int HOLD_CYCLES = 4;       // cycles between the close and the release of a sweep point
@@ -63,12 +61,29 @@ module l2t_dcmd_path_tb;
   // CLOCK
   int cycle;
   realtime edge_time;
+  // The period is the run's +period_ns, which make takes from the speed
+  // grade. A run without it fails, so that no run is timed at a default.
+  function automatic real plusarg_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.0;
+    return period;
+  endfunction
+
+  real clock_period = plusarg_period();
+
   initial begin
+    if (clock_period <= 0.0) begin
+      $display("TORN CAPTURE FAIL: no clock period given (+period_ns=NS)");
+      $error("no clock period");
+      $finish;
+    end
+    $display("clock period %0.3f ns", clock_period);
     clk = 1'b0;
     cycle = 0;
     edge_time = 0.0;
+    forever #(clock_period / 2) clk = ~clk;
   end
-  always #(CLOCK_PERIOD / 2) clk = ~clk;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     edge_time = $realtime;
@@ -209,9 +224,13 @@ module l2t_dcmd_path_tb;
 
   // SWEEP
   // Each point closes the clamps at an offset after an edge, holds them,
-  // and releases them at the same offset after a later edge.
+  // and releases them at the same offset after a later edge. The offsets
+  // run from the edge to the last step before the next one, a whole period.
+  int sweep_points;
+
   task automatic sweep();
-    for (point = 0; point < SWEEP_POINTS; point++) begin
+    sweep_points = $rtoi($ceil(clock_period / SWEEP_STEP - 0.001));
+    for (point = 0; point < sweep_points; point++) begin
       realtime offset;
       offset = point * SWEEP_STEP;
       phase_fall = 1'b0;
@@ -236,7 +255,7 @@ module l2t_dcmd_path_tb;
     checking = 1'b0;
     commands_on = 1'b1;
     phase_fall = 1'b0;
-    port_delay_min = CLOCK_PERIOD;
+    port_delay_min = clock_period;
     stage1_held = '0;
     checked_edge = 0.0;
     rst_n = 1'b0;
@@ -256,7 +275,7 @@ module l2t_dcmd_path_tb;
     repeat (2) @(posedge clk);
 
     $display("sweep of %0d points at %0.0f ps steps over %0d cycles, port valid %0.3f ns after the edge at the earliest",
-             SWEEP_POINTS, SWEEP_STEP * 1000.0, cycle, port_delay_min);
+             sweep_points, SWEEP_STEP * 1000.0, cycle, port_delay_min);
     $display("close:   %0d points in a first-stage window (%0d mixed words, %0d with valid and data split); port %0d whole, %0d blank, %0d mixed",
              points_hit[0], stage1_mixed[0], stage1_split[0], port_whole[0], port_blank[0], port_mixed[0]);
     $display("release: %0d points in a first-stage window (%0d mixed words, %0d with valid and data split); port %0d whole, %0d blank, %0d mixed",
@@ -267,7 +286,7 @@ module l2t_dcmd_path_tb;
       fail($sformatf("port valid changed %0.3f ns after an edge: delays not applied", port_delay_min));
     if (errors == 0)
       $display("TORN CAPTURE PASS: %0d sweep points, %0d torn first-stage captures, no mixed word at the port",
-               SWEEP_POINTS, stage1_mixed[0] + stage1_mixed[1]);
+               sweep_points, stage1_mixed[0] + stage1_mixed[1]);
     else begin
       $display("TORN CAPTURE FAIL: %0d errors, %0d mixed words at the port", errors, port_mixed[0] + port_mixed[1]);
       $error("torn capture simulation failed");

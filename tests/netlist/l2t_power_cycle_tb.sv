@@ -5,7 +5,6 @@ module l2t_power_cycle_tb;
   import l2t_pkg::*;
   import l2t_ref_model_pkg::*;
 
-  localparam real CLOCK_PERIOD = 8.333;
   localparam int RUN_TIMEOUT = 6000;
   localparam int ACK_TIMEOUT = 8000;
   localparam int RESULT_TIMEOUT = 200;
@@ -89,11 +88,28 @@ module l2t_power_cycle_tb;
   bit loss_window;
   bit domain_off;
 
+  // The period is the run's +period_ns, which make takes from the speed
+  // grade. A run without it fails, so that no run is timed at a default.
+  function automatic real plusarg_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.0;
+    return period;
+  endfunction
+
+  real clock_period = plusarg_period();
+
   initial begin
+    if (clock_period <= 0.0) begin
+      $display("POWER CYCLE FAIL: no clock period given (+period_ns=NS)");
+      $error("no clock period");
+      $finish;
+    end
+    $display("clock period %0.3f ns", clock_period);
     clk = 1'b0;
     cycle = 0;
+    forever #(clock_period / 2) clk = ~clk;
   end
-  always #(CLOCK_PERIOD / 2) clk = ~clk;
   always @(posedge clk) cycle <= cycle + 1;
 
   function automatic void fail(string message);
@@ -481,7 +497,7 @@ module l2t_power_cycle_tb;
   endtask
 
   initial begin
-    #(CLOCK_PERIOD * WATCHDOG_CYCLES);
+    #(clock_period * WATCHDOG_CYCLES);
     fail("watchdog");
     report_and_finish();
   end

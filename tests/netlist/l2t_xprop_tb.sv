@@ -2,7 +2,6 @@
 `timescale 1ns/1ps
 module l2t_xprop_tb;
 
-  localparam real CLOCK_PERIOD = 8.333;
   localparam int RESET_CYCLES = 4;
   localparam int TRAFFIC_START = 700;
   localparam int CHECK_CYCLES = 2500;
@@ -75,11 +74,28 @@ module l2t_xprop_tb;
 
   // CLOCK
   int cycle;
+  // The period is the run's +period_ns, which make takes from the speed
+  // grade. A run without it fails, so that no run is timed at a default.
+  function automatic real plusarg_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.0;
+    return period;
+  endfunction
+
+  real clock_period = plusarg_period();
+
   initial begin
+    if (clock_period <= 0.0) begin
+      $display("XPROP FAIL: no clock period given (+period_ns=NS)");
+      $error("no clock period");
+      $finish;
+    end
+    $display("clock period %0.3f ns", clock_period);
     clk = 1'b0;
     cycle = 0;
+    forever #(clock_period / 2) clk = ~clk;
   end
-  always #(CLOCK_PERIOD / 2) clk = ~clk;
   always @(posedge clk) cycle <= cycle + 1;
 
   // CONTROL OUTPUTS

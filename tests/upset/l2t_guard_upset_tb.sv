@@ -5,7 +5,6 @@ module l2t_guard_upset_tb;
   import l2t_pkg::*;
   import l2t_ref_model_pkg::*;
 
-  localparam real CLOCK_PERIOD = 8.333;
   localparam int TARGET_BANK = 1;
   localparam int NUM_REGISTERS = 7;
   localparam int NUM_STATES = 8;
@@ -135,8 +134,27 @@ module l2t_guard_upset_tb;
   // count restarts at each release of the block reset.
   int cycle;
 
-  initial clk = 1'b0;
-  always #(CLOCK_PERIOD / 2) clk = ~clk;
+  // The period is the run's +period_ns, which make takes from the speed
+  // grade. A run without it fails, so that no run is timed at a default.
+  function automatic real plusarg_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.0;
+    return period;
+  endfunction
+
+  real clock_period = plusarg_period();
+
+  initial begin
+    if (clock_period <= 0.0) begin
+      $display("GUARD UPSETS FAIL: no clock period given (+period_ns=NS)");
+      $error("no clock period");
+      $finish;
+    end
+    $display("clock period %0.3f ns", clock_period);
+    clk = 1'b0;
+    forever #(clock_period / 2) clk = ~clk;
+  end
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -368,7 +386,7 @@ module l2t_guard_upset_tb;
     endcase
 
     // functional next value, taken just before the edge
-    #(CLOCK_PERIOD - 2);
+    #(clock_period - 2);
     case (upset_register)
       REG_ISO: next_value = dut.iso_next;
       REG_ISO_CTL: next_value = dut.iso_ctl_next;

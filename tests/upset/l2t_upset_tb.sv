@@ -5,7 +5,6 @@ module l2t_upset_tb;
   import l2t_pkg::*;
   import l2t_bank_pkg::*;
 
-  localparam real CLOCK_PERIOD = 8.333;
   localparam int RESET_CYCLES = 4;
   localparam int NUM_SETS = 512;
   localparam int WALK_TAIL = 8;
@@ -107,11 +106,28 @@ module l2t_upset_tb;
 
   // CLOCK
   int cycle;
+  // The period is the run's +period_ns, which make takes from the speed
+  // grade. A run without it fails, so that no run is timed at a default.
+  function automatic real plusarg_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.0;
+    return period;
+  endfunction
+
+  real clock_period = plusarg_period();
+
   initial begin
+    if (clock_period <= 0.0) begin
+      $display("UPSET FAIL: no clock period given (+period_ns=NS)");
+      $error("no clock period");
+      $finish;
+    end
+    $display("clock period %0.3f ns", clock_period);
     clk = 1'b0;
     cycle = 0;
+    forever #(clock_period / 2) clk = ~clk;
   end
-  always #(CLOCK_PERIOD / 2) clk = ~clk;
   always @(posedge clk) cycle <= cycle + 1;
 
   // ERRORS
@@ -571,7 +587,7 @@ module l2t_upset_tb;
   end
 
   initial begin
-    #(CLOCK_PERIOD * 200000);
+    #(clock_period * 200000);
     fail("watchdog");
     $display("UPSET FAIL: %0d errors", errors);
     $error("upset simulation failed");
