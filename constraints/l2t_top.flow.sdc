@@ -10,6 +10,11 @@ set ::scan_enable_free 1
 # input hold paths 13 ps short in flat timing. Layout repairs input hold
 # 0.1 ns beyond the budget.
 set ::input_hold_margin 0.1
+
+# The same mean came 0.09 ns earlier at slow in the 133 MHz grade, which
+# left data-array outputs 0.03 ns short in flat timing. Layout repairs
+# output setup 0.15 ns beyond the budget.
+set ::output_setup_margin 0.15
 source constraints/l2t_top.func.sdc
 
 # Scan enable, a west-edge control. Sign-off holds it in every mode, and it

@@ -19,36 +19,43 @@ source constraints/l2t_top.common.sdc
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-# Layout may ask for hold margin on the inputs (see l2t_top.flow.sdc).
+# Layout may ask for hold margin on the inputs and setup margin on the
+# outputs (see l2t_top.flow.sdc).
 if {![info exists ::input_hold_margin]} {
     set ::input_hold_margin 0.0
 }
+if {![info exists ::output_setup_margin]} {
+    set ::output_setup_margin 0.0
+}
 set input_min [expr {-$::input_hold_margin}]
+proc output_max {budget} {
+    expr {$budget + $::output_setup_margin}
+}
 
 # Core ports
 set_input_delay {*}$outside -max 3.3 $core_inputs
 set_input_delay {*}$outside -min $input_min $core_inputs
-set_output_delay {*}$outside -max 3.3 $core_outputs
+set_output_delay {*}$outside -max [output_max 3.3] $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # Snoop port
 set_input_delay {*}$outside -max 4.5 $snoop_inputs
 set_input_delay {*}$outside -min $input_min $snoop_inputs
-set_output_delay {*}$outside -max 4.5 $snoop_outputs
+set_output_delay {*}$outside -max [output_max 4.5] $snoop_outputs
 set_output_delay {*}$outside -min 0.0 $snoop_outputs
 
 # Data-array command ports
-set_output_delay {*}$outside -max 3.8 $darray_outputs
+set_output_delay {*}$outside -max [output_max 3.8] $darray_outputs
 set_output_delay {*}$outside -min 0.0 $darray_outputs
 
 # Power-off acknowledge
-set_output_delay {*}$outside -max 3.3 $power_outputs
+set_output_delay {*}$outside -max [output_max 3.3] $power_outputs
 set_output_delay {*}$outside -min 0.0 $power_outputs
 
 # Scan pins, idle in this mode
 set_input_delay {*}$outside -max 3.3 $scan_inputs
 set_input_delay {*}$outside -min $input_min $scan_inputs
-set_output_delay {*}$outside -max 3.3 $scan_outputs
+set_output_delay {*}$outside -max [output_max 3.3] $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
 # ASYNCHRONOUS INPUTS

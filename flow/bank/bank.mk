@@ -90,7 +90,7 @@ $(BANK_DIR)/5_scan_stitch.odb: $(BANK_DIR)/stamps/scan_stitch | $(BANK_DIR)/logs
 
 # DETAILED PLACEMENT AND TIMING
 BANK_COLUMN_SETTINGS = LANE_COLUMN_WIDTH=$(BANK_LANE_COLUMN_WIDTH) LANE_COLUMN_GAP=$(BANK_LANE_COLUMN_GAP) \
-                       WRITE_DATA_REACH=$(BANK_WRITE_DATA_REACH)
+                       WRITE_DATA_REACH=$(BANK_WRITE_DATA_REACH) PORT_INPUT_BUFFER=$(BANK_PORT_INPUT_BUFFER)
 
 $(BANK_DIR)/stamps/detail: $(BANK_DIR)/5_scan_stitch.odb FORCE
 	$(call stamp,$< flow/bank/detail.tcl flow/bank/lane_columns.tcl flow/bank/reset_trees.tcl flow/bank/reset_tree_report.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_COLUMN_SETTINGS))

@@ -12,8 +12,12 @@ source flow/bank/reset_trees.tcl
 # PORT BUFFERS
 # Every switching port meets one buffer beside its pin, so that the top sees
 # a known load and drive. The port nets stay as they are through the later
-# repairs, which would otherwise hang hold buffers or logic on them.
-buffer_ports -inputs -outputs
+# repairs, which would otherwise hang hold buffers or logic on them. The
+# inputs' buffers are of a set size: the smallest one left each scan input
+# driving its chain's far first flop with 1.2 ns edges, which functional
+# timing into the scan flops' data pins at 7.5 ns could not take.
+buffer_ports -inputs -buffer_cell $::env(PORT_INPUT_BUFFER)
+buffer_ports -outputs
 
 # The test controls are held by case analysis in every mode, which the port
 # buffering passes over, so each gets its buffer here.

@@ -22,6 +22,18 @@ read_spef [file rootname $::env(FLOW_OUTPUT)].spef
 report_stage final
 report_reset_trees $::env(RESULTS)/reports/final_reset_trees.rpt $::env(RESET_TREE_FANOUT)
 
+# CLOCK LATENCY FOR THE TOP
+# The mean arrival of clk at the bank's registers at each corner, on the
+# extracted wires. The top balances each bank's clock pin with it, since the
+# timing view's insertion delay, taken at the sharpest edge and the least
+# load, fell 0.3 ns short of it at the slow corner.
+set latencies [::clock_arrival::sinks clk]
+set file [open $::env(RESULTS)/reports/final_clock_latency.rpt w]
+foreach corner $::corners {
+    puts $file [format "%s %.4f" $corner [::clock_arrival::mean [dict get $latencies $corner]]]
+}
+close $file
+
 # SRAM READ PATHS
 # Each path shows the SRAM's clock arrival against that of the capture
 # register beside its DOUT pins.

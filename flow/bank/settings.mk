@@ -32,6 +32,9 @@ BANK_SPARE_GRID := 3 3
 BANK_SPARE_MIX := sg13g2_sdfbbp_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_o21ai_1 2 sg13g2_a21oi_1 1 \
                   sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
 
+# PORT BUFFERS
+BANK_PORT_INPUT_BUFFER := sg13g2_buf_4
+
 # RESET TREES
 # Each lane's reset reaches its registers through a tree of this fanout,
 # the library's limit, with the first size at the registers and the second

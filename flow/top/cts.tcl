@@ -3,28 +3,7 @@ source flow/common/load_stage.tcl
 set block [ord::get_db_block]
 set reports $::env(RESULTS)/reports
 
-# BANK INSERTION DELAY
-# A bank's timing view gives the delay of its own tree from the clk pin to
-# its registers (min and max clock tree path, first entry of the table, at the
-# sharpest clock edge). The top's tree reaches the bank pins that much earlier
-# than its own registers, so that both levels see one clock edge.
-proc bank_insertion_delay {liberty} {
-    set file [open $liberty]
-    set text [read $file]
-    close $file
-    if {![regexp {pin\s*\(\s*"?clk"?\s*\)\s*\x7b(.*?)\n\s*pin\s*\(} $text -> clock_pin]} {
-        error "$liberty has no clk pin"
-    }
-    set delays {}
-    foreach side {min max} {
-        set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\x7b\s*values\s*\(\s*"\s*([0-9.eE+-]+)} $side]
-        if {![regexp $pattern $clock_pin -> delay]} {
-            error "$liberty gives no ${side}_clock_tree_path for clk"
-        }
-        dict set delays $side $delay
-    }
-    return $delays
-}
+source flow/top/clock_balance.tcl
 
 set insertion {}
 foreach corner $::env(LIBRARY_CORNERS) {
@@ -71,10 +50,15 @@ check_constraint_queries
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
+# Hold repair keeps the setup margin. Without it, the delay cells that a
+# hold miss of 0.1 ns at the fast corner called for took up to 1.9 ns at the
+# slow one, which the 7.5 ns period could not spare on the data-array ports.
+estimate_parasitics -placement
+read_constraints_on_wires
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -87,18 +71,6 @@ check_supplies
 # compared with the mean latency of the top's registers, at each corner.
 # Latencies are midway between early and late arrival.
 estimate_parasitics -placement
-proc clock_arrival {pin corner} {
-    with_output_to_variable text {
-        report_arrival -scene $corner -digits 6 $pin
-    }
-    set head "(clk ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no arrival of clk at [get_full_name $pin] in $corner"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
 set registers [::clock_arrival::sinks clk]
 set balance [open $reports/7_clock_balance.rpt w]
 foreach corner $::env(LIBRARY_CORNERS) {

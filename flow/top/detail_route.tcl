@@ -41,6 +41,10 @@ write_spef $::env(RESULTS)/reports/9_route.spef
 foreach corner $::env(LIBRARY_CORNERS) {
     read_spef -corner $corner $::env(RESULTS)/reports/9_route.spef
 }
+read_constraints_on_wires
+foreach corner $::env(LIBRARY_CORNERS) {
+    read_spef -corner $corner $::env(RESULTS)/reports/9_route.spef
+}
 foreach corner $::env(LIBRARY_CORNERS) {
     report_checks -path_delay max -corner $corner -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/9_setup_$corner.rpt
     report_checks -path_delay min -corner $corner -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/9_hold_$corner.rpt

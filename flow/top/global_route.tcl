@@ -87,11 +87,13 @@ puts "global route: [route_and_count $reports/8_congestion.rpt] gcell edges over
 
 # TIMING REPAIR ON THE GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_constraints_on_wires
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
+repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
 detailed_placement
 
 # GLOBAL ROUTE AFTER REPAIR

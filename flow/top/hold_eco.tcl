@@ -6,19 +6,30 @@ set reports $::env(RESULTS)/reports
 # EXTRACTED WIRES
 # The routed stage's extraction, read at every corner. The estimate on global
 # routes reads hold up to 0.1 ns better than these on the long port and
-# scan-in wires, so hold is repaired once more here.
+# scan-in wires, and setup on the crossbar's cross-die paths up to 0.1 ns
+# better at 7.5 ns, so both are repaired once more here.
 foreach corner $::env(LIBRARY_CORNERS) {
     read_spef -corner $corner $::env(TOP_ROUTE_SPEF)
 }
-set hold_before [worst_slack -min]
-puts [format "hold on extracted routes: %.3f ns" $hold_before]
+read_constraints_on_wires
+foreach corner $::env(LIBRARY_CORNERS) {
+    read_spef -corner $corner $::env(TOP_ROUTE_SPEF)
+}
+source flow/top/clock_balance.tcl
 
-# HOLD REPAIR
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "setup on extracted routes: %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+# SETUP AND HOLD REPAIR
 # Fill makes way for the new cells, and only the nets that the repair
 # touches are routed again.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+balance_bank_clocks $::env(TOP_BANK_LATENCY) slow $::env(TOP_BANK_CLOCK_DELAY_CELL) $::env(TOP_BANK_CLOCK_DELAY_MOST) \
+    $reports/10_bank_clocks.rpt
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+repair_timing -hold -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/10_route_drc.rpt -verbose 1
@@ -49,6 +60,10 @@ write_spef $reports/10_hold_eco.spef
 foreach corner $::env(LIBRARY_CORNERS) {
     read_spef -corner $corner $reports/10_hold_eco.spef
 }
+read_constraints_on_wires
+foreach corner $::env(LIBRARY_CORNERS) {
+    read_spef -corner $corner $reports/10_hold_eco.spef
+}
 foreach corner $::env(LIBRARY_CORNERS) {
     report_checks -path_delay max -corner $corner -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/10_setup_$corner.rpt
     report_checks -path_delay min -corner $corner -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/10_hold_$corner.rpt
@@ -57,6 +72,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 with_output_to_variable summary {
     puts "router violations $drc_count"
     puts "antenna violations $antenna_count"
+    puts [format "setup before repair %.3f" $setup_before]
     puts [format "hold before repair %.3f" $hold_before]
     foreach corner $::env(LIBRARY_CORNERS) {
         puts [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $corner \

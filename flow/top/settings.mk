@@ -45,11 +45,13 @@ TOP_SPARE_MIX := sg13g2_sdfbbp_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_o21ai
 # VOTED COPIES
 # The 133 MHz grade synthesizes the guards' clamp-enable registers in three
 # copies, placed along the row through each guard's centre at these offsets
-# in um. The 120 MHz top gets its copies from the ECO instead.
+# in um. A scan flop is 16.8 um wide, so the copies keep gaps of about 23 um,
+# over twice the lane copies' least spacing. The 120 MHz top gets its copies
+# from the ECO instead.
 ifneq ($(GRADE),)
 TOP_VOTED_REGISTERS := iso_q iso_ctl_q
 endif
-TOP_COPY_OFFSETS := -20 0 20
+TOP_COPY_OFFSETS := -40 0 40
 
 # SCAN
 # Chains of the top's own registers, on scan_in and scan_out bits 19:16
@@ -76,8 +78,10 @@ TOP_HOLD_MARGIN := 0.08
 # Share of each layer's tracks held back from global routing, for pin access.
 # Metal3 and Metal5 carry the crossbar along the north strip and reach few
 # pins, and the grid's via stacks already take their own tracks, so they keep
-# little back; the detailed router closed each trial with no violation.
-TOP_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.1
+# little back; the detailed router closed each trial with no violation. At
+# 7.5 ns the repair's buffers left one Metal5 edge over capacity above bank 1
+# with 0.1 held back there, so Metal5 keeps as little as Metal3.
+TOP_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.05
 # Rounds of rip-up against overflow; given, the router does not stop early
 TOP_ROUTE_ITERATIONS := 100
 # Hold margin of the repair on global routes, in ns
@@ -87,6 +91,13 @@ TOP_ANTENNA_CELL := sg13g2_antennanp
 # DETAILED ROUTE
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# HOLD REPAIR ON EXTRACTED ROUTES
-# Hold margin in ns, for the sign-off's own extraction and its corners
+# REPAIR ON EXTRACTED ROUTES
+# Margins in ns, for the sign-off's own extraction and its corners. Sign-off
+# read the crossbar's cross-die paths of the 133 MHz grade 0.1 ns worse than
+# this stage's extraction did, and flat timing, with the banks' own wires on
+# the top's clock nets, up to 0.1 ns worse than sign-off again.
+TOP_ECO_SETUP_MARGIN := 0.3
 TOP_ECO_HOLD_MARGIN := 0.05
+# Buffers that each bank's clock may gain there to meet the top's mean
+TOP_BANK_CLOCK_DELAY_CELL := sg13g2_buf_8
+TOP_BANK_CLOCK_DELAY_MOST := 12

@@ -41,11 +41,13 @@ set clock_net [get_nets -of_objects [get_pins u_clock_mux.u_mux/X]]
 set clock_net [$::spare_block findNet [get_full_name $clock_net]]
 set mix $::env(SPARE_MIX)
 
-# The guard's clusters stand apart along the row, so that the copies of a
-# register that an ECO builds from flops of two clusters, beside the
-# register itself, keep the spacing of lane copies.
+# The guard's clusters stand apart along the row through its clamp-enable
+# registers, so that the copies of such a register that an ECO builds from
+# flops of two clusters, beside the register itself, keep the spacing of
+# lane copies. Centred on the guard's cells as a whole, the clusters once
+# left a register between two of them, too near both.
 foreach bank {0 1 2 3} {
-    lassign [spare_centre "g_south\\\[$bank\\\].u_guard.*"] x y
+    lassign [spare_centre "g_south\\\[$bank\\\].u_guard.iso_*q*"] x y
     foreach copy {a b c} offset $::env(GUARD_SPARE_OFFSETS) {
         spare_cluster guard${bank}_$copy [expr {$x + $offset}] $y $clock_net $mix
     }

@@ -33,6 +33,7 @@ TOP_BANK_LIB ?= $(TOP_BANK_VIEWS)/l2t_bank_slow.lib
 TOP_BANK_TYP_LIB ?= $(TOP_BANK_VIEWS)/l2t_bank_typ.lib
 TOP_BANK_FAST_LIB ?= $(TOP_BANK_VIEWS)/l2t_bank_fast.lib
 TOP_BANK_GDS ?= $(BANK_DIR)/final/l2t_bank.gds
+TOP_BANK_LATENCY ?= $(BANK_DIR)/reports/final_clock_latency.rpt
 
 # Liberty of the other corners, for hold repair and the hand-off views
 TOP_TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -50,7 +51,8 @@ TOP_SETTINGS = TOP_DIE_WIDTH=$(TOP_DIE_WIDTH) TOP_DIE_HEIGHT=$(TOP_DIE_HEIGHT) T
 TOP_ENV = DESIGN=l2t_top RESULTS=$(TOP_DIR) FLOW_SDC=$(TOP_FLOW_SDC) $(TOP_SETTINGS) \
           CELL_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" SLOW_LIBS="$(SLOW_LIBS) $(TOP_BANK_LIB)" \
           TYP_LIBS="$(TOP_TYP_LIBS) $(TOP_BANK_TYP_LIB)" FAST_LIBS="$(TOP_FAST_LIBS) $(TOP_BANK_FAST_LIB)" \
-          TOP_BANK_SLOW_LIB=$(TOP_BANK_LIB) TOP_BANK_TYP_LIB=$(TOP_BANK_TYP_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB)
+          TOP_BANK_SLOW_LIB=$(TOP_BANK_LIB) TOP_BANK_TYP_LIB=$(TOP_BANK_TYP_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) \
+          TOP_BANK_LATENCY=$(TOP_BANK_LATENCY)
 
 # SYNTHESIS
 # The bank is a cell of its timing view, so its RTL is not read.
@@ -150,10 +152,10 @@ TOP_CTS_SETTINGS = LIBRARY_CORNERS="slow fast" TOP_CLOCK_ROOT_BUFFER=$(TOP_CLOCK
                    TOP_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) TOP_CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE) \
                    TOP_BANK_CLOCK_BUFFER=$(TOP_BANK_CLOCK_BUFFER) \
                    TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
-TOP_VIEW_FILES = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_TYP_LIB) $(TOP_BANK_FAST_LIB)
+TOP_VIEW_FILES = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_TYP_LIB) $(TOP_BANK_FAST_LIB) $(TOP_BANK_LATENCY)
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/6_detail.odb FORCE
-	$(call stamp,$< flow/top/cts.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS))
+	$(call stamp,$< flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts
 	$(TOP_ENV) $(TOP_CTS_SETTINGS) FLOW_INPUT=$(TOP_DIR)/6_detail.odb FLOW_OUTPUT=$@ \
@@ -192,13 +194,15 @@ $(TOP_DIR)/9_route.odb: $(TOP_DIR)/stamps/detail_route
 .PHONY: top-route
 top-route: $(TOP_DIR)/9_route.odb
 
-# HOLD REPAIR ON EXTRACTED ROUTES
-# Hold is repaired on the routed stage's extraction, and the touched nets are
-# routed again.
-TOP_ECO_SETTINGS = $(TOP_CTS_SETTINGS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+# REPAIR ON EXTRACTED ROUTES
+# Setup and hold are repaired on the routed stage's extraction, and the
+# touched nets are routed again.
+TOP_ECO_SETTINGS = $(TOP_CTS_SETTINGS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+                   TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_BANK_CLOCK_DELAY_CELL=$(TOP_BANK_CLOCK_DELAY_CELL) \
+                   TOP_BANK_CLOCK_DELAY_MOST=$(TOP_BANK_CLOCK_DELAY_MOST)
 
 $(TOP_DIR)/stamps/hold_eco: $(TOP_DIR)/9_route.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/reports/9_route.spef flow/top/hold_eco.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
+	$(call stamp,$< $(TOP_DIR)/reports/9_route.spef flow/top/hold_eco.tcl flow/top/clock_balance.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
 
 $(TOP_DIR)/10_hold_eco.odb: $(TOP_DIR)/stamps/hold_eco
 	$(TOP_ENV) $(TOP_ECO_SETTINGS) TOP_ROUTE_SPEF=$(TOP_DIR)/reports/9_route.spef FLOW_INPUT=$(TOP_DIR)/9_route.odb FLOW_OUTPUT=$@ \
