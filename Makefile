@@ -128,41 +128,53 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 # the ECO on the base's routed top and its own sign-off, and the project's own
 # checks on the final netlists and layouts. The netlist runs cover the base's
 # top and the ECO's, and flat timing and the figures the ECO's, which is the
-# top that is handed off.
+# top that is handed off. The 133 MHz grade has no ECO stage: its own top is
+# handed off, and every check runs on it.
 .PHONY: signoff
+ifeq ($(GRADE),)
+SIGNOFF_STEPS := bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views \
+                 top-eco-signoff top-eco-views eco-check-copy-spacing netlist-sims eco-netlist-sims eco-tests clamp-forces \
+                 review-sims lane-faults flat-timing figures
+else
+SIGNOFF_STEPS := bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views \
+                 check-copy-spacing netlist-sims eco-tests clamp-forces review-sims lane-faults flat-timing figures
+endif
 signoff:
-	scripts/run_steps.sh bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views \
-	    top-eco-signoff top-eco-views eco-check-copy-spacing netlist-sims eco-netlist-sims eco-tests clamp-forces \
-	    review-sims lane-faults flat-timing figures
+	STEP_LOGS=$(BUILD)/ci scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # PICTURES
 # The layout pictures of the README and the run records, drawn from the bank's
-# and the ECO'd top's final DEF with their cells coloured by unit. The top's
-# fences are read from its floorplan, since they are removed before repair.
+# and the handed-off top's final DEF with their cells coloured by unit. The
+# top's fences are read from its floorplan, since they are removed before
+# repair. The 133 MHz grade's pictures go beside its run record.
+TOP_PICTURE := $(if $(GRADE),runs/l2t_top$(GRADE_SUFFIX).png,doc/l2t_top.png)
+BANK_PICTURE := runs/l2t_bank$(GRADE_SUFFIX).png
 .PHONY: pictures
-pictures: $(TOP_ECO_FINAL).def $(BANK_FINAL).def
-	$(PYTHON) scripts/render_layout.py top $(TOP_ECO_FINAL).def --lef $(CELL_LEFS) --bank-def $(BANK_FINAL).def \
-	    --fences $(TOP_DIR)/1_floorplan.def --width 1200 --png doc/l2t_top.png
-	$(PYTHON) scripts/render_layout.py bank $(BANK_FINAL).def --lef $(CELL_LEFS) --width 700 --png runs/l2t_bank.png
+pictures: $(PRODUCT_TOP_FINAL).def $(BANK_FINAL).def
+	$(PYTHON) scripts/render_layout.py top $(PRODUCT_TOP_FINAL).def --lef $(CELL_LEFS) --bank-def $(BANK_FINAL).def \
+	    --fences $(TOP_DIR)/1_floorplan.def --width 1200 --png $(TOP_PICTURE)
+	$(PYTHON) scripts/render_layout.py bank $(BANK_FINAL).def --lef $(CELL_LEFS) --width 700 --png $(BANK_PICTURE)
 
 # HAND-OFF VIEWS
-# The ECO'd top's full GDS, abstract, Liberty by corner, netlist, SPEF by
+# The handed-off top's full GDS, abstract, Liberty by corner, netlist, SPEF by
 # corner and SDC by mode as written on its final layout, the bank's abstract,
 # Liberty, netlist and SPEF, and the power intent, with a manifest that names
-# the commit and the run. The raw constraints source the sign-off's helper,
-# so only the written SDC goes out.
+# the grade, the commit and the run. Each grade's views go to its own build
+# folder. The raw constraints source the sign-off's helper, so only the
+# written SDC goes out.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= local
+GRADE_MHZ := $(if $(GRADE),$(GRADE),120)
 .PHONY: handoff
-handoff: bank-views top-eco-views
+handoff: bank-views $(PRODUCT_TOP_VIEWS_TARGET)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP_ECO_FINAL).gds $(TOP_ECO_VIEWS)/l2t_top.lef $(TOP_ECO_VIEWS)/l2t_top_*.lib $(TOP_ECO_VIEWS)/l2t_top.v $(HANDOFF)/
-	cp $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_ECO_VIEWS)/l2t_top_$(corner).spef) $(HANDOFF)/
-	cp $(foreach mode,$(TOP_MODES),$(TOP_ECO_VIEWS)/l2t_top.$(mode).sdc) $(HANDOFF)/
+	cp $(PRODUCT_TOP_FINAL).gds $(PRODUCT_TOP_VIEWS)/l2t_top.lef $(PRODUCT_TOP_VIEWS)/l2t_top_*.lib $(PRODUCT_TOP_VIEWS)/l2t_top.v $(HANDOFF)/
+	cp $(foreach corner,$(TOP_SPEF_CORNERS),$(PRODUCT_TOP_VIEWS)/l2t_top_$(corner).spef) $(HANDOFF)/
+	cp $(foreach mode,$(TOP_MODES),$(PRODUCT_TOP_VIEWS)/l2t_top.$(mode).sdc) $(HANDOFF)/
 	cp $(BANK_VIEWS)/l2t_bank.lef $(BANK_VIEWS)/l2t_bank.v $(BANK_VIEWS)/*.lib $(BANK_VIEWS)/*.spef $(HANDOFF)/
 	cp upf/l2t.upf $(HANDOFF)/
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run $(HANDOFF_RUN)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run $(HANDOFF_RUN) --grade "$(GRADE_MHZ) MHz" --period $(CLOCK_PERIOD)
 
 # CI
 # The benches and constraints of every level, the bank's flow through

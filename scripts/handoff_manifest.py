@@ -8,6 +8,8 @@ import sys
 parser = argparse.ArgumentParser(description="Writes the hand-off folder's manifest and checks that its views stand alone.")
 parser.add_argument("folder")
 parser.add_argument("--run", required=True, help="the run whose layouts and sign-off the views come from")
+parser.add_argument("--grade", required=True, help="the speed grade, as its clock frequency")
+parser.add_argument("--period", required=True, help="the grade's clock period in ns")
 arguments = parser.parse_args()
 
 # KINDS
@@ -30,7 +32,8 @@ MACHINE_PATHS = re.compile(r"(/opt/|/var/|/work/|/tmp/|/home/|/root/|^\s*source\
 commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
 changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
                          check=True).stdout.strip()
-lines = ["# l2t_top hand-off views", "# commit %s%s, run %s" % (commit, " with local changes" if changed else "", arguments.run),
+lines = ["# l2t_top hand-off views", "# grade %s, clk period %s ns" % (arguments.grade, arguments.period),
+         "# commit %s%s, run %s" % (commit, " with local changes" if changed else "", arguments.run),
          "# SRAM timing comes from the kit's Liberty at all three corners; no view rests on a typical-only model.",
          "# file | level | kind | corner or mode | sha256"]
 faults = []
@@ -60,5 +63,5 @@ open(os.path.join(arguments.folder, "MANIFEST.txt"), "w").write("\n".join(lines)
 print("\n".join(lines))
 for fault in faults:
     print("FAIL %s" % fault)
-print("%s hand-off: %d files%s" % ("FAIL" if faults else "PASS", len(lines) - 4, "" if not faults else ", %d faults" % len(faults)))
+print("%s hand-off: %d files%s" % ("FAIL" if faults else "PASS", len(lines) - 5, "" if not faults else ", %d faults" % len(faults)))
 sys.exit(1 if faults else 0)
