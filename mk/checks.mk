@@ -230,3 +230,25 @@ product-netlist-sims: $(PRODUCT_TOP_FINAL).v
 	$(MAKE) --no-print-directory netlist-sims NETLIST_TOP=$(PRODUCT_TOP_FINAL).v NETLIST_SIMS_DIR=$(PRODUCT_NETLIST_SIMS_DIR)
 
 eco-netlist-sims: product-netlist-sims
+
+# PATH CLASSES
+# The worst setup path of each path class of the bank and of the top that is
+# handed off, with its clock terms, at the slow corner on sign-off's own
+# extraction and with the cell library that sign-off reads (the flow
+# platform's copy). The inputs are read where they are, so run the
+# sign-offs first.
+PATHS_DIR ?= $(BUILD)/path_classes
+PATHS_SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(PATHS_DIR)
+	STAGE_LEVEL=bank STAGE_DB=$(BANK_FINAL).odb STAGE_SPEF=$(BANK_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	STAGE_SDC=constraints/l2t_bank.func.sdc STAGE_LIBS="$(PATHS_SLOW_LIBS)" STAGE_OUTPUT=$(PATHS_DIR)/l2t_bank.rpt \
+	$(call LAYOUT_STAGE,scripts/stage_paths.tcl,$(PATHS_DIR)/l2t_bank.log) > /dev/null
+	STAGE_LEVEL=top STAGE_DB=$(PRODUCT_TOP_FINAL).odb STAGE_SPEF=$(PRODUCT_TOP_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	STAGE_SDC=constraints/l2t_top.func.sdc STAGE_LIBS="$(PATHS_SLOW_LIBS) $(BANK_VIEWS)/l2t_bank_slow.lib" \
+	CELL_LEFS="$(CELL_LEFS) $(BANK_VIEWS)/l2t_bank.lef" STAGE_OUTPUT=$(PATHS_DIR)/l2t_top.rpt \
+	$(call LAYOUT_STAGE,scripts/stage_paths.tcl,$(PATHS_DIR)/l2t_top.log) > /dev/null
+	sed -n '1,/^$$/d; /^$$/q; p' $(PATHS_DIR)/l2t_bank.rpt
+	sed -n '1,/^$$/d; /^$$/q; p' $(PATHS_DIR)/l2t_top.rpt
