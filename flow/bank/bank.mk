@@ -339,7 +339,8 @@ bank-view-compare: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2t_bank_
 	test ! -e $(BANK_VIEW_COMPARE)/failed
 
 # SIGN-OFF
-# The whole run of the bank's configuration, on the final DEF and GDS.
+# The whole run of the bank's configuration, on the final DEF and GDS. The
+# 133 MHz grade's bench reads the top's patched RTL.
 .PHONY: bank-signoff
-bank-signoff: $(BANK_NETLIST) $(BANK_FINAL).gds
+bank-signoff: $(BANK_NETLIST) $(BANK_FINAL).gds $(if $(GRADE),$(ECO_RTL_DIR)/patched)
 	$(SIGNOFF) run $(BANK_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BANK_DIR)/logs/signoff.log
