@@ -19,7 +19,10 @@ consecutive cycles, reset and isolation in mid-traffic, test mode and the
 isolated mode's case analysis, and the timing of the vote, and found them
 sound. Rows R32 to R34, and the severity of R27, come from the upsets of
 every guard register and blanking flop in every sequencer state
-(specification, "Upsets in the guards").
+(specification, "Upsets in the guards"). Rows G1 to G4 were found by a
+review of the plan of the 133 MHz speed grade (specification, "Speed
+grades"), which worked the path classes at 7.5 ns from release 1.2's
+layouts.
 
 Checked and found sound: the address map and the 256 KB sum; forwarding from
 S3, S4 and S5; the snoop latency count; the bank area at 1,400 x 960 um and the
@@ -455,3 +458,76 @@ while its run does not exist yet.
        specification ("Upsets in the guards") says so.
      - ``make guard-upsets``.
      - accepted
+   * - G1
+     - At 7.5 ns the SRAM read's capture flop, with 0.33 ns of setup, leaves
+       the read at about 0 ns when the read clock and the capture clock
+       arrive together, and clocking the capture registers later takes the
+       time from the S2 stage, which holds the forwarding loop and whose
+       slack was not reported. On release 1.2's layout the read is
+       -0.118 ns at 7.5 ns and the S2 stage's worst path +0.093 ns.
+     - serious
+     - The skew comes from the SRAM side: each read port's clock (A_CLK)
+       is fed from higher up the tree through a buffer of its own and
+       arrives 0.43 to 0.49 ns ahead of the capture registers at the clock
+       tree stage (0.26 ns between late read clock and early capture clock
+       in sign-off's read of lane 1), and the read
+       port's inputs gain in hold what they lose in setup. The S2 stage and
+       the read paths were reported on release 1.2's layout first, and the
+       SRAM read and S2 tables are restated at 7.5 ns (specification,
+       "Speed grades").
+     - ``l2t_bank_133`` sign-off b22 (setup +0.310 ns at slow, hold
+       +0.101 ns at fast) and ``make path-classes`` on it: SRAM read
+       +0.306, S2 loop +0.621, S2 stage +0.949, SRAM write +0.506 ns (run
+       record "Speed grade 133 MHz").
+     - closed
+   * - G2
+     - ``inj_bit[2]`` reaches lane 1's ``B_DIN[21]`` with +0.70 ns under
+       the bank's 4.5 ns west budget after 1.37 ns of hold delay cells,
+       which the least input delay of 0.0 ns called for: -0.13 ns at
+       7.5 ns. ``walk_valid`` into S0 is of the same class.
+     - serious
+     - The walker inputs take 2.0 ns with a least delay of 0.1 ns, and the
+       control and injection inputs 4.5 ns with 0.2 ns, from the arrivals
+       in release 1.2's top; the top's own hold repair meets the rest at
+       the bank pins from the bank's timing views, and the bank's input
+       buffers are ``sg13g2_buf_4``.
+     - b22 (SRAM write from ``inj_lane[0]`` +0.506 ns, walker input
+       +1.240 ns) and flat timing of the grade in every mode at slow and
+       fast (worst setup +0.107 ns, worst hold +0.039 ns, r14).
+     - closed
+   * - G3
+     - At 7.5 ns the top's ports fall to about +0.03 ns (``scan_in[15]``
+       into bank 3, and ``core3_req_data[47]`` into ``head_payload_q[30]``),
+       and the rule of 3.5 ns inside a port fails for the snoop port
+       (2.75 ns) and the data-array port (3.45 ns).
+     - serious
+     - The inside time of each port class is restated at 7.5 ns
+       (specification, "Ports at 7.5 ns"). The paths were fixed at the
+       causes found in the grade's layouts: the ports' reference register
+       was chosen on bare cells in the top's flow, the bank clocks ran
+       ahead of the top's registers on extracted routes, the repair ended
+       on global routes, and hold repair took setup margin. ``scan_en`` is
+       timed to a 40 ns scan clock in the layout's constraints. The bank
+       scan inputs are buffered by the flow's repair, and the core ports'
+       decode stays as the RTL has it.
+     - ``l2t_top_133`` sign-off t24 (setup +0.241 ns, ``scan_in[10]`` into
+       bank 2; hold +0.126 ns) and ``make path-classes`` on it: core in
+       +0.488, core out +1.275, snoop in +0.590, snoop out +0.765,
+       data-array out +0.535, scan in +0.269 ns; flat timing of the grade.
+     - closed
+   * - G4
+     - The project's own period-dependent checks stay at 8.333 ns (the
+       torn-capture sweeps and their SDC, the view comparison, the clamp
+       forces, the bank bench), and the bench takes its period from the
+       design files, so a grade that reused the 120 MHz design files would
+       run every bench at 120 MHz with no check failing.
+     - serious
+     - ``make GRADE=133`` sets ``CLOCK_PERIOD`` to 7.5 for every
+       constraint file, bench, sweep and script, the grade's design files
+       state clk at 7.5 ns, each of the project's benches refuses a run
+       with no period and prints the one it ran at, and make fails a run
+       whose printed period is not the grade's.
+     - b22 and t24 figures ``period_ns`` 7.5; ``make GRADE=133
+       review-sims`` (torn-capture sweeps of 750 points over 7.5 ns at slow
+       and fast); a grade run given 8.333 ns fails its period check.
+     - closed

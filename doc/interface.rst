@@ -47,7 +47,7 @@ Ports of l2t_top
      - in
      - 1
      - north
-     - 120 MHz functional clock
+     - functional clock, 120 MHz (133 MHz in the 133 MHz grade)
    * - ``rst_n``
      - in
      - 1

@@ -2,7 +2,8 @@ Specification
 =============
 
 vikingite-l2t is the tag and coherence-state pipeline of the 256 KB, 2-way L2
-cache of a radiation-hardened quad-core processor, in IHP SG13G2 at 120 MHz.
+cache of a radiation-hardened quad-core processor, in IHP SG13G2 at 120 MHz,
+with a speed grade at 133 MHz (see `Speed grades`_).
 It is one hardened bank partition, ``l2t_bank``, placed four times
 (``u_bank0`` to ``u_bank3``), and a top level, ``l2t_top``. The banks and their
 twelve SRAMs are on the switched rail VDD_TAG, and the top is on VDD. Both
@@ -401,8 +402,8 @@ Clocks and modes
 ----------------
 
 - ``clk`` is 120 MHz (8.333 ns) and enters at the middle of the north edge.
-  ``scan_clk`` is 25 MHz (40 ns), enters on the west edge and is asynchronous
-  to ``clk``.
+  The 133 MHz grade runs it at 7.5 ns (see `Speed grades`_). ``scan_clk`` is
+  25 MHz (40 ns), enters on the west edge and is asynchronous to ``clk``.
 - A clock mux at the north centre (``u_clock_mux``), selected by
   ``test_mode``, drives the top's tree and four domain clock gates
   (``g_domain_clock[b].u_gate``), one above each bank's clock pin.
@@ -653,7 +654,9 @@ snoop, in and out   4.5             3.58              input register; second
                                                       stage and blanking AND
 ==================  ==============  ================  ======================
 
-The smallest inside budget, 3.58 ns, is above the 3.5 ns we require.
+The smallest inside budget, 3.58 ns, is above the 3.5 ns we require at
+120 MHz. The 133 MHz grade holds each class to its own inside time instead
+(see `Ports at 7.5 ns`_).
 
 SRAM read
 ~~~~~~~~~
@@ -698,7 +701,8 @@ other lanes, about 0.3 ns, and the read vote. In the layout of release 1.0
 the loop had 1.15 ns of slack at the slow corner, over 17 stages (run record
 "Worst paths and the bank's timing views"). With the lane columns the read
 into the capture registers is the bank's worst path, at +0.689 ns in
-sign-off (b15); the loop was not reported separately there.
+sign-off (b15); the loop was not reported separately there. The figures of r12
+for the loop and the rest of the S2 stage are in `S2 loop at 7.5 ns`_.
 
 Long wires
 ~~~~~~~~~~
@@ -1427,3 +1431,307 @@ A blanking flop that samples ``tag_iso`` as it changes has the part of the
 cycle before the port's output budget to settle, and this happens once per
 loss. The asynchronous set of each copy is bounded at 4.0 ns from the pin (see
 `Bound on tag_pwr_good`_).
+
+Speed grades
+------------
+
+The block has a second speed grade at 133 MHz, with ``clk`` at 7.5 ns. It is
+closed in the same outline, with the same pins, supplies and taps, by
+physical means alone. Its function is that of release 1.2, the RTL with the
+patch of ``eco/`` applied, so the guards' ``iso_q`` and ``iso_ctl_q`` are
+synthesized in three voted copies (see `Voted clamp enables`_) instead of
+being made by the ECO. The grade has its own sign-off configurations,
+``l2t_bank_133`` and ``l2t_top_133``, and is built by ``make GRADE=133``
+under ``build/grade_133``. It hands off its own top.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+Every target other than the period holds as at 120 MHz:
+
+- the corners (slow 1.08 V 125 C, and fast for hold), 5% OCV, and 0.25 ns
+  setup and 0.05 ns hold uncertainty,
+- the scan shift clock at 25 MHz,
+- the port budgets in ns (core ports 3.3, data-array ports 3.8, snoop port
+  4.5), so the inside of every port pays the whole 0.833 ns,
+- latency and throughput in cycles,
+- the outline, pins, routing layers, 53% bank utilization and the channels,
+- the IR-drop limit of 2% at 1.25 times the peak workload's power, which is
+  now the power at 133 MHz.
+
+What the grade changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The period reaches every constraint file through ``CLOCK_PERIOD``, which
+``make GRADE=133`` and each mode of the grade's configurations set to 7.5.
+The RTL is locked, so the rest is physical:
+
+======================================  ======================================================
+change                                  purpose
+======================================  ======================================================
+lane reset trees                        Each lane's reset reaches its 548 pins through a
+(``flow/bank/reset_trees.tcl``)         planned tree of fanout 8, every pin at the same
+                                        depth, kept from later repair. Repair had made chains
+                                        of up to 57 buffers, which set the bank's worst
+                                        recovery check.
+SRAM read clocks                        Each SRAM's A_CLK is taken from higher in the tree
+(``flow/bank/sram_clocks.tcl``)         through a buffer of its own, so that it arrives about
+                                        0.35 to 0.5 ns ahead of the capture registers.
+bank input budgets                      The walker inputs get 2.0 ns (least 0.1 ns), since
+                                        their registers sit beside the bank, and the control
+                                        and injection inputs 4.5 ns (least 0.2 ns), so hold
+                                        repair adds fewer delay cells ahead of the SRAMs'
+                                        write inputs. r12 gave both the west end's 4.5 ns
+                                        and a least delay of 0.
+bank input buffers                      Each bank input's port buffer is ``sg13g2_buf_4``. The
+                                        smallest size left a scan input with 1.2 ns edges at
+                                        its chain's far first flop.
+``scan_en`` in the top's layout         The layout's constraints time ``scan_en`` to a 40 ns
+                                        scan clock. Sign-off holds it in every mode.
+top's timing on its own wires           Each post-tree stage of the top reads its constraints
+                                        again once its wires are estimated or extracted, so
+                                        that the ports' reference register is the mean of
+                                        those wires. Read on bare cells it sat up to 0.4 ns
+                                        from sign-off's.
+bank clocks on extracted routes         Each bank's clock gains buffers ahead of its clock
+                                        buffer until its registers, at the bank's measured
+                                        mean latency, meet the top's mean at slow.
+repair on extracted routes              Setup is repaired there too, with 0.3 ns of margin,
+                                        and hold repair keeps the setup margin. Layout repairs
+                                        outputs 0.15 ns beyond their budget for flat timing.
+voted copies in the top                 The copies of each clamp-enable register are placed
+                                        along the row through their guard's centre, 40 um
+                                        apart (gaps of 23 um between the cells), instead of in
+                                        spare cells.
+======================================  ======================================================
+
+Everything in the table but the voted copies is in the flow and constraints
+of both grades, and the 120 MHz product was closed again with it.
+
+Reading the period
+~~~~~~~~~~~~~~~~~~
+
+On one layout, a path of one cycle loses exactly 0.833 ns at 7.5 ns, and so
+does a port path, because its outside budget is fixed in ns. The figures
+below come from r12's layouts, read at both periods (run record "Speed grade
+133 MHz"). The flow and flat timing read the kit's cell Liberty (revision
+0.1.4), and sign-off reads the platform's copy (0.1.3), which reads r12's
+long paths up to 0.22 ns faster. We give both where they differ, and
+take the kit's as true (run record "Worst paths and the bank's timing
+views"). The grade's own figures come from its release run r14 (bank b22,
+top t24), read with the platform's Liberty as sign-off reads it (``make
+path-classes``). Figures marked as estimates rest on the settings of the
+flow, not on a layout.
+
+Ports at 7.5 ns
+~~~~~~~~~~~~~~~
+
+The inside time of a port is the period less its outside budget and the
+0.25 ns setup uncertainty. The inside path in r12 is that inside time less
+the worst slack of the class in r12's sign-off of the ECO'd top (e2).
+
+==================  =======  ===========  ===========  ===========  ============  ==============
+ports               outside  inside at    inside at    r12 inside   expected at   grade
+                    (ns)     8.333 (ns)   7.5 (ns)     path (ns)    7.5 (ns)      (ns)
+==================  =======  ===========  ===========  ===========  ============  ==============
+core in             3.3      4.78         3.95         3.86         +0.09         +0.49
+core out            3.3      4.78         3.95         2.89         +1.06         +1.28
+data-array out      3.8      4.28         3.45         2.41         +1.04         +0.54
+snoop in            4.5      3.58         2.75         2.27         +0.48         +0.59
+snoop out           4.5      3.58         2.75         1.77         +0.98         +0.77
+power acknowledge   3.3      4.78         3.95         1.15         +2.80         +2.90
+==================  =======  ===========  ===========  ===========  ============  ==============
+
+At 120 MHz we required 3.5 ns inside every port. At 7.5 ns the snoop port
+has 2.75 ns and the data-array port 3.45 ns, and the outside budgets are the
+specification's, so the grade does not keep that floor. Each class must
+instead fit its own inside time in the table. The snoop input is a register
+beside the west-edge pins, and its 2.27 ns in r12 hold 1.30 ns of hold delay
+cells. The core input's 3.86 ns hold about 2.5 ns of hold delay cells and
+buffers, and with the kit's Liberty the same path reads -0.01 ns at 7.5 ns,
+so the grade's hold repair on the inputs decides whether the core port
+closes.
+
+SRAM read at 7.5 ns
+~~~~~~~~~~~~~~~~~~~
+
+=================================================  =========  ==================
+item                                               8.333 ns   7.5 ns, grade
+=================================================  =========  ==================
+clock period                                       8.333      7.5
+setup uncertainty                                  -0.25      -0.25
+clock to A_DOUT, slow corner                       -6.56      -6.56
+5% OCV on it                                       -0.33      -0.33
+read clock ahead of the capture clock (estimate)   0          +0.35 to +0.50
+left for wire, capture setup and clock skew        1.19       0.71 to 0.86
+=================================================  =========  ==================
+
+Without the offset the read leaves 0.36 ns at 7.5 ns, about the capture
+register's setup time alone (0.33 ns in r12). In r12 (b19) A_DOUT came
+6.96 ns after A_CLK at the slow corner, and A_CLK arrived 0.115 ns after the
+capture register's clock. The read had +0.715 ns in sign-off (+0.679 ns with
+the kit's Liberty), which is -0.118 ns at 7.5 ns on the same layout. The
+offset gains 0.115 ns and the advance, less whatever clock reconvergence
+credit the shorter shared clock path gives up (0.041 ns in r12), so we
+expect +0.31 to +0.50 ns (an estimate, +0.27 to +0.46 ns with the kit's
+Liberty). The grade's read has +0.306 ns in b22, where the late read clock
+of lane 1 arrives 0.257 ns before the early capture clock, and the SRAM
+write from ``inj_lane[0]`` has +0.506 ns.
+
+The offset moves the read port's clock alone, and the write port stays on
+its leaf. The read port's inputs (A_ADDR, A_MEN and A_REN) lose in setup
+what their hold gains. In r12 their setup had 3.81 ns at slow, which is about
+2.4 ns at 7.5 ns after the offset. Their worst hold was +0.164 ns at fast
+(A_ADDR[2] of lane 1), which the offset raises by its value at the fast
+corner, less than at slow because the tree is faster there, so hold repair
+on the read addresses has less to do. The hold of the capture registers
+loses as much, from +2.19 ns at fast in r12.
+
+S2 loop at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+===================================================  =========  =========
+item                                                 8.333 ns   7.5 ns
+===================================================  =========  =========
+clock period                                         8.333      7.5
+setup uncertainty                                    -0.25      -0.25
+clock to Q and setup (estimate)                      -0.6       -0.6
+5% OCV on the path                                   -0.37      -0.33
+skew between lanes across the band (estimate)        -0.6       -0.6
+logic and wire                                       6.5        5.72
+===================================================  =========  =========
+
+The S2 stage in r12 (b19), setup at the slow corner. Launch and capture are
+the clock arrivals at the two registers, and the skew between them and the
+reconvergence credit (CRPR) are in the slack:
+
+===============================  ======  =======  =====  =====  ============  ============  ==============
+path                             launch  capture  setup  CRPR   8.333 ns      7.5 ns        grade
+===============================  ======  =======  =====  =====  ============  ============  ==============
+loop, S3 of lane 2 through the   1.630   1.483    0.401  0.065  +1.056        +0.223        +0.621
+voter and forward choice into                                   (+0.883)      (+0.050)
+S3 of lane 1
+S2 tag bit to the copy write     1.617   1.458    0.341  0.041  +0.926        +0.093        +0.755
+enable in ``control_q``                                         (+0.734)      (-0.099)
+S2 to S3                         1.575   1.475    0.359  0.041  +1.302        +0.469        +0.949
+                                                                (+1.091)      (+0.258)
+capture register to S3           1.655   1.475    0.350  0.065  +1.237        +0.404        +0.802
+                                                                (+1.033)      (+0.200)
+===============================  ======  =======  =====  =====  ============  ============  ==============
+
+(Times in ns, with the platform's Liberty, and with the kit's in
+parentheses.) The worst path of the stage is not the loop but the exact
+per-copy write compare, which decides each copy's write enable in the same
+cycle, and with the kit's Liberty it fails by 0.099 ns at 7.5 ns on r12's
+layout. On both paths a small gate of the receiving lane drives a long net
+(0.07 to 0.15 pF) in about 1 ns, twice on the loop, so the grade's setup
+repair has room there. Nothing in the list of changes aims at the S2 stage
+itself.
+
+Long wires and credit loops at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wire delays of `Long wires`_ do not depend on the period. For the grant
+loop, 7.5 ns less 0.25 ns uncertainty, 0.6 ns for the flops (estimate),
+0.33 ns OCV and 2.72 ns of wire leaves about 3.6 ns for the round robin, the
+pop and the clock-gate enable of the head register, where 120 MHz left
+4.4 ns. The credit loops are counted in cycles and keep their depths. Their
+wires run in the north strip directly above each bank.
+
+In r12 (e2, slow corner) the loops across the die read:
+
+==========================================  ======  =======  =====  ============  ============  ==============
+path                                        launch  capture  CRPR   8.333 ns      7.5 ns        grade
+==========================================  ======  =======  =====  ============  ============  ==============
+crossbar grant, core 0's head through the   4.307   3.892    0.105  +1.135        +0.302        +0.336
+arbiter above bank 3 to core 3's head                               (+0.909)      (+0.076)
+result pop, FIFO 0's offer to FIFO 1's      4.307   3.942    0.164  +1.329        +0.496        +0.656
+head                                                                (+1.112)      (+0.279)
+snoop response, bank 3 to the first         2.675   3.838    0.105  +1.475        +0.642        +1.255
+response stage                                                      (+1.415)      (+0.582)
+==========================================  ======  =======  =====  ============  ============  ==============
+
+The snoop response launches at bank 3's ``clk`` pin, and the bank's own
+insertion delay (1.55 ns at slow) is inside its timing view. On the two loops
+in the north strip the capture register's clock comes 0.37 to 0.42 ns before
+the launch register's, of which the reconvergence credit returns 0.1 to
+0.16 ns.
+
+Bound on tag_pwr_good at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three terms of `Bound on tag_pwr_good`_ at 7.5 ns:
+
+- Response. B + d_close <= 7.5 - 0.25 ns. In the flat timing of r12 (named
+  path ``loss_to_blanking`` of bank 3, slow corner) the flag's clock pin is at
+  4.32 ns and the clamp gate's output at 6.58 ns, so d_close is about
+  2.26 ns and B may be up to 4.99 ns.
+- Release before clear. The 16 cycles of debounce are about 18 periods, now
+  135 ns.
+- Reach. The wire does not depend on the period. It took 2.05 ns in r12.
+
+B therefore stays 4.0 ns, inside the response bound with about 1.0 ns to
+spare, where 120 MHz left 1.9 ns.
+
+Clamps at 7.5 ns
+~~~~~~~~~~~~~~~~
+
+A clamp gate lies on every bank output, inside the top's share of the bank's
+port budget. The bank's west outputs keep 4.5 ns for the top, so 2.75 ns stay
+inside the bank. In r12 (b19) ``walk_ready`` had +0.974 ns and
+``snp_rsp_data`` +1.027 ns there, which is +0.141 and +0.194 ns at 7.5 ns.
+The north and south outputs keep 3.0 ns for the top and had +2.585 ns or
+more.
+
+A blanking flop that samples ``tag_iso`` as it changes has its output
+path's slack to settle (see `Words caught by a closing clamp`_). Those flops
+start the worst output path of each port class. In r12 (e2) that slack was
+1.90 ns (core), 1.87 ns (data array) and 1.81 ns (snoop), and in the grade
+(t24) 1.28 ns, 0.54 ns and 0.77 ns. This happens
+once per loss, and we have not computed a failure rate for it.
+
+Resets at 7.5 ns
+~~~~~~~~~~~~~~~~
+
+Every reset length is counted in ``clk`` cycles, because what it clears is
+counted in cycles, so the counts hold and their time shrinks. A reset pulse
+long enough at 120 MHz is long enough at 133 MHz.
+
+=================================  ===============  ============  ============
+figure                             count            120 MHz       133 MHz
+=================================  ===============  ============  ============
+block reset, least length          4 cycles         33.3 ns       30.0 ns
+domain reset, RESET_CYCLES         16 cycles        133 ns        120 ns
+lane release, LANE_RELEASE_CYCLES  4 cycles         33.3 ns       30.0 ns
+debounce of ``tag_pwr_good``       16 cycles        133 ns        120 ns
+INIT                               about 530        4.4 us        4.0 us
+                                   cycles
+=================================  ===============  ============  ============
+
+Two figures are in ns. The wire from ``rst_n`` to the block's reset
+synchronizer is bounded at 4.0 ns as before. The release of each lane's
+registers from its synchronizer must reach every register within one cycle
+(recovery). In r12 (b19) that check had +0.768 ns across a repair chain of 57
+buffers in lane 1, which is -0.065 ns at 7.5 ns. The planned trees put
+every pin five buffers below the lane's reset multiplexer, and the grade's
+check has +4.665 ns (b22), with the trees' insertion 0.97 to 1.30 ns.
+
+IR drop at 133 MHz
+~~~~~~~~~~~~~~~~~~
+
+The power of the peak workload is energy per cycle times the clock rate,
+and leakage is below 0.01 mW, so it grows with the clock by 8.333/7.5, about
+11%. Static drop follows the current. The power column is the top's with its
+four banks, at the workload's power.
+
+========================================  =========  =======  ========  =======
+summed drop in % of 1.2 V, at 1.25 times  top power  VDD      VDD_TAG   VSS
+the peak workload's power                 mW
+========================================  =========  =======  ========  =======
+r12, 120 MHz                              178.33     0.588    0.294     0.738
+133 MHz (estimate)                        198.1      0.653    0.327     0.820
+133 MHz, r14 (b22, t24)                   199.18     0.678    0.325     0.935
+========================================  =========  =======  ========  =======
+
+Both stay well inside 2%, and each level inside its 0.8% share at the
+workload's power (the top's largest, VSS, 0.711% in t24).

@@ -94,8 +94,12 @@ counted them (its ``placed_cells``), while the r11 counts are those of
 ``make spare-report``, without antenna diodes. The top's worst setup item
 moved from the 4.0 ns bound on ``tag_pwr_good`` (+0.286 ns in r10, +1.947 ns
 now) to the port budget from ``scan_in[15]`` into bank 3 (+0.856 ns). The
-ECO adds two gate stages on each clamp enable, which are not on any worst
-path (flat named path ``loss_to_blanking`` of bank 3 +1.593 ns).
+ECO adds two gate stages on each clamp enable. They are on no worst path of
+the ECO'd top's sign-off, but flat timing's worst setup path of r12 (+0.605
+ns, func at slow) runs from guard 0's ``iso_q`` through them into result FIFO
+0's offer register, whose last ``sg13g2_nand2_1`` drives 64 fF in 0.61 ns
+(run record "Speed grade 133 MHz"). The flat named path
+``loss_to_blanking`` of bank 3 reads +1.593 ns.
 
 Tests of the ECO
 ----------------
