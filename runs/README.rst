@@ -505,6 +505,182 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 237,864
      - 5,386 resynthesized
+   * - g1
+     - l2t_bank_133
+     - working tree after 5b539d8
+     - first grade bank at 7.5 ns, release 1.2's flow, routed
+     - -0.124
+     - -6.839
+     - +0.143
+     - 0
+     - 0
+     - n/a
+     - 16,751 synthesized
+   * - g2
+     - l2t_bank_133
+     - c4c9ed7
+     - reset trees, SRAM read clocks, west budgets, routed
+     - +0.285
+     - 0
+     - +0.146
+     - 0
+     - 0
+     - n/a
+     - 16,751 synthesized
+   * - g3
+     - l2t_top_133
+     - 169ab6c
+     - first grade top, copies 20 um apart (2.88 um gaps), routed
+     - +0.406
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - n/a
+     - 5,372 synthesized
+   * - g4
+     - l2t_top_133
+     - working tree after 010a52d
+     - copies 40 um apart, then setup repair on extracted routes
+     - -0.020, then +0.101; -0.005 (sign-off timing)
+     - -0.048, then 0
+     - +0.098
+     - 0
+     - 0
+     - n/a
+     - 5,372 synthesized
+   * - g5
+     - l2t_top_133
+     - working tree after 010a52d
+     - constraints read on the stage's wires, bank clocks balanced on extracted routes
+     - +0.154; +0.035 (sign-off timing); flat -0.074
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - n/a
+     - 5,372 synthesized
+   * - g6
+     - l2t_top_133
+     - working tree after 010a52d
+     - bank inputs buffered with sg13g2_buf_4, guard clusters on the enables, Metal5 0.05; the layout of t24
+     - +0.301; +0.241 (sign-off timing); flat +0.107
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - n/a
+     - 5,372 synthesized
+   * - b21
+     - l2t_bank
+     - d0673fc
+     - release run r14 from a clean clone, 120 MHz, reset trees and read clocks
+     - +0.977 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 275,310
+     - 16,572 synthesized, 189 spare
+   * - t23
+     - l2t_top
+     - d0673fc
+     - release run r14, 120 MHz base top
+     - +0.128 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - 0 (after repair)
+     - 0
+     - 240,580
+     - 5,208 synthesized, 546 spare
+   * - e4
+     - l2t_top_eco
+     - d0673fc
+     - r14, metal-only ECO on t23, 90 nets routed again
+     - +0.124 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - n/a
+     - 0
+     - 240,580
+     - 5,405 resynthesized
+   * - b22
+     - l2t_bank_133
+     - d0673fc
+     - release run r14, 133 MHz bank
+     - +0.310 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0
+     - 277,331
+     - 16,751 synthesized, 189 spare
+   * - t24
+     - l2t_top_133
+     - d0673fc
+     - release run r14, 133 MHz top from the patched RTL
+     - +0.241 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 0 (after repair)
+     - 0
+     - 239,677
+     - 5,372 synthesized, 546 spare
+   * - b23
+     - l2t_bank
+     - d0673fc
+     - sign-off --release on the b21 layout
+     - +0.977 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - n/a
+     - 0
+     - 275,310
+     - 16,572 synthesized
+   * - t25
+     - l2t_top
+     - d0673fc
+     - sign-off --release on the t23 layout
+     - +0.128 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - n/a
+     - 0
+     - 240,580
+     - 5,208 synthesized
+   * - e5
+     - l2t_top_eco
+     - d0673fc
+     - sign-off --release on the e4 layout
+     - +0.124 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - n/a
+     - 0
+     - 240,580
+     - 5,405 resynthesized
+   * - b24
+     - l2t_bank_133
+     - d0673fc
+     - sign-off --release on the b22 layout
+     - +0.310 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - n/a
+     - 0
+     - 277,331
+     - 16,751 synthesized
+   * - t26
+     - l2t_top_133
+     - d0673fc
+     - sign-off --release on the t24 layout
+     - +0.241 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - n/a
+     - 0
+     - 239,677
+     - 5,372 synthesized
 
 Records:
 
@@ -540,12 +716,24 @@ Records:
 - ``release_1_2.rst``: the release runs r11, which failed a netlist run of
   the ECO, and r12 (b19, t21, e2), with the release verdicts (b20, t22, e3)
   and the hand-off.
-- ``signoff.csv``: the figures recorded with ``--record`` by b19, t21 and e2.
-- ``l2t_bank.png``: the routed bank of b19, cells coloured by lane, the spare cells, the output
-  voter and the clock tree, with the SRAMs outlined and the TopMetal1 straps;
-  the lanes' columns show as vertical stripes.
+- ``speed_grade_133.rst``: the 133 MHz grade, its path table predicted from
+  r12 and measured in r14, the causes found while closing it (g1 to g6), and
+  each level's figures before and after at both grades.
+- ``release_1_3.rst``: the release runs r13, stopped on the grade's bank
+  bench, and r14 (b21, t23, e4 at 120 MHz, b22, t24 at 133 MHz), with the
+  release verdicts (b23, t25, e5, b24, t26) and the hand-off of each grade.
+- ``signoff.csv``: the figures recorded with ``--record`` by b21, t23, e4,
+  b22 and t24.
+- ``l2t_bank.png`` and ``l2t_bank_133.png``: the routed banks of b21 and
+  b22, cells coloured by lane, the spare cells, the output voter and the
+  clock tree, with the SRAMs outlined and the TopMetal1 straps; the lanes'
+  columns show as vertical stripes. ``l2t_top_133.png``: the grade's routed
+  top of t24.
 
-Sign-off verdicts: the release run r12 ended as r10 did, b19 SIGNOFF OPEN on
+Sign-off verdicts: the release run r14 ended as r12 did in both grades, b21
+and b22 SIGNOFF OPEN on mutants, t23, e4 and t24 on levels, and the release
+verdicts b23, t25, e5, b24 and t26 are SIGNOFF FAIL on the same rows
+(``release_1_3.rst``). The release run r12 ended as r10 did, b19 SIGNOFF OPEN on
 mutants, t21 and e2 on levels, and the release verdicts b20, t22 and e3 are
 SIGNOFF FAIL on the same rows (``release_1_2.rst``); r11 gave the same
 verdicts but failed a netlist run of its ECO. The release run r10 ended as r9 did, b15 SIGNOFF OPEN on
