@@ -8,16 +8,28 @@ with the system bus snoop port, the power board and test on its west edge. The
 ports and their fields are given in the Interface, and the structure and timing
 behind them in the Specification.
 
-Every layout and sign-off figure below comes from the release run r12, one
-``make signoff``, in which b19 is the bank's sign-off, t21 the base top's and
-e2 that of the top after its ECO (configuration ``l2t_top_eco``). Both levels
-carry spare cells, and the ECO votes each guard's clamp enables
-(run record "Spare cells and the ECO of the guards' clamp enables"). The
-hand-off top is the ECO'd one, and every figure of the top is e2's unless
-another run is named. Build files named below are those of r12 under
+Release 1.3 comes in two speed grades of the same block (Specification,
+"Speed grades"):
+
+- 120 MHz (``clk`` 8.333 ns), the product. Both levels carry spare cells, and
+  a metal-only ECO on the routed top votes each guard's clamp enables (run
+  record "Spare cells and the ECO of the guards' clamp enables"). The hand-off
+  top is the ECO'd one (configuration ``l2t_top_eco``).
+- 133 MHz (``clk`` 7.5 ns, ``make GRADE=133``). Its top is synthesized from
+  the RTL with the ECO's patch applied, so it has no ECO stage and hands off
+  its own top (configuration ``l2t_top_133``).
+
+Every layout and sign-off figure below comes from the release run r14 at
+commit d0673fc, one ``make signoff`` for each grade. At 120 MHz b21 is the
+bank's sign-off, t23 the base top's and e4 the ECO'd top's, and every figure
+of the top is e4's unless another run is named. At 133 MHz b22 is the bank's
+sign-off and t24 the top's. Build files named below are those of r14 under
 ``build/``, the ECO'd top's in ``build/l2t_top_eco/`` and
-``build/signoff/l2t_top_eco/``. The block is not signed off, and
-`Open items`_ says why.
+``build/signoff/l2t_top_eco/``. Those of the 133 MHz grade are under
+``build/grade_133/``, with its sign-off runs in
+``build/signoff/l2t_bank_133/`` and ``build/signoff/l2t_top_133/``. Sections
+give the 120 MHz figures first and the grade's after them. The block is not
+signed off, and `Open items`_ says why.
 
 Outline
 -------
@@ -50,10 +62,13 @@ Outline
      - east of the west end
      - 22.68 to 83.16
 
-The positions are those of r12's final DEF of the ECO'd top
-(``build/l2t_top_eco/final/l2t_top.def``), the same as in release 1.1. The
-top's cells, its spare cells among them, sit in the west end and the two
-strips, and the channels hold none. The last bank ends at x = 5,961.12.
+The positions are those of r14's final DEF of the ECO'd top
+(``build/l2t_top_eco/final/l2t_top.def``), the same as in release 1.2. The
+133 MHz grade's final DEF (``build/grade_133/l2t_top/final/l2t_top.def``)
+has the same die, rows and bank positions. The top's cells, its spare cells
+among them, sit in the west end and the two strips, and the channels hold
+none in either grade (r14's figures, ``build/figures/figures.txt`` and
+``build/grade_133/figures/figures.txt``). The last bank ends at x = 5,961.12.
 
 Pins
 ----
@@ -95,27 +110,27 @@ Pins
      - ``darray0_cmd_*``
      - 17
      - Metal2
-     - x = 1,045.44 to 1,093.44
+     - x = 990.24 to 1,038.24
    * - south
      - ``darray1_cmd_*``
      - 17
      - Metal2
-     - x = 2,430.24 to 2,475.84
+     - x = 2,394.24 to 2,437.44
    * - south
      - ``darray2_cmd_*``
      - 17
      - Metal2
-     - x = 3,743.04 to 3,834.24
+     - x = 3,793.44 to 3,841.44
    * - south
      - ``darray3_cmd_*``
      - 17
      - Metal2
-     - x = 5,161.44 to 5,240.64
+     - x = 5,173.44 to 5,240.64
    * - west
      - ``snoop_req_*``, ``snoop_rsp_*``
      - 55
      - Metal3
-     - y = 938.28 to 1,102.08
+     - y = 946.68 to 1,102.08
    * - west
      - ``scan_en``, ``rst_n``, ``scan_clk``, ``tag_pwr_good``,
        ``tag_pwr_off_ack``, ``tag_pwr_off_req``, ``test_mode``
@@ -139,24 +154,81 @@ Pins
      -
 
 That is 253 pins on the north edge, 68 on the south and 102 on the west, as
-r12's final DEF places them. The ECO moved no pin. Against release 1.1 the
-command ports' groups reach up to 57.6 um further east, and pins changed
-places within the core groups, whose ends stayed. Each core's group sits on
-the north edge above its own bank, and each command port on the south edge
+r14's final DEF of the ECO'd top places them. The ECO moved no pin (e4's
+``frozen`` check, and the PINS sections of t23's and e4's final DEFs are the
+same). Against release 1.2 (r12) the command ports' groups moved by up to
+55.2 um, the snoop group starts 8.4 um further north, and pins changed places
+within the core groups, whose ends stayed. Each core's group sits on the
+north edge above its own bank, and each command port on the south edge
 under its own bank. North and south pins are 0.2 x 0.72 um
 (``clk`` 0.2 x 1.0 um) at the die edge, on a 2.4 um pitch within a group.
 West pins are 0.72 x 0.2 um, on a 2.1 um pitch. ``clk`` is fixed at the
-middle of the north edge, and the flow places the others within their groups.
+middle of the north edge, and the flow places the others within their groups,
+so their exact places can change from one layout to the next.
+
+Pins at 133 MHz
+~~~~~~~~~~~~~~~
+
+We compared the PINS sections of the two grades' final DEFs (r14 e4 against
+r14 t24). Both hold the same 426 pins, each on the same edge and layer, with
+the same size, direction and pitch, and the core groups, ``clk``, the seven
+control pins and the 40 scan pins are where the table above puts them. The
+pin plan is the same, but 177 pins stand elsewhere within their groups:
+
+- 72 of the 252 core pins changed places within their groups, whose ends are
+  the same,
+- 66 of the 68 command port pins moved, and each group spans other x values,
+- 39 of the 55 snoop pins moved, and the group starts further south.
+
+The groups that differ are placed so at 133 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - position at 133 MHz (um)
+   * - south
+     - ``darray0_cmd_*``
+     - 17
+     - Metal2
+     - x = 1,014.24 to 1,055.04
+   * - south
+     - ``darray1_cmd_*``
+     - 17
+     - Metal2
+     - x = 2,418.24 to 2,463.84
+   * - south
+     - ``darray2_cmd_*``
+     - 17
+     - Metal2
+     - x = 3,776.64 to 3,827.04
+   * - south
+     - ``darray3_cmd_*``
+     - 17
+     - Metal2
+     - x = 5,161.44 to 5,228.64
+   * - west
+     - ``snoop_req_*``, ``snoop_rsp_*``
+     - 55
+     - Metal3
+     - y = 940.38 to 1,102.08
+
+The chip must therefore take each pin's place from the abstract of the grade
+that it builds with (`Hand-off views`_), and a route made to one grade's pins
+does not fit the other's.
 
 Routing over the block
 ----------------------
 
 The top routes its signals on Metal2 to Metal5 and the bank on Metal2 to
 Metal4. Neither routes a signal on Metal1, TopMetal1 or TopMetal2 (the
-``wire_length_*_um`` figures of r12 in
+``wire_length_*_um`` figures of r14 in
 ``build/signoff/l2t_top_eco/report.json`` and
-``build/signoff/l2t_bank/report.json``). The top's final DEF shows these
-layers in use:
+``build/signoff/l2t_bank/report.json``, and the same in t24 and b22). The
+top's final DEF shows these layers in use:
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +241,11 @@ layers in use:
      - the top's cell rails, no signal
    * - Metal2 to Metal4
      - the bank's signals
-     - the top's signals (128, 829 and 170 mm of wire), and the via stacks
-       from the rails to TopMetal1
+     - the top's signals (127, 772 and 168 mm of wire in e4), and the via
+       stacks from the rails to TopMetal1
    * - Metal5
      - the bank's grid straps
-     - the top's signals (913 mm), most of them along the north strip
+     - the top's signals (958 mm in e4), most of them along the north strip
    * - TopMetal1
      - the bank's grid straps, which are its supply pins
      - the top's VDD and VSS straps, 4 um wide and each every 151.2 um in
@@ -184,7 +256,8 @@ layers in use:
      - the top's straps
 
 The top routes no signal over a bank, and its wires in the channels are almost
-all on Metal4.
+all on Metal4. At 133 MHz the top's signals take 129, 830 and 167 mm on
+Metal2 to Metal4 and 891 mm on Metal5 (t24).
 
 TopMetal2 carries 39 straps, each 10 um wide, from x = 20.16 to 5,979.84. Over
 the bank row VDD_TAG, VSS and VDD repeat every 87.81 um, 11 straps each. The
@@ -192,9 +265,11 @@ south strip holds one VDD and VSS pair and the north strip two. TopMetal2 is
 clear only below y = 25.68 um, above y = 1,146.28 um, within 20.16 um of the
 east and west edges, and in the 12 to 26.5 um gaps between straps.
 
-No layer is therefore free over the block, and the abstract obstructs every
-layer over the whole outline. The chip should route nothing across it. We have
-not checked chip wires in the TopMetal2 gaps against the straps.
+The Metal5, TopMetal1 and TopMetal2 straps of r14's two final top DEFs are
+the same as each other and as r12's. No layer is therefore free over the
+block, and the abstract obstructs every layer over the whole outline. The
+chip should route nothing across it. We have not checked chip wires in the
+TopMetal2 gaps against the straps.
 
 Supplies
 --------
@@ -231,7 +306,8 @@ Supply taps
 
 Each rail enters at points on its own TopMetal2 straps, given in the top's
 sign-off configuration (``[power]`` sources). The chip grid must connect at
-every tap.
+every tap. The taps are the same at 133 MHz (``l2t_top_133``), and so are the
+supply pins of the two grades' abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -252,20 +328,20 @@ every tap.
 Current at the taps
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off measured 178.33 mW over the peak workload's steady window, the 3,000
+Sign-off measured 178.66 mW over the peak workload's steady window, the 3,000
 cycles in which every bank and the snoop port are busy each cycle with a
-repair per lookup (r12 e2, ``build/signoff/l2t_top_eco/report.json``,
-``power_mw``). Of this, 156.74 mW is the four banks (``macro_power_mw``,
-39.19 mW each from b19) on VDD_TAG, and 21.59 mW the top's cells on VDD.
+repair per lookup (r14 e4, ``build/signoff/l2t_top_eco/report.json``,
+``power_mw``). Of this, 156.25 mW is the four banks (``macro_power_mw``,
+39.06 mW each from b21) on VDD_TAG, and 22.41 mW the top's cells on VDD.
 The current of a rail is its power over 1.2 V, as the static analysis draws
 it.
 
 ======== ========== ============== ==================
 rail     power mW   current mA     at 1.25 times, mA
 ======== ========== ============== ==================
-VDD      21.59      17.99          22.49
-VDD_TAG  156.74     130.62         163.27
-VSS      178.33     148.61         185.76
+VDD      22.41      18.67          23.34
+VDD_TAG  156.25     130.21         162.76
+VSS      178.66     148.89         186.11
 ======== ========== ============== ==================
 
 The share of each tap, in mA at the measured power, is the sum of the branch
@@ -277,13 +353,38 @@ to the rail's current.
 =================  ======  ======  ======  ======  ======
 tap x (um)         600     1,800   3,000   4,200   5,400
 =================  ======  ======  ======  ======  ======
-VDD                3.69    4.13    4.21    3.55    2.42
-VDD_TAG            24.83   23.82   24.59   27.38   30.01
-VSS, y = 558.21    27.23   22.75   22.83   27.17   30.81
-VSS, y = 1,141.28  4.26    3.47    3.75    3.36    2.97
+VDD                3.79    4.17    4.47    3.73    2.52
+VDD_TAG            24.76   23.73   24.51   27.29   29.91
+VSS, y = 558.21    27.10   22.66   22.74   27.09   30.73
+VSS, y = 1,141.28  4.38    3.52    4.05    3.54    3.06
 =================  ======  ======  ======  ======  ======
 
 (VSS taps sit 20 um east of the x given.)
+
+At 133 MHz the same workload takes 199.18 mW over its window, since the
+power grows with the clock (r14 t24, ``build/signoff/l2t_top_133/report.json``,
+``power_mw``). Of this, 174.33 mW is the four banks (``macro_power_mw``,
+43.58 mW each from b22) on VDD_TAG, and 24.86 mW the top's cells on VDD.
+
+======== ========== ============== ==================
+rail     power mW   current mA     at 1.25 times, mA
+======== ========== ============== ==================
+VDD      24.86      20.71          25.89
+VDD_TAG  174.33     145.27         181.59
+VSS      199.18     165.99         207.48
+======== ========== ============== ==================
+
+The taps share it so (``build/signoff/l2t_top_133/ir/``, mA at the measured
+power):
+
+=================  ======  ======  ======  ======  ======
+tap x (um)         600     1,800   3,000   4,200   5,400
+=================  ======  ======  ======  ======  ======
+VDD                4.20    4.79    4.91    4.03    2.78
+VDD_TAG            27.63   26.48   27.34   30.45   33.38
+VSS, y = 558.21    30.40   25.34   25.41   30.25   34.34
+VSS, y = 1,141.28  4.78    4.00    4.38    3.77    3.33
+=================  ======  ======  ======  ======  ======
 
 These currents are estimates. They are averages over the window, not
 instantaneous peaks, and they come from power at the typical corner alone,
@@ -296,17 +397,29 @@ IR drop left to the chip
 
 The Specification ("IR drop") allows 2% of 1.2 V on each rail at 1.25 times
 the peak workload's power, with the drops of all levels added. The block's own
-drops at 1.25 times, bank and top summed, are those of r12's figures
-(``build/figures/figures.txt``), with the ECO'd top's share. The rest is
-left to the chip grid, from its supply to the taps, at the currents above
-times 1.25.
+drops at 1.25 times, bank and top summed, are those of r14's figures
+(``build/figures/figures.txt``, from b21 and e4), with the ECO'd top's share.
+The rest is left to the chip grid, from its supply to the taps, at the
+currents above times 1.25.
 
 ========  ==================  =====  ====================  =====
 rail      block at 1.25x, %   mV     left to the chip, %   mV
 ========  ==================  =====  ====================  =====
-VDD       0.588               7.06   1.412                 16.9
-VDD_TAG   0.294               3.53   1.706                 20.5
-VSS       0.738               8.86   1.262                 15.1
+VDD       0.636               7.63   1.364                 16.4
+VDD_TAG   0.295               3.54   1.705                 20.5
+VSS       0.817               9.80   1.183                 14.2
+========  ==================  =====  ====================  =====
+
+At 133 MHz the block drops more, because its current is higher, and the
+chip is left less (``build/grade_133/figures/figures.txt``, from b22 and
+t24). The chip's share must then hold at the 133 MHz currents times 1.25.
+
+========  ==================  =====  ====================  =====
+rail      block at 1.25x, %   mV     left to the chip, %   mV
+========  ==================  =====  ====================  =====
+VDD       0.678               8.14   1.322                 15.9
+VDD_TAG   0.325               3.90   1.675                 20.1
+VSS       0.935               11.22  1.065                 12.8
 ========  ==================  =====  ====================  =====
 
 The block's figures are static drops with every tap held at the ideal rail
@@ -328,7 +441,7 @@ Clocks
      - edge and place
      - use
    * - ``clk``
-     - 120 MHz (8.333 ns)
+     - 120 MHz (8.333 ns), 133 MHz (7.5 ns) in the 133 MHz grade
      - north, x = 3,000.00
      - functional clock
    * - ``scan_clk``
@@ -345,24 +458,41 @@ the pin:
 =============  ===========  ========  ============  ========
 clock          mode         slow ns   typical ns    fast ns
 =============  ===========  ========  ============  ========
-``clk``        func         4.048     2.591         1.773
-``clk``        func_iso     4.047     2.587         1.767
-``scan_clk``   scan_shift   5.283     3.312         2.209
+``clk``        func         3.723     2.354         1.598
+``clk``        func_iso     3.729     2.358         1.601
+``scan_clk``   scan_shift   4.968     3.086         2.039
 =============  ===========  ========  ============  ========
 
-These are r12 e2's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures in
-``build/signoff/l2t_top_eco/report.json``. Its ``clock_latency_ns``, 5.283 ns,
+These are r14 e4's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures in
+``build/signoff/l2t_top_eco/report.json``. Its ``clock_latency_ns``, 4.968 ns,
 is the largest of them, that of ``scan_clk`` at slow. The port registers
-spread at most 0.355 ns (slow), 0.197 ns (typical) and 0.107 ns (fast) about
+spread at most 0.288 ns (slow), 0.176 ns (typical) and 0.104 ns (fast) about
 the mean, in every mode (``clocks`` check, ``port_skew`` items), and sign-off
 has already timed that spread inside the block. The insertion delay of
-``clk`` at slow is 0.672 ns above release 1.1's, so a chip tree balanced for
-release 1.1 must be balanced again.
+``clk`` at slow is 0.326 ns below release 1.2's, so a chip tree balanced for
+release 1.2 must be balanced again.
 
-The insertion delay changes by 2.3 ns between the fast and slow corners, and the
-chip's tree to the registers that meet the block's ports must track it. Any
-skew between those registers and the block's mean arrival comes out of the
-port budgets below.
+The 133 MHz grade has its own tree, and its insertion delay is longer
+(r14 t24, ``build/signoff/l2t_top_133/report.json``):
+
+=============  ===========  ========  ============  ========
+clock          mode         slow ns   typical ns    fast ns
+=============  ===========  ========  ============  ========
+``clk``        func         4.229     2.705         1.845
+``clk``        func_iso     4.238     2.709         1.846
+``scan_clk``   scan_shift   5.647     3.532         2.338
+=============  ===========  ========  ============  ========
+
+Its ``clock_latency_ns`` is 5.647 ns, that of ``scan_clk`` at slow. Its port
+registers spread at most 0.385 ns (slow), 0.216 ns (typical) and 0.119 ns
+(fast) about the mean, in every mode. The insertion delay of ``clk`` at slow
+is 0.507 ns above that of the 120 MHz top, so a chip tree must be balanced
+for the grade that it drives.
+
+The insertion delay of ``clk`` changes by 2.1 ns between the fast and slow
+corners (2.4 ns at 133 MHz), and the chip's tree to the registers that meet
+the block's ports must track it. Any skew between those registers and the
+block's mean arrival comes out of the port budgets below.
 
 Port timing
 -----------
@@ -370,9 +500,12 @@ Port timing
 The budgets are the time that the chip may use outside the block. They count
 from the mean clock arrival at the block's port registers (Specification,
 "Budgets", "Ports"), and every port has a register at the block boundary.
-Sign-off timed them in r12 (e2) with 5% OCV derates, 0.25 ns setup and 0.05 ns
-hold uncertainty, inputs driven by an ``sg13g2_buf_4`` and outputs into 10 fF,
-at the slow, typical and fast corners.
+Sign-off timed them in r14 (e4, and t24 at 133 MHz) with 5% OCV derates,
+0.25 ns setup and 0.05 ns hold uncertainty, inputs driven by an
+``sg13g2_buf_4`` and outputs into 10 fF, at the slow, typical and fast
+corners. The budgets in ns are the same in both grades (Specification,
+"Speed grades"), so at 133 MHz the block's side of every port has 0.833 ns
+less.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +565,8 @@ every port and corner, and without the chip's derate their outputs read up to
 0.27 ns optimistic at slow, 0.17 ns at typical and 0.12 ns at fast
 (``make top-view-compare`` on r10, by the method of the run record "Timing
 views: one derate convention at both levels"). These are r10's figures. The
-comparison has not been run on r12's views of the ECO'd top.
+comparison has not been run on r14's views, of the ECO'd top or of the
+133 MHz top.
 
 Resets
 ------
@@ -480,10 +614,11 @@ Planned power-down and restore:
    back every modified line through the data-array command ports, closes the
    clamps, resets the banks and raises ``tag_pwr_off_ack``. Without snoops
    the flush walk alone takes 1,024 cycles, and under a continuous snoop
-   stream up to about 2,048 (Specification, "FLUSH"). In r12's bench
-   (e2, ``build/signoff/l2t_top_eco/bench``, runs ``powerdown``, ``loss`` and
+   stream up to about 2,048 (Specification, "FLUSH"). In r14's bench
+   (e4, ``build/signoff/l2t_top_eco/bench``, runs ``powerdown``, ``loss`` and
    ``resets``) six power-downs took 1,061 to 1,574 cycles from the request to
    the acknowledge, the longest with 3,959 write-backs and 418 snoop hits.
+   t24's bench at 133 MHz gives the same six counts.
 3. The board may switch VDD_TAG off only while ``tag_pwr_off_ack`` is high. It
    lowers ``tag_pwr_good`` when the rail leaves its range, and the block
    lowers the acknowledge.
@@ -496,7 +631,10 @@ Planned power-down and restore:
    block holds the banks in reset for 16 cycles, runs the invalidate walk in
    INIT, about 530 cycles, and returns to RUN (Specification, "Power
    sequence"). With the two synchronizer cycles that adds up to about 560
-   cycles (4.7 us) from the rise of ``tag_pwr_good``.
+   cycles (4.7 us, or 4.2 us at 133 MHz) from the rise of ``tag_pwr_good``.
+
+The sequence, its pins and its cycle counts are the same in both grades,
+since they run the same sequencer. Only the times in us scale with ``clk``.
 
 The Specification gives no shortest off time, and the sequencer needs none.
 How long the rail must stay off to clear a latch-up is for the board to set.
@@ -555,7 +693,7 @@ Scan
 ----
 
 There are 20 chains. No chain leaves its level, and none crosses between the
-domains. The lengths are those of r12's layout, traced and shifted on the
+domains. The lengths are those of r14's layout, traced and shifted on the
 routed netlists of the bank and the base top
 (``build/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS: 20 chains, every
 bit checked"). The spare flops are on the chains, 18 in each bank and 52 in
@@ -574,6 +712,13 @@ off (``build/netlist_sims_eco/scan_top/sim.log``: "TOP SCAN PASS: 20 chains,
 every bit checked"). The spare flops that the ECO took keep their places on
 the chains.
 
+At 133 MHz the bank's chains are the same length, but the top's four are
+455 flops long, since the voted copies of the clamp enables are flops of
+their own there and not spare flops. They trace and shift on the grade's
+netlists (``build/grade_133/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS:
+20 chains, every bit checked"), with the same 18 and 52 spare flops on them.
+The pins, modes and settings below are the same in both grades.
+
 .. list-table::
    :header-rows: 1
 
@@ -581,7 +726,7 @@ the chains.
      - use
    * - ``scan_clk``
      - shift clock, 25 MHz. A shift of the longest chain takes 451 x 40 ns =
-       18.0 us
+       18.0 us (455 x 40 ns = 18.2 us at 133 MHz)
    * - ``test_mode``
      - static for the whole test. It selects ``scan_clk`` at the clock mux,
        holds the domain clock gates on, opens the clamps, takes every reset
@@ -650,7 +795,7 @@ Spare cells and the ECO
 Both levels contain clusters of spare cells, so that a later fix needs new
 metal only (Specification, "Spare cells"). A cluster is 21 cells. The bank
 holds 9 clusters, 189 cells with 18 flops, and the top 26, 546 cells with 52
-flops (r12's final DEFs).
+flops (r14's final DEFs, in both grades).
 
 - Every spare cell is named ``spare_*`` in the netlist, the DEF and the GDS,
   and its tie nets ``spare_*_low<n>`` and ``spare_*_high<n>``. The inputs of
@@ -663,9 +808,11 @@ flops (r12's final DEFs).
 The ECO on the routed top makes each guard's clamp-enable registers
 ``iso_q`` and ``iso_ctl_q`` three copies with a two-of-three vote, built from
 spare flops and gates (Specification, "Voted clamp enables"). It is metal
-only. e2 counts 0 cells added, removed, resized or moved and 101 nets routed
-again, and its frozen check finds no change to the base layers, ports, pins,
-outline or clock tree. The copies of one register stand at least 27.84 um
+only. e4 counts 0 cells added, removed, resized or moved, and its frozen
+check finds no change to the base layers, ports, pins, outline or clock tree.
+The ECO routed 90 nets again (``build/l2t_top_eco/reports/eco_nets.txt``),
+while e4's own ``nets_rerouted`` figure counts 93, a difference that we have
+not traced. The copies of one register stand at least 27.84 um
 apart (``build/l2t_top_eco/reports/copy_spacing.rpt``). In normal operation
 the vote equals each copy, so the behaviour at the ports is that of release
 1.1, and one upset of a copy closes or opens no clamp.
@@ -673,6 +820,11 @@ the vote equals each copy, so the behaviour at the ports is that of release
 Every hand-off view of the top comes from the ECO'd top
 (``build/l2t_top_eco/final/``). Views of the base top must not be mixed with
 them.
+
+The 133 MHz grade takes no ECO. Synthesis makes the three copies of each
+clamp-enable register from the patched RTL, and they stand at least
+23.04 um apart (``build/grade_133/l2t_top/reports/copy_spacing.rpt``). Every
+spare cell of that grade is still free.
 
 Single flops and their upsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,7 +874,16 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views in ``build/handoff/`` from the final
-layouts of the bank and the ECO'd top. They are never committed.
+layouts of the bank and the ECO'd top, and ``make handoff GRADE=133`` those
+of the 133 MHz grade in ``build/grade_133/handoff/`` from the grade's bank
+and its own top. Each folder holds the files below, and its manifest names
+the grade and clock period. Views of the two grades must not be mixed,
+since their pins (`Pins at 133 MHz`_), insertion delays and timing differ.
+They are never committed.
+
+r14's build holds both folders, each with 21 files and a manifest naming
+its grade and clock period, commit d0673fc (with local changes, the whole
+runs' lines in ``runs/signoff.csv``) and run r14.
 
 .. list-table::
    :header-rows: 1
@@ -730,8 +891,8 @@ layouts of the bank and the ECO'd top. They are never committed.
    * - file
      - content
    * - ``l2t_top.gds``
-     - the full stream of the ECO'd ``l2t_top``, with the banks, the SRAMs
-       and the kit's cells merged
+     - the full stream of the handed-off ``l2t_top`` (the ECO'd one at
+       120 MHz), with the banks, the SRAMs and the kit's cells merged
    * - ``l2t_top.lef``
      - abstract of ``l2t_top``: outline, signal pins as in `Pins`_, every layer
        obstructed over the outline, and each supply pin a 10 um square on
@@ -743,8 +904,8 @@ layouts of the bank and the ECO'd top. They are never committed.
        drivers. Their input checks hold the 5% OCV derates and their
        clock-to-output arcs none (see `Port timing`_)
    * - ``l2t_top.v``
-     - netlist of ``l2t_top`` after layout and the ECO, with the banks as
-       instances and the spare cells included
+     - netlist of ``l2t_top`` after layout (and the ECO at 120 MHz), with the
+       banks as instances and the spare cells included
    * - ``l2t_top_slow_1p08V_125C.spef``, ``l2t_top_typ_1p20V_25C.spef``,
        ``l2t_top_fast_1p32V_m40C.spef``
      - the top's wires, one a corner, from sign-off's own extraction
@@ -757,8 +918,8 @@ layouts of the bank and the ECO'd top. They are never committed.
    * - ``l2t.upf``
      - the power intent
    * - ``MANIFEST.txt``
-     - the commit and run that the views come from, and each file's level,
-       kind, corner or mode and checksum
+     - the grade and clock period, the commit and run that the views come
+       from, and each file's level, kind, corner or mode and checksum
 
 The SRAM's timing comes from the kit's Liberty at all three corners, and no
 timing view rests on a typical-only model. The kit's extraction rules are
@@ -770,28 +931,32 @@ as estimates where they are given.
 Open items
 ----------
 
-The block is not signed off. r12 ends SIGNOFF OPEN in every configuration,
-each on the rows of ``signoff/pending`` alone, and every other check passed
-(bank 28 in b19, base top 29 in t21, ECO'd top 30 in e2).
+The block is not signed off. r14 ends SIGNOFF OPEN in every configuration
+of both grades, each on the rows of ``signoff/pending`` alone, and every other
+check passed (bank 28 in b21, base top 29 in t23 and ECO'd top 30 in e4 at
+120 MHz, bank 28 in b22 and top 29 in t24 at 133 MHz).
 
 - Bank mutants, a ``tool:`` row. Sign-off's mutant proof treats the lanes'
   clock-gate cell ``sg13g2_slgcp_1`` as an empty box, like the SRAM. A fault
   in one lane that the vote hides at every bank port then survives. The bank
   catches 6 of 9 general and 8 of 13 control mutants, against 85% and 70%
-  (b19). ``make lane-fault-proofs`` proves the other eight survivors equal to
-  the bank at its ports and SRAM pins, and the bank's own bench catches the
-  ninth (run record "Bank: mutants that the vote hides").
-- The top's check of levels, base and ECO'd, which waits for the bank's PASS.
+  (b21, and the same in b22). ``make lane-fault-proofs`` proves the other
+  eight survivors equal to the bank at its ports and SRAM pins, and the
+  bank's own bench catches the ninth (run record "Bank: mutants that the
+  vote hides").
+- The top's check of levels (t23, e4 and t24), which waits for the bank's
+  PASS.
 
 The three copies of every sequential cell of a lane are held apart. In
-r12 the closest copies of the 566 sequential cells a lane lie 15.84 um apart,
-and none within 10 um (``make bank-check-lane-spacing-final``, which runs in
-CI and in ``make signoff``). The lanes' voters and other logic are not held
+r14 the closest copies of the 566 sequential cells a lane lie 15.84 um apart
+in both grades, and none within 10 um
+(``make bank-check-lane-spacing-final``, which runs in CI and in
+``make signoff``). The lanes' voters and other logic are not held
 apart (Specification, "Separation of the copies").
 
-Sign-off also leaves out some things that concern the chip. r12's final top
-DEF holds no metal fill, and neither level's DRC checked density. Both are
+Sign-off also leaves out some things that concern the chip. r14's final top
+DEFs hold no metal fill, and neither level's DRC checked density. Both are
 left to the chip. The SRAMs are black boxes to DRC and LVS, as the kit
 delivers them. Equivalence was proved with ``test_mode`` and ``scan_en`` at 0,
 and the scan chains are covered by the shift simulation instead, which ran
-on the base top's netlist only (`Scan`_).
+on the netlists of the base top, the ECO'd top and the 133 MHz top (`Scan`_).

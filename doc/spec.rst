@@ -1436,8 +1436,11 @@ Speed grades
 ------------
 
 The block has a second speed grade at 133 MHz, with ``clk`` at 7.5 ns. It is
-closed in the same outline, with the same pins, supplies and taps, by
-physical means alone. Its function is that of release 1.2, the RTL with the
+closed in the same outline, with the same ports, pin groups, supplies and
+taps, by physical means alone. The pin placer still places each pin within
+its group from the grade's own placement, so 177 of the 426 pins stand
+elsewhere than at 120 MHz (integration notes, "Pins at 133 MHz"); one pin
+table for both grades is open. Its function is that of release 1.2, the RTL with the
 patch of ``eco/`` applied, so the guards' ``iso_q`` and ``iso_ctl_q`` are
 synthesized in three voted copies (see `Voted clamp enables`_) instead of
 being made by the ECO. The grade has its own sign-off configurations,

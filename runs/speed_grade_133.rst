@@ -1,9 +1,13 @@
 Speed grade 133 MHz
 ===================
 
-The 133 MHz grade closes the block at 7.5 ns in release 1.2's outline, pins,
-supplies and taps, with the RTL of release 1.2 and the patch of ``eco/``
-(specification, "Speed grades"). This record holds the grade's path table
+The 133 MHz grade closes the block at 7.5 ns in release 1.2's outline, port
+list, pin groups, supplies and taps, with the RTL of release 1.2 and the
+patch of ``eco/`` (specification, "Speed grades"). Its pins keep their
+edges, layers and groups, but 177 of 426 stand elsewhere within their groups
+than at 120 MHz, since the pin placer follows each grade's placement
+(integration notes, "Pins at 133 MHz"); one pin table for both grades is
+open. This record holds the grade's path table
 with the figures that r12's layouts predicted and those that the grade's
 release run r14 measured, the causes found on the way and the figures of
 each level before (r12, 120 MHz) and after (r14, at 120 and at 133 MHz).
