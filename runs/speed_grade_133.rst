@@ -30,8 +30,10 @@ Reading r12 at 7.5 ns
 
 ``scripts/stage_paths.tcl`` reads a routed level's database, sign-off's
 parasitics of the slow corner and the level's functional constraints, and
-reports the worst setup path of each path class with its clock terms. We ran
-it in the layout tool (see ``tools/``) on r12's final bank and on the ECO'd
+reports the worst setup path of each path class with its clock terms (``make
+path-classes`` runs it on a build's final layouts with the platform's
+Liberty, which gives the grade's column below). We ran it in the layout tool
+(see ``tools/``) on r12's final bank and on the ECO'd
 top, at ``CLOCK_PERIOD`` 8.333 and 7.5, once with the kit's cell Liberty
 (``SLOW_LIBS``, as the flow and flat timing read it) and once with the
 platform's copy that sign-off reads. The settings of the bank's session, in

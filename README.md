@@ -172,8 +172,9 @@ Closed:
   at the peak workload's window within every share, the netlist runs, the
   review runs and the lane-fault proofs, in both grades, each check with a
   self-test that fails on a bad input. `make ci` passes from a clean clone
-  with an empty home folder, in 12 minutes 32 seconds at d0673fc on a
-  machine busy with r14.
+  with an empty home folder, in 10 minutes 8 seconds at a675baa, whose build
+  is that of d0673fc, and in 12 minutes 32 seconds at d0673fc on a machine
+  busy with r14.
 
 Open (each sign-off row is in `signoff/pending`):
 
