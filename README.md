@@ -152,8 +152,9 @@ Closed:
   new base, frozen base layers and no cell added, removed or moved.
 - Lane reset trees five buffers deep, with insertion 0.97 to 1.37 ns and
   skew at most 0.29 ns in both grades, in place of repair chains of up to
-  57 buffers and 6.1 ns of skew (`make path-classes` and the bank's
-  `final_reset_trees.rpt`).
+  57 buffers and 6.1 ns of skew (the bank's `final_reset_trees.rpt`), and
+  the lanes' reset release at +4.665 ns (133 MHz) and +5.555 ns (120 MHz) in
+  `make path-classes`.
 - Spare cells in both levels of both grades, clocked and on the chains. At
   120 MHz the ECO votes each guard's clamp enables in three copies at least
   27.84 um apart; at 133 MHz synthesis keeps the three copies and the flow
