@@ -32,6 +32,14 @@ set shift_outside [at_mean_arrival scan_shift_clk]
 set_input_delay {*}$shift_outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$shift_outside -min 0.0 [get_ports scan_en]
 
+# Room for the metal-only ECO of the clamp enables. It puts each guard's
+# iso_q and iso_ctl_q in three copies in spare flops and votes them with
+# spare gates, which adds about 0.8 ns to the paths from those registers (a
+# slower flop and two gate levels). Layout keeps that much in hand on them.
+set eco_vote_room 0.8
+set_max_delay [expr {$::env(CLOCK_PERIOD) - $eco_vote_room}] \
+    -from [get_cells {g_south[*].u_guard.iso_q* g_south[*].u_guard.iso_ctl_q*}]
+
 # Slew limit for layout. Weak buffers on the long strip wires left 1.5 ns
 # edges, which the sign-off's max-RC extraction made slower than the repair
 # had seen, so layout keeps every edge under 0.6 ns.

@@ -1473,7 +1473,7 @@ The RTL is locked, so the rest is physical:
 change                                  purpose
 ======================================  ======================================================
 lane reset trees                        Each lane's reset reaches its 548 pins through a
-(``flow/bank/reset_trees.tcl``)         planned tree of fanout 8, every pin at the same
+(``flow/common/reset_trees.tcl``)         planned tree of fanout 8, every pin at the same
                                         depth, kept from later repair. Repair had made chains
                                         of up to 57 buffers, which set the bank's worst
                                         recovery check.

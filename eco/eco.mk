@@ -50,8 +50,11 @@ top-eco-synth: $(TOP_ECO_DIR)/synth/l2t_top.v
 
 # ECO ON THE ROUTED TOP
 # Spare cells are reconnected, the touched nets routed again, and the
-# result extracted and timed at the slow and fast corners.
-ECO_LAYOUT_SETTINGS = LIBRARY_CORNERS="slow fast" SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) COPY_MIN_SPACING=$(BANK_LANE_MIN_SPACING)
+# result extracted and timed at the slow and fast corners, on the functional
+# constraints: the layout's own keep room on the clamp enables' paths for
+# this change, which the change then spends.
+ECO_LAYOUT_SETTINGS = LIBRARY_CORNERS="slow fast" SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) COPY_MIN_SPACING=$(BANK_LANE_MIN_SPACING) \
+                      FLOW_SDC=constraints/l2t_top.func.sdc
 
 $(TOP_ECO_DIR)/stamps/eco: $(TOP_FINAL).odb FORCE
 	$(call stamp,$(TOP_FINAL).odb eco/vote_clamp_enables.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(ECO_LAYOUT_SETTINGS))

@@ -91,6 +91,7 @@ proc reconnect {inst pin net} {
         lappend ::touched $old
     }
     $iterm disconnect
+    $net setDoNotTouch 0
     $iterm connect $net
     lappend ::touched $net
 }

@@ -93,7 +93,7 @@ BANK_COLUMN_SETTINGS = LANE_COLUMN_WIDTH=$(BANK_LANE_COLUMN_WIDTH) LANE_COLUMN_G
                        WRITE_DATA_REACH=$(BANK_WRITE_DATA_REACH) PORT_INPUT_BUFFER=$(BANK_PORT_INPUT_BUFFER)
 
 $(BANK_DIR)/stamps/detail: $(BANK_DIR)/5_scan_stitch.odb FORCE
-	$(call stamp,$< flow/bank/detail.tcl flow/bank/lane_columns.tcl flow/bank/reset_trees.tcl flow/bank/reset_tree_report.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_COLUMN_SETTINGS))
+	$(call stamp,$< flow/bank/detail.tcl flow/bank/lane_columns.tcl flow/common/reset_trees.tcl flow/common/reset_tree_report.tcl $(BANK_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_COLUMN_SETTINGS))
 
 $(BANK_DIR)/6_detail.odb: $(BANK_DIR)/stamps/detail | $(BANK_DIR)/logs
 	$(BANK_ENV) $(BANK_COLUMN_SETTINGS) FLOW_INPUT=$(BANK_DIR)/5_scan_stitch.odb FLOW_OUTPUT=$@ \
@@ -200,7 +200,7 @@ bank-early: $(BANK_DIR)/6_detail.odb
 # CLOCK TREE, ROUTING AND REPAIR
 # These stages read the slow and fast corners together, so that repair
 # holds setup at the slow corner and hold at both.
-BANK_LAYOUT_COMMON := $(BANK_COMMON) flow/common/report_stage.tcl flow/bank/reset_tree_report.tcl $(FAST_LIBS)
+BANK_LAYOUT_COMMON := $(BANK_COMMON) flow/common/report_stage.tcl flow/common/reset_tree_report.tcl $(FAST_LIBS)
 BANK_REPAIR_SETTINGS = LIBRARY_CORNERS="slow fast" SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
 BANK_CTS_SETTINGS = CTS_CLUSTER_SIZE=$(BANK_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(BANK_CTS_CLUSTER_DIAMETER) \
                     CTS_TOOL_OPTIONS="$(call CTS_SKEW_BOUND,$(BANK_CTS_MAX_SKEW))" \

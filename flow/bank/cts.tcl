@@ -1,6 +1,6 @@
 source flow/common/load_stage.tcl
 source flow/common/report_stage.tcl
-source flow/bank/reset_tree_report.tcl
+source flow/common/reset_tree_report.tcl
 
 # CLOCK TREE
 # The cell library's fanout limit of 8 holds on clock nets too, so no leaf

@@ -7,7 +7,7 @@ global_placement -incremental -timing_driven -density $::env(BANK_PLACE_DENSITY)
 source flow/bank/lane_columns.tcl
 
 # LANE RESET TREES
-source flow/bank/reset_trees.tcl
+source flow/common/reset_trees.tcl
 
 # PORT BUFFERS
 # Every switching port meets one buffer beside its pin, so that the top sees
@@ -68,7 +68,7 @@ with_output_to_variable summary {
     report_design_area
 }
 puts $summary
-source flow/bank/reset_tree_report.tcl
+source flow/common/reset_tree_report.tcl
 report_reset_trees $reports/6_reset_trees.rpt $::env(RESET_TREE_FANOUT)
 set file [open $reports/6_summary.rpt w]
 puts $file $summary

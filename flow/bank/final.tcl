@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/common/load_stage.tcl
 source flow/common/report_stage.tcl
-source flow/bank/reset_tree_report.tcl
+source flow/common/reset_tree_report.tcl
 set_propagated_clock [all_clocks]
 
 # CHECKS OF THE ROUTED BANK

@@ -29,6 +29,13 @@ foreach port [get_ports *] {
 }
 puts "port nets kept: $kept_port_nets"
 
+# RESET TREE
+# The block reset leaves its test-mode mux for registers along the whole die.
+# Repair made it a chain of 41 buffers, whose far end was reached 6.0 ns
+# after the mux at slow, so it gets a planned tree like the bank's lanes.
+source flow/common/reset_trees.tcl
+source flow/common/reset_tree_report.tcl
+
 # ELECTRICAL REPAIR
 # Repair also builds the buffer trees of scan_en, the reset and the clamp enables.
 estimate_parasitics -placement
@@ -62,6 +69,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/6_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
 report_design_area > $reports/6_area.rpt
+report_reset_trees $reports/6_reset_trees.rpt $::env(RESET_TREE_FANOUT)
 
 # LONG PATHS
 # Core 0's port to the arbiter above bank 3 and back, and the snoop paths

@@ -274,55 +274,10 @@ dict for {strip count} [lsort -stride 2 $counts] {
 }
 
 # PINS
-# Core c on the north edge above bank c, clk at the north centre, the data-array
-# command port b on the south edge under bank b, the rest on the west edge.
-# Each core's pins keep to a window over the middle of its bank. Free to use
-# the bank's whole width, the pins of cores 1 and 2 and their port logic
-# gathered at the die's centre, where every crossbar wire passes too, and
-# global routing overflowed there.
-proc ports_matching {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    if {![llength $names]} {
-        error "no port matches $patterns"
-    }
-    return [lsort -dictionary $names]
-}
-
-lassign $::env(TOP_PIN_LAYERS) horizontal_layer vertical_layer
-set clk_x [expr {$width / 2}]
-place_pin -pin_name clk -layer $vertical_layer -location "$clk_x [expr {$height - 0.5}]" -pin_size {0.2 1.0} \
-    -force_to_die_boundary
-foreach bank {0 1 2 3} {
-    set middle [expr {$bank_x0 + $bank * $bank_pitch + $bank_width / 2}]
-    set x0 [expr {$middle - $::env(TOP_CORE_PIN_SPAN) / 2}]
-    set x1 [expr {$middle + $::env(TOP_CORE_PIN_SPAN) / 2}]
-    set core_pins [ports_matching "core${bank}_*"]
-    if {$clk_x > $x0 && $clk_x < $x1} {
-        set half [expr {[llength $core_pins] / 2}]
-        set_io_pin_constraint -pin_names [lrange $core_pins 0 [expr {$half - 1}]] -region "top:$x0-[expr {$clk_x - 10}]"
-        set_io_pin_constraint -pin_names [lrange $core_pins $half end] -region "top:[expr {$clk_x + 10}]-$x1"
-    } else {
-        set_io_pin_constraint -pin_names $core_pins -region "top:$x0-$x1"
-    }
-    set_io_pin_constraint -pin_names [ports_matching "darray${bank}_*"] \
-        -region "bottom:[expr {$middle - 100}]-[expr {$middle + 100}]"
-}
-
-# West edge, from the north: the snoop port beside the north strip, then the
-# power board, reset and test controls, then the scan chains.
-set_io_pin_constraint -pin_names [ports_matching {snoop_*}] -region "left:700-[expr {$core_y1 - 20}]"
-set_io_pin_constraint -pin_names [ports_matching {tag_pwr_* rst_n scan_clk test_mode scan_en}] -region "left:560-680"
-set_io_pin_constraint -pin_names [ports_matching {scan_in* scan_out*}] -region "left:100-540"
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -corner_avoidance 20 -min_distance 2 \
-    -exclude right:*
+# Core c on the north edge above bank c, clk at the north centre, the
+# data-array command port b on the south edge under bank b, the rest on the
+# west edge.
+source flow/top/pins.tcl
 
 # ROUTING LAYERS
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)

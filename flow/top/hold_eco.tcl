@@ -69,6 +69,10 @@ foreach corner $::env(LIBRARY_CORNERS) {
     report_checks -path_delay min -corner $corner -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/10_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_electrical.rpt
+source flow/common/reset_tree_report.tcl
+report_reset_trees $reports/10_reset_trees.rpt $::env(RESET_TREE_FANOUT)
+source flow/top/clock_report.tcl
+report_top_clock $reports/10_clock.rpt $::env(TOP_BANK_LATENCY)
 with_output_to_variable summary {
     puts "router violations $drc_count"
     puts "antenna violations $antenna_count"

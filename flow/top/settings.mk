@@ -9,13 +9,37 @@ TOP_BANK_CHANNEL := 20
 TOP_SIGNAL_LAYERS := Metal2-Metal5
 TOP_PIN_LAYERS := Metal3 Metal2
 
-# Width of each core port's pin window, centred over its bank, in um
-TOP_CORE_PIN_SPAN := 400
-
 # Rows of the north strip's bands: core port buffers at the top, the
 # registers at the bank pins at the bottom, the crossbar logic between them
 TOP_CORE_PORT_ROWS := 10
 TOP_BANK_BAND_ROWS := 12
+
+# PINS
+# Port groups, each in its order along the edge. A core group is centred
+# over its bank and a command group under it, with the names below after the
+# prefix core<c>_ or darray<b>_. The west groups run from the north down,
+# each centred in its window (south and north end in um). A bus stands in
+# ascending bit order.
+TOP_CORE_PINS := req_valid req_ready req_data rsp_valid rsp_data
+TOP_COMMAND_PINS := cmd_valid cmd_data
+TOP_SNOOP_PINS := snoop_req_valid snoop_req_ready snoop_req_data snoop_rsp_valid snoop_rsp_data
+TOP_CONTROL_PINS := tag_pwr_good tag_pwr_off_req tag_pwr_off_ack rst_n scan_clk test_mode scan_en
+TOP_SCAN_PINS := scan_in scan_out
+TOP_SNOOP_PIN_WINDOW := 700 1160
+TOP_CONTROL_PIN_WINDOW := 560 680
+TOP_SCAN_PIN_WINDOW := 100 540
+
+# Widest span of a core group and of a command group, in um
+TOP_CORE_PIN_SPAN := 400
+TOP_COMMAND_PIN_SPAN := 200
+
+# Pitches in um, whole tracks of the pin layer (0.48 um across, 0.42 um up)
+TOP_CORE_PIN_PITCH := 5.76
+TOP_COMMAND_PIN_PITCH := 11.52
+TOP_WEST_PIN_PITCH := 5.88
+
+# Pin shape across and along the edge's normal, in um
+TOP_PIN_SIZE := 0.2 0.72
 
 # POWER GRID
 # Supply taps along the long axis, as fractions of the die width, the offset
@@ -34,6 +58,15 @@ TOP_STRAP_OFFSET := 10.0
 # PLACEMENT
 TOP_PLACE_DENSITY := 0.55
 TOP_PORT_BUFFER := sg13g2_buf_4
+
+# RESET TREE
+# The block reset spans the die, so its upper levels use strong buffers. A
+# leaf drives 6 pins of the library's 8, so that the spare flops of a
+# metal-only ECO can join the leaf beside them (16 copies in the clamp
+# enables' vote).
+TOP_RESET_TREE_FANOUT := 6
+TOP_RESET_TREE_LEAF_BUFFER := sg13g2_buf_4
+TOP_RESET_TREE_BUFFER := sg13g2_buf_16
 
 # SPARE CELLS
 # Offsets along x of the three clusters beside each guard from the guard's

@@ -21,7 +21,7 @@ TOP_SDC_FILES := constraints/l2t_top.common.sdc constraints/l2t_top.func.sdc con
                  constraints/l2t_top.scan_shift.sdc constraints/l2t_top.flow.sdc
 TOP_NETLIST ?= $(TOP_DIR)/synth/l2t_top.v
 TOP_COMMON := flow/common/read_libraries.tcl flow/common/load_stage.tcl flow/common/save_stage.tcl flow/common/checks.tcl flow/common/via_resistance.tcl flow/common/corner_spef.tcl \
-              flow/top/settings.mk
+              flow/common/reset_tree_report.tcl flow/top/settings.mk
 
 # The bank is a hard macro here: synthesis and layout read its abstract and
 # its timing views from the bank's own flow, one view a corner. The views are
@@ -46,8 +46,16 @@ TOP_SETTINGS = TOP_DIE_WIDTH=$(TOP_DIE_WIDTH) TOP_DIE_HEIGHT=$(TOP_DIE_HEIGHT) T
                TOP_TAP_FRACTIONS="$(TOP_TAP_FRACTIONS)" TOP_VSS_TAP_OFFSET=$(TOP_VSS_TAP_OFFSET) \
                TOP_STRAP_PITCH=$(TOP_STRAP_PITCH) TOP_STRAP_OFFSET=$(TOP_STRAP_OFFSET) \
                TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_SCAN_FIRST_BIT=$(TOP_SCAN_FIRST_BIT) \
-               TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_CORE_PIN_SPAN=$(TOP_CORE_PIN_SPAN) TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) \
-               SYNC_FIRST_STAGES="$(TOP_SYNC_FIRST_STAGES)"
+               TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) \
+               TOP_CORE_PINS="$(TOP_CORE_PINS)" TOP_COMMAND_PINS="$(TOP_COMMAND_PINS)" TOP_SNOOP_PINS="$(TOP_SNOOP_PINS)" \
+               TOP_CONTROL_PINS="$(TOP_CONTROL_PINS)" TOP_SCAN_PINS="$(TOP_SCAN_PINS)" \
+               TOP_SNOOP_PIN_WINDOW="$(TOP_SNOOP_PIN_WINDOW)" TOP_CONTROL_PIN_WINDOW="$(TOP_CONTROL_PIN_WINDOW)" \
+               TOP_SCAN_PIN_WINDOW="$(TOP_SCAN_PIN_WINDOW)" TOP_CORE_PIN_SPAN=$(TOP_CORE_PIN_SPAN) \
+               TOP_COMMAND_PIN_SPAN=$(TOP_COMMAND_PIN_SPAN) TOP_CORE_PIN_PITCH=$(TOP_CORE_PIN_PITCH) \
+               TOP_COMMAND_PIN_PITCH=$(TOP_COMMAND_PIN_PITCH) TOP_WEST_PIN_PITCH=$(TOP_WEST_PIN_PITCH) \
+               TOP_PIN_SIZE="$(TOP_PIN_SIZE)" \
+               SYNC_FIRST_STAGES="$(TOP_SYNC_FIRST_STAGES)" RESET_TREE_FANOUT=$(TOP_RESET_TREE_FANOUT) \
+               RESET_TREE_LEAF_BUFFER=$(TOP_RESET_TREE_LEAF_BUFFER) RESET_TREE_BUFFER=$(TOP_RESET_TREE_BUFFER)
 TOP_ENV = DESIGN=l2t_top RESULTS=$(TOP_DIR) FLOW_SDC=$(TOP_FLOW_SDC) $(TOP_SETTINGS) \
           CELL_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" SLOW_LIBS="$(SLOW_LIBS) $(TOP_BANK_LIB)" \
           TYP_LIBS="$(TOP_TYP_LIBS) $(TOP_BANK_TYP_LIB)" FAST_LIBS="$(TOP_FAST_LIBS) $(TOP_BANK_FAST_LIB)" \
@@ -72,8 +80,41 @@ $(TOP_DIR)/synth/l2t_top.v: $(TOP_DIR)/stamps/synth
 top-synth: $(TOP_NETLIST)
 
 # FLOORPLAN
+$(TOP_DIR)/1_floorplan.def: $(TOP_DIR)/1_floorplan.odb
+
+# PIN PLAN
+# The placed pins against the specification's pin table, on the floorplan's
+# DEF here and on the final DEF after the final stage. The self-test moves
+# one core pin by one pitch onto its neighbour's spot, which only the check
+# of the bit order can see.
+TOP_PIN_PLAN := flow/top/pin_plan.txt
+TOP_CHECK_PINS = $(PYTHON) scripts/check_top_pins.py --plan $(TOP_PIN_PLAN)
+TOP_PIN_CASES := $(BUILD)/check_pins_selftest
+TOP_MOVED_PIN := core2_req_data[7]
+
+define check_top_pins
+	$(TOP_CHECK_PINS) --def $(1) > $(2) || { cat $(2); exit 1; }
+	cat $(2)
+endef
+
+.PHONY: top-check-pins top-check-pins-selftest
+top-check-pins: $(TOP_DIR)/1_floorplan.def
+	$(call check_top_pins,$<,$(TOP_DIR)/reports/check_pins.rpt)
+
+top-check-pins-selftest: $(TOP_DIR)/1_floorplan.def
+	mkdir -p $(TOP_PIN_CASES)
+	$(PYTHON) scripts/make_pin_case.py $< $(TOP_PIN_CASES)/moved_pin.def --pin '$(TOP_MOVED_PIN)' --shift-x $(TOP_CORE_PIN_PITCH)
+	test "$$(diff $< $(TOP_PIN_CASES)/moved_pin.def | grep -c '^[<>]')" = 2
+	$(TOP_CHECK_PINS) --def $< > $(TOP_PIN_CASES)/good.log
+	if $(TOP_CHECK_PINS) --def $(TOP_PIN_CASES)/moved_pin.def > $(TOP_PIN_CASES)/moved.log; then \
+	    echo "check_top_pins passed a moved pin"; exit 1; fi
+	grep '^FAIL' $(TOP_PIN_CASES)/moved.log
+	test "$$(grep -c '^FAIL' $(TOP_PIN_CASES)/moved.log)" = 1
+	grep '^FAIL core2: 1 of 63 ' $(TOP_PIN_CASES)/moved.log | grep -qF '$(TOP_MOVED_PIN) at x '
+	echo "check_top_pins self-test: the floorplan's pins pass, $(TOP_MOVED_PIN) moved by one pitch fails"
+
 $(TOP_DIR)/stamps/floorplan: $(TOP_NETLIST) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_BANK_LEF) flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_SDC_FILES),$(TOP_SETTINGS))
+	$(call stamp,$(TOP_NETLIST) $(TOP_BANK_LEF) flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_COMMON) $(TOP_SDC_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
@@ -129,7 +170,7 @@ $(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/stamps/scan_stitch
 
 # REPAIR, DETAILED PLACEMENT AND TIMING
 $(TOP_DIR)/stamps/detail: $(TOP_DIR)/5_scan_stitch.odb FORCE
-	$(call stamp,$< flow/top/detail.tcl $(TOP_COMMON) $(TOP_SDC_FILES),$(TOP_SETTINGS))
+	$(call stamp,$< flow/top/detail.tcl flow/common/reset_trees.tcl $(TOP_COMMON) $(TOP_SDC_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/6_detail.odb: $(TOP_DIR)/stamps/detail
 	$(TOP_ENV) FLOW_INPUT=$(TOP_DIR)/5_scan_stitch.odb FLOW_OUTPUT=$@ \
@@ -202,7 +243,7 @@ TOP_ECO_SETTINGS = $(TOP_CTS_SETTINGS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_EC
                    TOP_BANK_CLOCK_DELAY_MOST=$(TOP_BANK_CLOCK_DELAY_MOST)
 
 $(TOP_DIR)/stamps/hold_eco: $(TOP_DIR)/9_route.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/reports/9_route.spef flow/top/hold_eco.tcl flow/top/clock_balance.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
+	$(call stamp,$< $(TOP_DIR)/reports/9_route.spef flow/top/hold_eco.tcl flow/top/clock_balance.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
 
 $(TOP_DIR)/10_hold_eco.odb: $(TOP_DIR)/stamps/hold_eco
 	$(TOP_ENV) $(TOP_ECO_SETTINGS) TOP_ROUTE_SPEF=$(TOP_DIR)/reports/9_route.spef FLOW_INPUT=$(TOP_DIR)/9_route.odb FLOW_OUTPUT=$@ \
@@ -234,6 +275,11 @@ $(TOP_DIR)/stamps/gds: $(TOP_FINAL).odb $(TOP_BANK_GDS) FORCE
 
 $(TOP_FINAL).gds: $(TOP_DIR)/stamps/gds
 	GDS_DEF=$(TOP_FINAL).def GDS_OUTPUT=$(TOP_DIR)/final/partial.gds CELL_GDS="$(CELL_GDS) $(abspath $(TOP_BANK_GDS))" \
+# Final pins against the pin plan
+.PHONY: top-check-pins-final
+top-check-pins-final: $(TOP_FINAL).def
+	$(call check_top_pins,$<,$(TOP_DIR)/reports/check_pins_final.rpt)
+
 	CELL_LEFS="$(abspath $(CELL_LEFS) $(TOP_BANK_LEF))" GDS_LAYER_MAP=$(PLATFORM)/sg13g2.map \
 	$(PYTHON) flow/common/write_gds.py > $(TOP_DIR)/logs/gds.log 2>&1
 	GDS_INPUT=$(TOP_DIR)/final/partial.gds $(PYTHON) flow/top/check_gds.py | tee -a $(TOP_DIR)/logs/gds.log

@@ -1,8 +1,8 @@
-# LANE RESET TREES
-# Each lane's reset mux drives the reset pins of every register in the lane,
-# and the lane columns spread those over the whole bank. Left to timing
-# repair, such a net became a chain of up to 55 buffers, whose far end set
-# the bank's worst recovery check. The synthesized buffers behind each reset
+# RESET TREES
+# A reset mux drives the reset pins of registers spread over the whole level
+# (each of the bank's lanes, or the top's block reset). Left to timing repair,
+# such a net became a chain of up to 55 buffers, whose far end set the
+# level's worst recovery check. The synthesized buffers behind each reset
 # root are therefore removed, and a tree is planned over the placed pins: the
 # pins are split in halves across the longer side of their spread until a
 # group fits one buffer's fanout, and the buffers of one level are grouped
@@ -80,9 +80,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A tie cell is no reset root: its pins never see a release.
 set roots {}
 foreach root [lsort [array names root_sinks]] {
-    if {[llength $root_sinks($root)] > $tree_fanout} {
+    set root_master [[[$block findInst [lindex [split $root /] 0]] getMaster] getName]
+    if {[llength $root_sinks($root)] > $tree_fanout && ![string match sg13g2_tie* $root_master]} {
         lappend roots $root
     }
 }

@@ -48,6 +48,7 @@ proc report_reset_trees {file_name fanout} {
     puts $file [format "%-44s %6s %6s %8s %10s %10s %9s" root pins depth buffers "min (ns)" "max (ns)" "skew (ns)"]
     foreach root [lsort [array names sinks]] {
         if {[llength $sinks($root)] <= $fanout} continue
+        if {[string match sg13g2_tie* [[[$root_iterm($root) getInst] getMaster] getName]]} continue
         set start [get_property [sta::db_to_sta_pin $root_iterm($root)] arrival_max]
         set arrivals {}
         foreach sink $sinks($root) {
