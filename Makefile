@@ -8,12 +8,17 @@ ifneq ($(shell test $(THREADS) -ge 1 -a $(THREADS) -le 8 && echo ok),ok)
 $(error THREADS must lie between 1 and 8)
 endif
 
-# SPEED GRADE
-# GRADE selects the grade: empty for the 120 MHz product, 133 for the
-# 133 MHz grade. Each grade has its own clock period, build folder and
-# sign-off configurations, and runs the same scripts. The period reaches
-# every constraint file through the environment, and sign-off sets it from
-# each configuration's modes.
+# SPEED GRADES
+# One layout of each level, closed at the faster grade's 7.5 ns, serves both
+# grades, since a register-bounded macro's timing arcs do not depend on the
+# period. GRADE selects the period of the sign-off configurations and of the
+# project's checks: empty for 120 MHz, 133 for 133 MHz. The layouts are built
+# under LAYOUT_BUILD at LAYOUT_PERIOD whatever the grade, and each grade's
+# checks write to their own folder. The period reaches every constraint file
+# through the environment, and sign-off sets it from each configuration's
+# modes.
+LAYOUT_PERIOD := 7.5
+LAYOUT_BUILD := build
 GRADE ?=
 ifeq ($(GRADE),)
 CLOCK_PERIOD := 8.333
@@ -31,10 +36,10 @@ export CLOCK_PERIOD
 # Sign-off writes each configuration's run under its name there.
 SIGNOFF_RUNS := build/signoff
 BANK_CONFIG := signoff/l2t_bank$(GRADE_SUFFIX).toml
-TOP_CONFIG := signoff/l2t_top$(GRADE_SUFFIX).toml
+TOP_CONFIG := signoff/l2t_top.toml
 
 # The RTL with the patches of eco/ applied
-ECO_RTL_DIR ?= $(BUILD)/eco/rtl
+ECO_RTL_DIR ?= $(LAYOUT_BUILD)/eco/rtl
 
 # --record for a run whose figures are to be written to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -99,6 +104,9 @@ include mk/lane_faults.mk
 include mk/model.mk
 include mk/checks.mk
 
+# Every stage of a layout runs at the layout's period, whatever the grade.
+$(BANK_DIR)/% $(TOP_DIR)/% $(TOP_ECO_DIR)/% $(ECO_RTL_DIR)/%: CLOCK_PERIOD := $(LAYOUT_PERIOD)
+
 # FLOORPLAN CHECK CASES
 # The cases are small DEFs of the bank's outline, rows, SRAMs and pins, cut
 # from the power-grid stage. The bad one has copy 2 turned by 180 degrees in
@@ -123,32 +131,52 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 	echo "check_floorplan self-test: the good case passes, the rotated SRAM fails"
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each level (the
-# bank first, because the top's check of levels reads the bank's run), then
-# the ECO on the base's routed top and its own sign-off, and the project's own
-# checks on the final netlists and layouts. The netlist runs cover the base's
-# top and the ECO's, and flat timing and the figures the ECO's, which is the
-# top that is handed off. The 133 MHz grade has no ECO stage: its own top is
-# handed off, and every check runs on it.
-.PHONY: signoff
-ifeq ($(GRADE),)
-SIGNOFF_STEPS := bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views \
-                 top-eco-signoff top-eco-views eco-check-copy-spacing netlist-sims eco-netlist-sims eco-tests clamp-forces \
-                 review-sims lane-faults flat-timing figures
-else
-SIGNOFF_STEPS := bank-views bank-check-lane-spacing-final bank-signoff top-signoff top-views \
-                 check-copy-spacing netlist-sims eco-tests clamp-forces review-sims lane-faults flat-timing figures
-endif
+# Every level from its sources to GDS, the ECO on the base's routed top, the
+# sign-off command on each configuration, and the project's own checks at
+# each grade's period. The banks' runs come first, because the tops' check
+# of levels reads them. The runs of one wave are independent and go side by
+# side, each with THREADS threads. The base top is signed off at 120 MHz; the
+# ECO'd top, which is handed off, at both grades. The netlist runs cover the
+# base's top and the ECO's, and flat timing and the figures the ECO's.
+LAYOUT_STEPS := bank-views bank-check-lane-spacing-final top-check-pins top-gds top-eco-synth top-eco-gds
+GRADE_CHECKS := top-eco-views eco-check-copy-spacing eco-netlist-sims eco-tests clamp-forces review-sims lane-faults \
+                flat-timing path-classes figures
+SIGNOFF_STEPS := layouts signoff-banks signoff-tops checks checks-133
+
+.PHONY: signoff layouts signoff-banks signoff-tops checks checks-133
 signoff:
 	STEP_LOGS=$(BUILD)/ci scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+layouts: $(LAYOUT_STEPS)
+
+# The runs of a wave have no prerequisites, so that runs side by side never
+# rebuild one stage twice: the layouts step makes their inputs first.
+SIGNOFF_LOGS := $(LAYOUT_BUILD)/signoff_logs
+
+signoff-banks:
+	$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-run-l2t_bank signoff-run-l2t_bank_133
+
+signoff-tops:
+	$(MAKE) --no-print-directory -k -j3 --output-sync=recurse signoff-run-l2t_top signoff-run-l2t_top_eco signoff-run-l2t_top_133
+
+signoff-run-%:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1 || { tail -30 $(SIGNOFF_LOGS)/$*.log; exit 1; }
+	tail -3 $(SIGNOFF_LOGS)/$*.log
+
+checks:
+	STEP_LOGS=$(BUILD)/ci/checks scripts/run_steps.sh netlist-sims $(GRADE_CHECKS)
+
+checks-133:
+	$(MAKE) --no-print-directory GRADE=133 checks
 
 # PICTURES
 # The layout pictures of the README and the run records, drawn from the bank's
 # and the handed-off top's final DEF with their cells coloured by unit. The
 # top's fences are read from its floorplan, since they are removed before
-# repair. The 133 MHz grade's pictures go beside its run record.
-TOP_PICTURE := $(if $(GRADE),runs/l2t_top$(GRADE_SUFFIX).png,doc/l2t_top.png)
-BANK_PICTURE := runs/l2t_bank$(GRADE_SUFFIX).png
+# repair.
+TOP_PICTURE := doc/l2t_top.png
+BANK_PICTURE := runs/l2t_bank.png
 .PHONY: pictures
 pictures: $(PRODUCT_TOP_FINAL).def $(BANK_FINAL).def
 	$(PYTHON) scripts/render_layout.py top $(PRODUCT_TOP_FINAL).def --lef $(CELL_LEFS) --bank-def $(BANK_FINAL).def \

@@ -28,21 +28,21 @@
   "bench": {
     "top": "l2t_tb",
     "files": [
-      "build/grade_133/eco/rtl/l2t_clock_mux.sv",
-      "build/grade_133/eco/rtl/l2t_sync.sv",
-      "build/grade_133/eco/rtl/l2t_keep_buffer.sv",
-      "build/grade_133/eco/rtl/l2t_scan_out_gate.sv",
-      "build/grade_133/eco/rtl/l2t_clamp.sv",
-      "build/grade_133/eco/rtl/l2t_bank_guard.sv",
-      "build/grade_133/eco/rtl/l2t_core_port.sv",
-      "build/grade_133/eco/rtl/l2t_arbiter.sv",
-      "build/grade_133/eco/rtl/l2t_result_fifo.sv",
-      "build/grade_133/eco/rtl/l2t_snoop_unit.sv",
-      "build/grade_133/eco/rtl/l2t_config.sv",
-      "build/grade_133/eco/rtl/l2t_walker.sv",
-      "build/grade_133/eco/rtl/l2t_power_seq.sv",
-      "build/grade_133/eco/rtl/l2t_dcmd_port.sv",
-      "build/grade_133/eco/rtl/l2t_top.sv",
+      "build/eco/rtl/l2t_clock_mux.sv",
+      "build/eco/rtl/l2t_sync.sv",
+      "build/eco/rtl/l2t_keep_buffer.sv",
+      "build/eco/rtl/l2t_scan_out_gate.sv",
+      "build/eco/rtl/l2t_clamp.sv",
+      "build/eco/rtl/l2t_bank_guard.sv",
+      "build/eco/rtl/l2t_core_port.sv",
+      "build/eco/rtl/l2t_arbiter.sv",
+      "build/eco/rtl/l2t_result_fifo.sv",
+      "build/eco/rtl/l2t_snoop_unit.sv",
+      "build/eco/rtl/l2t_config.sv",
+      "build/eco/rtl/l2t_walker.sv",
+      "build/eco/rtl/l2t_power_seq.sv",
+      "build/eco/rtl/l2t_dcmd_port.sv",
+      "build/eco/rtl/l2t_top.sv",
       "tb/l2t_ref_model.sv",
       "tb/l2t_tb.sv"
     ],

@@ -3,14 +3,18 @@
 # The RTL change is a patch applied to a copy of rtl/, which is synthesized
 # for the equivalence checks, and the layout change is a script on the
 # base's final database that uses only the base's spare cells.
-TOP_ECO_DIR ?= $(BUILD)/l2t_top_eco
+TOP_ECO_DIR ?= $(LAYOUT_BUILD)/l2t_top_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # The patched guard votes with the bank's own voter module.
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,rtl/l2t_voter.sv $(TOP_RTL))
 ECO_BLOCK_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BLOCK_RTL))
 TOP_ECO_FINAL := $(TOP_ECO_DIR)/final/l2t_top
 TOP_ECO_VIEWS := $(TOP_ECO_DIR)/views
-TOP_ECO_SIGNOFF_DIR := $(SIGNOFF_RUNS)/l2t_top_eco
+# The ECO'd top is handed off for both grades: l2t_top_eco signs it off at
+# 120 MHz and l2t_top_133 at 133 MHz.
+TOP_ECO_CONFIG_NAME := $(if $(GRADE),l2t_top$(GRADE_SUFFIX),l2t_top_eco)
+TOP_ECO_CONFIG := signoff/$(TOP_ECO_CONFIG_NAME).toml
+TOP_ECO_SIGNOFF_DIR := $(SIGNOFF_RUNS)/$(TOP_ECO_CONFIG_NAME)
 
 # PATCHED RTL
 $(ECO_RTL_DIR)/stamp: FORCE
@@ -82,18 +86,30 @@ top-eco: $(TOP_ECO_FINAL).odb
 top-eco-gds: $(TOP_ECO_FINAL).gds
 
 # SIGN-OFF OF THE ECO
-# Its own configuration, with the same limits and the base's final top as the
-# start of its frozen checks.
+# Its own configuration at each grade, with the grade's limits and the base's
+# final top as the start of its frozen checks.
 .PHONY: top-eco-signoff
 top-eco-signoff: $(TOP_ECO_DIR)/synth/l2t_top.v $(TOP_ECO_FINAL).gds $(TOP_FINAL).def
-	$(SIGNOFF) run signoff/l2t_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(TOP_ECO_DIR)/logs/signoff.log
+	$(SIGNOFF) run $(TOP_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(TOP_ECO_DIR)/logs/signoff$(GRADE_SUFFIX).log
 
 # HAND-OFF VIEWS OF THE ECO'D TOP
 # The same scripts as the base's views, on the ECO's database. The grid is
-# the base's, so its supply taps are too.
-$(TOP_ECO_VIEWS)/l2t_top.%.sdc: $(TOP_ECO_FINAL).odb flow/top/write_sdc.tcl $(TOP_SDC_FILES)
-	$(TOP_ENV) RESULTS=$(TOP_ECO_DIR) TOP_VIEWS=$(TOP_ECO_VIEWS) FLOW_SDC=constraints/l2t_top.$*.sdc MODE=$* FLOW_INPUT=$(TOP_ECO_FINAL).odb \
-	$(call LAYOUT_STAGE,flow/top/write_sdc.tcl,$(TOP_ECO_DIR)/logs/sdc_$*.log) > /dev/null
+# the base's, so its supply taps are too. The layout views and timing models
+# serve both grades, and each grade gets its own set of mode constraints,
+# written at its period.
+HANDOFF_GRADES := 120 133
+HANDOFF_PERIOD_120 := 8.333
+HANDOFF_PERIOD_133 := 7.5
+
+define eco_sdc_rule
+$$(TOP_ECO_VIEWS)/l2t_top_$(1).%.sdc: $$(TOP_ECO_FINAL).odb flow/top/write_sdc.tcl $$(TOP_SDC_FILES)
+	mkdir -p $$(TOP_ECO_VIEWS)/sdc_$(1)
+	$$(TOP_ENV) CLOCK_PERIOD=$$(HANDOFF_PERIOD_$(1)) RESULTS=$$(TOP_ECO_DIR) TOP_VIEWS=$$(TOP_ECO_VIEWS)/sdc_$(1) \
+	FLOW_SDC=constraints/l2t_top.$$*.sdc MODE=$$* FLOW_INPUT=$$(TOP_ECO_FINAL).odb \
+	$$(call LAYOUT_STAGE,flow/top/write_sdc.tcl,$$(TOP_ECO_DIR)/logs/sdc_$(1)_$$*.log) > /dev/null
+	mv $$(TOP_ECO_VIEWS)/sdc_$(1)/l2t_top.$$*.sdc $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call eco_sdc_rule,$(grade))))
 
 $(TOP_ECO_VIEWS)/l2t_top_%.spef: $(TOP_ECO_SIGNOFF_DIR)/parasitics/%.spef
 	mkdir -p $(TOP_ECO_VIEWS)
@@ -112,7 +128,7 @@ $(TOP_ECO_VIEWS)/l2t_top_%.lib: $(TOP_ECO_DIR)/stamps/view_%
 $(TOP_ECO_VIEWS)/l2t_top.lef: $(TOP_ECO_VIEWS)/l2t_top_slow.lib
 
 .PHONY: top-eco-views
-top-eco-views: $(TOP_ECO_FINAL).gds $(foreach mode,$(TOP_MODES),$(TOP_ECO_VIEWS)/l2t_top.$(mode).sdc) \
+top-eco-views: $(TOP_ECO_FINAL).gds $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(TOP_MODES),$(TOP_ECO_VIEWS)/l2t_top_$(grade).$(mode).sdc)) \
                $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_ECO_VIEWS)/l2t_top_$(corner).spef) \
                $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_ECO_VIEWS)/l2t_top_$(corner).lib) $(TOP_ECO_VIEWS)/l2t_top.lef
 
@@ -127,21 +143,10 @@ clean-top-eco:
 ECO_COPIES := $(TOP_ECO_DIR)/reports/eco_copies.txt
 
 # THE TOP THAT IS HANDED OFF
-# The 120 MHz product hands off the ECO'd top. The 133 MHz grade hands off
-# its own top, synthesized from the patched RTL, whose placement writes the
-# copies of each voted register in the same form as the ECO's map.
-ifeq ($(GRADE),)
+# The ECO'd top, for both grades.
 PRODUCT_TOP_DIR := $(TOP_ECO_DIR)
 PRODUCT_TOP_FINAL := $(TOP_ECO_FINAL)
 PRODUCT_TOP_VIEWS := $(TOP_ECO_VIEWS)
 PRODUCT_TOP_SIGNOFF_DIR := $(TOP_ECO_SIGNOFF_DIR)
 PRODUCT_TOP_VIEWS_TARGET := top-eco-views
 PRODUCT_COPIES := $(ECO_COPIES)
-else
-PRODUCT_TOP_DIR := $(TOP_DIR)
-PRODUCT_TOP_FINAL := $(TOP_FINAL)
-PRODUCT_TOP_VIEWS := $(TOP_VIEWS)
-PRODUCT_TOP_SIGNOFF_DIR := $(TOP_SIGNOFF_DIR)
-PRODUCT_TOP_VIEWS_TARGET := top-views
-PRODUCT_COPIES := $(TOP_DIR)/reports/copies.txt
-endif

@@ -3,8 +3,8 @@
 # and corner. Each level's parasitics are sign-off's own extraction of its
 # final layout, with the corner's capacitance scale and the technology's via
 # resistance, read under each bank's instance. The top is the one that is
-# handed off: the ECO's at 120 MHz, the grade's own at 133 MHz. The inputs are
-# read where they are and never rebuilt here, so run the sign-offs first.
+# handed off, the ECO's. The inputs are read where they are and never rebuilt
+# here, so run the sign-offs first.
 FLAT_DIR ?= $(BUILD)/flat_timing
 FLAT_MODES := func func_iso scan_shift
 FLAT_CORNERS := slow fast
@@ -189,9 +189,8 @@ spare-report:
 # COPY SPACING
 # The three copies of each voted register of the top that is handed off keep
 # the least spacing of the lanes' copies. The self-test names, as bank 0's
-# third copy of iso_q, the cell of its type placed nearest to the second (at
-# 120 MHz the other flop of the second's spare cluster), which the check must
-# fail.
+# third copy of iso_q, the cell of its type placed nearest to the second (the
+# other flop of the second's spare cluster), which the check must fail.
 COPY_SPACING = $(PYTHON) scripts/check_copy_spacing.py --lef $(CELL_LEFS) --min-spacing $(BANK_LANE_MIN_SPACING)
 COPY_SPACING_SELFTEST := $(BUILD)/eco_copy_spacing_selftest
 
@@ -216,14 +215,9 @@ eco-check-copy-spacing-selftest: check-copy-spacing-selftest
 
 # NETLIST RUNS ON THE TOP THAT IS HANDED OFF
 # Scan shift through every chain, the power cycle and the unknown-state check,
-# on that top's netlist with the bank netlist. At 120 MHz this is the ECO's
-# netlist, beside the base's runs of netlist-sims. The 133 MHz grade hands off
-# its own top, so there the runs are those of netlist-sims.
-ifeq ($(GRADE),)
+# on the ECO's netlist with the bank netlist, beside the base's runs of
+# netlist-sims.
 PRODUCT_NETLIST_SIMS_DIR := $(BUILD)/netlist_sims_eco
-else
-PRODUCT_NETLIST_SIMS_DIR := $(BUILD)/netlist_sims
-endif
 
 .PHONY: product-netlist-sims eco-netlist-sims
 product-netlist-sims: $(PRODUCT_TOP_FINAL).v
@@ -252,3 +246,41 @@ path-classes:
 	$(call LAYOUT_STAGE,scripts/stage_paths.tcl,$(PATHS_DIR)/l2t_top.log) > /dev/null
 	sed -n '1,/^$$/d; /^$$/q; p' $(PATHS_DIR)/l2t_bank.rpt
 	sed -n '1,/^$$/d; /^$$/q; p' $(PATHS_DIR)/l2t_top.rpt
+
+# TOP VIEW COMPARISON
+# The handed-off top's views against its layout, as the bank's are held
+# (bank-view-compare): each corner's view in a one-instance wrapper and the
+# layout flat with sign-off's parasitics, compared port by port, against the
+# derate convention and the same limit.
+TOP_VIEW_COMPARE := $(BUILD)/view_compare/l2t_top
+TOP_COMPARE_SPEF_slow := slow_1p08V_125C
+TOP_COMPARE_SPEF_typ := typ_1p20V_25C
+TOP_COMPARE_SPEF_fast := fast_1p32V_m40C
+TOP_COMPARE_LIBS_slow = $(SLOW_LIBS) $(TOP_BANK_LIB)
+TOP_COMPARE_LIBS_typ = $(TOP_TYP_LIBS) $(TOP_BANK_TYP_LIB)
+TOP_COMPARE_LIBS_fast = $(TOP_FAST_LIBS) $(TOP_BANK_FAST_LIB)
+TOP_COMPARE_HELD := test_mode scan_en scan_clk
+# Reset and power-board inputs have a bound from the pin, not a port budget
+TOP_COMPARE_UNTIMED := rst_n tag_pwr_good tag_pwr_off_req
+
+.PHONY: top-view-compare
+top-view-compare: $(foreach corner,$(TOP_VIEW_CORNERS),$(PRODUCT_TOP_VIEWS)/l2t_top_$(corner).lib) $(PRODUCT_TOP_FINAL).v
+	mkdir -p $(TOP_VIEW_COMPARE)
+	$(PYTHON) scripts/view_wrapper.py $(PRODUCT_TOP_FINAL).v --module l2t_top --output $(TOP_VIEW_COMPARE)/l2t_top_wrapper.v
+	rm -f $(TOP_VIEW_COMPARE)/summary.txt $(TOP_VIEW_COMPARE)/failed
+	$(foreach corner,$(TOP_VIEW_CORNERS), \
+	    COMPARE_HELD="$(TOP_COMPARE_HELD)" COMPARE_UNTIMED="$(TOP_COMPARE_UNTIMED)" \
+	    COMPARE_STEP=view COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/view_$(corner).txt \
+	    COMPARE_LEFS=$(PRODUCT_TOP_VIEWS)/l2t_top.lef COMPARE_LIBS=$(PRODUCT_TOP_VIEWS)/l2t_top_$(corner).lib \
+	    COMPARE_NETLIST=$(TOP_VIEW_COMPARE)/l2t_top_wrapper.v COMPARE_TOP=l2t_top_wrapper \
+	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/view_$(corner).log) > /dev/null && \
+	    COMPARE_HELD="$(TOP_COMPARE_HELD)" COMPARE_UNTIMED="$(TOP_COMPARE_UNTIMED)" \
+	    COMPARE_STEP=layout COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_$(corner).txt \
+	    COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_$(corner))" COMPARE_NETLIST=$(PRODUCT_TOP_FINAL).v \
+	    COMPARE_TOP=l2t_top COMPARE_SPEF=$(PRODUCT_TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_$(corner)).spef \
+	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_$(corner).log) > /dev/null && \
+	    { $(PYTHON) scripts/compare_views.py $(TOP_VIEW_COMPARE)/view_$(corner).txt $(TOP_VIEW_COMPARE)/layout_$(corner).txt \
+	        --label $(corner) --limit $(VIEW_COMPARE_LIMIT) >> $(TOP_VIEW_COMPARE)/summary.txt || touch $(TOP_VIEW_COMPARE)/failed; } &&) true
+	cat $(TOP_VIEW_COMPARE)/summary.txt
+	test ! -e $(TOP_VIEW_COMPARE)/failed
+

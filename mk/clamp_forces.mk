@@ -3,8 +3,7 @@
 # forced active from OFF until the first edge of INIT, in a power cycle with
 # the rail kept on and one with it cut. No forced value may reach a port. It
 # runs on the RTL, on the patched RTL of the ECO, and on the netlist of the
-# top that is handed off (the ECO's at 120 MHz, the grade's own at 133 MHz)
-# with the bank's netlist. The forces reach inside the design, which the
+# ECO'd top, which is handed off, with the bank's netlist. The forces reach inside the design, which the
 # bench that sign-off runs must not, so the sign-off's mutants that leave a
 # clamp open are caught here (specification, "Clamps").
 CLAMP_FORCES_DIR = $(REVIEW_SIMS_DIR)/clamp_forces

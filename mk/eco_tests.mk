@@ -8,17 +8,10 @@
 #   eco-vote-upsets-selftest          the unpatched guard RTL and spoiled copy lists, which must fail
 #   eco-vote-upsets-netlist-selftest  the base netlist, its single registers as copy 0, which must fail
 #
-# The top that is handed off is the ECO's at 120 MHz, with the ECO's map, and
-# the grade's own top at 133 MHz, with the map of its placement. The grade's
-# top has three copies from synthesis, so its self-test takes the 120 MHz
-# product's base netlist for the single registers.
+# The top that is handed off is the ECO's, with the ECO's map.
 ECO_NETLIST ?= $(PRODUCT_TOP_FINAL).v
 ECO_COPIES_MAP ?= $(PRODUCT_COPIES)
-ifeq ($(GRADE),)
 ECO_BASE_NETLIST ?= $(TOP_DIR)/final/l2t_top.v
-else
-ECO_BASE_NETLIST ?= build/l2t_top/final/l2t_top.v
-endif
 ECO_TESTS_DIR = $(BUILD)/eco_tests
 
 VOTE_UPSET_BENCH := tb/l2t_ref_model.sv tests/eco/l2t_vote_upset_tb.sv

@@ -2,9 +2,9 @@ include = "signoff/l2t_bank_133.limits.toml"
 design = "designs/l2t_bank_133.json"
 
 [files]
-synth = "build/grade_133/l2t_bank/synth/l2t_bank.v"
-def = "build/grade_133/l2t_bank/final/l2t_bank.def"
-gds = "build/grade_133/l2t_bank/final/l2t_bank.gds"
+synth = "build/l2t_bank/synth/l2t_bank.v"
+def = "build/l2t_bank/final/l2t_bank.def"
+gds = "build/l2t_bank/final/l2t_bank.gds"
 
 # BANK PORT BUDGETS
 # The top's share of each bank path: its register, the wire across the die and,

@@ -2,19 +2,19 @@ include = "signoff/l2t_top_133.limits.toml"
 design = "designs/l2t_top_133.json"
 
 [files]
-synth = "build/grade_133/l2t_top/synth/l2t_top.v"
-def = "build/grade_133/l2t_top/final/l2t_top.def"
-gds = "build/grade_133/l2t_top/final/l2t_top.gds"
+synth = "build/l2t_top_eco/synth/l2t_top.v"
+def = "build/l2t_top_eco/final/l2t_top.def"
+gds = "build/l2t_top_eco/final/l2t_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "l2t_bank"
-lef = "build/grade_133/l2t_bank/views/l2t_bank.lef"
-gds = "build/grade_133/l2t_bank/final/l2t_bank.gds"
+lef = "build/l2t_bank/views/l2t_bank.lef"
+gds = "build/l2t_bank/final/l2t_bank.gds"
 report = "build/signoff/l2t_bank_133/report.json"
-lib = { slow = "build/grade_133/l2t_bank/views/l2t_bank_slow.lib", typical = "build/grade_133/l2t_bank/views/l2t_bank_typ.lib", fast = "build/grade_133/l2t_bank/views/l2t_bank_fast.lib" }
+lib = { slow = "build/l2t_bank/views/l2t_bank_slow.lib", typical = "build/l2t_bank/views/l2t_bank_typ.lib", fast = "build/l2t_bank/views/l2t_bank_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -68,3 +68,26 @@ sources.VSS = [["TopMetal2", 620.00, 558.21], ["TopMetal2", 620.00, 1141.28], ["
 # reset, fill and quiet phases around it would understate the peak.
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# FROZEN BASE
+# The ECO starts from the base's routed top and changes metal alone. The
+# base's cells stay where they are, fill included, with the same ports, pin
+# shapes, outline and clock tree, since the spare flops were sinks of the
+# base's tree.
+[frozen]
+start = "build/l2t_top/final/l2t_top.def"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+reason = "metal-only ECO on the spare cells of the base's routed top"
+
+# ECO GOALS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

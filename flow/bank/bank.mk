@@ -1,6 +1,6 @@
 include flow/bank/settings.mk
 
-BANK_DIR ?= $(BUILD)/l2t_bank
+BANK_DIR ?= $(LAYOUT_BUILD)/l2t_bank
 BANK_RTL ?= rtl/l2t_pkg.sv rtl/l2t_bank_pkg.sv rtl/l2t_sram.sv rtl/l2t_clock_gate.sv rtl/l2t_reset_sync.sv \
             rtl/l2t_voter.sv rtl/l2t_lane_register.sv rtl/l2t_lane_lookup.sv rtl/l2t_lane.sv rtl/l2t_bank.sv
 BANK_SDC := constraints/l2t_bank.func.sdc
@@ -340,7 +340,7 @@ bank-view-compare: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2t_bank_
 
 # SIGN-OFF
 # The whole run of the bank's configuration, on the final DEF and GDS. The
-# 133 MHz grade's bench reads the top's patched RTL.
+# bench of the 133 MHz configuration reads the top's patched RTL.
 .PHONY: bank-signoff
-bank-signoff: $(BANK_NETLIST) $(BANK_FINAL).gds $(if $(GRADE),$(ECO_RTL_DIR)/patched)
-	$(SIGNOFF) run $(BANK_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BANK_DIR)/logs/signoff.log
+bank-signoff: $(BANK_NETLIST) $(BANK_FINAL).gds $(ECO_RTL_DIR)/patched
+	$(SIGNOFF) run $(BANK_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BANK_DIR)/logs/signoff$(GRADE_SUFFIX).log

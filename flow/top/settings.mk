@@ -75,17 +75,6 @@ TOP_GUARD_SPARE_OFFSETS := -45 45 90
 TOP_SPARE_MIX := sg13g2_sdfbbp_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_o21ai_1 2 sg13g2_a21oi_1 1 \
                  sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
 
-# VOTED COPIES
-# The 133 MHz grade synthesizes the guards' clamp-enable registers in three
-# copies, placed along the row through each guard's centre at these offsets
-# in um. A scan flop is 16.8 um wide, so the copies keep gaps of about 23 um,
-# over twice the lane copies' least spacing. The 120 MHz top gets its copies
-# from the ECO instead.
-ifneq ($(GRADE),)
-TOP_VOTED_REGISTERS := iso_q iso_ctl_q
-endif
-TOP_COPY_OFFSETS := -40 0 40
-
 # SCAN
 # Chains of the top's own registers, on scan_in and scan_out bits 19:16
 TOP_SCAN_FIRST_BIT := 16

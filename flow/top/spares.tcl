@@ -1,36 +1,6 @@
 source flow/common/load_stage.tcl
 source flow/common/spare_cells.tcl
 
-# VOTED COPIES
-# Where synthesis built a guard register in three copies, the copies are
-# placed apart along the row through the guard's centre and locked there, so
-# that one particle cannot upset two of them. Each copy is written to a map,
-# a line for each (bank, register, copy, instance), for the spacing check and
-# the upset tests.
-set copies [open $::env(RESULTS)/reports/copies.txt w]
-foreach bank {0 1 2 3} {
-    if {$::env(VOTED_REGISTERS) eq ""} break
-    lassign [spare_centre "g_south\\\[$bank\\\].u_guard.*"] x y
-    foreach register $::env(VOTED_REGISTERS) {
-        foreach copy {0 1 2} offset $::env(COPY_OFFSETS) {
-            set pattern "g_south\\\[$bank\\\].u_guard.$register\\\[$copy\\\]*"
-            set matches {}
-            foreach inst [$::spare_block getInsts] {
-                if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-                    lappend matches $inst
-                }
-            }
-            if {[llength $matches] != 1} {
-                error "voted copies: [llength $matches] registers match $pattern"
-            }
-            set inst [lindex $matches 0]
-            spare_place $inst [ord::microns_to_dbu [expr {$x + $offset}]] [ord::microns_to_dbu $y]
-            puts $copies "$bank $register $copy [string map {\\ {}} [$inst getName]]"
-        }
-    }
-}
-close $copies
-
 # SPARE CELLS
 # Clusters beside the units where a change is likeliest: three beside each
 # bank's guard, one beside the sequencer, one beside each core port and each

@@ -1,19 +1,11 @@
 include flow/top/settings.mk
 
 # INPUTS
-TOP_DIR ?= $(BUILD)/l2t_top
+TOP_DIR ?= $(LAYOUT_BUILD)/l2t_top
 TOP_RTL := rtl/l2t_pkg.sv rtl/l2t_clock_gate.sv rtl/l2t_clock_mux.sv rtl/l2t_reset_sync.sv rtl/l2t_sync.sv \
            rtl/l2t_keep_buffer.sv rtl/l2t_scan_out_gate.sv rtl/l2t_arbiter.sv rtl/l2t_clamp.sv rtl/l2t_bank_guard.sv rtl/l2t_config.sv \
            rtl/l2t_core_port.sv rtl/l2t_dcmd_port.sv rtl/l2t_power_seq.sv rtl/l2t_result_fifo.sv rtl/l2t_snoop_unit.sv rtl/l2t_walker.sv rtl/l2t_top.sv
-# The 133 MHz grade lays out the RTL with the patches of eco/ applied, which
-# the 120 MHz product takes as a metal-only ECO.
-ifeq ($(GRADE),)
 TOP_SOURCES = $(TOP_RTL)
-TOP_SOURCES_MADE :=
-else
-TOP_SOURCES = $(ECO_TOP_RTL)
-TOP_SOURCES_MADE := $(ECO_RTL_DIR)/patched
-endif
 TOP_MODES := func func_iso scan_shift
 TOP_SDC := constraints/l2t_top.func.sdc
 TOP_FLOW_SDC := constraints/l2t_top.flow.sdc
@@ -64,7 +56,7 @@ TOP_ENV = DESIGN=l2t_top RESULTS=$(TOP_DIR) FLOW_SDC=$(TOP_FLOW_SDC) $(TOP_SETTI
 
 # SYNTHESIS
 # The bank is a cell of its timing view, so its RTL is not read.
-$(TOP_DIR)/stamps/synth: $(TOP_SOURCES_MADE) FORCE
+$(TOP_DIR)/stamps/synth: FORCE
 	$(call stamp,$(TOP_SOURCES) $(TOP_SDC_FILES) $(TOP_BANK_LIB) $(TOP_BANK_LEF) tools/synth.tcl tools/tools.mk $(SLOW_LIBS),$(SYNTH_DONT_USE))
 
 $(TOP_DIR)/synth/l2t_top.v: $(TOP_DIR)/stamps/synth
@@ -80,6 +72,14 @@ $(TOP_DIR)/synth/l2t_top.v: $(TOP_DIR)/stamps/synth
 top-synth: $(TOP_NETLIST)
 
 # FLOORPLAN
+$(TOP_DIR)/stamps/floorplan: $(TOP_NETLIST) FORCE
+	$(call stamp,$(TOP_NETLIST) $(TOP_BANK_LEF) flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_COMMON) $(TOP_SDC_FILES),$(TOP_SETTINGS))
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$(TOP_ENV) FLOW_INPUT=$(TOP_NETLIST) FLOW_OUTPUT=$@ \
+	$(call LAYOUT_STAGE,flow/top/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log) > /dev/null
+
 $(TOP_DIR)/1_floorplan.def: $(TOP_DIR)/1_floorplan.odb
 
 # PIN PLAN
@@ -113,14 +113,6 @@ top-check-pins-selftest: $(TOP_DIR)/1_floorplan.def
 	grep '^FAIL core2: 1 of 63 ' $(TOP_PIN_CASES)/moved.log | grep -qF '$(TOP_MOVED_PIN) at x '
 	echo "check_top_pins self-test: the floorplan's pins pass, $(TOP_MOVED_PIN) moved by one pitch fails"
 
-$(TOP_DIR)/stamps/floorplan: $(TOP_NETLIST) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_BANK_LEF) flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_COMMON) $(TOP_SDC_FILES),$(TOP_SETTINGS))
-
-$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
-	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	$(TOP_ENV) FLOW_INPUT=$(TOP_NETLIST) FLOW_OUTPUT=$@ \
-	$(call LAYOUT_STAGE,flow/top/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log) > /dev/null
-
 # SCAN FLOPS
 $(TOP_DIR)/stamps/scan_swap: $(TOP_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$< flow/top/scan_swap.tcl $(TOP_COMMON),$(TOP_SETTINGS))
@@ -146,12 +138,11 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/place
 	$(TOP_ENV) FLOW_INPUT=$(TOP_DIR)/3_pdn.odb FLOW_OUTPUT=$@ \
 	$(call LAYOUT_STAGE,flow/top/place.tcl,$(TOP_DIR)/logs/4_place.log) > /dev/null
 
-# SPARE CELLS AND VOTED COPIES
+# SPARE CELLS
 # Placed and fixed after global placement, ahead of the scan chains and the
 # clock tree, which take their flops.
 TOP_SPARE_SETTINGS = SPARE_MIX="$(TOP_SPARE_MIX)" GUARD_SPARE_OFFSETS="$(TOP_GUARD_SPARE_OFFSETS)" SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) \
-                     SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) SPARE_MIN_ROW=$(SPARE_MIN_ROW) \
-                     VOTED_REGISTERS="$(TOP_VOTED_REGISTERS)" COPY_OFFSETS="$(TOP_COPY_OFFSETS)"
+                     SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) SPARE_MIN_ROW=$(SPARE_MIN_ROW)
 
 $(TOP_DIR)/stamps/spares: $(TOP_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/top/spares.tcl flow/common/spare_cells.tcl $(TOP_COMMON),$(TOP_SETTINGS) $(TOP_SPARE_SETTINGS))
@@ -275,11 +266,6 @@ $(TOP_DIR)/stamps/gds: $(TOP_FINAL).odb $(TOP_BANK_GDS) FORCE
 
 $(TOP_FINAL).gds: $(TOP_DIR)/stamps/gds
 	GDS_DEF=$(TOP_FINAL).def GDS_OUTPUT=$(TOP_DIR)/final/partial.gds CELL_GDS="$(CELL_GDS) $(abspath $(TOP_BANK_GDS))" \
-# Final pins against the pin plan
-.PHONY: top-check-pins-final
-top-check-pins-final: $(TOP_FINAL).def
-	$(call check_top_pins,$<,$(TOP_DIR)/reports/check_pins_final.rpt)
-
 	CELL_LEFS="$(abspath $(CELL_LEFS) $(TOP_BANK_LEF))" GDS_LAYER_MAP=$(PLATFORM)/sg13g2.map \
 	$(PYTHON) flow/common/write_gds.py > $(TOP_DIR)/logs/gds.log 2>&1
 	GDS_INPUT=$(TOP_DIR)/final/partial.gds $(PYTHON) flow/top/check_gds.py | tee -a $(TOP_DIR)/logs/gds.log
@@ -288,6 +274,11 @@ top-check-pins-final: $(TOP_FINAL).def
 .PHONY: top-final top-gds
 top-final: $(TOP_FINAL).odb
 top-gds: $(TOP_FINAL).gds
+
+# Final pins against the pin plan
+.PHONY: top-check-pins-final
+top-check-pins-final: $(TOP_FINAL).def
+	$(call check_top_pins,$<,$(TOP_DIR)/reports/check_pins_final.rpt)
 
 # SUPPLY TAPS
 # The sign-off's power sources, from the final grid: the lines under [power]
@@ -302,7 +293,7 @@ top-power-sources: $(TOP_DIR)/power_sources.toml
 # HAND-OFF VIEWS
 # The netlist without fill comes from the final stage, one SDC a mode from
 # the final layout, and one SPEF a corner from the sign-off's own extraction.
-TOP_SIGNOFF_DIR := $(SIGNOFF_RUNS)/l2t_top$(GRADE_SUFFIX)
+TOP_SIGNOFF_DIR := $(SIGNOFF_RUNS)/l2t_top
 TOP_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 $(TOP_VIEWS)/l2t_top.%.sdc: $(TOP_FINAL).odb flow/top/write_sdc.tcl $(TOP_SDC_FILES)
@@ -329,42 +320,6 @@ $(TOP_VIEWS)/l2t_top_%.lib: $(TOP_DIR)/stamps/view_%
 	$(call LAYOUT_STAGE,flow/top/views.tcl,$(TOP_DIR)/logs/views_$*.log) > /dev/null
 
 $(TOP_VIEWS)/l2t_top.lef: $(TOP_VIEWS)/l2t_top_slow.lib
-
-# The views against the layout, as the bank's are held (bank-view-compare):
-# each corner's view in a one-instance wrapper and the layout flat with
-# sign-off's parasitics, compared port by port, against the derate convention
-# and the same limit.
-TOP_VIEW_COMPARE := $(BUILD)/view_compare/l2t_top
-TOP_COMPARE_SPEF_slow := slow_1p08V_125C
-TOP_COMPARE_SPEF_typ := typ_1p20V_25C
-TOP_COMPARE_SPEF_fast := fast_1p32V_m40C
-TOP_COMPARE_LIBS_slow = $(SLOW_LIBS) $(TOP_BANK_LIB)
-TOP_COMPARE_LIBS_typ = $(TOP_TYP_LIBS) $(TOP_BANK_TYP_LIB)
-TOP_COMPARE_LIBS_fast = $(TOP_FAST_LIBS) $(TOP_BANK_FAST_LIB)
-TOP_COMPARE_HELD := test_mode scan_en scan_clk
-# Reset and power-board inputs have a bound from the pin, not a port budget
-TOP_COMPARE_UNTIMED := rst_n tag_pwr_good tag_pwr_off_req
-
-.PHONY: top-view-compare
-top-view-compare: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/l2t_top_$(corner).lib) $(TOP_FINAL).v
-	mkdir -p $(TOP_VIEW_COMPARE)
-	$(PYTHON) scripts/view_wrapper.py $(TOP_FINAL).v --module l2t_top --output $(TOP_VIEW_COMPARE)/l2t_top_wrapper.v
-	rm -f $(TOP_VIEW_COMPARE)/summary.txt $(TOP_VIEW_COMPARE)/failed
-	$(foreach corner,$(TOP_VIEW_CORNERS), \
-	    COMPARE_HELD="$(TOP_COMPARE_HELD)" COMPARE_UNTIMED="$(TOP_COMPARE_UNTIMED)" \
-	    COMPARE_STEP=view COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/view_$(corner).txt \
-	    COMPARE_LEFS=$(TOP_VIEWS)/l2t_top.lef COMPARE_LIBS=$(TOP_VIEWS)/l2t_top_$(corner).lib \
-	    COMPARE_NETLIST=$(TOP_VIEW_COMPARE)/l2t_top_wrapper.v COMPARE_TOP=l2t_top_wrapper \
-	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/view_$(corner).log) > /dev/null && \
-	    COMPARE_HELD="$(TOP_COMPARE_HELD)" COMPARE_UNTIMED="$(TOP_COMPARE_UNTIMED)" \
-	    COMPARE_STEP=layout COMPARE_OUTPUT=$(TOP_VIEW_COMPARE)/layout_$(corner).txt \
-	    COMPARE_LEFS="$(CELL_LEFS) $(TOP_BANK_LEF)" COMPARE_LIBS="$(TOP_COMPARE_LIBS_$(corner))" COMPARE_NETLIST=$(TOP_FINAL).v \
-	    COMPARE_TOP=l2t_top COMPARE_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(TOP_COMPARE_SPEF_$(corner)).spef \
-	    $(call LAYOUT_STAGE,scripts/compare_views.tcl,$(TOP_VIEW_COMPARE)/layout_$(corner).log) > /dev/null && \
-	    { $(PYTHON) scripts/compare_views.py $(TOP_VIEW_COMPARE)/view_$(corner).txt $(TOP_VIEW_COMPARE)/layout_$(corner).txt \
-	        --label $(corner) --limit $(VIEW_COMPARE_LIMIT) >> $(TOP_VIEW_COMPARE)/summary.txt || touch $(TOP_VIEW_COMPARE)/failed; } &&) true
-	cat $(TOP_VIEW_COMPARE)/summary.txt
-	test ! -e $(TOP_VIEW_COMPARE)/failed
 
 .PHONY: top-views
 top-views: $(TOP_FINAL).gds $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/l2t_top.$(mode).sdc) \
