@@ -23,30 +23,23 @@ foreach bank {0 1 2 3} {
         -location [list $x $y] -buffer_name bank${bank}_clock_buffer -net_name bank${bank}_clock
 }
 
-# CLOCK TRUNK
-source flow/top/clock_trunk.tcl
-
 # CLOCK TREE
-# Below each tap's branch, to the top's clock gates and the buffer of the
-# registers that no gate serves, and behind each of those to its registers.
-# The library's fanout limit of 8 binds the clock nets too, so no leaf
-# cluster holds more than 8 sinks.
-set tree_nets [concat [dict values $branch_nets] [dict values $group_nets]]
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
-    if {[string match {g_domain_clock*} [$inst getName]]} continue
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output ne "NULL"} {
-        lappend tree_nets [$output getName]
-    }
-}
+# The tree starts at the clock mux under the clk pin at the north centre and
+# runs along the north strip to the four domain clock gates above the bank
+# clk pins, the top's registers and their clock gates. Nets behind the gates
+# get their own trees. The builder balances the bank pins against the top's
+# registers with the banks' insertion delay from their views. The library's
+# fanout limit of 8 binds the clock nets too, so no leaf cluster holds more
+# than 8 sinks. Trunk buffers stand up to 1.5 mm apart, because closer ones
+# made a chain of over 30 levels and 4.5 ns of latency along the strip.
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -clk_nets $tree_nets \
     -root_buf $::env(TOP_CLOCK_ROOT_BUFFER) \
     -buf_list $::env(TOP_CLOCK_BUFFERS) \
     -sink_clustering_size $::env(TOP_CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(TOP_CLOCK_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(TOP_CLOCK_BUFFER_DISTANCE) \
+    -balance_levels \
     -apply_ndr none
 
 # CONSTRAINTS AFTER THE TREE
@@ -55,10 +48,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 check_constraint_queries
 set_propagated_clock [all_clocks]
-
-# GROUP BALANCE
-source flow/top/clock_groups.tcl
-read_constraints_on_wires
 
 # TIMING REPAIR
 # Hold repair keeps the setup margin. Without it, the delay cells that a

@@ -82,19 +82,14 @@ TOP_SCAN_CHAINS := 4
 TOP_SYNC_FIRST_STAGES := *sync.stage1*
 
 # CLOCK TREE
-# The trunk's stages stand one segment apart at most, each a strong buffer
-# driving about 0.12 pF of wire. Below the taps, the library's fanout limit of
-# 8 sets the leaf clusters.
-TOP_TRUNK_BUFFER := sg13g2_buf_16
-TOP_TRUNK_SEGMENT := 600
+# Strong buffers carry the trunks along the 6 mm strip; the library's fanout
+# limit of 8 sets the leaf clusters.
 TOP_CLOCK_ROOT_BUFFER := sg13g2_buf_16
 TOP_CLOCK_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
+TOP_CLOCK_BUFFER_DISTANCE := 1500
 TOP_BANK_CLOCK_BUFFER := sg13g2_buf_16
 TOP_CLOCK_CLUSTER_SIZE := 8
 TOP_CLOCK_CLUSTER_DIAMETER := 100
-# Delay buffers behind each clock group's root, and the most that one takes
-TOP_CLOCK_DELAY_CELL := sg13g2_buf_8
-TOP_CLOCK_DELAY_MOST := 16
 
 # TIMING REPAIR
 # Margins in ns, kept for the wires and the extraction still to come

@@ -181,14 +181,13 @@ top-detail: $(TOP_DIR)/6_detail.odb
 # Built, repaired and placed with the slow and fast corners loaded together.
 TOP_CTS_SETTINGS = LIBRARY_CORNERS="slow fast" TOP_CLOCK_ROOT_BUFFER=$(TOP_CLOCK_ROOT_BUFFER) \
                    TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" TOP_CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) \
-                   TOP_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TOP_TRUNK_SEGMENT=$(TOP_TRUNK_SEGMENT) \
-                   TOP_CLOCK_DELAY_CELL=$(TOP_CLOCK_DELAY_CELL) TOP_CLOCK_DELAY_MOST=$(TOP_CLOCK_DELAY_MOST) \
+                   TOP_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) TOP_CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE) \
                    TOP_BANK_CLOCK_BUFFER=$(TOP_BANK_CLOCK_BUFFER) \
                    TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 TOP_VIEW_FILES = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_TYP_LIB) $(TOP_BANK_FAST_LIB) $(TOP_BANK_LATENCY)
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/6_detail.odb FORCE
-	$(call stamp,$< flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_groups.tcl flow/top/clock_balance.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS))
+	$(call stamp,$< flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts
 	$(TOP_ENV) $(TOP_CTS_SETTINGS) FLOW_INPUT=$(TOP_DIR)/6_detail.odb FLOW_OUTPUT=$@ \
