@@ -138,7 +138,8 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 # side, each with THREADS threads. The base top is signed off at 120 MHz; the
 # ECO'd top, which is handed off, at both grades. The netlist runs cover the
 # base's top and the ECO's, and flat timing and the figures the ECO's.
-LAYOUT_STEPS := bank-views bank-check-lane-spacing-final top-check-pins top-gds top-eco-synth top-eco-gds
+LAYOUT_STEPS := bank-views bank-check-lane-spacing-final top-check-pins top-check-pins-selftest top-gds top-check-pins-final \
+                top-eco-synth top-eco-gds
 GRADE_CHECKS := top-eco-views eco-check-copy-spacing eco-netlist-sims eco-tests clamp-forces review-sims lane-faults \
                 flat-timing path-classes figures
 SIGNOFF_STEPS := layouts signoff-banks signoff-tops checks checks-133
@@ -184,38 +185,40 @@ pictures: $(PRODUCT_TOP_FINAL).def $(BANK_FINAL).def
 	$(PYTHON) scripts/render_layout.py bank $(BANK_FINAL).def --lef $(CELL_LEFS) --width 700 --png $(BANK_PICTURE)
 
 # HAND-OFF VIEWS
-# The handed-off top's full GDS, abstract, Liberty by corner, netlist, SPEF by
-# corner and SDC by mode as written on its final layout, the bank's abstract,
-# Liberty, netlist and SPEF, and the power intent, with a manifest that names
-# the grade, the commit and the run. Each grade's views go to its own build
-# folder. The raw constraints source the sign-off's helper, so only the
-# written SDC goes out.
-HANDOFF := $(BUILD)/handoff
+# One folder for both grades: the ECO'd top's full GDS, abstract, Liberty by
+# corner, netlist and SPEF by corner, the bank's abstract, Liberty, netlist
+# and SPEF, and the power intent, once, since the macro's arcs do not depend
+# on the period; and an SDC set for each grade, written on the final layout
+# at the grade's period. The manifest names both periods, the commit and the
+# run. The raw constraints source the sign-off's helper, so only the written
+# SDC goes out.
+HANDOFF := $(LAYOUT_BUILD)/handoff
 HANDOFF_RUN ?= local
-GRADE_MHZ := $(if $(GRADE),$(GRADE),120)
 .PHONY: handoff
 handoff: bank-views $(PRODUCT_TOP_VIEWS_TARGET)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(PRODUCT_TOP_FINAL).gds $(PRODUCT_TOP_VIEWS)/l2t_top.lef $(PRODUCT_TOP_VIEWS)/l2t_top_*.lib $(PRODUCT_TOP_VIEWS)/l2t_top.v $(HANDOFF)/
 	cp $(foreach corner,$(TOP_SPEF_CORNERS),$(PRODUCT_TOP_VIEWS)/l2t_top_$(corner).spef) $(HANDOFF)/
-	cp $(foreach mode,$(TOP_MODES),$(PRODUCT_TOP_VIEWS)/l2t_top.$(mode).sdc) $(HANDOFF)/
+	cp $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(TOP_MODES),$(PRODUCT_TOP_VIEWS)/l2t_top_$(grade).$(mode).sdc)) $(HANDOFF)/
 	cp $(BANK_VIEWS)/l2t_bank.lef $(BANK_VIEWS)/l2t_bank.v $(BANK_VIEWS)/*.lib $(BANK_VIEWS)/*.spef $(HANDOFF)/
 	cp upf/l2t.upf $(HANDOFF)/
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run $(HANDOFF_RUN) --grade "$(GRADE_MHZ) MHz" --period $(CLOCK_PERIOD)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run $(HANDOFF_RUN) \
+	    $(foreach grade,$(HANDOFF_GRADES),--grade $(grade)=$(HANDOFF_PERIOD_$(grade)))
 
 # CI
 # The benches and constraints of every level, the bank's flow through
-# placement with its floorplan, scan and equivalence checks, and the early
-# sign-off of every placed level. The top is placed against the bank's views,
-# so the bank is taken through routing first.
+# placement with its floorplan, scan and equivalence checks, the early
+# sign-off of every placed level, and the top's pins against the pin table.
+# The top is placed against the bank's views, so the bank is taken through
+# routing first.
 
 # Each part runs even when one before it fails, and any failure fails ci.
 # The function checks write to their own folders, so that a whole sign-off run
 # under build/signoff is never emptied by them.
 .PHONY: ci ci-function ci-review ci-flow ci-early
 ci:
-	scripts/run_steps.sh ci-function ci-review ci-flow bank-views bank-check-lane-spacing-final ci-early
+	scripts/run_steps.sh ci-function ci-review ci-flow bank-views bank-check-lane-spacing-final ci-early ci-pins
 
 # The mutant runs are the longest part of CI, and CI has the machine to itself.
 CI_JOBS ?= 8
@@ -228,6 +231,10 @@ ci-function:
 ci-flow: bank-place bank-modes bank-check-floorplan check-floorplan-selftest bank-check-lane-spacing bank-equivalence
 
 ci-early: bank-early
+
+# The top's pins against the pin table, on its floorplan, with the self-test.
+.PHONY: ci-pins
+ci-pins: top-check-pins top-check-pins-selftest
 
 # The review runs (upset reload, torn capture, queue depths), the proofs that
 # a fault in one lane changes no bank port, the bank's own bench, the

@@ -8,8 +8,8 @@ import sys
 parser = argparse.ArgumentParser(description="Writes the hand-off folder's manifest and checks that its views stand alone.")
 parser.add_argument("folder")
 parser.add_argument("--run", required=True, help="the run whose layouts and sign-off the views come from")
-parser.add_argument("--grade", required=True, help="the speed grade, as its clock frequency")
-parser.add_argument("--period", required=True, help="the grade's clock period in ns")
+parser.add_argument("--grade", required=True, action="append",
+                    help="a speed grade and its clock period in ns, as MHZ=NS; once a grade")
 arguments = parser.parse_args()
 
 # KINDS
@@ -20,7 +20,7 @@ KINDS = [
     (r"^l2t_top_(slow|typ|fast)\.lib$", "l2t_top", "Liberty timing model, functional mode", None),
     (r"^l2t_top\.v$", "l2t_top", "netlist", "-"),
     (r"^l2t_top_(\w+)\.spef$", "l2t_top", "SPEF of the top's wires", None),
-    (r"^l2t_top\.(\w+)\.sdc$", "l2t_top", "SDC written on the final layout", None),
+    (r"^l2t_top_(\d+\.\w+)\.sdc$", "l2t_top", "SDC written on the final layout at the grade's period", None),
     (r"^l2t_bank\.lef$", "l2t_bank", "partition abstract", "-"),
     (r"^l2t_bank_(slow|typ|fast)\.lib$", "l2t_bank", "Liberty timing model, functional mode", None),
     (r"^l2t_bank\.v$", "l2t_bank", "netlist", "-"),
@@ -32,10 +32,17 @@ MACHINE_PATHS = re.compile(r"(/opt/|/var/|/work/|/tmp/|/home/|/root/|^\s*source\
 commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
 changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
                          check=True).stdout.strip()
-lines = ["# l2t_top hand-off views", "# grade %s, clk period %s ns" % (arguments.grade, arguments.period),
+grades = {}
+for grade in arguments.grade:
+    if not re.match(r"^\d+=\d+(\.\d+)?$", grade):
+        sys.exit("--grade %r is not MHZ=NS" % grade)
+    mhz, period = grade.split("=")
+    grades[mhz] = float(period)
+lines = ["# l2t_top hand-off views, one macro for %s" % " and ".join("%s MHz" % mhz for mhz in grades),
+         "# clk period %s" % ", ".join("%g ns at %s MHz (SDC l2t_top_%s.*.sdc)" % (grades[mhz], mhz, mhz) for mhz in grades),
          "# commit %s%s, run %s" % (commit, " with local changes" if changed else "", arguments.run),
          "# SRAM timing comes from the kit's Liberty at all three corners; no view rests on a typical-only model.",
-         "# file | level | kind | corner or mode | sha256"]
+         "# file | level | kind | corner, or grade and mode | sha256"]
 faults = []
 for name in sorted(os.listdir(arguments.folder)):
     if name == "MANIFEST.txt":
@@ -53,10 +60,17 @@ for name in sorted(os.listdir(arguments.folder)):
         found = MACHINE_PATHS.search(text)
         if found:
             faults.append("%s: refers to %r, so it does not stand alone" % (name, found.group(0).strip()))
+    if kind.startswith("SDC"):
+        mhz = match.group(1).split(".")[0]
+        periods = re.findall(r"create_clock -name clk -period (\S+)", open(path).read())
+        if mhz not in grades:
+            faults.append("%s: no grade of %s MHz was named" % (name, mhz))
+        elif len(periods) != 1 or abs(float(periods[0]) - grades[mhz]) > 5e-4:
+            faults.append("%s: clk period %s, not the grade's %g ns" % (name, periods or "missing", grades[mhz]))
     digest = hashlib.sha256(open(path, "rb").read()).hexdigest()
     lines.append("%s | %s | %s | %s | %s" % (name, level, kind, variant or match.group(1), digest))
-for wanted in ("l2t_top.gds", "l2t_top.lef", "l2t_top_slow.lib", "l2t_top_typ.lib", "l2t_top_fast.lib",
-               "l2t_top.func.sdc", "l2t_top.v", "l2t_bank.lef", "l2t.upf"):
+for wanted in ["l2t_top.gds", "l2t_top.lef", "l2t_top_slow.lib", "l2t_top_typ.lib", "l2t_top_fast.lib",
+               "l2t_top.v", "l2t_bank.lef", "l2t.upf"] + ["l2t_top_%s.func.sdc" % mhz for mhz in grades]:
     if not os.path.exists(os.path.join(arguments.folder, wanted)):
         faults.append("%s: missing" % wanted)
 open(os.path.join(arguments.folder, "MANIFEST.txt"), "w").write("\n".join(lines) + "\n")
