@@ -135,13 +135,15 @@ check-floorplan-selftest: $(BANK_GOOD_CASE) $(BANK_ROTATED_CASE)
 # sign-off command on each configuration, and the project's own checks at
 # each grade's period. The banks' runs come first, because the tops' check
 # of levels reads them. The runs of one wave are independent and go side by
-# side, each with THREADS threads. The base top is signed off at 120 MHz; the
-# ECO'd top, which is handed off, at both grades. The netlist runs cover the
-# base's top and the ECO's, and flat timing and the figures the ECO's.
+# side, each with THREADS threads, the strict antenna deck on the ECO'd top's
+# GDS beside the tops' runs. The base top is signed off at 120 MHz; the ECO'd
+# top, which is handed off, at both grades. The netlist runs cover the base's
+# top and the ECO's, and flat timing, the view comparisons and the figures
+# the ECO's.
 LAYOUT_STEPS := bank-views bank-check-lane-spacing-final top-check-pins top-check-pins-selftest top-gds top-check-pins-final \
                 top-eco-synth top-eco-gds
 GRADE_CHECKS := top-eco-views eco-check-copy-spacing eco-netlist-sims eco-tests clamp-forces review-sims lane-faults \
-                flat-timing path-classes figures
+                flat-timing path-classes bank-view-compare top-view-compare figures spare-report
 SIGNOFF_STEPS := layouts signoff-banks signoff-tops checks checks-133
 
 .PHONY: signoff layouts signoff-banks signoff-tops checks checks-133
@@ -158,7 +160,8 @@ signoff-banks:
 	$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-run-l2t_bank signoff-run-l2t_bank_133
 
 signoff-tops:
-	$(MAKE) --no-print-directory -k -j3 --output-sync=recurse signoff-run-l2t_top signoff-run-l2t_top_eco signoff-run-l2t_top_133
+	$(MAKE) --no-print-directory -k -j4 --output-sync=recurse signoff-run-l2t_top signoff-run-l2t_top_eco signoff-run-l2t_top_133 \
+	    antenna-strict
 
 signoff-run-%:
 	mkdir -p $(SIGNOFF_LOGS)

@@ -140,8 +140,8 @@ figures-selftest:
 # and the kit's deck passes a gate whose net reaches a diode only through a
 # higher metal. A stricter copy of the kit's deck, made here at run time,
 # counts every metal of such a net without the diode and is run on the final
-# GDS of the top that is handed off. It takes 11 to 13 minutes and is not part
-# of make signoff.
+# GDS of the top that is handed off. It takes 11 to 13 minutes, so make
+# signoff runs it beside the tops' sign-off runs.
 ANTENNA_DIR ?= $(BUILD)/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= $(THREADS)
