@@ -14,6 +14,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "l2t_bank"
 lef = "build/l2t_bank/views/l2t_bank.lef"
 gds = "build/l2t_bank/final/l2t_bank.gds"
+report = "build/signoff/l2t_bank/report.json"
 lib = { slow = "build/l2t_bank/views/l2t_bank_slow.lib", typical = "build/l2t_bank/views/l2t_bank_typ.lib", fast = "build/l2t_bank/views/l2t_bank_fast.lib" }
 
 [[mode]]
