@@ -34,9 +34,11 @@ set_input_delay {*}$shift_outside -min 0.0 [get_ports scan_en]
 
 # Room for the metal-only ECO of the clamp enables. It puts each guard's
 # iso_q and iso_ctl_q in three copies in spare flops and votes them with
-# spare gates, which adds about 0.8 ns to the paths from those registers (a
-# slower flop and two gate levels). Layout keeps that much in hand on them.
-set eco_vote_room 0.8
+# spare gates, which adds about 0.9 ns to the paths from those registers (a
+# slower flop and two gate levels). With 0.8 ns kept, flat timing at 7.5 ns
+# read the vote into the snoop unit's response gate 0.023 ns short, so
+# layout keeps 1.0 ns in hand on them.
+set eco_vote_room 1.0
 set_max_delay [expr {$::env(CLOCK_PERIOD) - $eco_vote_room}] \
     -from [get_cells {g_south[*].u_guard.iso_q* g_south[*].u_guard.iso_ctl_q*}]
 

@@ -36,6 +36,65 @@ puts "port nets kept: $kept_port_nets"
 source flow/common/reset_trees.tcl
 source flow/common/reset_tree_report.tcl
 
+# LOSS-FLAG SET LINE
+# One gate sets the four guards' loss flags from tag_pwr_good, within the
+# 4.0 ns bound from the pin, across up to 5 mm of the north strip. Repair
+# guarded the net against coupled noise with a buffer every 150 to 300 um,
+# which took the far flag from 1.9 to 3.7 ns from one layout to the next. The
+# net is planned here instead: a strong buffer every segment along the line
+# from the gate to the farthest flag, each flag on the segment beside it.
+set line_gate {}
+set line_buffers {}
+foreach bank {0 1 2 3} {
+    set flag [lindex [get_cells "g_south\\\[$bank\\\].u_guard.loss_flag*"] 0]
+    set sink [[sta::sta_to_db_inst $flag] findITerm RESET_B]
+    set driver [net_driver [$sink getNet]]
+    while {[is_plain_buffer [$driver getInst]]} {
+        lappend line_buffers [[$driver getInst] getName]
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$line_gate ne {} && [$driver getInst] ne [$line_gate getInst]} {
+        error "loss-flag set line: the flags are set by [[$line_gate getInst] getName] and [[$driver getInst] getName]"
+    }
+    set line_gate $driver
+    lappend line_sinks [list $sink [lindex [pin_location $sink] 0] [lindex [pin_location $sink] 1]]
+}
+set line_buffers [lsort -unique $line_buffers]
+if {[llength $line_buffers]} {
+    remove_buffers {*}[lmap name $line_buffers {sta::db_to_sta_inst [$block findInst $name]}]
+}
+lassign [pin_location $line_gate] start_x start_y
+set far [lindex [lsort -integer -index 1 $line_sinks] end]
+lassign [lrange $far 1 2] end_x end_y
+set segment [ord::microns_to_dbu $::env(TOP_SET_LINE_SEGMENT)]
+set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+set stages [expr {int(ceil(double($length) / $segment)) - 1}]
+set line_nets [list [[$line_gate getNet] getName]]
+set line_cells {}
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {double($stage) / ($stages + 1)}]
+    set x [expr {$start_x + $along * ($end_x - $start_x)}]
+    set y [expr {$start_y + $along * ($end_y - $start_y)}]
+    set loads {}
+    foreach item $line_sinks {
+        if {[lindex $item 1] > $x} {
+            lappend loads [sta::db_to_sta_pin [lindex $item 0]]
+        }
+    }
+    if {![llength $loads]} break
+    set buffer [insert_buffer -buffer_cell $::env(TOP_SET_LINE_BUFFER) -load_pins $loads \
+        -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+        -buffer_name loss_set_line_${stage}_ -net_name loss_set_line_${stage}_net_]
+    lappend line_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    lappend line_cells [get_full_name $buffer]
+}
+if {[llength $line_cells]} {
+    set_dont_touch [get_cells $line_cells]
+}
+set_dont_touch [get_nets $line_nets]
+puts "loss-flag set line: [llength $line_buffers] buffers removed, [llength $line_cells] placed along\
+    [format %.0f [ord::dbu_to_microns $length]] um"
+
 # ELECTRICAL REPAIR
 # Repair also builds the buffer trees of scan_en, the reset and the clamp enables.
 estimate_parasitics -placement

@@ -67,6 +67,9 @@ TOP_PORT_BUFFER := sg13g2_buf_4
 TOP_RESET_TREE_FANOUT := 6
 TOP_RESET_TREE_LEAF_BUFFER := sg13g2_buf_4
 TOP_RESET_TREE_BUFFER := sg13g2_buf_16
+# Buffer and longest segment, in um, of the line that sets the loss flags
+TOP_SET_LINE_BUFFER := sg13g2_buf_16
+TOP_SET_LINE_SEGMENT := 600
 
 # SPARE CELLS
 # Offsets along x of the three clusters beside each guard from the guard's
