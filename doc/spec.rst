@@ -508,17 +508,139 @@ copy    lane  orientation  origin (um)       pin edge
 Pins
 ~~~~
 
+Every port of the top has a fixed place, kept from release 1.4 on. A group's
+bits stand in the order below, a bus in ascending bit order, each pin one
+pitch from the last. On the north and south edges the first pin is the
+westmost and the bits run east. On the west edge the first pin is the
+northmost and the bits run south, so the pitch is negative. The pins are
+0.2 um wide and reach 0.72 um in from the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layer
+     - ports in order
+     - first pin (um)
+     - pitch (um)
+     - count
+   * - ``clk``
+     - north
+     - Metal2
+     - ``clk``
+     - x = 3,000.00
+     - none
+     - 1
+   * - core 0
+     - north
+     - Metal2
+     - ``core0_req_valid``, ``core0_req_ready``, ``core0_req_data[0:47]``,
+       ``core0_rsp_valid``, ``core0_rsp_data[0:11]``
+     - x = 821.76
+     - 5.76
+     - 63
+   * - core 1
+     - north
+     - Metal2
+     - as core 0, with prefix ``core1_``
+     - x = 2,242.08
+     - 5.76
+     - 63
+   * - core 2
+     - north
+     - Metal2
+     - as core 0, with prefix ``core2_``
+     - x = 3,662.40
+     - 5.76
+     - 63
+   * - core 3
+     - north
+     - Metal2
+     - as core 0, with prefix ``core3_``
+     - x = 5,082.72
+     - 5.76
+     - 63
+   * - command 0
+     - south
+     - Metal2
+     - ``darray0_cmd_valid``, ``darray0_cmd_data[0:15]``
+     - x = 908.16
+     - 11.52
+     - 17
+   * - command 1
+     - south
+     - Metal2
+     - as command 0, with prefix ``darray1_``
+     - x = 2,328.48
+     - 11.52
+     - 17
+   * - command 2
+     - south
+     - Metal2
+     - as command 0, with prefix ``darray2_``
+     - x = 3,748.80
+     - 11.52
+     - 17
+   * - command 3
+     - south
+     - Metal2
+     - as command 0, with prefix ``darray3_``
+     - x = 5,169.12
+     - 11.52
+     - 17
+   * - snoop
+     - west
+     - Metal3
+     - ``snoop_req_valid``, ``snoop_req_ready``, ``snoop_req_data[0:43]``,
+       ``snoop_rsp_valid``, ``snoop_rsp_data[0:7]``
+     - y = 1,088.64
+     - -5.88
+     - 55
+   * - power board, reset and test
+     - west
+     - Metal3
+     - ``tag_pwr_good``, ``tag_pwr_off_req``, ``tag_pwr_off_ack``, ``rst_n``,
+       ``scan_clk``, ``test_mode``, ``scan_en``
+     - y = 637.56
+     - -5.88
+     - 7
+   * - scan
+     - west
+     - Metal3
+     - ``scan_in[0:19]``, ``scan_out[0:19]``
+     - y = 434.70
+     - -5.88
+     - 40
+
+We centre each core group over the middle of its bank and each command
+group under it, with the middles taken from the placed banks (x = 1,000.08 +
+1,420.32 b um). Each west group is centred in its window, which is y = 700
+to 1,160 um for the snoop port, 560 to 680 um for the power board, reset and
+test pins, and 100 to 540 um for scan. The first pin is then rounded to the
+nearest track (0.48 um across on Metal2, 0.42 um up on Metal3), and every
+pitch is a whole number of tracks, so each group lies within half a track of
+its centre and every pin is on a track. A core group spans 357.12 um of its
+400 um window, which keeps the pins of cores 1 and 2 and their port logic
+away from the die centre, where the crossbar's wires also pass.
+
+The floorplan script (``flow/top/pins.tcl``) finds each group by name and
+places it from these rules. ``flow/top/pin_plan.txt`` holds the table above
+as the script wrote it for release 1.4, and the pin check
+(``make top-check-pins`` on the floorplan, ``make top-check-pins-final`` on
+the final DEF) holds each pin's layer, edge and position to it and fails on
+a port that the table lacks. Its self-test moves ``core2_req_data[7]`` by one
+pitch and requires the check to fail on that pin. CI and ``make signoff``
+run the check.
+
+The bank's pins:
+
 ==========  ==========================================================  ======  =====
 edge        ports                                                       layer   count
 ==========  ==========================================================  ======  =====
-top north   core ports in core order, core c above bank c, 63 pins      Metal2  253
-            each; ``clk`` at x = 3,000
-top west    snoop port, power board, ``rst_n``, ``scan_clk``,           Metal3  102
-            ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
-top south   ``darray<b>_cmd_*`` under the centre of bank b              Metal2  68
-bank north  every port but the command; ``clk`` at x = 1,072.80, east   Metal4  141
+north       every port but the command; ``clk`` at x = 1,072.80, east   Metal4  141
             of copy 2's halo
-bank south  ``dcmd_valid`` and ``dcmd_data``, in the gap between        Metal4  17
+south       ``dcmd_valid`` and ``dcmd_data``, in the gap between        Metal4  17
             copies 0 and 1
 ==========  ==========================================================  ======  =====
 
@@ -553,7 +675,93 @@ to the top's registers and the four domain clock gates. Each gate drives its
 bank's ``clk`` pin, and the bank builds its own tree from there. The top tree
 is balanced against the bank's own insertion delay, so that the port budgets
 below hold from the mean clock arrival. ``scan_clk`` runs from the west edge
-along the north strip to the mux.
+along the north strip to the mux. After routing, each bank's clock gains
+buffers until its registers, at the bank's measured mean latency, meet the
+top's mean at slow.
+
+The extracted top reports its tree in ``10_clock.rpt``. At 7.5 ns on the
+flow's extraction (run p1 of release 1.4):
+
+=====================================  ========  ========
+figure                                 slow      fast
+=====================================  ========  ========
+insertion, mean of 1,804 registers     4.306 ns  2.008 ns
+skew over the top's registers          0.665 ns  0.319 ns
+505 port registers, farthest from      0.401 ns  0.207 ns
+their mean
+banks' registers from the top's mean   -0.02 to  -0.02 to
+                                       +0.05 ns  +0.04 ns
+=====================================  ========  ========
+
+Clock trunk trial
+~~~~~~~~~~~~~~~~~
+
+We tried a planned trunk in place of the top levels of the tree (run k1,
+commit 4e6066b). A spine buffer stands at the centre of the five taps' span,
+one tap at each domain clock gate (x = 1,378, 2,798, 4,219 and 5,639 um) and
+one at the mean of the west end's clock pins (x = 206 um), so at x = 2,922
+um. From it an arm runs to every tap, each of the same length as the
+longest, 2,717 um, in five ``sg13g2_buf_16`` stages 543 um apart. An arm to
+a nearer tap runs past it by half the difference and turns back. Each stage
+drives about 0.11 pF of wire and the next stage, about 0.21 ns at slow, so we
+expected every tap at about 1.3 ns at slow. The wire between two stages is
+routed straight, so the segment that holds an arm's turn is shorter than the
+others. It loses at most one segment's wire delay, which bounds the spread
+between taps at 0.1 ns.
+
+=====================================  =================  =================
+figure (k1, flow extraction)           slow               fast
+=====================================  =================  =================
+tap arrivals                           1.222 to 1.238 ns  0.580 to 0.592 ns
+spread between taps                    0.016 ns           0.012 ns
+insertion, mean of 1,804 registers     3.952 ns           1.809 ns
+skew over the top's registers          0.998 ns           0.634 ns
+505 port registers, farthest from      0.418 ns           0.220 ns
+their mean
+=====================================  =================  =================
+
+The taps met the bound, but the tree builder, given the nets below the
+taps, balanced each net alone. The groups of registers behind the top's
+clock gates and tap buffers came 2.31 to 4.49 ns after the mux at slow, and
+the south strip's few registers, reached through a channel, came last. Delay behind each group's
+root evened them out only in part, and the delay behind the clock gates cut
+into the gates' enable paths (``snoop_req_valid`` to the snoop unit's input
+gate, -0.380 ns). The loops' slack on the same base was +0.417 ns against
+the tree's +0.541 ns (``grant_loop``), +0.794 against +0.705 ns
+(``arbiter_in``) and +0.574 against +0.564 ns (``result_loop``). The trunk
+does not beat the tree on the loops or on the port registers' spread, so the
+tree stays.
+
+Top reset tree
+~~~~~~~~~~~~~~
+
+The block reset leaves the reset synchronizer's test-mode mux for 372 reset
+pins along the whole die. Left to repair, the net became a chain of 41
+buffers (164 in all), whose far end was reached 6.0 ns after the mux at
+slow. The detail stage now builds it as a planned tree, as the bank does for
+each lane (``flow/common/reset_trees.tcl``): the pins are split across the
+longer side of their spread into groups of at most 6, each group gets an
+``sg13g2_buf_4`` at its centre, and the levels above use ``sg13g2_buf_16``
+up to one root buffer beside the mux. A leaf drives 6 of the library's 8
+loads, so that the spare flops that a metal-only ECO makes into copies of a
+register can join the leaf beside them. The tree's nets and buffers are kept
+from repair. Hold repair may still add buffers between the mux and the root
+buffer.
+
+=====================================  ==============  ==============
+figure, slow corner                    repair chain    planned tree
+=====================================  ==============  ==============
+depth, buffers between mux and pin     41              7
+buffers                                164             79
+arrival after the mux                  0.48 to 6.01    1.37 to 2.66
+                                       ns              ns
+=====================================  ==============  ==============
+
+The chain's figures are those of the 120 MHz development layout before the
+change, and the tree's those of run p1 at 7.5 ns (``10_reset_trees.rpt``).
+The tree is balanced in depth, not in wire: its top levels span the die, so
+its pins are 1.3 ns apart. The reset release has 2.9 ns of recovery slack
+at 7.5 ns in p1, so the spread costs nothing.
 
 Budgets
 -------
@@ -1157,7 +1365,15 @@ must give three things.
 - Reach. The wire must reach the farthest copy. With repeaters it took
   3.71 ns at the slow corner to bank 3's copy in release 1.1 (4.0 ns less
   the 0.286 ns of slack in its sign-off), and 2.05 ns in the layout of
-  release 1.2 (slack +1.947 ns).
+  release 1.2 (slack +1.947 ns). Repair guards a net ahead of a set pin
+  against coupled noise with a buffer every 150 to 300 um, and in the
+  layouts of release 1.4 that took the farthest copy to anything from 1.9
+  to 3.7 ns. The top's detail stage therefore plans the net: the gate that
+  sets all four copies drives a line of ``sg13g2_buf_16`` at most 600 um
+  apart along the north strip to the farthest copy, each copy on the
+  segment beside it, kept from repair (``flow/top/detail.tcl``). In
+  release 1.4's layout six buffers span the 4,120 um, and bank 3's copy is
+  reached with +1.466 ns of slack in the flow.
 
 B = 4.0 ns is release 1.1's reach with about 0.3 ns for repair and
 extraction, inside the response bound with 1.9 ns to spare. A looser bound would only slow the
@@ -1435,45 +1651,66 @@ loss. The asynchronous set of each copy is bounded at 4.0 ns from the pin (see
 Speed grades
 ------------
 
-The block has a second speed grade at 133 MHz, with ``clk`` at 7.5 ns. It is
-closed in the same outline, with the same ports, pin groups, supplies and
-taps, by physical means alone. The pin placer still places each pin within
-its group from the grade's own placement, so 177 of the 426 pins stand
-elsewhere than at 120 MHz (integration notes, "Pins at 133 MHz"); one pin
-table for both grades is open. Its function is that of release 1.2, the RTL with the
-patch of ``eco/`` applied, so the guards' ``iso_q`` and ``iso_ctl_q`` are
-synthesized in three voted copies (see `Voted clamp enables`_) instead of
-being made by the ECO. The grade has its own sign-off configurations,
-``l2t_bank_133`` and ``l2t_top_133``, and is built by ``make GRADE=133``
-under ``build/grade_133``. It hands off its own top.
+The block is one hard macro for two speed grades, with ``clk`` at 8.333 ns
+(120 MHz) and at 7.5 ns (133 MHz). Each level is laid out once, closed at
+7.5 ns, and signed off at both periods. The macro's ports are registered or
+budgeted in ns, so its timing arcs do not depend on the period, and every
+layout view and timing model serves both grades.
 
-What the grade keeps
-~~~~~~~~~~~~~~~~~~~~
+=====================  ===========================================  ==========================
+item                   shared by both grades                        per grade
+=====================  ===========================================  ==========================
+function               the RTL of release 1.1 with the metal-only
+                       ECO of ``eco/`` (release 1.2)
+layout and views       GDS, LEF, netlist, SPEF and UPF of the bank
+                       and the ECO'd top
+timing models          Liberty of the bank and the top at three
+                       corners
+pins                   the pin table (see `Pins`_)
+clock period                                                        8.333 ns or 7.5 ns
+mode constraints                                                    ``l2t_top_120.*.sdc`` or
+                                                                    ``l2t_top_133.*.sdc``
+sign-off                                                            ``l2t_bank`` and
+                                                                    ``l2t_top_eco``, or
+                                                                    ``l2t_bank_133`` and
+                                                                    ``l2t_top_133``
+bench, power and IR                                                 at the grade's period
+=====================  ===========================================  ==========================
 
-Every target other than the period holds as at 120 MHz:
+The base top, before the ECO, is signed off at 8.333 ns as ``l2t_top``.
+``make`` builds the layouts under ``build/`` at 7.5 ns whatever the grade,
+and ``GRADE=133`` selects only the period of the sign-off and of the
+project's checks. Release 1.3 built each grade as a layout of its own, and
+its commit d0673fc still rebuilds both.
+
+What the grades share
+~~~~~~~~~~~~~~~~~~~~~
+
+Every target other than the period holds at both grades:
 
 - the corners (slow 1.08 V 125 C, and fast for hold), 5% OCV, and 0.25 ns
   setup and 0.05 ns hold uncertainty,
 - the scan shift clock at 25 MHz,
 - the port budgets in ns (core ports 3.3, data-array ports 3.8, snoop port
-  4.5), so the inside of every port pays the whole 0.833 ns,
+  4.5), so the inside of every port pays the whole 0.833 ns at 7.5 ns,
 - latency and throughput in cycles,
 - the outline, pins, routing layers, 53% bank utilization and the channels,
-- the IR-drop limit of 2% at 1.25 times the peak workload's power, which is
-  now the power at 133 MHz.
+- the IR-drop limit of 2% at 1.25 times the peak workload's power at the
+  grade's own clock.
 
-What the grade changes
-~~~~~~~~~~~~~~~~~~~~~~
+Layout at 7.5 ns
+~~~~~~~~~~~~~~~~
 
-The period reaches every constraint file through ``CLOCK_PERIOD``, which
-``make GRADE=133`` and each mode of the grade's configurations set to 7.5.
-The RTL is locked, so the rest is physical:
+The period reaches every constraint file through ``CLOCK_PERIOD``, which the
+layout sets to 7.5 and each sign-off mode to its grade's period. The RTL is
+locked, so the rest is physical. Release 1.3 brought the first eight rows for
+its grade, and release 1.4 the last four:
 
 ======================================  ======================================================
 change                                  purpose
 ======================================  ======================================================
 lane reset trees                        Each lane's reset reaches its 548 pins through a
-(``flow/common/reset_trees.tcl``)         planned tree of fanout 8, every pin at the same
+(``flow/common/reset_trees.tcl``)       planned tree of fanout 8, every pin at the same
                                         depth, kept from later repair. Repair had made chains
                                         of up to 57 buffers, which set the bank's worst
                                         recovery check.
@@ -1502,20 +1739,30 @@ bank clocks on extracted routes         Each bank's clock gains buffers ahead of
 repair on extracted routes              Setup is repaired there too, with 0.3 ns of margin,
                                         and hold repair keeps the setup margin. Layout repairs
                                         outputs 0.15 ns beyond their budget for flat timing.
-voted copies in the top                 The copies of each clamp-enable register are placed
-                                        along the row through their guard's centre, 40 um
-                                        apart (gaps of 23 um between the cells), instead of in
-                                        spare cells.
+top pins by design                      Every pin at its place in the pin table, not where the
+(``flow/top/pins.tcl``)                 pin placer put it after each layout's placement.
+top reset tree                          The block reset through a planned tree of fanout 6
+                                        (see `Top reset tree`_).
+loss-flag set line                      The net that sets the four loss-flag copies as a
+(``flow/top/detail.tcl``)               planned line of repeaters (see `Bound on
+                                        tag_pwr_good`_).
+room for the ECO                        The layout keeps 1.0 ns in hand on the paths from the
+(``constraints/l2t_top.flow.sdc``)      guards' ``iso_q`` and ``iso_ctl_q``, which the ECO's
+                                        spare-flop copies and vote then spend. The ECO is
+                                        timed on the functional constraints.
 ======================================  ======================================================
 
-Everything in the table but the voted copies is in the flow and constraints
-of both grades, and the 120 MHz product was closed again with it.
+Release 1.3's grade placed its own voted copies of the clamp enables, 40 um
+apart along each guard's row. Release 1.4 takes them from the ECO in both
+grades, at least 28 um apart.
 
 Reading the period
 ~~~~~~~~~~~~~~~~~~
 
 On one layout, a path of one cycle loses exactly 0.833 ns at 7.5 ns, and so
-does a port path, because its outside budget is fixed in ns. The figures
+does a port path, because its outside budget is fixed in ns. The subsections
+down to `IR drop at 133 MHz`_ derived the 7.5 ns bounds for release 1.3,
+before its grade had a layout of its own, and keep its figures. The figures
 below come from r12's layouts, read at both periods (run record "Speed grade
 133 MHz"). The flow and flat timing read the kit's cell Liberty (revision
 0.1.4), and sign-off reads the platform's copy (0.1.3), which reads r12's
