@@ -60,13 +60,16 @@ for name in sorted(os.listdir(arguments.folder)):
         found = MACHINE_PATHS.search(text)
         if found:
             faults.append("%s: refers to %r, so it does not stand alone" % (name, found.group(0).strip()))
+    # The shift mode times scan_clk alone; every other mode times clk at the grade's period.
     if kind.startswith("SDC"):
-        mhz = match.group(1).split(".")[0]
-        periods = re.findall(r"create_clock -name clk -period (\S+)", open(path).read())
+        mhz, mode = match.group(1).split(".")
+        periods = [float(period) for period in re.findall(r"create_clock -name clk -period (\S+)", open(path).read())]
+        wanted = 0 if mode == "scan_shift" else 1
         if mhz not in grades:
             faults.append("%s: no grade of %s MHz was named" % (name, mhz))
-        elif len(periods) != 1 or abs(float(periods[0]) - grades[mhz]) > 5e-4:
-            faults.append("%s: clk period %s, not the grade's %g ns" % (name, periods or "missing", grades[mhz]))
+        elif len(periods) != wanted or any(abs(period - grades[mhz]) > 5e-4 for period in periods):
+            faults.append("%s: clk period %s, where %s" % (name, periods or "none",
+                          "none is timed" if not wanted else "the grade's is %g ns" % grades[mhz]))
     digest = hashlib.sha256(open(path, "rb").read()).hexdigest()
     lines.append("%s | %s | %s | %s | %s" % (name, level, kind, variant or match.group(1), digest))
 for wanted in ["l2t_top.gds", "l2t_top.lef", "l2t_top_slow.lib", "l2t_top_typ.lib", "l2t_top_fast.lib",
