@@ -22,7 +22,8 @@ every guard register and blanking flop in every sequencer state
 (specification, "Upsets in the guards"). Rows G1 to G4 were found by a
 review of the plan of the 133 MHz speed grade (specification, "Speed
 grades"), which worked the path classes at 7.5 ns from release 1.2's
-layouts.
+layouts, and rows H1 to H5 by a review of the plan of one macro for both
+grades (specification, "Speed grades").
 
 Checked and found sound: the address map and the 256 KB sum; forwarding from
 S3, S4 and S5; the snoop latency count; the bank area at 1,400 x 960 um and the
@@ -530,4 +531,80 @@ while its run does not exist yet.
      - b22 and t24 figures ``period_ns`` 7.5; ``make GRADE=133
        review-sims`` (torn-capture sweeps of 750 points over 7.5 ns at slow
        and fast); a grade run given 8.333 ns fails its period check.
+     - closed
+   * - H1
+     - Buffers at a set spacing along the north strip reach the taps above
+       the bank clock pins at 1,627, 207, 1,213 and 2,634 um from the mux,
+       so at about 0.32 ns/mm of buffered wire at slow the taps spread by
+       0.78 ns, which the bank-clock step (it only adds buffers) cannot pull
+       back. One port group would sit about 0.39 ns from the port
+       registers' mean, and the west end has no tap.
+     - serious
+     - Every tap, the west end's included, is reached through the same wire
+       length and buffer stages: a spine at the centre of the tap span and
+       arms of equal length and stages. The specification derives the taps'
+       arrival and bounds their spread at 0.1 ns (specification, "Clock
+       trunk trial"). The trunk met the bound, but the trees below it did
+       not beat the tree from the mux, which stays.
+     - Trunk trial k1: taps 1.222 to 1.238 ns at slow, 0.580 to 0.592 ns at
+       fast (spread 0.016 and 0.012 ns); against the tree p1 on the same
+       base, port registers within 0.418 against 0.401 ns of their mean and
+       ``grant_loop`` +0.417 against +0.541 ns (run record "One macro for
+       both grades"). The tree's figures at each release are in the top's
+       ``10_clock.rpt`` and sign-off's clocks check (r15: e6, e7).
+     - closed
+   * - H2
+     - Folding the patch into the frozen RTL and retiring the ECO breaks the
+       requirement that a change asked for as an ECO leaves the frozen RTL
+       and scripts as they are, with the ECO a script on the database, its
+       own configuration, frozen table and targets. The plan also named
+       2ba5517 as the commit that rebuilds release 1.3's 120 MHz top, which
+       is e4 at d0673fc.
+     - serious
+     - The RTL and the ECO stay. One base is closed at 7.5 ns from the
+       frozen RTL, the metal-only ECO is made on it, and the ECO'd top is
+       signed off at 8.333 ns (``l2t_top_eco``) and 7.5 ns
+       (``l2t_top_133``), both with the frozen start and the ECO's goals.
+       d0673fc is named as the commit that rebuilds e4 and the grade's top
+       of release 1.3.
+     - r15: e6 and e7, each with frozen, equiv and goals passing; ``make
+       eco-tests``, ``make eco-check-copy-spacing`` and the netlist runs of
+       the ECO'd top at both periods (``make checks``, ``make checks-133``).
+       A clean clone of d0673fc rebuilt r14's five final DEFs byte for
+       byte.
+     - closed
+   * - H3
+     - A pin table copied once from the 1.3 grade's pin placement fixes a
+       placement artefact: between 1.3's two layouts 72 of 252 core pins,
+       66 of 68 command pins and 39 of 55 snoop pins moved within their
+       groups, so the bit order is not designed and a check of the DEF
+       only confirms the copy.
+     - serious
+     - The pins are placed by a script that finds each group by name and
+       places its bits in bus order at a fixed pitch, centred in a window
+       taken from the floorplan. The specification gives the table, the pin
+       check holds the floorplan and the final DEF to it, and the
+       integration notes say that release 1.4's pins are kept from then on.
+     - ``make top-check-pins`` and its self-test (a pin moved by one pitch
+       fails) in CI and in ``make signoff``, ``make top-check-pins-final``
+       on the final DEF, and the top's LEF in the hand-off (r15).
+     - closed
+   * - H4
+     - Removing the ECO's make fragment would break the grade's bank bench,
+       which lists the patched copy that the fragment makes (the failure of
+       r13).
+     - minor
+     - Moot with H2's fix. The patched copy stays a prerequisite of every
+       bank sign-off, whichever grade.
+     - The whole run r15 from a clean clone, with both banks' runs (b25,
+       b26).
+     - closed
+   * - H5
+     - With the vote synthesized, the top's spare clusters beside the
+       guards would serve no known change, so their count would lose its
+       derivation.
+     - minor
+     - Moot with H2's fix: the ECO uses them.
+     - The spare report (``make spare-report``) and the ECO's copy map in
+       r15.
      - closed

@@ -1754,7 +1754,42 @@ room for the ECO                        The layout keeps 1.0 ns in hand on the p
 
 Release 1.3's grade placed its own voted copies of the clamp enables, 40 um
 apart along each guard's row. Release 1.4 takes them from the ECO in both
-grades, at least 28 um apart.
+grades, at least 27.84 um apart.
+
+Release 1.4 at both periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one layout of release 1.4, read by ``make path-classes`` on sign-off's
+extraction at slow (release run r15, bank runs b25 and b26, ECO'd top runs
+e6 and e7), in ns:
+
+================================  ==========  ==========
+path class                        8.333 ns    7.5 ns
+================================  ==========  ==========
+bank SRAM read                    +1.139      +0.306
+bank S2 loop                      +1.454      +0.621
+bank S2 stage                     +1.782      +0.949
+bank SRAM write                   +1.339      +0.506
+bank reset release                +5.498      +4.665
+top grant loop                    +1.318      +0.485
+top arbiter input                 +1.289      +0.456
+top result loop                   +1.163      +0.330
+guard to result FIFO              +1.714      +0.881
+snoop response from bank 3        +1.847      +1.014
+configuration to bank 3           +1.401      +0.568
+core ports in / out               +1.829 /    +0.996 /
+                                  +2.200      +1.367
+snoop port in / out               +1.491 /    +0.658 /
+                                  +1.965      +1.132
+data-array port out               +1.735      +0.902
+scan in                           +1.131      +0.298
+================================  ==========  ==========
+
+Every class loses the 0.833 ns of the period and nothing else, since the
+layout is the same. Sign-off's worst setup slack is +1.120 ns at 8.333 ns
+and +0.287 ns at 7.5 ns, and hold +0.109 ns at both. The power and drop of
+each grade are those of its own clock (integration notes, "Current at the
+taps").
 
 Reading the period
 ~~~~~~~~~~~~~~~~~~

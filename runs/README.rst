@@ -681,6 +681,160 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 239,677
      - 5,372 synthesized
+   * - p1
+     - l2t_top
+     - 02e8a75
+     - release 1.4 base top at 7.5 ns: pins by design, planned block-reset tree, 0.8 ns of ECO room; the tree from the mux
+     - +0.302; ECO'd +0.227
+     - 0
+     - +0.099; ECO'd +0.053
+     - 0
+     - 0
+     - n/a
+     - 5,246 synthesized
+   * - k1
+     - l2t_top
+     - 4e6066b
+     - trial: clock trunk to five taps by matched arms, tree builder below the taps, group delays
+     - -0.450
+     - -0.450
+     - +0.138
+     - 0
+     - 0
+     - n/a
+     - 5,246 synthesized
+   * - d1
+     - all five
+     - 08c3fa2
+     - first whole sign-off of the one macro, without --record: bank, bank_133, top, top_eco, top_133
+     - +1.143, +0.310, +1.111, +0.979, +0.146 (sign-off); flat at 7.5 ns -0.023
+     - 0
+     - +0.101, +0.101, +0.109, +0.109, +0.109 (sign-off)
+     - n/a
+     - 0
+     - 277,331 (bank), 238,720 (top)
+     - 16,751 and 5,372 synthesized
+   * - p2
+     - l2t_top
+     - 174adc7
+     - planned loss-flag set line, 1.0 ns of ECO room; sign-off slack alone on the ECO'd top
+     - +0.423; ECO'd +0.307; sign-off +0.287 (7.5 ns), +1.120 (8.333 ns); flat at 7.5 ns +0.121
+     - 0
+     - +0.100; sign-off +0.109
+     - 0
+     - 0
+     - n/a
+     - 5,246 synthesized
+   * - b25
+     - l2t_bank
+     - f990dc7
+     - release run r15 from a clean clone, the one bank signed off at 8.333 ns
+     - +1.143 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - n/a
+     - 0
+     - 277,331
+     - 16,751 synthesized, 189 spare
+   * - b26
+     - l2t_bank_133
+     - f990dc7
+     - r15, the same bank at 7.5 ns
+     - +0.310 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - n/a
+     - 0
+     - 277,331
+     - 16,751 synthesized, 189 spare
+   * - t27
+     - l2t_top
+     - f990dc7
+     - r15, base top laid out at 7.5 ns, signed off at 8.333 ns
+     - +1.137 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - n/a
+     - 0
+     - 236,427
+     - 5,246 synthesized, 546 spare
+   * - e6
+     - l2t_top_eco
+     - f990dc7
+     - r15, metal-only ECO on t27, 98 nets routed again, at 8.333 ns
+     - +1.120 (sign-off); flat +0.954
+     - 0
+     - +0.109 (sign-off); flat +0.099
+     - n/a
+     - 0
+     - 236,427
+     - 5,372 resynthesized
+   * - e7
+     - l2t_top_133
+     - f990dc7
+     - r15, the same ECO'd top at 7.5 ns
+     - +0.287 (sign-off); flat +0.121
+     - 0
+     - +0.109 (sign-off); flat +0.099
+     - n/a
+     - 0
+     - 236,427
+     - 5,372 resynthesized
+   * - b27
+     - l2t_bank
+     - f990dc7
+     - sign-off --release on b25
+     - +1.143 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - n/a
+     - 0
+     - 277,331
+     - 16,751 synthesized
+   * - b28
+     - l2t_bank_133
+     - f990dc7
+     - sign-off --release on b26
+     - +0.310 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - n/a
+     - 0
+     - 277,331
+     - 16,751 synthesized
+   * - t28
+     - l2t_top
+     - f990dc7
+     - sign-off --release on t27
+     - +1.137 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - n/a
+     - 0
+     - 236,427
+     - 5,246 synthesized
+   * - e8
+     - l2t_top_eco
+     - f990dc7
+     - sign-off --release on e6
+     - +1.120 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - n/a
+     - 0
+     - 236,427
+     - 5,372 resynthesized
+   * - e9
+     - l2t_top_133
+     - f990dc7
+     - sign-off --release on e7
+     - +0.287 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - n/a
+     - 0
+     - 236,427
+     - 5,372 resynthesized
 
 Records:
 
@@ -716,6 +870,9 @@ Records:
 - ``release_1_2.rst``: the release runs r11, which failed a netlist run of
   the ECO, and r12 (b19, t21, e2), with the release verdicts (b20, t22, e3)
   and the hand-off.
+- ``one_macro.rst``: one layout of each level for both grades, the top's
+  pins, reset tree, loss-flag set line and ECO room (p1, p2), the clock
+  trunk trial (k1), the first whole run (d1) and the release run r15.
 - ``speed_grade_133.rst``: the 133 MHz grade, its path table predicted from
   r12 and measured in r14, the causes found while closing it (g1 to g6), and
   each level's figures before and after at both grades.

@@ -107,3 +107,155 @@ its enable path (``snoop_req_valid`` into the snoop unit's input gate,
 -0.380 ns). The trunk did not beat the tree on the loops or on the port
 registers' spread, so commit 02e8a75 went back to the tree, and the trunk
 stays in the history with these figures.
+
+The first whole run d1
+----------------------
+
+The first whole sign-off of the one macro (d1, the layout of p1 with the
+build of commit 08c3fa2, without ``--record``) passed every check of all
+five configurations but record and the open rows, and showed two faults of
+the build itself. The tops at 120 MHz had no bank run named, and took the
+one they found for the bank's GDS, which was l2t_bank_133's: the power check
+counted each bank at 43.58 mW, its power at 7.5 ns, and gave the top with
+four banks 196.91 mW instead of about 179 mW. ``l2t_top`` and
+``l2t_top_eco`` now name the 120 MHz bank run (commit ae72ea4). And flat
+timing at 7.5 ns read the ECO's copy of bank 2's ``iso_q`` into the snoop
+unit's response gate at -0.023 ns, where sign-off read +0.146 ns, which led
+to the 1.0 ns of room and the planned loss-flag set line (p2).
+
+Release run r15
+---------------
+
+Release 1.4 was built from one clean clone at f990dc7 with an empty
+``build/``, by ``make signoff SIGNOFF_FLAGS=--record`` at THREADS 4: the
+layouts, the two banks' runs side by side, the three tops' runs and the
+strict antenna deck side by side, then the project's checks at 120 MHz and
+at 133 MHz.
+
+::
+
+   PASS layouts (80 s, log build/ci/layouts.log)
+   PASS signoff-banks (1251 s, log build/ci/signoff-banks.log)
+   PASS signoff-tops (2106 s, log build/ci/signoff-tops.log)
+   PASS checks (196 s, log build/ci/checks.log)
+   PASS checks-133 (176 s, log build/ci/checks-133.log)
+   ci: 5 passed, 0 failed
+
+Each of the two check steps passed its 14 steps: the netlist runs of the
+base and the ECO'd top, the ECO's views, copy spacing and upset runs, the
+clamp forces, the review runs, the lane faults, flat timing, path classes,
+both view comparisons, the figures and the spare report. Every bench run
+printed the period it ran at, 8.333 ns in ``build/`` and 7.5 ns in
+``build/grade_133/``. The final DEFs of the bank, the base top and the ECO'd
+top equal those of the same flow in the working tree byte for byte, and the
+pictures come from them.
+
+::
+
+   SIGNOFF OPEN l2t_bank (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN l2t_bank_133 (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN l2t_top (not signed off): 29 passed; open: levels
+   SIGNOFF OPEN l2t_top_eco (not signed off): 30 passed; open: levels
+   SIGNOFF OPEN l2t_top_133 (not signed off): 30 passed; open: levels
+
+b25 (``l2t_bank``) and b26 (``l2t_bank_133``) sign off the same bank, t27
+the base top at 8.333 ns, and e6 (``l2t_top_eco``) and e7 (``l2t_top_133``)
+the same ECO'd top at 8.333 and 7.5 ns, both with frozen (0 changes in base
+layers, ports, pins, outline and clock tree) and the goals of no cell added,
+removed or moved. The banks' mutants row stays open as in every release
+(6 of 9 and 8 of 13 mutants caught, ``signoff/pending``), and the tops'
+levels row follows it.
+
+``make handoff`` at f990dc7 gathered the 24 views but failed its manifest:
+the manifest required a ``clk`` period in every SDC, and the shift mode's
+SDC times ``scan_clk`` alone. Commit 88120cc lets that mode time no ``clk``;
+its manifest script passed on the same folder with 24 files, and failed a
+copy whose ``l2t_top_133.func.sdc`` had ``clk`` at 8.333 ns.
+
+Before and after
+----------------
+
+Release 1.3 (r14) against release 1.4 (r15). At 120 MHz r14's figures are
+b21's and e4's and r15's b25's and e6's; at 133 MHz r14's are b22's and
+t24's, the grade's own top, and r15's b26's and e7's. Slacks are sign-off's
+at slow (setup) and fast (hold), the path classes those of ``make
+path-classes`` on sign-off's extraction, in ns.
+
+=======================================  ===============  ===============  ===============  ===============
+figure                                   r14, 120 MHz     r15, 120 MHz     r14, 133 MHz     r15, 133 MHz
+=======================================  ===============  ===============  ===============  ===============
+bank setup / hold                        +0.977 / +0.086  +1.143 / +0.101  +0.310 / +0.101  +0.310 / +0.101
+bank SRAM read                           +1.133           +1.139           +0.306           +0.306
+bank S2 loop / S2 stage                  +1.106 / +1.168  +1.454 / +1.782  +0.621 / +0.949  +0.621 / +0.949
+top setup / hold                         +0.124 / +0.109  +1.120 / +0.109  +0.241 / +0.126  +0.287 / +0.109
+grant loop / arbiter in                  +1.330 / +1.390  +1.318 / +1.289  +0.336 / +0.565  +0.485 / +0.456
+result loop                              +1.292           +1.163           +0.656           +0.330
+guard to FIFO / snoop from bank 3        +1.730 / +1.204  +1.714 / +1.847  +1.540 / +1.255  +0.881 / +1.014
+configuration to bank 3                  +0.123           +1.401           +0.407           +0.568
+core in / core out                       +1.609 / +1.949  +1.829 / +2.200  +0.488 / +1.275  +0.996 / +1.367
+snoop in / snoop out                     +1.397 / +1.948  +1.491 / +1.965  +0.590 / +0.765  +0.658 / +1.132
+data-array out / scan in                 +1.533 / +1.302  +1.735 / +1.131  +0.535 / +0.269  +0.902 / +0.298
+flat timing, func setup / hold           +0.069 / +0.030  +0.954 / +0.099  +0.107 / +0.039  +0.121 / +0.099
+``clk`` at the port registers, slow      3.723            3.331            4.229            3.331
+port registers from their mean, slow     0.288            0.365            0.385            0.365
+top clock latency / skew (sign-off)      4.968 / 0.428    4.602 / 0.554    5.647 / 0.609    4.602 / 0.554
+top reset: depth, buffers                41, 164          6, 78            34, 131          6, 78
+top reset: latest pin after the mux      6.01             3.62             5.75             3.62
+lane reset trees: depth, buffers         5, 82            5, 82            5, 82            5, 82
+top rebuffer, hold buffers               3,401, 1,022     3,906, 1,391     3,983, 1,237     3,906, 1,391
+top slew and length, bank clock buffers  898, 4           422, 3           530, 6           422, 3
+bank rebuffer, hold, slew and length     2,053, 155, 10   2,118, 274, 21   2,118, 274, 21   2,118, 274, 21
+top cells, function and spare            11,711 and 546   12,154 and 546   12,445 and 546   12,154 and 546
+bank cells, function and spare           20,320 and 189   20,350 and 189   20,350 and 189   20,350 and 189
+bank utilization, routed                 54.57%           54.72%           54.72%           54.72%
+power (mW): bank, top with four banks    39.06, 178.66    39.22, 179.21    43.58, 199.18    43.58, 199.14
+IR at 1.25 times (%): VDD, VDD_TAG       0.636, 0.295     0.612, 0.293     0.678, 0.325     0.680, 0.325
+IR at 1.25 times (%): VSS                0.817            0.779            0.935            0.865
+=======================================  ===============  ===============  ===============  ===============
+
+The reset figures come from one script (``report_reset_trees`` on the final
+ECO'd or grade top, placement estimate at slow), for 388 reset pins with the
+voted copies; the top's ``10_reset_trees.rpt`` gives 2.79 ns for r15's base
+top on its extraction.
+
+The 120 MHz top's worst path of r14, a configuration register into bank 3's
+``inj_bit[2]`` (+0.124 ns through size-1 and size-2 repair buffers), is
++1.401 ns at 8.333 ns and +0.568 ns at 7.5 ns in r15. The 133 MHz figures
+of r15 lose on the guard's paths into the result FIFO, which now carry the
+ECO's vote instead of synthesized copies (+0.881 against +1.540 ns), and on
+the result loop, and gain on the ports. The top's clock insertion at slow is
+0.9 ns below the 133 MHz top's of r14, with the same tree builder and
+settings. We have not traced the cause; the layouts differ in the RTL that
+is laid out (frozen against patched), the pins and the reset tree. Power at
+120 MHz is 0.55 mW above r14's, and the top's function cells rose from
+11,711 to 12,154 with the repair that 7.5 ns needed.
+
+Every pin of release 1.4 is placed by the pin table. Against both final
+DEFs of r14, all 423 signal pins stand elsewhere, ``clk`` only in its shape
+(0.72 um deep instead of 1.0 um), and only the three supply pins are where
+they were.
+
+Release verdicts
+----------------
+
+``signoff run --release`` on each configuration, each with its own
+``--out`` under ``build/signoff/``:
+
+::
+
+   SIGNOFF FAIL l2t_bank (not signed off): 29 passed; failed: mutants
+   SIGNOFF FAIL l2t_bank_133 (not signed off): 29 passed; failed: mutants
+   SIGNOFF FAIL l2t_top (not signed off): 30 passed; failed: levels
+   SIGNOFF FAIL l2t_top_eco (not signed off): 31 passed; failed: levels
+   SIGNOFF FAIL l2t_top_133 (not signed off): 31 passed; failed: levels
+
+b27 and b28 fail on the mutants alone (6 of 9 and 7 of 13 of the mutants
+that a release run draws again), t28, e8 and e9 on levels alone, which
+reads the bank's whole run as open. Record passes in all five against the
+figures that r15 wrote to ``runs/signoff.csv``.
+
+::
+
+         fail control: 53.846 % (at least 70), 7 of 13 caught (45 others proved equivalent, 2 set aside)
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail l2t_bank: build/signoff/l2t_bank_133/report.json says OPEN [open: the bank's whole run is open, on its mutants row alone]
