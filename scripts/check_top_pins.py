@@ -3,19 +3,11 @@ import argparse
 import re
 import sys
 
+from check_floorplan import Report
+
 EDGES = ("north", "south", "west", "east")
 # Orientations that keep a pin's shape unrotated, as sign of x and of y
 ORIENTATIONS = {"N": (1, 1), "S": (-1, -1), "FN": (-1, 1), "FS": (1, -1)}
-
-
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def check(self, name, passed, detail):
-        print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
-        if not passed:
-            self.failures += 1
 
 
 def to_units(text, units):
