@@ -8,27 +8,24 @@ with the system bus snoop port, the power board and test on its west edge. The
 ports and their fields are given in the Interface, and the structure and timing
 behind them in the Specification.
 
-Release 1.3 comes in two speed grades of the same block (Specification,
-"Speed grades"):
+Release 1.4 is one hard macro for two speed grades (Specification, "Speed
+grades"): ``clk`` at 8.333 ns (120 MHz) or at 7.5 ns (133 MHz). The layout,
+closed at 7.5 ns, and its views and timing models are the same for both, and
+each grade has its own set of mode constraints, ``l2t_top_120.*.sdc`` or
+``l2t_top_133.*.sdc``. Both levels carry spare cells, and a metal-only ECO on
+the routed top votes each guard's clamp enables (run record "Spare cells and
+the ECO of the guards' clamp enables"). The top that is handed off is the
+ECO'd one, signed off as ``l2t_top_eco`` at 120 MHz and as ``l2t_top_133``
+at 133 MHz.
 
-- 120 MHz (``clk`` 8.333 ns), the product. Both levels carry spare cells, and
-  a metal-only ECO on the routed top votes each guard's clamp enables (run
-  record "Spare cells and the ECO of the guards' clamp enables"). The hand-off
-  top is the ECO'd one (configuration ``l2t_top_eco``).
-- 133 MHz (``clk`` 7.5 ns, ``make GRADE=133``). Its top is synthesized from
-  the RTL with the ECO's patch applied, so it has no ECO stage and hands off
-  its own top (configuration ``l2t_top_133``).
-
-Every layout and sign-off figure below comes from the release run r14 at
-commit d0673fc, one ``make signoff`` for each grade. At 120 MHz b21 is the
-bank's sign-off, t23 the base top's and e4 the ECO'd top's, and every figure
-of the top is e4's unless another run is named. At 133 MHz b22 is the bank's
-sign-off and t24 the top's. Build files named below are those of r14 under
-``build/``, the ECO'd top's in ``build/l2t_top_eco/`` and
-``build/signoff/l2t_top_eco/``. Those of the 133 MHz grade are under
-``build/grade_133/``, with its sign-off runs in
-``build/signoff/l2t_bank_133/`` and ``build/signoff/l2t_top_133/``. Sections
-give the 120 MHz figures first and the grade's after them. The block is not
+Every layout and sign-off figure below comes from the release run r15 at
+commit f990dc7, one ``make signoff`` for both grades. b25 and b26 are the
+bank's sign-offs at 120 and 133 MHz, t27 the base top's at 120 MHz, and e6
+and e7 the ECO'd top's at 120 and 133 MHz. Every figure of the top is e6's
+or e7's unless another run is named. Build files named below are those of
+r15 under ``build/``, the ECO'd top's in ``build/l2t_top_eco/`` and the
+sign-off runs in ``build/signoff/``. Sections give the 120 MHz figures first
+and the 133 MHz figures after them where they differ. The block is not
 signed off, and `Open items`_ says why.
 
 Outline
@@ -62,16 +59,20 @@ Outline
      - east of the west end
      - 22.68 to 83.16
 
-The positions are those of r14's final DEF of the ECO'd top
-(``build/l2t_top_eco/final/l2t_top.def``), the same as in release 1.2. The
-133 MHz grade's final DEF (``build/grade_133/l2t_top/final/l2t_top.def``)
-has the same die, rows and bank positions. The top's cells, its spare cells
-among them, sit in the west end and the two strips, and the channels hold
-none in either grade (r14's figures, ``build/figures/figures.txt`` and
-``build/grade_133/figures/figures.txt``). The last bank ends at x = 5,961.12.
+The positions are those of r15's final DEF of the ECO'd top
+(``build/l2t_top_eco/final/l2t_top.def``), and they hold at both periods,
+since both grades sign off that one layout. The die, the rows and the bank
+positions are the same as in release 1.3 and release 1.2. The top's cells,
+its spare cells among them, sit in the west end and the two strips, and the
+channels hold none (r15's ``build/figures/figures.txt``). The last bank ends
+at x = 5,961.12.
 
 Pins
 ----
+
+Every pin has a fixed place, given by the pin table of the specification
+("Pins") and held to it by the pin check on the floorplan and the final
+layout. The places are kept from release 1.4 on.
 
 .. list-table::
    :header-rows: 1
@@ -85,22 +86,22 @@ Pins
      - ``core0_*``
      - 63
      - Metal2
-     - x = 1,050.24 to 1,199.04
+     - x = 821.76 to 1,178.88
    * - north
      - ``core1_*``
      - 63
      - Metal2
-     - x = 2,471.04 to 2,619.84
+     - x = 2,242.08 to 2,599.20
    * - north
      - ``core2_*``
      - 63
      - Metal2
-     - x = 3,642.24 to 3,791.04
+     - x = 3,662.40 to 4,019.52
    * - north
      - ``core3_*``
      - 63
      - Metal2
-     - x = 5,063.04 to 5,211.84
+     - x = 5,082.72 to 5,439.84
    * - north
      - ``clk``
      - 1
@@ -110,125 +111,68 @@ Pins
      - ``darray0_cmd_*``
      - 17
      - Metal2
-     - x = 990.24 to 1,038.24
+     - x = 908.16 to 1,092.48
    * - south
      - ``darray1_cmd_*``
      - 17
      - Metal2
-     - x = 2,394.24 to 2,437.44
+     - x = 2,328.48 to 2,512.80
    * - south
      - ``darray2_cmd_*``
      - 17
      - Metal2
-     - x = 3,793.44 to 3,841.44
+     - x = 3,748.80 to 3,933.12
    * - south
      - ``darray3_cmd_*``
      - 17
      - Metal2
-     - x = 5,173.44 to 5,240.64
+     - x = 5,169.12 to 5,353.44
    * - west
      - ``snoop_req_*``, ``snoop_rsp_*``
      - 55
      - Metal3
-     - y = 946.68 to 1,102.08
+     - y = 1,088.64 down to 771.12
    * - west
-     - ``scan_en``, ``rst_n``, ``scan_clk``, ``tag_pwr_good``,
-       ``tag_pwr_off_ack``, ``tag_pwr_off_req``, ``test_mode``
+     - ``tag_pwr_good``, ``tag_pwr_off_req``, ``tag_pwr_off_ack``,
+       ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``
      - 7
      - Metal3
-     - y = 667.38 to 679.98, in this order from the south
+     - y = 637.56 down to 602.28, in this order
    * - west
-     - ``scan_out[19:0]``, ``scan_in[15:0]``
-     - 36
+     - ``scan_in[0:19]``, ``scan_out[0:19]``
+     - 40
      - Metal3
-     - y = 465.78 to 539.28
-   * - west
-     - ``scan_in[19:16]``
-     - 4
-     - Metal3
-     - y = 100.38 to 106.68
+     - y = 434.70 down to 205.38, in this order
    * - east
      - none
      - 0
      -
      -
 
-That is 253 pins on the north edge, 68 on the south and 102 on the west, as
-r14's final DEF of the ECO'd top places them. The ECO moved no pin (e4's
-``frozen`` check, and the PINS sections of t23's and e4's final DEFs are the
-same). Against release 1.2 (r12) the command ports' groups moved by up to
-55.2 um, the snoop group starts 8.4 um further north, and pins changed places
-within the core groups, whose ends stayed. Each core's group sits on the
-north edge above its own bank, and each command port on the south edge
-under its own bank. North and south pins are 0.2 x 0.72 um
-(``clk`` 0.2 x 1.0 um) at the die edge, on a 2.4 um pitch within a group.
-West pins are 0.72 x 0.2 um, on a 2.1 um pitch. ``clk`` is fixed at the
-middle of the north edge, and the flow places the others within their groups,
-so their exact places can change from one layout to the next.
+That is 253 pins on the north edge, 68 on the south and 102 on the west.
+Within a group the bits stand in the order of the ports' declaration, a bus
+in ascending bit order, westmost or northmost first, on a pitch of 5.76 um
+for the core groups, 11.52 um for the command groups and 5.88 um on the west
+edge. North and south pins are 0.2 x 0.72 um at the die edge, west pins
+0.72 x 0.2 um. The ECO moved no pin (e6's ``frozen`` check).
 
-Pins at 133 MHz
-~~~~~~~~~~~~~~~
-
-We compared the PINS sections of the two grades' final DEFs (r14 e4 against
-r14 t24). Both hold the same 426 pins, each on the same edge and layer, with
-the same size, direction and pitch, and the core groups, ``clk``, the seven
-control pins and the 40 scan pins are where the table above puts them. The
-pin plan is the same, but 177 pins stand elsewhere within their groups:
-
-- 72 of the 252 core pins changed places within their groups, whose ends are
-  the same,
-- 66 of the 68 command port pins moved, and each group spans other x values,
-- 39 of the 55 snoop pins moved, and the group starts further south.
-
-The groups that differ are placed so at 133 MHz:
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - pins
-     - layer
-     - position at 133 MHz (um)
-   * - south
-     - ``darray0_cmd_*``
-     - 17
-     - Metal2
-     - x = 1,014.24 to 1,055.04
-   * - south
-     - ``darray1_cmd_*``
-     - 17
-     - Metal2
-     - x = 2,418.24 to 2,463.84
-   * - south
-     - ``darray2_cmd_*``
-     - 17
-     - Metal2
-     - x = 3,776.64 to 3,827.04
-   * - south
-     - ``darray3_cmd_*``
-     - 17
-     - Metal2
-     - x = 5,161.44 to 5,228.64
-   * - west
-     - ``snoop_req_*``, ``snoop_rsp_*``
-     - 55
-     - Metal3
-     - y = 940.38 to 1,102.08
-
-The chip must therefore take each pin's place from the abstract of the grade
-that it builds with (`Hand-off views`_), and a route made to one grade's pins
-does not fit the other's.
+Release 1.4's pins differ from both of release 1.3's layouts, whose pin
+placer put each bit within its group from the grade's own placement (177 of
+426 pins stood elsewhere between its two grades). A chip built on a release
+1.3 abstract must take its pins again from release 1.4's (`Hand-off views`_).
+From release 1.4 on, a layout change leaves every pin where the table puts
+it, and the pin check fails a layout that moves one.
 
 Routing over the block
 ----------------------
 
 The top routes its signals on Metal2 to Metal5 and the bank on Metal2 to
 Metal4. Neither routes a signal on Metal1, TopMetal1 or TopMetal2 (the
-``wire_length_*_um`` figures of r14 in
-``build/signoff/l2t_top_eco/report.json`` and
-``build/signoff/l2t_bank/report.json``, and the same in t24 and b22). The
-top's final DEF shows these layers in use:
+``wire_length_*_um`` figures of e6 in
+``build/signoff/l2t_top_eco/report.json`` and of b25 in
+``build/signoff/l2t_bank/report.json``). The routing is the same at both
+periods, and e7 and b26 give the same figures. The top's final DEF shows
+these layers in use:
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +185,11 @@ top's final DEF shows these layers in use:
      - the top's cell rails, no signal
    * - Metal2 to Metal4
      - the bank's signals
-     - the top's signals (127, 772 and 168 mm of wire in e4), and the via
+     - the top's signals (128, 829 and 184 mm of wire in e6), and the via
        stacks from the rails to TopMetal1
    * - Metal5
      - the bank's grid straps
-     - the top's signals (958 mm in e4), most of them along the north strip
+     - the top's signals (940 mm in e6), most of them along the north strip
    * - TopMetal1
      - the bank's grid straps, which are its supply pins
      - the top's VDD and VSS straps, 4 um wide and each every 151.2 um in
@@ -255,9 +199,9 @@ top's final DEF shows these layers in use:
      - the top's straps
      - the top's straps
 
-The top routes no signal over a bank, and its wires in the channels are almost
-all on Metal4. At 133 MHz the top's signals take 129, 830 and 167 mm on
-Metal2 to Metal4 and 891 mm on Metal5 (t24).
+The bank's signals take 265, 596 and 327 mm on Metal2 to Metal4 (b25). The
+top routes no signal over a bank, and its wires in the channels are almost
+all on Metal4 (53 mm, against 28 um on Metal5, in r15's final DEF).
 
 TopMetal2 carries 39 straps, each 10 um wide, from x = 20.16 to 5,979.84. Over
 the bank row VDD_TAG, VSS and VDD repeat every 87.81 um, 11 straps each. The
@@ -265,8 +209,8 @@ south strip holds one VDD and VSS pair and the north strip two. TopMetal2 is
 clear only below y = 25.68 um, above y = 1,146.28 um, within 20.16 um of the
 east and west edges, and in the 12 to 26.5 um gaps between straps.
 
-The Metal5, TopMetal1 and TopMetal2 straps of r14's two final top DEFs are
-the same as each other and as r12's. No layer is therefore free over the
+The Metal5, TopMetal1 and TopMetal2 straps of r15's final top DEF are the
+same as those of both release 1.3 layouts (r14). No layer is free over the
 block, and the abstract obstructs every layer over the whole outline. The
 chip should route nothing across it. We have not checked chip wires in the
 TopMetal2 gaps against the straps.
@@ -306,8 +250,8 @@ Supply taps
 
 Each rail enters at points on its own TopMetal2 straps, given in the top's
 sign-off configuration (``[power]`` sources). The chip grid must connect at
-every tap. The taps are the same at 133 MHz (``l2t_top_133``), and so are the
-supply pins of the two grades' abstracts.
+every tap. Both grades' configurations (``l2t_top_eco`` and ``l2t_top_133``)
+name the same taps, and the one abstract has its supply pins there.
 
 .. list-table::
    :header-rows: 1
@@ -328,24 +272,24 @@ supply pins of the two grades' abstracts.
 Current at the taps
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off measured 178.66 mW over the peak workload's steady window, the 3,000
-cycles in which every bank and the snoop port are busy each cycle with a
-repair per lookup (r14 e4, ``build/signoff/l2t_top_eco/report.json``,
-``power_mw``). Of this, 156.25 mW is the four banks (``macro_power_mw``,
-39.06 mW each from b21) on VDD_TAG, and 22.41 mW the top's cells on VDD.
-The current of a rail is its power over 1.2 V, as the static analysis draws
-it.
+Sign-off measured 179.21 mW at 120 MHz over the peak workload's steady
+window, the 3,000 cycles in which every bank and the snoop port are busy
+each cycle with a repair per lookup (r15 e6,
+``build/signoff/l2t_top_eco/report.json``, ``power_mw``). Of this,
+156.88 mW is the four banks (``macro_power_mw``, 39.22 mW each from b25) on
+VDD_TAG, and 22.33 mW the top's cells on VDD. The current of a rail is its
+power over 1.2 V, as the static analysis draws it.
 
 ======== ========== ============== ==================
 rail     power mW   current mA     at 1.25 times, mA
 ======== ========== ============== ==================
-VDD      22.41      18.67          23.34
-VDD_TAG  156.25     130.21         162.76
-VSS      178.66     148.89         186.11
+VDD      22.33      18.61          23.26
+VDD_TAG  156.88     130.73         163.42
+VSS      179.21     149.34         186.68
 ======== ========== ============== ==================
 
 The share of each tap, in mA at the measured power, is the sum of the branch
-currents that leave it in the solver's output
+currents that cross the edge of its 10 um pin in the solver's output
 (``build/signoff/l2t_top_eco/ir/``, ``VDD.current.csv``,
 ``VDD_TAG.current.csv`` and ``VSS.current.csv``). The taps of one rail add up
 to the rail's current.
@@ -353,25 +297,25 @@ to the rail's current.
 =================  ======  ======  ======  ======  ======
 tap x (um)         600     1,800   3,000   4,200   5,400
 =================  ======  ======  ======  ======  ======
-VDD                3.79    4.17    4.47    3.73    2.52
-VDD_TAG            24.76   23.73   24.51   27.29   29.91
-VSS, y = 558.21    27.10   22.66   22.74   27.09   30.73
-VSS, y = 1,141.28  4.38    3.52    4.05    3.54    3.06
+VDD                3.73    4.31    4.37    3.71    2.49
+VDD_TAG            24.86   23.84   24.61   27.40   30.04
+VSS, y = 558.21    27.30   22.79   22.85   27.21   30.91
+VSS, y = 1,141.28  4.28    3.62    3.88    3.50    3.02
 =================  ======  ======  ======  ======  ======
 
 (VSS taps sit 20 um east of the x given.)
 
-At 133 MHz the same workload takes 199.18 mW over its window, since the
-power grows with the clock (r14 t24, ``build/signoff/l2t_top_133/report.json``,
+At 133 MHz the same workload takes 199.14 mW over its window, since the
+power grows with the clock (r15 e7, ``build/signoff/l2t_top_133/report.json``,
 ``power_mw``). Of this, 174.33 mW is the four banks (``macro_power_mw``,
-43.58 mW each from b22) on VDD_TAG, and 24.86 mW the top's cells on VDD.
+43.58 mW each from b26) on VDD_TAG, and 24.82 mW the top's cells on VDD.
 
 ======== ========== ============== ==================
 rail     power mW   current mA     at 1.25 times, mA
 ======== ========== ============== ==================
-VDD      24.86      20.71          25.89
+VDD      24.82      20.68          25.85
 VDD_TAG  174.33     145.27         181.59
-VSS      199.18     165.99         207.48
+VSS      199.14     165.95         207.44
 ======== ========== ============== ==================
 
 The taps share it so (``build/signoff/l2t_top_133/ir/``, mA at the measured
@@ -380,10 +324,10 @@ power):
 =================  ======  ======  ======  ======  ======
 tap x (um)         600     1,800   3,000   4,200   5,400
 =================  ======  ======  ======  ======  ======
-VDD                4.20    4.79    4.91    4.03    2.78
+VDD                4.15    4.79    4.85    4.12    2.77
 VDD_TAG            27.63   26.48   27.34   30.45   33.38
-VSS, y = 558.21    30.40   25.34   25.41   30.25   34.34
-VSS, y = 1,141.28  4.78    4.00    4.38    3.77    3.33
+VSS, y = 558.21    30.33   25.32   25.39   30.25   34.34
+VSS, y = 1,141.28  4.75    4.02    4.31    3.89    3.35
 =================  ======  ======  ======  ======  ======
 
 These currents are estimates. They are averages over the window, not
@@ -397,29 +341,28 @@ IR drop left to the chip
 
 The Specification ("IR drop") allows 2% of 1.2 V on each rail at 1.25 times
 the peak workload's power, with the drops of all levels added. The block's own
-drops at 1.25 times, bank and top summed, are those of r14's figures
-(``build/figures/figures.txt``, from b21 and e4), with the ECO'd top's share.
-The rest is left to the chip grid, from its supply to the taps, at the
-currents above times 1.25.
+drops at 1.25 times, bank and top summed, are those of r15's figures
+(``build/figures/figures.txt``, from b25 and e6). The rest is left to the
+chip grid, from its supply to the taps, at the currents above times 1.25.
 
 ========  ==================  =====  ====================  =====
 rail      block at 1.25x, %   mV     left to the chip, %   mV
 ========  ==================  =====  ====================  =====
-VDD       0.636               7.63   1.364                 16.4
-VDD_TAG   0.295               3.54   1.705                 20.5
-VSS       0.817               9.80   1.183                 14.2
+VDD       0.612               7.34   1.388                 16.7
+VDD_TAG   0.293               3.52   1.707                 20.5
+VSS       0.779               9.35   1.221                 14.7
 ========  ==================  =====  ====================  =====
 
 At 133 MHz the block drops more, because its current is higher, and the
-chip is left less (``build/grade_133/figures/figures.txt``, from b22 and
-t24). The chip's share must then hold at the 133 MHz currents times 1.25.
+chip is left less (``build/grade_133/figures/figures.txt``, from b26 and
+e7). The chip's share must then hold at the 133 MHz currents times 1.25.
 
 ========  ==================  =====  ====================  =====
 rail      block at 1.25x, %   mV     left to the chip, %   mV
 ========  ==================  =====  ====================  =====
-VDD       0.678               8.14   1.322                 15.9
+VDD       0.680               8.16   1.320                 15.8
 VDD_TAG   0.325               3.90   1.675                 20.1
-VSS       0.935               11.22  1.065                 12.8
+VSS       0.865               10.38  1.135                 13.6
 ========  ==================  =====  ====================  =====
 
 The block's figures are static drops with every tap held at the ideal rail
@@ -441,58 +384,42 @@ Clocks
      - edge and place
      - use
    * - ``clk``
-     - 120 MHz (8.333 ns), 133 MHz (7.5 ns) in the 133 MHz grade
+     - 120 MHz (8.333 ns) or 133 MHz (7.5 ns)
      - north, x = 3,000.00
      - functional clock
    * - ``scan_clk``
      - 25 MHz (40 ns)
-     - west, y = 671.58
+     - west, y = 614.04
      - scan shift clock, asynchronous to ``clk``
 
 A clock mux at the north centre, selected by ``test_mode``, drives the top's
 tree and the four domain clock gates, which drive the banks' own trees. The
 chip's tree must balance the block's insertion delay, the mean clock arrival
 at the block's port registers (midway between early and late) measured from
-the pin:
+the pin. One layout serves both grades, so the figures hold at both:
 
 =============  ===========  ========  ============  ========
 clock          mode         slow ns   typical ns    fast ns
 =============  ===========  ========  ============  ========
-``clk``        func         3.723     2.354         1.598
-``clk``        func_iso     3.729     2.358         1.601
-``scan_clk``   scan_shift   4.968     3.086         2.039
+``clk``        func         3.331     2.114         1.436
+``clk``        func_iso     3.339     2.118         1.437
+``scan_clk``   scan_shift   4.602     2.863         1.888
 =============  ===========  ========  ============  ========
 
-These are r14 e4's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures in
-``build/signoff/l2t_top_eco/report.json``. Its ``clock_latency_ns``, 4.968 ns,
+These are r15's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures, the
+same in e6's and e7's ``report.json``. Their ``clock_latency_ns``, 4.602 ns,
 is the largest of them, that of ``scan_clk`` at slow. The port registers
-spread at most 0.288 ns (slow), 0.176 ns (typical) and 0.104 ns (fast) about
+spread at most 0.365 ns (slow), 0.221 ns (typical) and 0.137 ns (fast) about
 the mean, in every mode (``clocks`` check, ``port_skew`` items), and sign-off
 has already timed that spread inside the block. The insertion delay of
-``clk`` at slow is 0.326 ns below release 1.2's, so a chip tree balanced for
-release 1.2 must be balanced again.
+``clk`` at slow is 0.392 ns below that of release 1.3's 120 MHz top and
+0.898 ns below its 133 MHz top's, so a chip tree balanced for release 1.3
+must be balanced again.
 
-The 133 MHz grade has its own tree, and its insertion delay is longer
-(r14 t24, ``build/signoff/l2t_top_133/report.json``):
-
-=============  ===========  ========  ============  ========
-clock          mode         slow ns   typical ns    fast ns
-=============  ===========  ========  ============  ========
-``clk``        func         4.229     2.705         1.845
-``clk``        func_iso     4.238     2.709         1.846
-``scan_clk``   scan_shift   5.647     3.532         2.338
-=============  ===========  ========  ============  ========
-
-Its ``clock_latency_ns`` is 5.647 ns, that of ``scan_clk`` at slow. Its port
-registers spread at most 0.385 ns (slow), 0.216 ns (typical) and 0.119 ns
-(fast) about the mean, in every mode. The insertion delay of ``clk`` at slow
-is 0.507 ns above that of the 120 MHz top, so a chip tree must be balanced
-for the grade that it drives.
-
-The insertion delay of ``clk`` changes by 2.1 ns between the fast and slow
-corners (2.4 ns at 133 MHz), and the chip's tree to the registers that meet
-the block's ports must track it. Any skew between those registers and the
-block's mean arrival comes out of the port budgets below.
+The insertion delay of ``clk`` changes by 1.9 ns between the fast and slow
+corners, and the chip's tree to the registers that meet the block's ports
+must track it. Any skew between those registers and the block's mean
+arrival comes out of the port budgets below.
 
 Port timing
 -----------
@@ -500,8 +427,8 @@ Port timing
 The budgets are the time that the chip may use outside the block. They count
 from the mean clock arrival at the block's port registers (Specification,
 "Budgets", "Ports"), and every port has a register at the block boundary.
-Sign-off timed them in r14 (e4, and t24 at 133 MHz) with 5% OCV derates,
-0.25 ns setup and 0.05 ns hold uncertainty, inputs driven by an
+Sign-off timed them in r15 (e6 at 8.333 ns and e7 at 7.5 ns) with 5% OCV
+derates, 0.25 ns setup and 0.05 ns hold uncertainty, inputs driven by an
 ``sg13g2_buf_4`` and outputs into 10 fF, at the slow, typical and fast
 corners. The budgets in ns are the same in both grades (Specification,
 "Speed grades"), so at 133 MHz the block's side of every port has 0.833 ns
@@ -548,7 +475,36 @@ In func and func_iso the reference is the mean arrival of ``clk``, in
 scan_shift that of ``scan_clk``. Every synchronous port has a hold budget of
 0 ns. The constraints are those of each mode
 (``constraints/l2t_top.<mode>.sdc``), and ``make handoff`` writes them with
-their reference resolved on the final layout.
+their reference resolved on the final layout, once for each grade.
+
+Every port meets its budget at both periods. The worst setup slack of each
+port class at slow, in the functional mode, is that of ``make path-classes``
+on the ECO'd top with sign-off's extraction (``build/path_classes/l2t_top.rpt``
+from e6 and ``build/grade_133/path_classes/l2t_top.rpt`` from e7). One layout
+serves both grades, so every class has exactly 0.833 ns less at 7.5 ns.
+
+=====================  ==============================  ============  ==========
+class                  worst path                      8.333 ns      7.5 ns
+=====================  ==============================  ============  ==========
+core in                ``core3_req_data[47]``          +1.829        +0.996
+core out               ``core3_rsp_data[8]``           +2.200        +1.367
+snoop in               ``snoop_req_data[28]``          +1.491        +0.658
+snoop out              ``snoop_rsp_data[5]``           +1.965        +1.132
+data-array out         ``darray0_cmd_data[4]``         +1.735        +0.902
+power acknowledge      ``tag_pwr_off_ack``             +3.641        +2.808
+scan in, into bank 3   ``scan_in[13]``                 +1.131        +0.298
+=====================  ==============================  ============  ==========
+
+Slacks are in ns. Sign-off's own worst items agree on the inputs:
+``scan_in[13]`` into bank 3 is the worst setup item of the functional mode at
+slow, +1.128 ns in e6 and +0.295 ns in e7. Sign-off's worst output item,
+``darray0_cmd_data[4]``, reads +1.993 ns in e6 and +1.160 ns in e7, so the
+class report reads the outputs up to 0.26 ns more pessimistically than
+sign-off does, and the table keeps the lower figure. Output hold has at
+least +0.278 ns at fast in both runs. ``rst_n``, ``tag_pwr_good`` and
+``tag_pwr_off_req`` are timed by their bounds alone. The 4.0 ns bound from
+``tag_pwr_good`` to bank 3's loss flag has +1.386 ns at slow in e6 and e7
+alike, since it does not depend on the period.
 
 ``tag_pwr_off_ack`` comes from a register on ``clk``, and the board may read it
 without a clock. No mode times a scan capture (``test_mode`` high with
@@ -560,13 +516,15 @@ hold checks at the inputs already hold sign-off's 5% OCV derates, and the
 chip adds none to them. The clock-to-output arcs hold none, and the chip's
 own 5% cell derate applies to them once, as the top's does to the bank's
 views. The clock tree arcs give the insertion delay without derate. Read so,
-release 1.1's views of the top (r10) agreed with its layout within 63 ps at
-every port and corner, and without the chip's derate their outputs read up to
-0.27 ns optimistic at slow, 0.17 ns at typical and 0.12 ns at fast
-(``make top-view-compare`` on r10, by the method of the run record "Timing
-views: one derate convention at both levels"). These are r10's figures. The
-comparison has not been run on r14's views, of the ECO'd top or of the
-133 MHz top.
+r15's views of the ECO'd top agree with its layout within 76 ps at every port
+at slow, 39 ps at typical and 22 ps at fast, and the bank's views with the
+bank's layout within 52 ps (``make top-view-compare`` and ``make
+bank-view-compare``, ``build/view_compare/`` at 8.333 ns and
+``build/grade_133/view_compare/`` at 7.5 ns, by the method of the run record
+"Timing views: one derate convention at both levels"). The differences are
+the same at both periods. Without the chip's derate, the top's clock-to-output
+arcs read a median 0.218 ns optimistic at slow, 0.144 ns at typical and
+0.099 ns at fast.
 
 Resets
 ------
@@ -585,6 +543,16 @@ Resets
   length").
 - In test mode ``rst_n`` drives every internal reset directly, the bank
   resets among them.
+
+Inside the top the synchronized reset reaches the base top's 372 reset pins
+through a planned tree (Specification, "Top reset tree"). In r15 the tree is
+6 levels deep with 78 buffers, and its pins see the release 1.31 to 2.79 ns
+after the mux at slow on the flow's extraction
+(``build/l2t_top/reports/10_reset_trees.rpt``). The ECO moves no buffer, and
+it joins the reset pins of the clamp enables' copies to the tree's leaves
+beside them.
+The release has +3.410 ns of recovery slack at slow in e6 and +2.577 ns in
+e7, and removal has +0.810 ns at fast in both.
 
 Power-board handshake
 ---------------------
@@ -614,11 +582,11 @@ Planned power-down and restore:
    back every modified line through the data-array command ports, closes the
    clamps, resets the banks and raises ``tag_pwr_off_ack``. Without snoops
    the flush walk alone takes 1,024 cycles, and under a continuous snoop
-   stream up to about 2,048 (Specification, "FLUSH"). In r14's bench
-   (e4, ``build/signoff/l2t_top_eco/bench``, runs ``powerdown``, ``loss`` and
+   stream up to about 2,048 (Specification, "FLUSH"). In r15's bench
+   (e6, ``build/signoff/l2t_top_eco/bench``, runs ``powerdown``, ``loss`` and
    ``resets``) six power-downs took 1,061 to 1,574 cycles from the request to
    the acknowledge, the longest with 3,959 write-backs and 418 snoop hits.
-   t24's bench at 133 MHz gives the same six counts.
+   e7's bench at 133 MHz gives the same six counts.
 3. The board may switch VDD_TAG off only while ``tag_pwr_off_ack`` is high. It
    lowers ``tag_pwr_good`` when the rail leaves its range, and the block
    lowers the acknowledge.
@@ -693,11 +661,12 @@ Scan
 ----
 
 There are 20 chains. No chain leaves its level, and none crosses between the
-domains. The lengths are those of r14's layout, traced and shifted on the
-routed netlists of the bank and the base top
-(``build/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS: 20 chains, every
-bit checked"). The spare flops are on the chains, 18 in each bank and 52 in
-the top (``build/netlist_sims/scan_bank/chains.json`` and
+domains. The lengths are those of r15's layout
+(``build/l2t_bank/reports/scan_chains.rpt`` and
+``build/l2t_top/reports/scan_chains.rpt``), traced and shifted on the routed netlists of the bank and
+the base top (``build/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS: 20
+chains, every bit checked"). The spare flops are on the chains, 18 in each
+bank and 52 in the top (``build/netlist_sims/scan_bank/chains.json`` and
 ``build/netlist_sims/scan_top/chains.json``).
 
 =============  ==========================  ==============================
@@ -710,14 +679,9 @@ top, 4         bits 19 to 16               451
 The same lengths trace and shift on the ECO'd top's netlist, which is handed
 off (``build/netlist_sims_eco/scan_top/sim.log``: "TOP SCAN PASS: 20 chains,
 every bit checked"). The spare flops that the ECO took keep their places on
-the chains.
-
-At 133 MHz the bank's chains are the same length, but the top's four are
-455 flops long, since the voted copies of the clamp enables are flops of
-their own there and not spare flops. They trace and shift on the grade's
-netlists (``build/grade_133/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS:
-20 chains, every bit checked"), with the same 18 and 52 spare flops on them.
-The pins, modes and settings below are the same in both grades.
+the chains. The chains, pins, modes and settings below are the same in both
+grades, and the 133 MHz checks shift the same netlists with the same result
+(``build/grade_133/netlist_sims/`` and ``build/grade_133/netlist_sims_eco/``).
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +690,7 @@ The pins, modes and settings below are the same in both grades.
      - use
    * - ``scan_clk``
      - shift clock, 25 MHz. A shift of the longest chain takes 451 x 40 ns =
-       18.0 us (455 x 40 ns = 18.2 us at 133 MHz)
+       18.0 us
    * - ``test_mode``
      - static for the whole test. It selects ``scan_clk`` at the clock mux,
        holds the domain clock gates on, opens the clamps, takes every reset
@@ -794,8 +758,10 @@ Spare cells and the ECO
 
 Both levels contain clusters of spare cells, so that a later fix needs new
 metal only (Specification, "Spare cells"). A cluster is 21 cells. The bank
-holds 9 clusters, 189 cells with 18 flops, and the top 26, 546 cells with 52
-flops (r14's final DEFs, in both grades).
+holds 9 clusters, 189 cells with 18 flops (0.93% of its cell area), and the
+top 26, 546 cells with 52 flops (3.20%), in r15's final DEFs
+(``build/figures/spare_cells.txt``). The ECO has taken 16 of the top's
+spare flops, two for each voted register, and 36 remain free.
 
 - Every spare cell is named ``spare_*`` in the netlist, the DEF and the GDS,
   and its tie nets ``spare_*_low<n>`` and ``spare_*_high<n>``. The inputs of
@@ -805,26 +771,44 @@ flops (r14's final DEFs, in both grades).
 - The spare flops are clocked by their level's free-running clock and sit on
   the scan chains (`Scan`_). Removing one breaks its chain.
 
-The ECO on the routed top makes each guard's clamp-enable registers
+The ECO on the routed base top makes each guard's clamp-enable registers
 ``iso_q`` and ``iso_ctl_q`` three copies with a two-of-three vote, built from
-spare flops and gates (Specification, "Voted clamp enables"). It is metal
-only. e4 counts 0 cells added, removed, resized or moved, and its frozen
-check finds no change to the base layers, ports, pins, outline or clock tree.
-The ECO routed 90 nets again (``build/l2t_top_eco/reports/eco_nets.txt``),
-while e4's own ``nets_rerouted`` figure counts 93, a difference that we have
-not traced. The copies of one register stand at least 27.84 um
-apart (``build/l2t_top_eco/reports/copy_spacing.rpt``). In normal operation
-the vote equals each copy, so the behaviour at the ports is that of release
-1.1, and one upset of a copy closes or opens no clamp.
+spare flops and gates (Specification, "Voted clamp enables"). Both grades take
+it, since both sign off the one ECO'd layout. It is metal only. e6 counts 0
+cells added, removed, resized or moved, and its frozen check finds no change
+to the base layers, ports, pins, outline or clock tree. The ECO routed 98
+nets again (``build/l2t_top_eco/logs/eco.log`` and
+``build/l2t_top_eco/reports/eco_nets.txt``), while e6's own
+``nets_rerouted`` figure counts 110, a difference that we have not traced.
+
+The copies of each register stand at least 27.84 um apart
+(``build/l2t_top_eco/reports/copy_spacing.rpt``). Copy 0 is the base
+layout's register, and copies 1 and 2 are the spare flops that the copy map
+(``build/l2t_top_eco/reports/eco_copies.txt``) names for it.
+
+=====  ==============  ==============  ==========
+bank   register        closest pair    apart, um
+=====  ==============  ==============  ==========
+0      ``iso_q``       0 and 2         29.31
+0      ``iso_ctl_q``   0 and 1         66.08
+1      ``iso_q``       0 and 1         41.45
+1      ``iso_ctl_q``   1 and 2         28.32
+2      ``iso_q``       0 and 1         45.28
+2      ``iso_ctl_q``   1 and 2         28.32
+3      ``iso_q``       1 and 2         27.84
+3      ``iso_ctl_q``   1 and 2         27.84
+=====  ==============  ==============  ==========
+
+In normal operation the vote equals each copy, so the behaviour at the ports
+is that of release 1.1, and one upset of a copy closes or opens no clamp. The
+upset runs on the ECO'd netlist show this at both periods
+(``build/eco_tests/netlist/sim.log`` and
+``build/grade_133/eco_tests/netlist/sim.log``, each "VOTE UPSETS PASS: 192
+cases, 24 copies in each of the 8 sequencer states").
 
 Every hand-off view of the top comes from the ECO'd top
 (``build/l2t_top_eco/final/``). Views of the base top must not be mixed with
 them.
-
-The 133 MHz grade takes no ECO. Synthesis makes the three copies of each
-clamp-enable register from the patched RTL, and they stand at least
-23.04 um apart (``build/grade_133/l2t_top/reports/copy_spacing.rpt``). Every
-spare cell of that grade is still free.
 
 Single flops and their upsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,7 +838,8 @@ upset of each was simulated on the RTL of one bank in every sequencer state
      - a power-down or restore takes longer, nothing is lost
 
 There are 36 blanking flops. A vote of them needs 72 spare flops, more than
-the top holds, so they stay single until the RTL changes. The chip should
+the 36 that the top has left after the ECO, so they stay single until the RTL
+changes. The chip should
 plan for these outcomes:
 
 - A core must already time out a request that gets no result
@@ -874,16 +859,19 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views in ``build/handoff/`` from the final
-layouts of the bank and the ECO'd top, and ``make handoff GRADE=133`` those
-of the 133 MHz grade in ``build/grade_133/handoff/`` from the grade's bank
-and its own top. Each folder holds the files below, and its manifest names
-the grade and clock period. Views of the two grades must not be mixed,
-since their pins (`Pins at 133 MHz`_), insertion delays and timing differ.
-They are never committed.
+layouts of the bank and the ECO'd top. The layout views and timing models
+serve both grades, and each grade has its own mode constraints, written on
+the final layout at its period. The manifest names both grades with their
+clock periods. The views are never committed. r15's folder holds 24 files and
+the manifest, and each file's checksum in the manifest matches the file.
 
-r14's build holds both folders, each with 21 files and a manifest naming
-its grade and clock period, commit d0673fc (with local changes, the whole
-runs' lines in ``runs/signoff.csv``) and run r14.
+The two grades' ``scan_shift`` files are identical, since that mode clocks
+only ``scan_clk`` at 40 ns. The manifest script of f990dc7 required a ``clk``
+period in every SDC and failed on them, so r15's manifest was written with
+the script of commit 88120cc, which checks ``clk`` at the grade's period in
+``func`` and ``func_iso`` and no ``clk`` in ``scan_shift``. The manifest
+therefore says "commit f990dc7 with local changes"; the other local change
+is the figures that sign-off recorded in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -891,8 +879,8 @@ runs' lines in ``runs/signoff.csv``) and run r14.
    * - file
      - content
    * - ``l2t_top.gds``
-     - the full stream of the handed-off ``l2t_top`` (the ECO'd one at
-       120 MHz), with the banks, the SRAMs and the kit's cells merged
+     - the full stream of the handed-off ``l2t_top``, the ECO'd one, with
+       the banks, the SRAMs and the kit's cells merged
    * - ``l2t_top.lef``
      - abstract of ``l2t_top``: outline, signal pins as in `Pins`_, every layer
        obstructed over the outline, and each supply pin a 10 um square on
@@ -904,22 +892,27 @@ runs' lines in ``runs/signoff.csv``) and run r14.
        drivers. Their input checks hold the 5% OCV derates and their
        clock-to-output arcs none (see `Port timing`_)
    * - ``l2t_top.v``
-     - netlist of ``l2t_top`` after layout (and the ECO at 120 MHz), with the
-       banks as instances and the spare cells included
+     - netlist of ``l2t_top`` after layout and the ECO, with the banks as
+       instances and the spare cells included
    * - ``l2t_top_slow_1p08V_125C.spef``, ``l2t_top_typ_1p20V_25C.spef``,
        ``l2t_top_fast_1p32V_m40C.spef``
      - the top's wires, one a corner, from sign-off's own extraction
-   * - ``l2t_top.func.sdc``, ``l2t_top.func_iso.sdc``,
-       ``l2t_top.scan_shift.sdc``
-     - constraints of each mode, written on the final layout
+   * - ``l2t_top_120.func.sdc``, ``l2t_top_120.func_iso.sdc``,
+       ``l2t_top_120.scan_shift.sdc``
+     - constraints of each mode at 120 MHz (``clk`` 8.333 ns), written on
+       the final layout
+   * - ``l2t_top_133.func.sdc``, ``l2t_top_133.func_iso.sdc``,
+       ``l2t_top_133.scan_shift.sdc``
+     - the same at 133 MHz (``clk`` 7.5 ns)
    * - ``l2t_bank.lef``, ``l2t_bank.v``, ``l2t_bank_<corner>.lib``,
        ``l2t_bank_<corner>.spef``
      - the bank's abstract, netlist, timing models and wires
    * - ``l2t.upf``
      - the power intent
    * - ``MANIFEST.txt``
-     - the grade and clock period, the commit and run that the views come
-       from, and each file's level, kind, corner or mode and checksum
+     - the grades and clock periods, the commit and run that the views come
+       from, and each file's level, kind, corner or grade and mode, and
+       checksum
 
 The SRAM's timing comes from the kit's Liberty at all three corners, and no
 timing view rests on a typical-only model. The kit's extraction rules are
@@ -931,32 +924,38 @@ as estimates where they are given.
 Open items
 ----------
 
-The block is not signed off. r14 ends SIGNOFF OPEN in every configuration
-of both grades, each on the rows of ``signoff/pending`` alone, and every other
-check passed (bank 28 in b21, base top 29 in t23 and ECO'd top 30 in e4 at
-120 MHz, bank 28 in b22 and top 29 in t24 at 133 MHz).
+The block is not signed off. r15 ends SIGNOFF OPEN in all five
+configurations, each on the rows of ``signoff/pending`` alone, and every
+other check passed (bank 28 in b25 and in b26, base top 29 in t27, ECO'd top
+30 in e6 and in e7).
 
 - Bank mutants, a ``tool:`` row. Sign-off's mutant proof treats the lanes'
   clock-gate cell ``sg13g2_slgcp_1`` as an empty box, like the SRAM. A fault
   in one lane that the vote hides at every bank port then survives. The bank
   catches 6 of 9 general and 8 of 13 control mutants, against 85% and 70%
-  (b21, and the same in b22). ``make lane-fault-proofs`` proves the other
+  (b25, and the same in b26). ``make lane-fault-proofs`` proves the other
   eight survivors equal to the bank at its ports and SRAM pins, and the
   bank's own bench catches the ninth (run record "Bank: mutants that the
   vote hides").
-- The top's check of levels (t23, e4 and t24), which waits for the bank's
+- The top's check of levels (t27, e6 and e7), which waits for the bank's
   PASS.
 
-The three copies of every sequential cell of a lane are held apart. In
-r14 the closest copies of the 566 sequential cells a lane lie 15.84 um apart
-in both grades, and none within 10 um
-(``make bank-check-lane-spacing-final``, which runs in CI and in
-``make signoff``). The lanes' voters and other logic are not held
-apart (Specification, "Separation of the copies").
+The release runs of sign-off on the bank end SIGNOFF FAIL on the same row,
+with 6 of 9 general and 7 of 13 control mutants caught at both periods. The
+release runs of the three tops left no report in r15's build, so we have no
+verdict from them.
 
-Sign-off also leaves out some things that concern the chip. r14's final top
+The three copies of every sequential cell of a lane are held apart. In r15
+the closest copies of the 566 sequential cells a lane lie 15.84 um apart, and
+none within 10 um (``build/l2t_bank/reports/lane_spacing_final.rpt``, from
+``make bank-check-lane-spacing-final``, which runs in CI and in ``make
+signoff``). The figure holds at both periods, since both sign off the one
+bank layout. The lanes' voters and other logic are not held apart
+(Specification, "Separation of the copies").
+
+Sign-off also leaves out some things that concern the chip. r15's final
 DEFs hold no metal fill, and neither level's DRC checked density. Both are
 left to the chip. The SRAMs are black boxes to DRC and LVS, as the kit
 delivers them. Equivalence was proved with ``test_mode`` and ``scan_en`` at 0,
 and the scan chains are covered by the shift simulation instead, which ran
-on the netlists of the base top, the ECO'd top and the 133 MHz top (`Scan`_).
+on the netlists of the base top and the ECO'd top at both periods (`Scan`_).

@@ -751,17 +751,18 @@ buffer.
 =====================================  ==============  ==============
 figure, slow corner                    repair chain    planned tree
 =====================================  ==============  ==============
-depth, buffers between mux and pin     41              7
-buffers                                164             79
-arrival after the mux                  0.48 to 6.01    1.37 to 2.66
+depth, buffers between mux and pin     41              6
+buffers                                164             78
+arrival after the mux                  0.48 to 6.01    1.31 to 2.79
                                        ns              ns
 =====================================  ==============  ==============
 
-The chain's figures are those of the 120 MHz development layout before the
-change, and the tree's those of run p1 at 7.5 ns (``10_reset_trees.rpt``).
+The chain's figures are those of release 1.3's 120 MHz base top (r14, t23,
+placement estimate), and the tree's those of release 1.4's base top in r15
+on the flow's extraction (``10_reset_trees.rpt``).
 The tree is balanced in depth, not in wire: its top levels span the die, so
-its pins are 1.3 ns apart. The reset release has 2.9 ns of recovery slack
-at 7.5 ns in p1, so the spread costs nothing.
+its pins are 1.5 ns apart. The reset release has +2.58 ns of recovery slack
+at 7.5 ns in e7, so the spread costs nothing.
 
 Budgets
 -------
