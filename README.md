@@ -164,7 +164,7 @@ Closed:
   netlist runs, the review runs, the lane-fault proofs and the closed-clamp
   forces, at both periods, each check with a self-test that fails on a bad
   input. `make ci` passes from a clean clone with an empty home folder
-  (CI_TIME).
+  (11 minutes 51 seconds at 4aae5fc).
 
 Open (each sign-off row is in `signoff/pending`):
 
