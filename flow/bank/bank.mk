@@ -200,14 +200,15 @@ bank-early: $(BANK_DIR)/6_detail.odb
 # CLOCK TREE, ROUTING AND REPAIR
 # These stages read the slow and fast corners together, so that repair
 # holds setup at the slow corner and hold at both.
-BANK_LAYOUT_COMMON := $(BANK_COMMON) flow/common/report_stage.tcl flow/common/reset_tree_report.tcl $(FAST_LIBS)
+BANK_LAYOUT_COMMON := $(BANK_COMMON) flow/common/report_stage.tcl flow/common/reset_tree_report.tcl flow/common/decap_cells.tcl $(FAST_LIBS)
 BANK_REPAIR_SETTINGS = LIBRARY_CORNERS="slow fast" SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
 BANK_CTS_SETTINGS = CTS_CLUSTER_SIZE=$(BANK_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(BANK_CTS_CLUSTER_DIAMETER) \
                     CTS_TOOL_OPTIONS="$(call CTS_SKEW_BOUND,$(BANK_CTS_MAX_SKEW))" \
                     SRAM_READ_CLOCK_PIN=$(BANK_SRAM_READ_CLOCK_PIN) SRAM_CLOCK_ADVANCE=$(BANK_SRAM_CLOCK_ADVANCE) \
                     SRAM_CLOCK_BUFFER=$(BANK_SRAM_CLOCK_BUFFER) SRAM_CLOCK_BUFFER_DELAY=$(BANK_SRAM_CLOCK_BUFFER_DELAY)
 BANK_ROUTE_SETTINGS = ROUTE_ADJUSTMENTS="$(BANK_ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(BANK_ROUTE_ITERATIONS) \
-                      DIODE_CELL=$(BANK_DIODE_CELL) ANTENNA_MARGIN=$(BANK_ANTENNA_MARGIN) FILL_CELLS="$(BANK_FILL_CELLS)"
+                      DIODE_CELL=$(BANK_DIODE_CELL) ANTENNA_MARGIN=$(BANK_ANTENNA_MARGIN) FILL_CELLS="$(BANK_FILL_CELLS)" \
+                      DECAP_CELLS="$(BANK_DECAP_CELLS)" GAP_FILL_CELLS="$(BANK_GAP_FILL_CELLS)"
 
 $(BANK_DIR)/stamps/cts: $(BANK_DIR)/6_detail.odb FORCE
 	$(call stamp,$< flow/bank/cts.tcl flow/bank/sram_clocks.tcl $(BANK_LAYOUT_COMMON) $(BANK_SDC_FILES),$(BANK_SETTINGS) $(BANK_REPAIR_SETTINGS) $(BANK_CTS_SETTINGS))

@@ -1,14 +1,17 @@
 set ::clock_tree_built 1
 source flow/common/load_stage.tcl
 source flow/common/report_stage.tcl
+source flow/common/decap_cells.tcl
 set_propagated_clock [all_clocks]
 
-# FILL
-# Plain fill only, placed before routing so that the router sees it. The
-# kit's decap cells break the Metal1 spacing rule M1.b.
-filler_placement $::env(FILL_CELLS)
+# DECAP CELLS AND FILL
+# Both go in before routing, so that the router keeps its wires clear of the
+# decap cells' Metal1 supply shapes. Decap cells take every gap that they fit,
+# and plain fill the gaps narrower than the smallest.
+filler_placement [concat $::env(DECAP_CELLS) $::env(GAP_FILL_CELLS)]
 global_connect
 check_placement -verbose
+puts "decap cells before routing: [count_decap_cells $::env(DECAP_CELLS)]"
 
 # DETAILED ROUTE
 # The router follows the guides that global routing left in the database.

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/common/load_stage.tcl
 source flow/common/report_stage.tcl
+source flow/common/decap_cells.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -20,6 +21,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 # ECO names the repairs: slew (limits of slew, capacitance and fanout) and
 # hold (hold at the slow and fast corners, with the stage's margin).
+set decap_cells [record_decap_cells $::env(DECAP_CELLS)]
 remove_fillers
 global_route -start_incremental
 if {"slew" in $::env(ECO)} {
@@ -52,6 +54,7 @@ dict for {name net} $changed {
     }
 }
 puts "ECO: [dict size $changed] nets routed again"
+restore_decap_cells $decap_cells
 global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS)/reports/10_eco_drc.rpt -verbose 1
 
@@ -59,6 +62,7 @@ detailed_route -output_drc $::env(RESULTS)/reports/10_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+puts "decap cells after the ECO: [count_decap_cells $::env(DECAP_CELLS)]"
 set antenna_violations [check_antennas -report_file $::env(RESULTS)/reports/10_eco_antenna.rpt]
 puts "antenna violations after the ECO: $antenna_violations"
 check_constraints

@@ -70,6 +70,12 @@ BANK_ROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.15 Metal4 0.15
 BANK_ROUTE_ITERATIONS := 100
 BANK_DIODE_CELL := sg13g2_antennanp
 BANK_ANTENNA_MARGIN := 30
+
+# DECAP CELLS AND FILL
+# Decap cells before routing, in every gap that they fit, plain fill in the
+# narrower gaps then and in the sites that the post-route repair leaves.
+BANK_DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
+BANK_GAP_FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 BANK_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO ON THE ROUTED BANK

@@ -1,15 +1,19 @@
 set ::clock_tree_built 1
 source flow/common/load_stage.tcl
+source flow/common/decap_cells.tcl
 
 set reports $::env(RESULTS)/reports
 
-# FILL
-# Plain fill cells only, placed before routing: the decap cells break the
-# kit's Metal1 spacing rule (M1.b).
-filler_placement $::env(TOP_FILL_CELLS)
+# DECAP CELLS AND FILL
+# Both go in before routing, so that the router keeps its wires clear of the
+# decap cells' Metal1 supply shapes. Decap cells take every gap that they fit
+# in the strips and the west end, and plain fill the gaps narrower than the
+# smallest.
+filler_placement [concat $::env(TOP_DECAP_CELLS) $::env(TOP_GAP_FILL_CELLS)]
 global_connect
 check_placement -verbose
 check_supplies
+puts "decap cells before routing: [count_decap_cells $::env(TOP_DECAP_CELLS)]"
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/load_stage.tcl
+source flow/common/decap_cells.tcl
 
 set reports $::env(RESULTS)/reports
 
@@ -24,6 +25,7 @@ puts [format "setup on extracted routes: %.3f ns, hold %.3f ns" $setup_before $h
 # SETUP AND HOLD REPAIR
 # Fill makes way for the new cells, and only the nets that the repair
 # touches are routed again.
+set decap_cells [record_decap_cells $::env(TOP_DECAP_CELLS)]
 remove_fillers
 global_route -start_incremental
 balance_bank_clocks $::env(TOP_BANK_LATENCY) slow $::env(TOP_BANK_CLOCK_DELAY_CELL) $::env(TOP_BANK_CLOCK_DELAY_MOST) \
@@ -31,12 +33,14 @@ balance_bank_clocks $::env(TOP_BANK_LATENCY) slow $::env(TOP_BANK_CLOCK_DELAY_CE
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 repair_timing -hold -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 detailed_placement
+restore_decap_cells $decap_cells
 global_route -end_incremental
 detailed_route -output_drc $reports/10_route_drc.rpt -verbose 1
 filler_placement $::env(TOP_FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
+puts "decap cells after the repair: [count_decap_cells $::env(TOP_DECAP_CELLS)]"
 
 # CHECKS
 set drc_count 0

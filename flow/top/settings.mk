@@ -114,6 +114,11 @@ TOP_ROUTE_HOLD_MARGIN := 0.1
 TOP_ANTENNA_CELL := sg13g2_antennanp
 
 # DETAILED ROUTE
+# Decap cells before routing, in every gap of the strips and the west end
+# that they fit, plain fill in the narrower gaps then and in the sites that
+# the repair on extracted routes leaves.
+TOP_DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
+TOP_GAP_FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # REPAIR ON EXTRACTED ROUTES

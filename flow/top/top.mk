@@ -215,10 +215,11 @@ top-global-route: $(TOP_DIR)/8_global_route.odb
 
 # DETAILED ROUTE
 # Fill, detailed routes and timing on extracted wires.
-TOP_DETAIL_ROUTE_SETTINGS = $(TOP_CTS_SETTINGS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+TOP_DETAIL_ROUTE_SETTINGS = $(TOP_CTS_SETTINGS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_DECAP_CELLS="$(TOP_DECAP_CELLS)" \
+                            TOP_GAP_FILL_CELLS="$(TOP_GAP_FILL_CELLS)"
 
 $(TOP_DIR)/stamps/detail_route: $(TOP_DIR)/8_global_route.odb FORCE
-	$(call stamp,$< flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_DETAIL_ROUTE_SETTINGS))
+	$(call stamp,$< flow/top/detail_route.tcl flow/common/decap_cells.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_DETAIL_ROUTE_SETTINGS))
 
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/stamps/detail_route
 	$(TOP_ENV) $(TOP_DETAIL_ROUTE_SETTINGS) FLOW_INPUT=$(TOP_DIR)/8_global_route.odb FLOW_OUTPUT=$@ \
@@ -230,12 +231,12 @@ top-route: $(TOP_DIR)/9_route.odb
 # REPAIR ON EXTRACTED ROUTES
 # Setup and hold are repaired on the routed stage's extraction, and the
 # touched nets are routed again.
-TOP_ECO_SETTINGS = $(TOP_CTS_SETTINGS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+TOP_ECO_SETTINGS = $(TOP_CTS_SETTINGS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_DECAP_CELLS="$(TOP_DECAP_CELLS)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
                    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_BANK_CLOCK_DELAY_CELL=$(TOP_BANK_CLOCK_DELAY_CELL) \
                    TOP_BANK_CLOCK_DELAY_MOST=$(TOP_BANK_CLOCK_DELAY_MOST)
 
 $(TOP_DIR)/stamps/hold_eco: $(TOP_DIR)/9_route.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/reports/9_route.spef flow/top/hold_eco.tcl flow/top/clock_balance.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
+	$(call stamp,$< $(TOP_DIR)/reports/9_route.spef flow/top/hold_eco.tcl flow/common/decap_cells.tcl flow/top/clock_balance.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
 
 $(TOP_DIR)/10_hold_eco.odb: $(TOP_DIR)/stamps/hold_eco
 	$(TOP_ENV) $(TOP_ECO_SETTINGS) TOP_ROUTE_SPEF=$(TOP_DIR)/reports/9_route.spef FLOW_INPUT=$(TOP_DIR)/9_route.odb FLOW_OUTPUT=$@ \
