@@ -106,6 +106,14 @@ foreach sram $srams {
     set tree_net [lindex $best 0]
     $read_clock disconnect
     $read_clock connect $tree_net
+
+    # A leaf buffer that drove this pin alone would toggle with no load.
+    if {[llength [$leaf_net getITerms]] == 1} {
+        set idle [[net_driver $leaf_net] getInst]
+        puts "SRAM clocks: [$idle getName] drove [$sram getName] $clock_pin alone and is removed"
+        odb::dbInst_destroy $idle
+        odb::dbNet_destroy $leaf_net
+    }
     set box [$read_clock getBBox]
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                        [ord::dbu_to_microns [expr {[$box yMin] - 2000}]]]
