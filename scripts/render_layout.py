@@ -45,6 +45,7 @@ BANK_UNITS = [
 OTHER = ("other", None, "#b8b8b8")
 FIXED_UNITS = ("isolation clamps", "clock tree", "spare cells")
 SKIPPED_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna)")
+SPACER_COLOURS = {"decap": "#f2d98c", "fill": "#e4e4e4"}
 SUPPLY_COLOURS = {
     "VDD": {"TopMetal2": "#f4b8b8", "TopMetal1": "#f6cccc"},
     "VDD_TAG": {"TopMetal2": "#b8d0f4", "TopMetal1": "#ccdcf6"},
@@ -225,6 +226,7 @@ die = design["die"]
 layer("#ffffff", frame="#000000", line=2).insert(die)
 block_fill = layer("#eeeeee", frame="#eeeeee")
 sram_fill = layer("#cccccc", frame="#cccccc")
+spacer_shapes = {kind: layer(colour) for kind, colour in SPACER_COLOURS.items()}
 rail_shapes = {(net, level): layer(colour[level]) for net, colour in SUPPLY_COLOURS.items() for level in colour}
 unit_shapes = {unit: layer(colour) for unit, pattern, colour in units}
 fence_lines = layer("#000000", pattern=1, frame="#404040", style=2)
@@ -247,6 +249,11 @@ for name, cell in design["cells"].items():
     elif name in unit_of:
         unit_shapes[unit_of[name]].insert(box)
         counts[unit_of[name]] += 1
+    else:
+        spacer = re.match(r"sg13g2_(decap|fill)_", cell[0])
+        if spacer:
+            spacer_shapes[spacer.group(1)].insert(box)
+            counts[spacer.group(1)] += 1
 
 for name, box, into in blocks:
     block_fill.insert(box)
@@ -301,6 +308,7 @@ for name, box in srams:
 # The units in one or more rows, then the outlines and the supplies. Each
 # supply's TopMetal1 straps are a paler shade of its TopMetal2 rails.
 entries = [(unit, [unit_shapes[unit]]) for unit, pattern, colour in units if counts[unit]]
+entries += [(kind, [spacer_shapes[kind]]) for kind in SPACER_COLOURS if counts[kind]]
 if blocks:
     entries.append(("bank", [block_fill, block_lines]))
 if srams:
@@ -364,6 +372,6 @@ margin = pixels(4)
 view.zoom_box(picture.enlarged(margin, margin).to_dtype(layout.dbu))
 height = round(args.width * (picture.height() + 2 * margin) / (picture.width() + 2 * margin))
 view.save_image_with_options(args.png, args.width, height, 0, 1, 0, db.DBox(), False)
-for unit, pattern, colour in units:
+for unit in [unit for unit, pattern, colour in units] + list(SPACER_COLOURS):
     print(f"{unit}: {counts[unit]} cells")
 print(f"{args.png}: {args.width} x {height} px")
