@@ -103,6 +103,9 @@ include mk/clamp_forces.mk
 include mk/lane_faults.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/decap_cap.mk
+include mk/em.mk
+include mk/droop.mk
 
 # Every stage of a layout runs at the layout's period, whatever the grade.
 $(BANK_DIR)/% $(TOP_DIR)/% $(TOP_ECO_DIR)/% $(ECO_RTL_DIR)/%: CLOCK_PERIOD := $(LAYOUT_PERIOD)
@@ -144,9 +147,13 @@ LAYOUT_STEPS := bank-views bank-check-lane-spacing-final top-check-pins top-chec
                 top-eco-synth top-eco-gds
 GRADE_CHECKS := top-eco-views eco-check-copy-spacing eco-netlist-sims eco-tests clamp-forces review-sims lane-faults \
                 flat-timing path-classes bank-view-compare top-view-compare figures spare-report
-SIGNOFF_STEPS := layouts signoff-banks signoff-tops checks checks-133
+# Power integrity reads both levels' final layouts and the sign-off runs of
+# both grades, so it comes last.
+POWER_CHECKS := decap-cap decap-cap-selftest decap-report decap-report-selftest edge-droop edge-droop-selftest \
+                em-check em-check-selftest
+SIGNOFF_STEPS := layouts signoff-banks signoff-tops checks checks-133 power
 
-.PHONY: signoff layouts signoff-banks signoff-tops checks checks-133
+.PHONY: signoff layouts signoff-banks signoff-tops checks checks-133 power
 signoff:
 	STEP_LOGS=$(BUILD)/ci scripts/run_steps.sh $(SIGNOFF_STEPS)
 
@@ -173,6 +180,9 @@ checks:
 
 checks-133:
 	$(MAKE) --no-print-directory GRADE=133 checks
+
+power:
+	STEP_LOGS=$(BUILD)/ci/power scripts/run_steps.sh $(POWER_CHECKS)
 
 # PICTURES
 # The layout pictures of the README and the run records, drawn from the bank's
