@@ -294,7 +294,7 @@ close $file
 
 # NETLIST FOR HAND-OFF
 file mkdir $::env(TOP_VIEWS)
-write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $::env(TOP_VIEWS)/l2t_top.v
+write_verilog -remove_cells [get_lib_cells {sg13g2_fill_* sg13g2_decap_*}] $::env(TOP_VIEWS)/l2t_top.v
 
 # TIMING ON EXTRACTED WIRES
 source flow/common/via_resistance.tcl

@@ -14,6 +14,6 @@ puts "CHECK PASS supply grids VDD, VDD_TAG and VSS"
 source flow/common/save_stage.tcl
 
 # NETLIST FOR HAND-OFF
-# Without fill, which has no function.
+# Without fill and decap cells, which have no function.
 file mkdir $::env(TOP_VIEWS)
-write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $::env(TOP_VIEWS)/l2t_top.v
+write_verilog -remove_cells [get_lib_cells {sg13g2_fill_* sg13g2_decap_*}] $::env(TOP_VIEWS)/l2t_top.v
