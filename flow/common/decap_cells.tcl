@@ -3,8 +3,8 @@
 # its buffers can take any free site. The decap cells are recorded first and
 # put back where no cell has taken their sites since, ahead of the router,
 # whose wires from the first route already keep clear of them. Sites that the
-# repair took get plain fill after routing: a decap cell placed under a
-# routed Metal1 wire breaks the wire's spacing to its supply shapes.
+# repair took get plain fill after routing, like every gap narrower than a
+# decap cell, so that no decap cell goes in under finished wires.
 
 proc record_decap_cells {masters} {
     set records {}
