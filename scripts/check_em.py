@@ -736,6 +736,8 @@ def check_supply(net, rows, lef, limits, scale, units):
                 unmatched.append((number, layer0, x0, y0, x1, y1))
                 continue
             width, kind = found
+            if kind == "cell pin":
+                width, kind = across_rail(rects, x0, y0, x1, y1, width, kind)
             kinds[kind] += 1
             density = current * scale * 1e3 / (width / units)
             wires[layer0].add(density / limits[layer0],
@@ -782,6 +784,23 @@ def attached(net, layer, x, y, rects, units):
     box = (x, y, x, y)
     shapes = [shape for shape in net.shapes.near(layer, *box) + cell_shapes(net, layer, box, units) if contains(shape, x, y)]
     return any(touches(shape, rect) for shape in shapes for rect in rects)
+
+
+def across_rail(rects, x0, y0, x1, y1, width, kind):
+    """The solver takes a rail's current through the nodes of the cells' pins that overlap it, on segments from
+    the rail to a pin and from a pin across the rail to the pin of the cell on its other side. The metal there
+    is the rail merged with the pins, and the current runs along it, so such a segment is judged on the rail's
+    width. A segment inside a pin, off the rail, keeps the pin's width."""
+    for rect in rects:
+        if rect[4] != "followpin" or not rect[0] <= min(x0, x1) <= max(x0, x1) <= rect[2]:
+            continue
+        centre = (rect[1] + rect[3]) / 2
+        on_rail = any(rect[1] - TOLERANCE <= y <= rect[3] + TOLERANCE for y in (y0, y1))
+        if on_rail or (y0 - centre) * (y1 - centre) < 0:
+            rail = rect[3] - rect[1]
+            if rail > width:
+                return rail, "cell pin on a rail"
+    return width, kind
 
 
 def segment_width(rects, x0, y0, x1, y1):
