@@ -105,8 +105,10 @@ TOP_HOLD_MARGIN := 0.08
 # pins, and the grid's via stacks already take their own tracks, so they keep
 # little back; the detailed router closed each trial with no violation. At
 # 7.5 ns the repair's buffers left one Metal5 edge over capacity above bank 1
-# with 0.1 held back there, so Metal5 keeps as little as Metal3.
-TOP_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.05
+# with 0.1 held back there, and one above bank 0 with 0.05 once the bank's
+# idle clock buffers were gone, each with free tracks left, so Metal5 keeps
+# none back.
+TOP_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0
 # Rounds of rip-up against overflow; given, the router does not stop early
 TOP_ROUTE_ITERATIONS := 100
 # Hold margin of the repair on global routes, in ns
@@ -128,6 +130,8 @@ TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # the top's clock nets, up to 0.1 ns worse than sign-off again.
 TOP_ECO_SETUP_MARGIN := 0.3
 TOP_ECO_HOLD_MARGIN := 0.05
+# Room on the paths into the guards' iso_q and iso_ctl_q for the ECO's copies
+TOP_ECO_COPY_ROOM := 0.3
 # Buffers that each bank's clock may gain there to meet the top's mean
 TOP_BANK_CLOCK_DELAY_CELL := sg13g2_buf_8
 TOP_BANK_CLOCK_DELAY_MOST := 12

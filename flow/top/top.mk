@@ -233,7 +233,7 @@ top-route: $(TOP_DIR)/9_route.odb
 # touched nets are routed again.
 TOP_ECO_SETTINGS = $(TOP_CTS_SETTINGS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_DECAP_CELLS="$(TOP_DECAP_CELLS)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
                    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_BANK_CLOCK_DELAY_CELL=$(TOP_BANK_CLOCK_DELAY_CELL) \
-                   TOP_BANK_CLOCK_DELAY_MOST=$(TOP_BANK_CLOCK_DELAY_MOST)
+                   TOP_BANK_CLOCK_DELAY_MOST=$(TOP_BANK_CLOCK_DELAY_MOST) ECO_COPY_ROOM=$(TOP_ECO_COPY_ROOM)
 
 $(TOP_DIR)/stamps/hold_eco: $(TOP_DIR)/9_route.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/reports/9_route.spef flow/top/hold_eco.tcl flow/common/decap_cells.tcl flow/top/clock_balance.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
