@@ -33,9 +33,13 @@ decap-report:
 	$(if $(BEFORE_TOP_DEF),$(DECAP_REPORT) $(DECAP_TOP_ARGS) --def $(BEFORE_TOP_DEF) --expect-none \
 	    --out $(POWER_DIR)/decap_top_before.txt)
 
+# The bank's charge spreads through the top's VDD_TAG straps over it as well
+# as its own grid. The top's grid is the same before and after decap cells.
+DROOP_OVER ?= $(DECAP_TOP_DEF) u_bank0 VDD_TAG
+
 edge-droop:
 	mkdir -p $(POWER_DIR)
-	$(EDGE_DROOP) --level bank --lef $(CELL_LEFS) --supply VDD --rail VDD_TAG --cap $(DECAP_CAP) \
+	$(EDGE_DROOP) --level bank --lef $(CELL_LEFS) --supply VDD --rail VDD_TAG --cap $(DECAP_CAP) --over $(DROOP_OVER) \
 	    $(if $(BEFORE_BANK_DEF),--layout before $(BEFORE_BANK_DEF) $(BEFORE_BANK_RUNS)) \
 	    --layout after $(DECAP_BANK_DEF) $(DROOP_BANK_RUNS) --out $(POWER_DIR)/edge_droop_bank.txt
 	$(EDGE_DROOP) --level top --lef $(CELL_LEFS) $(DROOP_BANK_LEF) --supply VDD --rail VDD --cap $(DECAP_CAP) \

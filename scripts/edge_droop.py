@@ -29,8 +29,8 @@ from decap_report import (DECAP, FILL, LayoutError, bank_regions, box, check_cap
 # taps during the edge. Locally an RC sheet charges out to
 # L = sqrt(t / (R c)) in the charge time t, taken in x and y apart, with R the
 # sheet resistance of the supply's rails and straps outside the macros
-# (technology LEF, widths and pitches from the DEF) and c the capacitance over
-# the rows. A tile's droop is the edge charge over the capacitance in the
+# (technology LEF, widths and pitches from the DEF), at a bank with the top's
+# straps of its rail over it when given, and c the capacitance over the rows. A tile's droop is the edge charge over the capacitance in the
 # window of half sizes Lx and Ly around it, within the tile's region. An
 # SRAM's is its charge and the logic's over the capacitance in its outline
 # grown by the window.
@@ -128,8 +128,20 @@ def kind_of(cell):
 
 # GRID
 
-def sheet_resistance(design, supply, sheets, rectangle, outlines):
-    """Return the supply's sheet resistance in x and y over a rectangle, macros left out."""
+def sheet_resistance(design, supply, sheets, rectangle, outlines, over=None):
+    """Return the supply's sheet resistance in x and y over a rectangle, macros left out, with the conductance of
+    the straps that a level above lays over it when given."""
+    area, conductance = strap_conductance(design, supply, sheets, rectangle, outlines)
+    for axis, value in (over or {}).items():
+        conductance[axis] += value
+    if conductance["x"] <= 0 or conductance["y"] <= 0:
+        raise LayoutError("%s: %s has no straps or rails in both directions in %s"
+                          % (design["path"], supply, rectangle))
+    return {"x": area / conductance["x"], "y": area / conductance["y"]}
+
+
+def strap_conductance(design, supply, sheets, rectangle, outlines):
+    """Return the area and the summed width over length of the supply's straps and rails along x and y."""
     left, bottom, right, top = rectangle
     macros = []
     for macro_left, macro_bottom, macro_right, macro_top in outlines:
@@ -153,10 +165,25 @@ def sheet_resistance(design, supply, sheets, rectangle, outlines):
             continue
         length = max(0, high - low) - sum(max(0, min(high, last) - max(low, first)) for first, last in covered)
         conductance[axis] += width * length / sheets[layer]
-    if conductance["x"] <= 0 or conductance["y"] <= 0:
-        raise LayoutError("%s: %s has no straps or rails in both directions in %s"
-                          % (design["path"], supply, rectangle))
-    return {"x": area / conductance["x"], "y": area / conductance["y"]}
+    return area, conductance
+
+
+def over_conductance(path, instance, rail, sheets, design):
+    """Return the conductance along x and y of the rail's straps that the top lays over one bank instance."""
+    top = read_def(path)
+    if top["units"] != design["units"]:
+        raise LayoutError("%s: %d units a micron, the bank's DEF %d" % (path, top["units"], design["units"]))
+    if instance not in top["components"]:
+        raise LayoutError("%s: no instance %s" % (path, instance))
+    if rail not in top["special"]:
+        raise LayoutError("%s: no supply net %s" % (path, rail))
+    master, x, y, orient = top["components"][instance]
+    if orient != "N":
+        raise LayoutError("%s: %s is placed %s, and only N is read" % (path, instance, orient))
+    left, bottom, right, top_edge = design["die"]
+    rectangle = (x, y, x + right - left, y + top_edge - bottom)
+    area, conductance = strap_conductance(top, rail, sheets, rectangle, [])
+    return conductance
 
 
 # SIGN-OFF RUN
@@ -338,10 +365,15 @@ class Layout:
                 self.row_area[region] += (right - piece) * row_height / self.units ** 2
 
         # Grid by region
+        # At the bank level the top's straps of the bank's rail lie over the whole bank and join its own.
         outlines = [self.boxes[name] for name in self.blocks]
+        over = None
+        if arguments.over:
+            over = over_conductance(arguments.over[0], arguments.over[1], arguments.over[2], sheets, design)
+        self.over = over
         self.grid = {}
         for region, rectangle in self.regions.items():
-            self.grid[region] = sheet_resistance(design, arguments.supply, sheets, rectangle, outlines)
+            self.grid[region] = sheet_resistance(design, arguments.supply, sheets, rectangle, outlines, over)
 
 
 def analyse(layout, run, arguments, liberty, decap_cells):
@@ -611,6 +643,9 @@ def main():
     parser.add_argument("--supply", default="VDD")
     parser.add_argument("--rail")
     parser.add_argument("--clock-port", nargs="+", default=["clk", "scan_clk"])
+    parser.add_argument("--over", nargs=3, metavar=("TOP_DEF", "INSTANCE", "RAIL"),
+                        help="the top's DEF, a bank instance in it and the bank's rail there, whose straps join the "
+                             "bank's grid")
     parser.add_argument("--charge-time", type=float, default=0.5, help="ns")
     parser.add_argument("--tile", type=float, default=10.0, help="um")
     parser.add_argument("--out")
@@ -666,8 +701,10 @@ def report(arguments):
             lines.append("  %d cells other than buffers, muxes and clock gates take a clock net, not followed"
                          % len(layout.off_tree))
         for region, grid in layout.grid.items():
-            lines.append("  %s: grid of %s outside the macros %.3f ohm/sq in x, %.3f ohm/sq in y"
-                         % (region, arguments.supply, grid["x"], grid["y"]))
+            lines.append("  %s: grid of %s outside the macros %.3f ohm/sq in x, %.3f ohm/sq in y%s"
+                         % (region, arguments.supply, grid["x"], grid["y"],
+                            ", with %s's straps of %s over %s" % (arguments.over[0], arguments.over[2], arguments.over[1])
+                            if layout.over else ""))
         grades = set()
         for folder in folders:
             if folder not in runs:
