@@ -22,14 +22,25 @@ every guard register and blanking flop in every sequencer state
 (specification, "Upsets in the guards"). Rows G1 to G4 were found by a
 review of the plan of the 133 MHz speed grade (specification, "Speed
 grades"), which worked the path classes at 7.5 ns from release 1.2's
-layouts, and rows H1 to H5 by a review of the plan of one macro for both
-grades (specification, "Speed grades").
+layouts, rows H1 to H5 by a review of the plan of one macro for both
+grades (specification, "Speed grades"), and rows P1 to P8 by a review of the
+plan for power integrity (specification, "Power integrity"), which
+recomputed the charge per cycle from r15's per-instance power, measured the
+decap cells with the kit's device models, counted the free sites of the
+final bank and read the flow's repair stages.
 
 Checked and found sound: the address map and the 256 KB sum; forwarding from
 S3, S4 and S5; the snoop latency count; the bank area at 1,400 x 960 um and the
 die stack; the gap for the command pins; the SRAM read budget; the I/O
 budgets; the IR split; the Metal5 straps across the SRAMs' Metal4 supply
-pins; the pin counts on every edge.
+pins; the pin counts on every edge. The review of the power-integrity plan
+found sound the charge per cycle (272 pC a bank at either grade, 155 pC for
+the top's cells) and the SRAMs' share of it; the decap cells' sizes and gate
+areas; the current densities against the technology LEF; VDD_TAG's
+decoupling in the banks alone; the clamps on a ramping VDD_TAG, which draw no
+crowbar current; the in-rush charge of about 7.4 nC for four banks; and that
+decap cells count in neither utilization, activity coverage, the netlist
+runs nor the LVS netlist.
 
 Runs are named as the testbench names them (``+test=NAME``). A row is open
 while its run does not exist yet.
@@ -607,4 +618,92 @@ while its run does not exist yet.
      - Moot with H2's fix: the ECO uses them.
      - The spare report (``make spare-report``) and the ECO's copy map in
        r15.
+     - closed
+   * - P1
+     - The droop's share of the 120 mV between 1.2 V and the 1.08 V corner
+       depends on the board's regulation, which no document gives. With the
+       static 24 mV, a board held to 3% leaves 60 mV, one held to 5% leaves
+       36 mV and one held to 10% leaves nothing, so the share cannot be
+       derived.
+     - serious
+     - The block fills every free site with decap cells, estimates its edge
+       droop, and the integration notes state the voltage that the chip
+       must hold at the taps (1.08 V plus the block's static drop and
+       estimated droop), with the charge per edge and each rail's
+       decoupling.
+     - ``make edge-droop`` on both levels at both grades in r16, and the
+       integration notes' table "Supply at the taps".
+     - closed
+   * - P2
+     - Sizing the decoupling per tile cannot be met. The bank's free sites
+       hold about 1.5 nF of decap cells, and 144 of the 243 tiles with clock
+       or register cells would fall short at a 60 mV share. The SRAMs' 138
+       pC a cycle lies under tiles with no rows.
+     - serious
+     - Decap cells in every free site that the repair does not need,
+       reported per rail and region, and the edge droop estimated per level
+       and marked as an estimate, with the SRAMs' share apart.
+     - ``make decap-report`` and ``make edge-droop`` on r16's layouts.
+     - closed
+   * - P3
+     - Both levels' post-route repair removes every spacer cell before it
+       inserts buffers and refills after routing, so decap cells placed
+       before routing are lost, and locked in place they leave the repair no
+       room.
+     - serious
+     - The repair records the decap cells, removes them with the fill, and
+       puts back each one whose sites it did not take, before its routing.
+       Plain fill takes the rest after routing.
+     - The decap count of each stage's log (r16: the bank 45,389 before the
+       repair and 45,159 after, the top 90,739 and 90,311), and sign-off's drc and
+       timing at both periods (b29 to e13).
+     - closed
+   * - P4
+     - The plan's 9 fF/um2 of gate is low. The kit's models give 33.8 fF
+       (11.9 fF/um2) at slow and 35.5 fF at typical for
+       ``sg13g2_decap_8``.
+     - minor
+     - The specification gives the measured figures, from a simulation that
+       make runs.
+     - ``make decap-cap`` (33.92 fF at slow, 35.47 fF at typical, at 1.2 V).
+     - closed
+   * - P5
+     - The flow's note that the decap cells break Metal1 rule M1.b has no
+       run behind it, and the kit's cells abutted to every library cell show
+       no Metal1 space under 0.18 um.
+     - minor
+     - The cause was looked for on decap-filled layouts and not found: no
+       layout of this design breaks M1.b, with the cells placed before
+       routing or after it, because the router lays no signal wire on
+       Metal1. The note is replaced by the reason for placing them before
+       routing.
+     - Sign-off's drc on r16's layouts, and on r15's routed bank and top
+       with decap cells added after routing (drc and routing pass).
+     - closed
+   * - P6
+     - The kit's current densities hold for a life at 105 C, and the block
+       is signed off at 125 C.
+     - minor
+     - The specification derates them by Black's equation to 125 C with the
+       life kept (0.7 eV, exponent 2, factor 0.583).
+     - ``make em-check`` on r16's 133 MHz runs, with r15's for comparison.
+     - closed
+   * - P7
+     - A pass or fail check of current density is a check of the project's
+       own, not a target of the requirements.
+     - minor
+     - It stays, because sign-off leaves current density to the project and
+       a hand-off states it. It reads sign-off's own current files and has a
+       self-test.
+     - ``make em-check-selftest`` and ``make em-check`` in ``make signoff``
+       (r16).
+     - closed
+   * - P8
+     - No view carries the cells' own supply capacitance, so a rail's total
+       capacitance cannot be measured.
+     - minor
+     - The decoupling is given as measured and the rail's total as a lower
+       bound.
+     - The integration notes, "Supply at the taps" and "In-rush on
+       VDD_TAG".
      - closed

@@ -272,50 +272,49 @@ name the same taps, and the one abstract has its supply pins there.
 Current at the taps
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off measured 179.21 mW at 120 MHz over the peak workload's steady
+Sign-off measured 179.55 mW at 120 MHz over the peak workload's steady
 window, the 3,000 cycles in which every bank and the snoop port are busy
-each cycle with a repair per lookup (r15 e6,
+each cycle with a repair per lookup (r16 e10,
 ``build/signoff/l2t_top_eco/report.json``, ``power_mw``). Of this,
-156.88 mW is the four banks (``macro_power_mw``, 39.22 mW each from b25) on
-VDD_TAG, and 22.33 mW the top's cells on VDD. The current of a rail is its
+157.15 mW is the four banks (``macro_power_mw``, 39.29 mW each from b29) on
+VDD_TAG, and 22.40 mW the top's cells on VDD. The current of a rail is its
 power over 1.2 V, as the static analysis draws it.
 
 ======== ========== ============== ==================
 rail     power mW   current mA     at 1.25 times, mA
 ======== ========== ============== ==================
-VDD      22.33      18.61          23.26
-VDD_TAG  156.88     130.73         163.42
-VSS      179.21     149.34         186.68
+VDD      22.40      18.66          23.33
+VDD_TAG  157.15     130.96         163.70
+VSS      179.55     149.63         187.03
 ======== ========== ============== ==================
 
 The share of each tap, in mA at the measured power, is the sum of the branch
 currents that cross the edge of its 10 um pin in the solver's output
-(``build/signoff/l2t_top_eco/ir/``, ``VDD.current.csv``,
-``VDD_TAG.current.csv`` and ``VSS.current.csv``). The taps of one rail add up
-to the rail's current.
+(``build/signoff/l2t_top_eco/ir/``), as ``make em-check`` adds them up. The
+taps of one rail add up to the rail's current.
 
 =================  ======  ======  ======  ======  ======
 tap x (um)         600     1,800   3,000   4,200   5,400
 =================  ======  ======  ======  ======  ======
-VDD                3.73    4.31    4.37    3.71    2.49
-VDD_TAG            24.86   23.84   24.61   27.40   30.04
-VSS, y = 558.21    27.30   22.79   22.85   27.21   30.91
-VSS, y = 1,141.28  4.28    3.62    3.88    3.50    3.02
+VDD                3.77    4.21    4.32    3.70    2.61
+VDD_TAG            24.90   23.87   24.65   27.44   30.09
+VSS, y = 558.21    27.37   22.83   22.90   27.27   30.98
+VSS, y = 1,141.28  4.31    3.53    3.80    3.41    3.17
 =================  ======  ======  ======  ======  ======
 
 (VSS taps sit 20 um east of the x given.)
 
-At 133 MHz the same workload takes 199.14 mW over its window, since the
-power grows with the clock (r15 e7, ``build/signoff/l2t_top_133/report.json``,
-``power_mw``). Of this, 174.33 mW is the four banks (``macro_power_mw``,
-43.58 mW each from b26) on VDD_TAG, and 24.82 mW the top's cells on VDD.
+At 133 MHz the same workload takes 199.49 mW over its window, since the
+power grows with the clock (r16 e11, ``build/signoff/l2t_top_133/report.json``,
+``power_mw``). Of this, 174.61 mW is the four banks (``macro_power_mw``,
+43.65 mW each from b30) on VDD_TAG, and 24.88 mW the top's cells on VDD.
 
 ======== ========== ============== ==================
 rail     power mW   current mA     at 1.25 times, mA
 ======== ========== ============== ==================
-VDD      24.82      20.68          25.85
-VDD_TAG  174.33     145.27         181.59
-VSS      199.14     165.95         207.44
+VDD      24.88      20.73          25.91
+VDD_TAG  174.61     145.51         181.89
+VSS      199.49     166.24         207.80
 ======== ========== ============== ==================
 
 The taps share it so (``build/signoff/l2t_top_133/ir/``, mA at the measured
@@ -324,10 +323,10 @@ power):
 =================  ======  ======  ======  ======  ======
 tap x (um)         600     1,800   3,000   4,200   5,400
 =================  ======  ======  ======  ======  ======
-VDD                4.15    4.79    4.85    4.12    2.77
-VDD_TAG            27.63   26.48   27.34   30.45   33.38
-VSS, y = 558.21    30.33   25.32   25.39   30.25   34.34
-VSS, y = 1,141.28  4.75    4.02    4.31    3.89    3.35
+VDD                4.19    4.68    4.80    4.11    2.90
+VDD_TAG            27.67   26.52   27.39   30.49   33.43
+VSS, y = 558.21    30.41   25.36   25.45   30.30   34.42
+VSS, y = 1,141.28  4.79    3.92    4.22    3.79    3.52
 =================  ======  ======  ======  ======  ======
 
 These currents are estimates. They are averages over the window, not
@@ -341,28 +340,28 @@ IR drop left to the chip
 
 The Specification ("IR drop") allows 2% of 1.2 V on each rail at 1.25 times
 the peak workload's power, with the drops of all levels added. The block's own
-drops at 1.25 times, bank and top summed, are those of r15's figures
-(``build/figures/figures.txt``, from b25 and e6). The rest is left to the
+drops at 1.25 times, bank and top summed, are those of r16's figures
+(``build/figures/figures.txt``, from b29 and e10). The rest is left to the
 chip grid, from its supply to the taps, at the currents above times 1.25.
 
 ========  ==================  =====  ====================  =====
 rail      block at 1.25x, %   mV     left to the chip, %   mV
 ========  ==================  =====  ====================  =====
-VDD       0.612               7.34   1.388                 16.7
-VDD_TAG   0.293               3.52   1.707                 20.5
-VSS       0.779               9.35   1.221                 14.7
+VDD       0.574               6.89   1.426                 17.1
+VDD_TAG   0.305               3.66   1.695                 20.3
+VSS       0.707               8.48   1.293                 15.5
 ========  ==================  =====  ====================  =====
 
 At 133 MHz the block drops more, because its current is higher, and the
-chip is left less (``build/grade_133/figures/figures.txt``, from b26 and
-e7). The chip's share must then hold at the 133 MHz currents times 1.25.
+chip is left less (``build/grade_133/figures/figures.txt``, from b30 and
+e11). The chip's share must then hold at the 133 MHz currents times 1.25.
 
 ========  ==================  =====  ====================  =====
 rail      block at 1.25x, %   mV     left to the chip, %   mV
 ========  ==================  =====  ====================  =====
-VDD       0.680               8.16   1.320                 15.8
-VDD_TAG   0.325               3.90   1.675                 20.1
-VSS       0.865               10.38  1.135                 13.6
+VDD       0.637               7.64   1.363                 16.4
+VDD_TAG   0.339               4.07   1.661                 19.9
+VSS       0.785               9.42   1.215                 14.6
 ========  ==================  =====  ====================  =====
 
 The block's figures are static drops with every tap held at the ideal rail
@@ -372,6 +371,74 @@ points on the block's own straps, which run the whole length of the block.
 Sign-off counts the drop along the straps from each tap, but not the drop of
 any current that the chip brings along them from the block's east and west
 ends.
+
+Supply at the taps
+~~~~~~~~~~~~~~~~~~
+
+The block is timed at 1.08 V, the slow corner, with every tap at the ideal
+rail voltage. Its own static drop and the droop at a clock edge come on top,
+so the chip must hold each rail at the taps at no less than 1.08 V plus
+both. The droop is an estimate with stated assumptions (specification,
+"Edge droop"), and so is the static drop, which rests on typical power.
+
+=========================  ==============  ==============  ==========  ============  ===========  ==========
+rails at the taps, 133     decap cells,    charge at the   droop       static drop,  static       least
+MHz at 1.25 times          nF at slow      edge, pC        estimate,   the rail, mV  drop, VSS,   voltage at
+                           1.2 V                           mV                        mV           the taps
+=========================  ==============  ==============  ==========  ============  ===========  ==========
+VDD_TAG to VSS (a bank)    1.474           98.6            61.6        4.07          9.42         1.155 V
+VDD to VSS (the top)       3.022           113.3           67.7        7.64          9.42         1.165 V
+=========================  ==============  ==============  ==========  ============  ===========  ==========
+
+At 120 MHz the static drops are lower (``build/figures/figures.txt``) and
+the droop the same, so the least voltages are 1.154 V and 1.163 V. The
+charge at the edge is that of the rows' logic, the droop the worst region's
+(the whole bank, the top's north strip), from ``make edge-droop`` on r16.
+The figures add the VSS drop to each rail's own, since the cells see the
+difference.
+
+The chip's regulation, package and grid must fit between 1.2 V and these
+figures at 1.25 times the 133 MHz grade's currents above, which leaves them
+45 mV on VDD_TAG and 35 mV on VDD. The SRAMs' own draw is not in the droop. Taken whole at the
+clock edge against the bank's decap cells it would raise the bank's figure
+to 147.8 mV, more than the whole window, so the chip's power analysis should
+supply the SRAMs' current through the chip grid and the banks' supply pins,
+with the SRAM vendor's current profile where it has one. The decoupling is
+the decap cells alone, as measured. The cells' own capacitance between the
+rails, the SRAMs' and the wells' are in no view, so each rail's total
+capacitance is larger than the table's, which is a lower bound.
+
+Current density at the taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tap's current, at 1.25 times the 133 MHz grade's peak power, over the
+10 um width of the TopMetal2 strap under it, against the kit's TopMetal2
+limit derated to 125 C (9.33 mA/um, specification, "Electromigration"). The
+figure takes the tap's whole current as arriving from one side, which the
+strap does not do, since each tap feeds both ways.
+
+========  =================  =====  =====  =====  =====  =====  ===========
+rail      y (um)             600    1,800  3,000  4,200  5,400  limit, mA
+========  =================  =====  =====  =====  =====  =====  ===========
+VDD       1,111.28           5.24   5.85   6.00   5.14   3.62   93.3
+VDD_TAG   528.21             34.59  33.15  34.24  38.11  41.79  93.3
+VSS       558.21             38.01  31.70  31.81  37.88  43.03  93.3
+VSS       1,141.28           5.98   4.90   5.28   4.73   4.40   93.3
+========  =================  =====  =====  =====  =====  =====  ===========
+
+The figures are mA at 1.25 times the 133 MHz grade's power, from ``make
+em-check`` on r16 (``build/em/l2t_top.rpt``), with the VSS taps 20 um east of
+the x given. The highest, VSS at x = 5,420 um, is 0.46 of the limit.
+
+In-rush on VDD_TAG
+~~~~~~~~~~~~~~~~~~
+
+When the board switches VDD_TAG on, it charges the banks' decap cells with
+the rest of the rail: 5.90 nF of decap cells in the four banks at the slow
+corner (6.17 nF at typical), 7.1 nC at 1.2 V. The cells' and SRAMs' own
+supply capacitance comes on top, so the board's switch must be sized for
+more than this charge. VDD holds 3.02 nF of decap cells in the top's strips
+and west end, which stay charged, since VDD is never switched.
 
 Clocks
 ------

@@ -2017,7 +2017,263 @@ the peak workload's power                 mW
 r12, 120 MHz                              178.33     0.588    0.294     0.738
 133 MHz (estimate)                        198.1      0.653    0.327     0.820
 133 MHz, r14 (b22, t24)                   199.18     0.678    0.325     0.935
+120 MHz, r16 (b29, e10), decap cells      179.55     0.574    0.305     0.707
+133 MHz, r16 (b30, e11), decap cells      199.49     0.637    0.339     0.785
 ========================================  =========  =======  ========  =======
 
 Both stay well inside 2%, and each level inside its 0.8% share at the
-workload's power (the top's largest, VSS, 0.711% in t24).
+workload's power (the top's largest, VSS, 0.711% in t24). The top's VDD
+and VSS drops are lower in r16 than in r15 (0.680% and 0.865% at 133 MHz).
+The cause was not traced; the decap cells' supply pins, which the solver
+counts as part of the grid beside the rails, are the likely one.
+
+Power integrity
+---------------
+
+Both rails are 1.2 V, and the slow corner at which the block is timed is
+1.08 V. The 120 mV between them is shared by the chip's regulation and
+package, the static drop in the block and the chip grid (2% of 1.2 V, 24 mV,
+at 1.25 times the peak power, see `IR drop`_), and the droop at each clock
+edge. The board's share is not known to the block, so we fill every free
+site of both levels with decap cells, estimate the edge droop that remains,
+and give the chip the voltage that it must hold at the taps (integration
+notes, "Supply at the taps"). The grids' current density is checked against
+the kit's limits as well.
+
+Decap cells
+~~~~~~~~~~~
+
+The kit has two decap cells, each a thin-oxide gate between the rails. We
+measured their capacitance between VDD and VSS with the kit's device models
+(``make decap-cap``): an AC analysis of each cell's transistor netlist at the
+DC bias, at 1, 10 and 100 MHz, with the MOS models of the slow corner at
+125 C and of the typical corner at 25 C. Leakage is the Liberty's, which the
+models' DC supply current matches within 2%.
+
+==================  ===========  ========  ===========  ===========  ============  ===========  ==========
+cell                size um      gate um2  slow 1.2 V   typ 1.2 V    slow 1.08 V   leakage      leakage
+                                           fF           fF           fF            slow, nW     typ, nW
+==================  ===========  ========  ===========  ===========  ============  ===========  ==========
+``sg13g2_decap_8``  3.36 x 3.78  2.84      33.92        35.47        33.77         0.197        0.791
+``sg13g2_decap_4``  1.92 x 3.78  1.42      17.14        17.92        17.07         0.099        0.396
+==================  ===========  ========  ===========  ===========  ============  ===========  ==========
+
+That is 11.9 fF per um2 of gate at slow, and 2.67 fF per um2 of cell area
+for ``sg13g2_decap_8``. The netlist holds the two transistors only, so the
+well junction and the cell's wiring are left out and the figures are a lower
+bound. Slow leakage is the library's, at 1.08 V. It is gate tunnelling, so
+it rises with the thinner oxide of the typical models rather than with
+temperature.
+
+Decoupling in the layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Decap cells are placed in both levels before detailed routing, in every gap
+of a row that one fits, and plain fill takes the narrower gaps. The router
+then sees their Metal1 supply shapes. The post-route repair removes every
+spacer cell before it inserts buffers, so the flow records the decap cells
+first, puts back each one whose sites no repair cell has taken, and routes
+the repair's nets around them. Plain fill takes the sites that the repair
+left after routing, since no decap cell goes in under finished wires. The
+banks' decap cells are on VDD_TAG, the only place for that rail's
+decoupling, and the top's are on VDD in the strips and the west end, which
+hold all of the top's rows.
+
+=================================  ====================  ==========  ==========  =============  =============
+level and region                   rail                  decap_8     decap_4     nF at slow     plain fill
+                                                                                 1.2 V          um2
+=================================  ====================  ==========  ==========  =============  =============
+bank, around the three SRAMs       VDD_TAG               4,724       510         0.169          3,487
+bank, the lanes' area              VDD_TAG               36,990      2,935       1.305          20,851
+bank, all                          VDD_TAG               41,714      3,445       1.474          24,338
+four banks                         VDD_TAG               166,856     13,780      5.896
+top, north strip                   VDD                   42,597      1,995       1.479          14,519
+top, south strip                   VDD                   23,606      214         0.804          1,522
+top, west end                      VDD                   21,669      230         0.739          2,419
+top, all                           VDD                   87,872      2,439       3.022          18,460
+=================================  ====================  ==========  ==========  =============  =============
+
+Decap cells take 95.8% of the bank's free area (579,142 um2) and 98.4% of
+the top's (1,152,206 um2). The rest is gaps narrower than a decap cell and
+the sites that the repair took: of the plain fill, runs wide enough for a
+decap cell cover 724 um2 in the bank and 1,223 um2 in the top, all of it in
+sites that the repair had freed after routing. At typical the bank holds
+1.542 nF and the top 3.161 nF (``make decap-report``, r16).
+
+A cell counts as around an SRAM when it lies within 50 um of the SRAM's
+outline, one pitch of the bank's TopMetal1 straps, which join the SRAM's
+supply pins. Utilization counts cells and SRAMs alone, without fill or
+decap cells, as before.
+
+The flow's fill stages had said that the kit's decap cells break the Metal1
+spacing rule M1.b. No layout of this design shows it. Sign-off's drc, which
+runs M1.b, passes both decap-filled layouts, and it also passed r15's routed
+bank and top with decap cells put into every gap after routing, together
+with sign-off's routing check (no short). The router lays no signal wire on
+Metal1 in either level (r15: none in the bank, whose signals route on Metal2
+to Metal4, and none in the top, where only vias land on the cells' Metal1
+pins), so a decap cell meets only the rails and its neighbours' pins, which
+the cells' own spacing keeps apart. The note is replaced by the reason for
+placing the cells before routing.
+
+Charge per cycle
+~~~~~~~~~~~~~~~~
+
+Charge per cycle is each instance's power in sign-off's peak window times
+the period, over 1.2 V. Energy per cycle does not depend on the clock, so
+both grades draw the same charge a cycle and the current grows with the
+clock.
+
+=====================  ==========  ==================  ===========  ======  ======  ===============
+level                  rail        clock tree and      other cells  SRAMs   total   at the edge,
+                                   registers, pC       pC           pC      pC      rows' logic, pC
+=====================  ==========  ==================  ===========  ======  ======  ===============
+bank (r16)             VDD_TAG     86.4                48.5         137.9   272.8   98.6
+top's own cells (r16)  VDD         105.7               49.8                 155.5   113.3
+=====================  ==========  ==================  ===========  ======  ======  ===============
+
+The figures are those of the 120 MHz runs (b29, e10); the 133 MHz runs
+(b30, e11) give the same within 0.1 pC. The four banks draw 1,091 pC a cycle
+on VDD_TAG, each against its own decap cells. Of the other cells, a quarter
+of the bank's charge and a sixth of the top's switch within the edge.
+
+The clock tree and registers are the cells traced from ``clk`` and
+``scan_clk`` through buffers, inverters, multiplexers and clock gates (the
+same cells as sign-off's clock group), and every flop.
+
+Edge droop
+~~~~~~~~~~
+
+The droop at a clock edge is an estimate, by ``make edge-droop``, with these
+assumptions:
+
+- The clock tree and the registers draw all of their charge at the rising
+  edge. Of the other cells, those one stage behind a register output switch
+  within the edge and count with it, and deeper logic settles later in the
+  cycle and is left out.
+- An SRAM draws its whole charge at the edge at its own supply pins, under
+  which no row lies. No view gives its current profile or its own array
+  capacitance, so this is a bound, not a figure.
+- Nothing comes from the taps during the edge, so the package's inductance
+  and the chip grid are left out.
+- The capacitance is the decap cells' (measured, slow corner) and the cells'
+  own, counted as the wire and pin capacitance of nets that stay high through
+  the edge. Wells, junctions and the SRAMs' own capacitance are in no view, so
+  the capacitance is a lower bound and every droop an upper bound.
+- Locally, a region of the grid charges out to a reach of
+  L = sqrt(t / (R c)) within the charge time t = 0.5 ns (a leaf clock
+  transition and a register's clock to output at slow), with R the sheet
+  resistance of the rails and straps (technology LEF, widths and pitches from
+  the DEF) and c the capacitance over the rows. A 10 um tile's droop is its
+  edge charge over the capacitance within that reach.
+
+==========================================  =============  =============  =============  =============
+estimate, each grade                        bank, r15      bank, r16      top, r15       top, r16
+==========================================  =============  =============  =============  =============
+charge at the edge, rows' logic, pC         98.9           98.6           113.6          113.3
+decap cells at slow 1.08 V, nF              0              1.467          0              3.009
+cells' own capacitance, lower bound, nF     0.132          0.133          0.189          0.184
+droop, whole level, mV                      747 (*)        61.6           602 (*)        35.5
+droop, worst region, mV                     747 (*)        61.6           2,166 (*)      67.7 (north
+                                                                                         strip, x 3,855)
+droop with every SRAM's charge at once, mV  1,788 (*)      147.8 (*)
+droop at the worst SRAM with the logic in   1,247 (*)      103.0
+its reach, mV
+==========================================  =============  =============  =============  =============
+
+(*) Above 120 mV the linear estimate no longer holds, since the cells'
+current falls as the rail drops and the chip grid supplies the rest. The
+figure says only that the capacitance on the die does not hold the edge.
+
+The bank's reach counts the top's VDD_TAG straps over the bank as well as
+its own grid (0.081 ohm/sq along x and 0.261 along y), so it spans the
+whole bank and its worst region is the whole bank. The top's strips and
+west end each have their own reach. The figures come from ``make
+edge-droop`` on r16's layouts and runs, with r15's given as the layouts
+before decap cells.
+
+Charge per cycle and droop are the same at both grades, because the energy
+per cycle is. With decap cells in every free site, the rows' own logic
+droops an estimated 61.6 mV at the bank, and 67.7 mV in the top's worst
+region (35.5 mV over the whole top). With the static drop that leaves 45 mV
+of the 120 mV to the chip on VDD_TAG and 35 mV on VDD (integration notes,
+"Supply at the taps").
+The SRAMs' charge, taken whole at the edge, would raise the bank's figure to
+147.8 mV, more than the whole window, so the chip's power analysis must
+supply the SRAMs' current through the chip grid and the banks' supply pins,
+with the SRAMs' own capacitance, which the block cannot state. Before decap
+cells (r15) the same estimate found no more than 0.19 nF on either level's
+rail and read several hundred mV, so the cells' own capacitance alone does
+not hold an edge.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Sign-off writes the current of every supply segment and via, and the project
+checks it (``make em-check``). The kit's DC current densities are given in
+the technology LEF, and the kit's process specification ("Maximum Current
+Densities") gives them for a failure rate below 0.01% in 11 years at 105 C.
+The block is signed off at 125 C, so we derate them by Black's equation with
+the life kept, an activation energy of 0.7 eV and a current exponent of 2,
+typical of aluminium lines with tungsten vias: a factor of
+exp(Ea / (n k) (1/398 K - 1/378 K)) = 0.583.
+
+======================  ============  ============  =============
+layer                   kit at 105 C  at 125 C      unit
+======================  ============  ============  =============
+Metal1                  1.0           0.583         mA/um
+Metal2 to Metal5        2.0           1.166         mA/um
+TopMetal1               15.0          8.745         mA/um
+TopMetal2               16.0          9.328         mA/um
+Via1 to Via4            0.4           0.233         mA a cut
+TopVia1                 1.4           0.816         mA a cut
+TopVia2                 10.0          5.830         mA a cut
+======================  ============  ============  =============
+
+The current checked is 1.25 times that of the 133 MHz grade's peak power,
+the larger of the two grades, from the sign-off runs ``l2t_bank_133`` and
+``l2t_top_133``. Each segment takes its width, and each via its cut count,
+from the final layout: rails, straps, the top's taps, the bank's supply pins,
+the SRAMs' pins and the via stacks under the straps. The solver joins a
+rail's nodes through the nodes of cells' pins that overlap it, so a segment
+from a rail to a pin, or across the rail between two pins, carries rail
+current and is judged on the rail's width. A segment inside a pin keeps the
+pin's width. The clock nets, the reset trees and the loss-flag set lines are
+held to the same DC figures with their one-way charging current, C x 1.2 V
+at 7.5 ns, on their narrowest wire and a single cut, since the kit gives no
+AC rule.
+
+=======  ==========================================  ==============  ==============
+level    worst item, at 1.25 times 133 MHz            r15, ratio      r16, ratio
+=======  ==========================================  ==============  ==============
+bank     Metal1 rail (VSS)                            0.176           0.214
+bank     Metal4, Metal5 and TopMetal1 straps          0.042           0.042
+bank     via stacks (Via1 to TopVia1)                 0.026           0.027
+bank     clock net, charging current                  0.120           0.118
+bank     reset tree, charging current                 0.173           0.174
+top      Metal1 rail or cell pin (VDD, VSS)           0.624           0.588
+top      single-cut via stacks in the strips (VSS)    0.377           0.410
+top      bank supply pins on TopMetal1 (VDD_TAG)      0.218           0.218
+top      TopMetal2 straps (VSS)                       0.240           0.241
+top      TopVia2 (VSS)                                0.192           0.192
+top      taps, whole current over the strap (VSS)     0.460           0.461
+top      clock net, charging current                  0.217           0.173
+top      reset tree, charging current                 0.486           0.567
+top      loss-flag set line, charging current         0.141           0.147
+=======  ==========================================  ==============  ==============
+
+r15's figures come from the same check on r15's layouts and 133 MHz runs.
+
+Every ratio is below 1 with margin. The highest are the Metal1 pins and the
+single-cut via stacks in the top's strips and the reset tree's widest net.
+
+In-rush
+~~~~~~~
+
+When the board switches VDD_TAG back on, it charges the banks' decap cells
+with the rest of the rail. The four banks hold 5.90 nF of decap cells at
+the slow corner (6.17 nF at typical), 7.1 nC at 1.2 V. The
+cells' own supply capacitance and the SRAMs' are in no view, so the rail's
+total is larger, and the figure is a lower bound. While the rail ramps, the
+clamps on VDD hold their enables, which keep the stack that a mid-rail input
+from a bank would open turned off, so they draw no crowbar current.
