@@ -835,6 +835,160 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 236,427
      - 5,372 resynthesized
+   * - m1
+     - l2t_bank
+     - f990dc7
+     - trial: r15's routed bank with decap cells placed in every gap after routing (45,328), sign-off drc alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (M1.b among the rules run)
+     - 277,331
+     - 16,751 synthesized
+   * - m2
+     - l2t_top_eco
+     - f990dc7
+     - trial: r15's ECO'd top with decap cells placed after routing (90,398), sign-off drc and routing alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0, no short
+     - 236,427
+     - 5,372 resynthesized
+   * - d2
+     - all five
+     - 55434a7
+     - first sign-off with decap cells (bank 45,314, top 89,835), working tree, without --record
+     - +1.143, +0.310, +0.934, +0.809, -0.024 (sign-off)
+     - 0; l2t_top_133 failed slack
+     - +0.101, +0.101, +0.120, +0.120, +0.120 (sign-off)
+     - n/a
+     - 0
+     - 276,840 (bank), 241,190 (top)
+     - 16,751 and 5,392 synthesized
+   * - s1
+     - l2t_top_133
+     - 4f195b1
+     - sign-off slack alone on the top with 0.3 ns kept for the ECO's copies and without the bank's idle clock buffers
+     - +0.265 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - 0
+     - n/a
+     - 235,215
+     - 5,377 resynthesized
+   * - b29
+     - l2t_bank
+     - 4f195b1
+     - release run r16 from a clean clone, the bank with decap cells (45,159) at 8.333 ns
+     - +1.149 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized, 189 spare
+   * - b30
+     - l2t_bank_133
+     - 4f195b1
+     - r16, the same bank at 7.5 ns
+     - +0.316 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized, 189 spare
+   * - t29
+     - l2t_top
+     - 4f195b1
+     - r16, base top with decap cells (90,311) at 8.333 ns
+     - +1.098 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - 0
+     - 0
+     - 235,215
+     - 5,221 synthesized, 546 spare
+   * - e10
+     - l2t_top_eco
+     - 4f195b1
+     - r16, metal-only ECO on t29, at 8.333 ns
+     - +1.098 (sign-off); flat +0.917
+     - 0
+     - +0.117 (sign-off); flat +0.067
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
+   * - e11
+     - l2t_top_133
+     - 4f195b1
+     - r16, the same ECO'd top at 7.5 ns
+     - +0.265 (sign-off); flat +0.084
+     - 0
+     - +0.117 (sign-off); flat +0.067
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
+   * - b31
+     - l2t_bank
+     - 4f195b1
+     - sign-off --release on b29
+     - +1.149 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized
+   * - b32
+     - l2t_bank_133
+     - 4f195b1
+     - sign-off --release on b30
+     - +0.316 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized
+   * - t30
+     - l2t_top
+     - 4f195b1
+     - sign-off --release on t29
+     - +1.098 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - n/a
+     - 0
+     - 235,215
+     - 5,221 synthesized
+   * - e12
+     - l2t_top_eco
+     - 4f195b1
+     - sign-off --release on e10
+     - +1.098 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
+   * - e13
+     - l2t_top_133
+     - 4f195b1
+     - sign-off --release on e11
+     - +0.265 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
 
 Records:
 
@@ -870,6 +1024,10 @@ Records:
 - ``release_1_2.rst``: the release runs r11, which failed a netlist run of
   the ECO, and r12 (b19, t21, e2), with the release verdicts (b20, t22, e3)
   and the hand-off.
+- ``power_integrity.rst``: decap cells in both levels, the M1.b trials (m1,
+  m2), the first sign-off with them (d2) and its two fixes (s1), the edge
+  droop and current density before (r15) and after (r16), and the release
+  verdicts.
 - ``one_macro.rst``: one layout of each level for both grades, the top's
   pins, reset tree, loss-flag set line and ECO room (p1, p2), the clock
   trunk trial (k1), the first whole run (d1) and the release run r15.
@@ -879,15 +1037,18 @@ Records:
 - ``release_1_3.rst``: the release runs r13, stopped on the grade's bank
   bench, and r14 (b21, t23, e4 at 120 MHz, b22, t24 at 133 MHz), with the
   release verdicts (b23, t25, e5, b24, t26) and the hand-off of each grade.
-- ``signoff.csv``: the figures recorded with ``--record`` by b21, t23, e4,
-  b22 and t24.
-- ``l2t_bank.png`` and ``l2t_bank_133.png``: the routed banks of b21 and
-  b22, cells coloured by lane, the spare cells, the output voter and the
-  clock tree, with the SRAMs outlined and the TopMetal1 straps; the lanes'
-  columns show as vertical stripes. ``l2t_top_133.png``: the grade's routed
-  top of t24.
+- ``signoff.csv``: the figures recorded with ``--record`` by r16 (b29,
+  b30, t29, e10 and e11).
+- ``l2t_bank.png``: the routed bank of r16 (b29, b30), cells coloured by
+  lane, the spare cells, the output voter and the clock tree, the decap
+  cells and plain fill apart, with the SRAMs outlined and the TopMetal1
+  straps; the lanes' columns show as vertical stripes. ``l2t_bank_133.png``
+  and ``l2t_top_133.png``: release 1.3's grade layouts of b22 and t24.
 
-Sign-off verdicts: the release run r14 ended as r12 did in both grades, b21
+Sign-off verdicts: the release run r16 ended as r15 did, b29 and b30
+SIGNOFF OPEN on mutants, t29, e10 and e11 on levels, and the release
+verdicts b31, b32, t30, e12 and e13 are SIGNOFF FAIL on the same rows, with 29, 29, 30, 31 and 31 checks passed (``power_integrity.rst``). The
+release run r15 is recorded in ``one_macro.rst``. The release run r14 ended as r12 did in both grades, b21
 and b22 SIGNOFF OPEN on mutants, t23, e4 and t24 on levels, and the release
 verdicts b23, t25, e5, b24 and t26 are SIGNOFF FAIL on the same rows
 (``release_1_3.rst``). The release run r12 ended as r10 did, b19 SIGNOFF OPEN on

@@ -14,53 +14,53 @@ VDD_TAG and the top on VDD.
 
 ![Routed top level after the ECO, 6000 x 1200 um, the one layout of both grades: the four banks with their SRAMs, the top's cells coloured by unit, spare cells among them, in the west end and the north and south strips, the floorplan fences dashed, and the VDD, VDD_TAG and VSS rails (TopMetal2, with TopMetal1 paler)](doc/l2t_top.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit f990dc7: one hard macro for two speed grades, `clk`
-at 8.333 ns (120 MHz) and at 7.5 ns (133 MHz). Each level is laid out once
-under `build/`, closed at 7.5 ns, and signed off at both periods; `GRADE=133`
-selects only the period of the sign-off and of the project's checks
-(specification, "Speed grades"). The function is release 1.2's: the RTL of
-release 1.1 with the metal-only ECO of `eco/`, which votes each bank guard's
-clamp enables on spare cells of the routed top, made on the new base.
+Release 1.5 is commit 4f195b1: the one macro of release 1.4, for both
+speed grades, with decap cells in every free site of both levels, an
+estimate of the droop at each clock edge, and a check of the grids' current
+density. The function and the RTL are unchanged (specification, "Power
+integrity").
 
-- The top's pins are placed by design from the pin table of the
-  specification ("Pins"), in bus order at a fixed pitch, and checked against
-  it on the floorplan and the final layout, in CI and in `make signoff`.
-  They differ from both layouts of release 1.3 and are kept from now on.
-- The top's block reset reaches its 372 pins through a planned tree 6
-  buffers deep, in place of a repair chain 41 deep, and the net that sets
-  the four loss flags is a planned line of six buffers.
-- A planned clock trunk with balanced taps was tried (k1) and did not beat
-  the tree from the mux on the loops or the port registers' spread, so the
-  tree stays (`runs/one_macro.rst`).
+- Decap cells fill 95.8% of the bank's free area (45,159 cells, 1.47 nF on
+  VDD_TAG a bank) and 98.4% of the top's (90,311 cells, 3.02 nF on VDD in
+  the strips and the west end). The flow places them before detailed
+  routing and keeps them through the post-route repair, which takes only
+  the sites it needs.
+- The bank's three idle clock buffers, left driving nothing where each
+  SRAM's read clock leaves its leaf, are gone, and the top's layout keeps
+  0.3 ns in hand on the paths into the guards' clamp-enable registers,
+  whose last nets the ECO's copies join.
+- The kit's decap cells do not break Metal1 rule M1.b in this design, placed
+  before routing or after it; the flow's note that they did is replaced
+  (`runs/power_integrity.rst`).
 
-The release run r15 ran `make signoff SIGNOFF_FLAGS=--record` once, from one
-clean clone at f990dc7: the layouts, every configuration at its period and
-the project's checks at both periods. `make handoff` then wrote one folder
-of views, and `signoff run --release` ran on every configuration
-(`runs/one_macro.rst`).
+The release run r16 ran `make signoff SIGNOFF_FLAGS=--record` once, from one
+clean clone at 4f195b1: the layouts, every configuration at its period, the
+project's checks at both periods, and the power checks. `make handoff` then
+wrote one folder of views, and `signoff run --release` ran on every
+configuration (`runs/power_integrity.rst`).
 
 | configuration | period | whole run | release run |
 |---|---|---|---|
-| `l2t_bank` | 8.333 ns | b25: SIGNOFF OPEN, 28 passed, open: mutants | b27: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
-| `l2t_bank_133` (same bank) | 7.5 ns | b26: SIGNOFF OPEN, 28 passed, open: mutants | b28: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
-| `l2t_top` (base top) | 8.333 ns | t27: SIGNOFF OPEN, 29 passed, open: levels | t28: SIGNOFF FAIL, 30 passed, failed: levels |
-| `l2t_top_eco` (ECO'd top) | 8.333 ns | e6: SIGNOFF OPEN, 30 passed, open: levels | e8: SIGNOFF FAIL, 31 passed, failed: levels |
-| `l2t_top_133` (same ECO'd top) | 7.5 ns | e7: SIGNOFF OPEN, 30 passed, open: levels | e9: SIGNOFF FAIL, 31 passed, failed: levels |
+| `l2t_bank` | 8.333 ns | b29: SIGNOFF OPEN, 28 passed, open: mutants | b31: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
+| `l2t_bank_133` (same bank) | 7.5 ns | b30: SIGNOFF OPEN, 28 passed, open: mutants | b32: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
+| `l2t_top` (base top) | 8.333 ns | t29: SIGNOFF OPEN, 29 passed, open: levels | t30: SIGNOFF FAIL, 30 passed, failed: levels |
+| `l2t_top_eco` (ECO'd top) | 8.333 ns | e10: SIGNOFF OPEN, 30 passed, open: levels | e12: SIGNOFF FAIL, 31 passed, failed: levels |
+| `l2t_top_133` (same ECO'd top) | 7.5 ns | e11: SIGNOFF OPEN, 30 passed, open: levels | e13: SIGNOFF FAIL, 31 passed, failed: levels |
 
 Nothing is signed off, since no run ends SIGNOFF PASS. Every other check of
-sign-off passes at both periods, DRC, LVS, timing in every mode and corner,
-IR drop and the outline goals among them, and for the ECO the frozen base
-layers and its goals of no cell added, removed, resized or moved. The
-project's own checks of `make signoff` pass at both periods (14 steps each).
-What stays open is listed under Status below.
+sign-off passes at both periods, and so do the project's own checks of `make
+signoff` (14 steps at each period and 8 power checks). What stays open is
+listed under Status below.
 
-Release 1.3 (commit d0673fc, release run r14, `runs/release_1_3.rst`) had
-one layout for each grade; a clean clone of d0673fc rebuilt r14's five final
-DEFs byte for byte while release 1.4 was built. Release 1.2 (commit 2ba5517,
-r12), 1.1 (e6b8ff1, r10) and 1.0 (2d26d40, r9) are each rebuilt by their
-commit, as checked during releases 1.3 and 1.2.
+Release 1.4 (commit f990dc7, release run r15, `runs/one_macro.rst`) is the
+same macro without decap cells; a clean clone of f990dc7 rebuilt r15's
+final DEFs of the bank, the base top and the ECO'd top byte for byte while
+release 1.5 was built. Release 1.3 (d0673fc, r14) had one layout for each
+grade and was rebuilt the same way during release 1.4. Release 1.2
+(2ba5517, r12), 1.1 (e6b8ff1, r10) and 1.0 (2d26d40, r9) are each rebuilt by
+their commit, as checked during releases 1.3 and 1.2.
 
 The hand-off views go to `build/handoff/`, one folder for both grades, with
 `MANIFEST.txt` naming both grades and their periods, each file's level,
@@ -79,20 +79,24 @@ kind, corner or grade and mode, checksum, the commit and the run:
 
 To rebuild them: `make signoff`, then `make handoff HANDOFF_RUN=name`. The
 integration notes (`doc/integration.rst`) give the pins, taps, currents,
-the drop left to the chip, the clock insertion and the power sequence.
+the drop left to the chip, the least voltage at the taps with the block's
+decoupling, the in-rush charge of VDD_TAG, the clock insertion and the power
+sequence.
 
 ## Targets and results
 
-Every figure below is from the release run r15 at commit f990dc7
-(`runs/one_macro.rst`). b25 and b26 are the bank's sign-offs at 8.333 and
-7.5 ns, e6 and e7 the ECO'd top's, which is handed off. See
+Every figure below is from the release run r16 at commit 4f195b1
+(`runs/power_integrity.rst`), the droop estimate from `make edge-droop` at
+d9c4792 on r16's layouts and runs. b29 and b30 are the bank's sign-offs at
+8.333 and 7.5 ns, e10 and e11 the ECO'd top's, which is handed off. See
 `runs/README.rst` for every run and `runs/signoff.csv` for the recorded
-figures.
+figures. The last three rows are the project's own checks and estimates,
+not targets of sign-off.
 
 | target | limit | 120 MHz | 133 MHz |
 |---|---|---|---|
-| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +1.143 ns (b25), top +1.120 ns (e6), flat +0.954 ns | bank +0.310 ns (b26), top +0.287 ns (e7), flat +0.121 ns |
-| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.101 ns, top +0.109 ns, flat +0.099 ns | the same |
+| clk at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | slack >= 0 | bank +1.149 ns (b29), top +1.098 ns (e10), flat +0.917 ns | bank +0.316 ns (b30), top +0.265 ns (e11), flat +0.084 ns |
+| hold at fast, 50 ps uncertainty | slack >= 0 | bank +0.099 ns, top +0.117 ns, flat +0.067 ns | the same |
 | period in sign-off | 8.333 and 7.5 ns | `period_ns` 8.333, benches at 8.333 ns | `period_ns` 7.5, benches and sweeps at 7.5 ns |
 | modes | func, func_iso, scan_shift | all three timed at slow, typical and fast | the same |
 | scan shift clock | 25 MHz | timed in scan_shift at every corner | the same |
@@ -100,71 +104,80 @@ figures.
 | throughput | one lookup a bank a cycle (99.5%) | 100.00% (uniform random traffic 65.65%) | 100.00% (65.65%) |
 | snoop latency | at most 8 cycles | 8 | 8 |
 | same-set lookup sees the previous cycle's write | exact | `forward` and `cases` pass | the same |
-| I/O budgets (core 3.3, data array 3.8, snoop 4.5 ns) | from the mean clock arrival | sdc, constrained and slack pass; worst class scan in +1.131 ns | the same; worst class scan in +0.298 ns, snoop in +0.658 ns |
+| I/O budgets (core 3.3, data array 3.8, snoop 4.5 ns) | from the mean clock arrival | sdc, constrained and slack pass; worst class scan in +1.103 ns | the same; worst class scan in +0.270 ns, snoop in +0.408 ns |
 | outline | 5:1, banks in a row, channels <= 25 um | 6000 x 1200 um, channels 20.16 um | the same layout |
 | outline goals | bank <= 1,372,000 um2, top <= 7,200,000 um2 | 1,344,322 and 7,200,000 um2 | the same |
 | pins | the pin table | 426 pins, 0 off the table (floorplan and final) | the same layout |
-| bank utilization, cells and SRAMs over the core area | 53% within 2 points | 54.72% routed | the same |
+| bank utilization, cells and SRAMs over the core area | 53% within 2 points | 54.79% routed, without fill and decap cells | the same |
 | copies of a lane's sequential cell | at least 10 um apart | 15.84 um at the closest | the same |
 | copies of a voted guard register | at least 10 um apart | 27.84 um (ECO, spare flops) | the same |
-| spare cells | about 1% of the cell area, or derived | bank 189 cells (0.93%), top 546 (3.20%) | the same |
-| ECO | metal only | 0 cells added, removed, resized or moved, 98 nets routed again | the same ECO'd top |
-| cells | about 71,000 | 72,250 synthesized (4 x 16,751, base top 5,246) | the same |
+| spare cells | about 1% of the cell area, or derived | bank 189 cells (0.93%), top 546 (3.22%) | the same |
+| ECO | metal only | 0 cells added, removed, resized or moved, 102 nets routed again | the same ECO'd top |
+| cells | about 71,000 | 72,225 synthesized (4 x 16,751, base top 5,221) | the same |
 | routing layers | bank Metal1-4, top Metal1-5, TopMetal2 rails | bank Metal2-4, top Metal2-5 (Metal1 for cell pins and rails) | the same |
-| power at the peak workload's steady window | none stated | bank 39.22 mW, top with four banks 179.21 mW | bank 43.58 mW, top with four banks 199.14 mW |
-| static IR drop at 1.25x peak power | 2% a rail summed over the levels | VDD 0.612%, VDD_TAG 0.293%, VSS 0.779% | VDD 0.680%, VDD_TAG 0.325%, VSS 0.865% |
-| static IR drop, level share at peak power | 0.8% a level | top VSS 0.590% the largest | top VSS 0.655% the largest |
+| power at the peak workload's steady window | none stated | bank 39.29 mW, top with four banks 179.55 mW | bank 43.65 mW, top with four banks 199.49 mW |
+| static IR drop at 1.25x peak power | 2% a rail summed over the levels | VDD 0.574%, VDD_TAG 0.305%, VSS 0.707% | VDD 0.637%, VDD_TAG 0.339%, VSS 0.785% |
+| static IR drop, level share at peak power | 0.8% a level | top VSS 0.426% the largest | top VSS 0.474% the largest |
 | DRC, LVS | clean | clean at both levels, base and ECO | the same layout |
 | antennas across the bank edge | kit's antenna ratios (200, up to 220 may stand) | no marker in the stricter copy of the kit's deck on the ECO'd top's GDS (31 rules) | the same GDS |
 | timing views against the layout | within 0.1 ns a port | `make bank-view-compare` and `make top-view-compare` pass at slow, typical and fast | the same at 7.5 ns |
 | power-cycle simulation on the netlist | no output unknown, responses as the model | passes on the routed netlists, base and ECO: 6,672 flops, 192 latches and 12 SRAMs forced unknown in each off period | the same at 7.5 ns |
+| decoupling (own check, `make decap-report`) | every free site that the repair leaves | bank 45,159 decap cells, 1.474 nF at slow on VDD_TAG (95.8% of the free area); top 90,311, 3.022 nF on VDD (98.4%) | the same layout |
+| edge droop (own estimate, `make edge-droop`) | none stated; the chip holds the taps at 1.08 V plus drop and droop | estimate 61.6 mV a bank, 67.7 mV in the top's worst region; taps at least 1.154 V (VDD_TAG) and 1.163 V (VDD) | the same droop; taps at least 1.155 V and 1.165 V |
+| current density (own check, `make em-check`) | kit's DC limits derated to 125 C | checked at the 133 MHz currents | worst 0.588 of the limit (a Metal1 rail of the top), taps at most 0.461, reset tree 0.567 |
 
 Power and drop count the workload's steady window alone, in which every bank
 and the snoop port are busy each cycle with a repair per lookup
 (`runs/peak_power.rst`), at each grade's clock. Flat timing reads both
 levels' sign-off parasitics with the kit's cell Liberty (revision 0.1.4),
-where sign-off reads the platform's copy (0.1.3). Release 1.3's worst 120
-MHz path, the configuration register into bank 3's `inj_bit[2]` (+0.124 ns),
-has +1.401 ns at 8.333 ns and +0.568 ns at 7.5 ns. The 4.0 ns bound on
-`tag_pwr_good` to bank 3's loss-flag copy has +1.386 ns at both periods.
+where sign-off reads the platform's copy (0.1.3). The droop is an estimate
+with stated assumptions (specification, "Edge droop"); it leaves out the
+SRAMs' own draw, which taken whole at the clock edge would raise the bank's
+figure to 147.8 mV.
 
 ## Status
 
 Not signed off. At both periods the bank's run ends SIGNOFF OPEN on its
-mutants alone, and the tops' runs (t27, e6 and e7) end SIGNOFF OPEN on
+mutants alone, and the tops' runs (t29, e10 and e11) end SIGNOFF OPEN on
 levels alone, which waits for the bank's PASS. This is the expected end
 state while the mutant row stays open.
 
 Closed:
 
+- Power integrity: decap cells in every free site of both levels, kept
+  through the post-route repair (the bank 45,389 before it and 45,159 after,
+  the top 90,739 and 90,311), DRC-clean, with their capacitance measured
+  with the kit's models, a decoupling report by rail and region, an edge
+  droop estimate of each level at both grades, and a current-density check
+  of both grids, the clock nets, the reset trees and the loss-flag set lines,
+  each with a self-test, in `make signoff`. The design review rows P1 to P8
+  are covered in `doc/design_review.rst`.
 - One macro for both grades: the bank and the top are laid out once at
-  7.5 ns, and the same layouts pass every check of sign-off but mutants (b25,
-  b26: 28 passed) and levels (t27: 29, e6 and e7: 30 passed) at 8.333 and
+  7.5 ns, and the same layouts pass every check of sign-off but mutants (b29,
+  b30: 28 passed) and levels (t29: 29, e10 and e11: 30 passed) at 8.333 and
   7.5 ns. Flat timing passes in every mode at slow and fast at both periods.
-  The design review rows H1 to H5 are covered in `doc/design_review.rst`.
 - The top's pins by design: every pin at its place in the pin table, held
   to it by `make top-check-pins` on the floorplan (in CI, with a self-test
   that fails a pin moved by one pitch) and by `make top-check-pins-final`
   on the final layout.
-- The top's block reset through a planned tree 6 buffers deep (78 buffers,
-  latest pin 2.79 ns after the mux at slow on the flow's extraction), where
-  repair had made a chain 41 deep reaching 6.01 ns; the lane reset trees
-  stay 5 deep with skew at most 0.29 ns.
+- The top's block reset through a planned tree 8 buffers deep (80 buffers,
+  latest pin 2.76 ns after the mux at slow on the flow's extraction), where
+  repair had made a chain 41 deep reaching 6.01 ns in release 1.3.
 - The ECO made on the new base, with the frozen base layers, ports, pins,
   outline and clock tree unchanged and no cell added, removed, resized or
-  moved, signed off at both periods (e6, e7). Each copy upset in each
+  moved, signed off at both periods (e10, e11). Each copy upset in each
   sequencer state changes no port and no clamp enable, on the patched RTL
   and on the ECO'd netlist at both periods (`make eco-tests`).
 - The period reaches every check: each of the project's benches prints the
   period it ran at and make fails a run at the other grade's, and the
   torn-capture sweeps span one period at each grade.
 - The handed-off views against the layout (`make bank-view-compare`, `make
-  top-view-compare`) at both periods, which release 1.3 did not run.
+  top-view-compare`) at both periods.
 - Flat timing, IR drop at the peak workload's window within every share, the
   netlist runs, the review runs, the lane-fault proofs and the closed-clamp
   forces, at both periods, each check with a self-test that fails on a bad
   input. `make ci` passes from a clean clone with an empty home folder
-  (11 minutes 51 seconds at 4aae5fc).
+  (8 minutes 16 seconds at 4f195b1).
 
 Open (each sign-off row is in `signoff/pending`):
 
@@ -172,8 +185,8 @@ Open (each sign-off row is in `signoff/pending`):
   proof cuts out latches and instances, clock gates aside, but the run cuts
   the lanes' clock-gate cell `sg13g2_slgcp_1` out as an empty box, like the
   SRAM. A fault in one lane that the vote hides at every bank port then
-  survives: 6 of 9 general and 8 of 13 control mutants are caught in b25
-  and b26, and 6 of 9 and 7 of 13 in the release runs, against 85% and 70%.
+  survives: 6 of 9 general and 8 of 13 control mutants are caught in b29
+  and b30, and 6 of 9 and 7 of 13 in the release runs, against 85% and 70%.
   It was tried again in this release with the same result. `make
   lane-fault-proofs` stands in: it proves the eight survivors of a whole run
   equal to the bank at its ports and SRAM pins (`runs/bank_mutants.rst`).
@@ -191,15 +204,28 @@ Known weaknesses, found by reading the layouts, reports and upset runs:
   (specification, "Separation of the copies").
 - A bank spare flop used as a lane register's copy would not be seen by the
   lane spacing check, which knows lane cells by name.
-- Bank utilization is 54.72% routed, near the top of its 53% +- 2 band.
+- Bank utilization is 54.79% routed, near the top of its 53% +- 2 band.
 - The layout flow and flat timing read the kit's cell Liberty, revision
   0.1.4, while sign-off reads the platform's copy, 0.1.3. The flow therefore
   repairs the top's extracted routes with 0.3 ns of setup margin, and keeps
-  1.0 ns in hand on the guards' clamp-enable paths for the ECO's vote.
-- The top's clock insertion is 3.33 ns at slow at the port registers (sign-off's
-  clock latency 4.60 ns, that of `scan_clk`), and 5% OCV on the tree's
-  uncommon part still costs the cross-die loops. The balanced trunk that was
-  tried did not help (`runs/one_macro.rst`).
+  1.0 ns in hand on the guards' clamp-enable paths for the ECO's vote and
+  0.3 ns on the paths into them for the ECO's copies.
+- The top's clock insertion is 3.71 ns at slow at the port registers on the
+  flow's extraction (3.23 ns in release 1.4; sign-off's clock latency 5.13
+  ns, that of `scan_clk`), and 5% OCV on the tree's uncommon part still
+  costs the cross-die loops. The rise came with the decap cells under the
+  north strip's wires and was not traced further. The balanced trunk that
+  was tried in release 1.4 did not help (`runs/one_macro.rst`).
+- The edge droop is an estimate, and the SRAMs' own draw is outside it: no
+  view gives their current profile or capacitance, and taken whole at the
+  edge it would exceed the 120 mV window (integration notes, "Supply at
+  the taps").
+- The electromigration check assumes an activation energy of 0.7 eV for the
+  derating to 125 C, and its self-tests fail bad inputs of the bank only.
+- The cause of the flow's old note on Metal1 rule M1.b was not found; no
+  decap-filled layout of this design breaks the rule.
+- The ECO's own log routes 102 nets again where sign-off counts 107 as
+  rerouted (98 and 110 in release 1.4); the difference was not traced.
 - The layout tool's noise estimate lists reset-tree nets of both levels as
   nets that a switching neighbour could flip. Sign-off has no such check,
   and the nets are neither spaced nor shielded; a trial of double spacing on
@@ -241,14 +267,16 @@ from a report, a review finding or a failing test.
 ## Using it
 
 The tools needed are the installed sign-off command `signoff`, Verilator, the
-Murphi compiler `rumur` (for `make model` only), Python 3, and the synthesis,
+Murphi compiler `rumur` (for `make model` only), Python 3, ngspice (for `make
+decap-cap`), and the synthesis,
 layout, simulation and equivalence tools listed in `tools/README.rst`. The kit
 is IHP SG13G2 under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage checks; the review runs, lane-fault proofs, bank bench, loss-copy runs, the ECO's upset runs on the patched RTL and the closed-clamp forces, with their self-tests; the bank flow with its floorplan and lane spacing checks and equivalence proof; early sign-off of both levels; the top's pins against the pin table, with its self-test |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS at 7.5 ns, makes the ECO on the routed top, runs sign-off on all five configurations at their periods and the project's own checks at both periods |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS at 7.5 ns, makes the ECO on the routed top, runs sign-off on all five configurations at their periods, the project's own checks at both periods and the power checks |
+| `make power` | the power checks on the final layouts and sign-off runs: `decap-cap` (the decap cells' capacitance from the kit's models, with ngspice), `decap-report`, `edge-droop` and `em-check`, each with a `-selftest` |
 | `make GRADE=133 ...` | a check or sign-off target at 7.5 ns, with its results in `build/grade_133`; the layouts are the same |
 | `make path-classes` | the worst setup path of each path class of the bank and of the handed-off top, with its clock terms, on sign-off's extraction |
 | `make top-eco`, `make top-eco-signoff` | the ECO on the base's final top, and its own sign-off (`signoff/l2t_top_eco.toml`, or `l2t_top_133.toml` with `GRADE=133`) |
