@@ -748,18 +748,20 @@ register can join the leaf beside them. The tree's nets and buffers are kept
 from repair. Hold repair may still add buffers between the mux and the root
 buffer.
 
-=====================================  ==============  ==============
-figure, slow corner                    repair chain    planned tree
-=====================================  ==============  ==============
-depth, buffers between mux and pin     41              6
-buffers                                164             78
-arrival after the mux                  0.48 to 6.01    1.31 to 2.79
-                                       ns              ns
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+figure, slow corner                    repair chain    planned tree,   planned tree,
+                                                       r15             r16
+=====================================  ==============  ==============  ==============
+depth, buffers between mux and pin     41              6               8
+buffers                                164             78              80
+arrival after the mux                  0.48 to 6.01    1.31 to 2.79    1.68 to 2.76
+                                       ns              ns              ns
+=====================================  ==============  ==============  ==============
 
 The chain's figures are those of release 1.3's 120 MHz base top (r14, t23,
-placement estimate), and the tree's those of release 1.4's base top in r15
-on the flow's extraction (``10_reset_trees.rpt``).
+placement estimate), and the tree's those of the base top of release 1.4
+(r15) and 1.5 (r16) on the flow's extraction (``10_reset_trees.rpt``). In
+r16 repair put two more buffers between the mux and the root.
 The tree is balanced in depth, not in wire: its top levels span the die, so
 its pins are 1.5 ns apart. The reset release has +2.58 ns of recovery slack
 at 7.5 ns in e7, so the spread costs nothing.
