@@ -8,22 +8,24 @@ with the system bus snoop port, the power board and test on its west edge. The
 ports and their fields are given in the Interface, and the structure and timing
 behind them in the Specification.
 
-Release 1.4 is one hard macro for two speed grades (Specification, "Speed
+Release 1.5 is one hard macro for two speed grades (Specification, "Speed
 grades"): ``clk`` at 8.333 ns (120 MHz) or at 7.5 ns (133 MHz). The layout,
 closed at 7.5 ns, and its views and timing models are the same for both, and
 each grade has its own set of mode constraints, ``l2t_top_120.*.sdc`` or
-``l2t_top_133.*.sdc``. Both levels carry spare cells, and a metal-only ECO on
+``l2t_top_133.*.sdc``. Release 1.5 keeps the function, floorplan and pins of
+release 1.4 and adds decap cells in the free sites of both levels. Both
+levels carry spare cells, and a metal-only ECO on
 the routed top votes each guard's clamp enables (run record "Spare cells and
 the ECO of the guards' clamp enables"). The top that is handed off is the
 ECO'd one, signed off as ``l2t_top_eco`` at 120 MHz and as ``l2t_top_133``
 at 133 MHz.
 
-Every layout and sign-off figure below comes from the release run r15 at
-commit f990dc7, one ``make signoff`` for both grades. b25 and b26 are the
-bank's sign-offs at 120 and 133 MHz, t27 the base top's at 120 MHz, and e6
-and e7 the ECO'd top's at 120 and 133 MHz. Every figure of the top is e6's
-or e7's unless another run is named. Build files named below are those of
-r15 under ``build/``, the ECO'd top's in ``build/l2t_top_eco/`` and the
+Every layout and sign-off figure below comes from the release run r16 at
+commit 4f195b1, one ``make signoff`` for both grades. b29 and b30 are the
+bank's sign-offs at 120 and 133 MHz, t29 the base top's at 120 MHz, and e10
+and e11 the ECO'd top's at 120 and 133 MHz. Every figure of the top is e10's
+or e11's unless another run is named. Build files named below are those of
+r16 under ``build/``, the ECO'd top's in ``build/l2t_top_eco/`` and the
 sign-off runs in ``build/signoff/``. Sections give the 120 MHz figures first
 and the 133 MHz figures after them where they differ. The block is not
 signed off, and `Open items`_ says why.
@@ -59,12 +61,12 @@ Outline
      - east of the west end
      - 22.68 to 83.16
 
-The positions are those of r15's final DEF of the ECO'd top
+The positions are those of r16's final DEF of the ECO'd top
 (``build/l2t_top_eco/final/l2t_top.def``), and they hold at both periods,
 since both grades sign off that one layout. The die, the rows and the bank
-positions are the same as in release 1.3 and release 1.2. The top's cells,
+positions are the same as in releases 1.4, 1.3 and 1.2. The top's cells,
 its spare cells among them, sit in the west end and the two strips, and the
-channels hold none (r15's ``build/figures/figures.txt``). The last bank ends
+channels hold none (r16's ``build/figures/figures.txt``). The last bank ends
 at x = 5,961.12.
 
 Pins
@@ -154,7 +156,8 @@ Within a group the bits stand in the order of the ports' declaration, a bus
 in ascending bit order, westmost or northmost first, on a pitch of 5.76 um
 for the core groups, 11.52 um for the command groups and 5.88 um on the west
 edge. North and south pins are 0.2 x 0.72 um at the die edge, west pins
-0.72 x 0.2 um. The ECO moved no pin (e6's ``frozen`` check).
+0.72 x 0.2 um. The ECO moved no pin (e10's ``frozen`` check), and every
+pin of r16's final DEF stands where it stood in r15's.
 
 Release 1.4's pins differ from both of release 1.3's layouts, whose pin
 placer put each bit within its group from the grade's own placement (177 of
@@ -168,10 +171,10 @@ Routing over the block
 
 The top routes its signals on Metal2 to Metal5 and the bank on Metal2 to
 Metal4. Neither routes a signal on Metal1, TopMetal1 or TopMetal2 (the
-``wire_length_*_um`` figures of e6 in
-``build/signoff/l2t_top_eco/report.json`` and of b25 in
+``wire_length_*_um`` figures of e10 in
+``build/signoff/l2t_top_eco/report.json`` and of b29 in
 ``build/signoff/l2t_bank/report.json``). The routing is the same at both
-periods, and e7 and b26 give the same figures. The top's final DEF shows
+periods, and e11 and b30 give the same figures. The top's final DEF shows
 these layers in use:
 
 .. list-table::
@@ -185,11 +188,11 @@ these layers in use:
      - the top's cell rails, no signal
    * - Metal2 to Metal4
      - the bank's signals
-     - the top's signals (128, 829 and 184 mm of wire in e6), and the via
+     - the top's signals (126, 857 and 179 mm of wire in e10), and the via
        stacks from the rails to TopMetal1
    * - Metal5
      - the bank's grid straps
-     - the top's signals (940 mm in e6), most of them along the north strip
+     - the top's signals (897 mm in e10), most of them along the north strip
    * - TopMetal1
      - the bank's grid straps, which are its supply pins
      - the top's VDD and VSS straps, 4 um wide and each every 151.2 um in
@@ -199,9 +202,11 @@ these layers in use:
      - the top's straps
      - the top's straps
 
-The bank's signals take 265, 596 and 327 mm on Metal2 to Metal4 (b25). The
-top routes no signal over a bank, and its wires in the channels are almost
-all on Metal4 (53 mm, against 28 um on Metal5, in r15's final DEF).
+The bank's signals take 264, 596 and 327 mm on Metal2 to Metal4 (b29). The
+top has 28 mm more on Metal3 than in r15 and 43 mm less on Metal5. It
+routes no signal over a bank, and its wires in the channels are almost all
+on Metal4 (49 mm, against 74 um on Metal5 and 28 um on Metal2, in r16's
+final DEF).
 
 TopMetal2 carries 39 straps, each 10 um wide, from x = 20.16 to 5,979.84. Over
 the bank row VDD_TAG, VSS and VDD repeat every 87.81 um, 11 straps each. The
@@ -209,11 +214,11 @@ south strip holds one VDD and VSS pair and the north strip two. TopMetal2 is
 clear only below y = 25.68 um, above y = 1,146.28 um, within 20.16 um of the
 east and west edges, and in the 12 to 26.5 um gaps between straps.
 
-The Metal5, TopMetal1 and TopMetal2 straps of r15's final top DEF are the
-same as those of both release 1.3 layouts (r14). No layer is free over the
-block, and the abstract obstructs every layer over the whole outline. The
-chip should route nothing across it. We have not checked chip wires in the
-TopMetal2 gaps against the straps.
+The Metal5, TopMetal1 and TopMetal2 straps of r16's final top DEF are the
+same as those of r15 and of both release 1.3 layouts (r14). No layer is free
+over the block, and the abstract obstructs every layer over the whole
+outline. The chip should route nothing across it. We have not checked chip
+wires in the TopMetal2 gaps against the straps.
 
 Supplies
 --------
@@ -468,22 +473,25 @@ the pin. One layout serves both grades, so the figures hold at both:
 =============  ===========  ========  ============  ========
 clock          mode         slow ns   typical ns    fast ns
 =============  ===========  ========  ============  ========
-``clk``        func         3.331     2.114         1.436
-``clk``        func_iso     3.339     2.118         1.437
-``scan_clk``   scan_shift   4.602     2.863         1.888
+``clk``        func         3.823     2.429         1.655
+``clk``        func_iso     3.826     2.431         1.657
+``scan_clk``   scan_shift   5.131     3.201         2.124
 =============  ===========  ========  ============  ========
 
-These are r15's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures, the
-same in e6's and e7's ``report.json``. Their ``clock_latency_ns``, 4.602 ns,
+These are r16's ``clock_arrival_<clock>_<mode>_<corner>_ns`` figures, the
+same in e10's and e11's ``report.json``. Their ``clock_latency_ns``, 5.131 ns,
 is the largest of them, that of ``scan_clk`` at slow. The port registers
-spread at most 0.365 ns (slow), 0.221 ns (typical) and 0.137 ns (fast) about
+spread at most 0.336 ns (slow), 0.235 ns (typical) and 0.165 ns (fast) about
 the mean, in every mode (``clocks`` check, ``port_skew`` items), and sign-off
-has already timed that spread inside the block. The insertion delay of
-``clk`` at slow is 0.392 ns below that of release 1.3's 120 MHz top and
-0.898 ns below its 133 MHz top's, so a chip tree balanced for release 1.3
-must be balanced again.
+has already timed that spread inside the block.
 
-The insertion delay of ``clk`` changes by 1.9 ns between the fast and slow
+The insertion delay of ``clk`` at slow rose by 0.492 ns from r15's 3.331 ns.
+Release 1.5 added decap cells under the north strip's wires, and we have not
+traced the cause of the rise. A chip tree balanced for release 1.4 must
+therefore be balanced again. The figure is now 0.100 ns above that of
+release 1.3's 120 MHz top and 0.407 ns below its 133 MHz top's.
+
+The insertion delay of ``clk`` changes by 2.2 ns between the fast and slow
 corners, and the chip's tree to the registers that meet the block's ports
 must track it. Any skew between those registers and the block's mean
 arrival comes out of the port budgets below.
@@ -494,7 +502,7 @@ Port timing
 The budgets are the time that the chip may use outside the block. They count
 from the mean clock arrival at the block's port registers (Specification,
 "Budgets", "Ports"), and every port has a register at the block boundary.
-Sign-off timed them in r15 (e6 at 8.333 ns and e7 at 7.5 ns) with 5% OCV
+Sign-off timed them in r16 (e10 at 8.333 ns and e11 at 7.5 ns) with 5% OCV
 derates, 0.25 ns setup and 0.05 ns hold uncertainty, inputs driven by an
 ``sg13g2_buf_4`` and outputs into 10 fF, at the slow, typical and fast
 corners. The budgets in ns are the same in both grades (Specification,
@@ -547,30 +555,32 @@ their reference resolved on the final layout, once for each grade.
 Every port meets its budget at both periods. The worst setup slack of each
 port class at slow, in the functional mode, is that of ``make path-classes``
 on the ECO'd top with sign-off's extraction (``build/path_classes/l2t_top.rpt``
-from e6 and ``build/grade_133/path_classes/l2t_top.rpt`` from e7). One layout
+from e10 and ``build/grade_133/path_classes/l2t_top.rpt`` from e11). One layout
 serves both grades, so every class has exactly 0.833 ns less at 7.5 ns.
 
 =====================  ==============================  ============  ==========
 class                  worst path                      8.333 ns      7.5 ns
 =====================  ==============================  ============  ==========
-core in                ``core3_req_data[47]``          +1.829        +0.996
-core out               ``core3_rsp_data[8]``           +2.200        +1.367
-snoop in               ``snoop_req_data[28]``          +1.491        +0.658
-snoop out              ``snoop_rsp_data[5]``           +1.965        +1.132
-data-array out         ``darray0_cmd_data[4]``         +1.735        +0.902
-power acknowledge      ``tag_pwr_off_ack``             +3.641        +2.808
-scan in, into bank 3   ``scan_in[13]``                 +1.131        +0.298
+core in                ``core1_req_data[45]``          +1.366        +0.533
+core out               ``core2_rsp_data[7]``           +2.121        +1.288
+snoop in               ``snoop_req_data[29]``          +1.241        +0.408
+snoop out              ``snoop_rsp_data[7]``           +2.037        +1.204
+data-array out         ``darray2_cmd_data[9]``         +1.564        +0.731
+power acknowledge      ``tag_pwr_off_ack``             +3.761        +2.928
+scan in, into the top  ``scan_in[19]``                 +1.103        +0.270
 =====================  ==============================  ============  ==========
 
-Slacks are in ns. Sign-off's own worst items agree on the inputs:
-``scan_in[13]`` into bank 3 is the worst setup item of the functional mode at
-slow, +1.128 ns in e6 and +0.295 ns in e7. Sign-off's worst output item,
-``darray0_cmd_data[4]``, reads +1.993 ns in e6 and +1.160 ns in e7, so the
-class report reads the outputs up to 0.26 ns more pessimistically than
+Slacks are in ns. The worst core input has 0.463 ns less slack than in r15
+and the worst snoop input 0.250 ns less. Sign-off's own worst items agree on
+the inputs: ``scan_in[19]``, into the top's own chain, is the worst setup
+item of the functional mode at slow, +1.098 ns in e10 and +0.265 ns in
+e11. Sign-off's worst output item,
+``darray2_cmd_data[9]``, reads +1.8815 ns in e10 and +1.0485 ns in e11, so
+the class report reads the outputs up to 0.32 ns more pessimistically than
 sign-off does, and the table keeps the lower figure. Output hold has at
-least +0.278 ns at fast in both runs. ``rst_n``, ``tag_pwr_good`` and
+least +0.234 ns at fast in both runs. ``rst_n``, ``tag_pwr_good`` and
 ``tag_pwr_off_req`` are timed by their bounds alone. The 4.0 ns bound from
-``tag_pwr_good`` to bank 3's loss flag has +1.386 ns at slow in e6 and e7
+``tag_pwr_good`` to bank 3's loss flag has +1.267 ns at slow in e10 and e11
 alike, since it does not depend on the period.
 
 ``tag_pwr_off_ack`` comes from a register on ``clk``, and the board may read it
@@ -583,15 +593,15 @@ hold checks at the inputs already hold sign-off's 5% OCV derates, and the
 chip adds none to them. The clock-to-output arcs hold none, and the chip's
 own 5% cell derate applies to them once, as the top's does to the bank's
 views. The clock tree arcs give the insertion delay without derate. Read so,
-r15's views of the ECO'd top agree with its layout within 76 ps at every port
-at slow, 39 ps at typical and 22 ps at fast, and the bank's views with the
-bank's layout within 52 ps (``make top-view-compare`` and ``make
+r16's views of the ECO'd top agree with its layout within 66 ps at every port
+at slow, 34 ps at typical and 21 ps at fast, and the bank's views with the
+bank's layout within 57 ps (``make top-view-compare`` and ``make
 bank-view-compare``, ``build/view_compare/`` at 8.333 ns and
 ``build/grade_133/view_compare/`` at 7.5 ns, by the method of the run record
 "Timing views: one derate convention at both levels"). The differences are
 the same at both periods. Without the chip's derate, the top's clock-to-output
-arcs read a median 0.218 ns optimistic at slow, 0.144 ns at typical and
-0.099 ns at fast.
+arcs read a median 0.234 ns optimistic at slow, 0.154 ns at typical and
+0.108 ns at fast.
 
 Resets
 ------
@@ -612,14 +622,15 @@ Resets
   resets among them.
 
 Inside the top the synchronized reset reaches the base top's 372 reset pins
-through a planned tree (Specification, "Top reset tree"). In r15 the tree is
-6 levels deep with 78 buffers, and its pins see the release 1.31 to 2.79 ns
+through a planned tree (Specification, "Top reset tree"). In r16 the tree is
+8 levels deep with 80 buffers, and its pins see the release 1.68 to 2.76 ns
 after the mux at slow on the flow's extraction
-(``build/l2t_top/reports/10_reset_trees.rpt``). The ECO moves no buffer, and
-it joins the reset pins of the clamp enables' copies to the tree's leaves
-beside them.
-The release has +3.410 ns of recovery slack at slow in e6 and +2.577 ns in
-e7, and removal has +0.810 ns at fast in both.
+(``build/l2t_top/reports/10_reset_trees.rpt``). In r15 it was 6 levels deep
+with 78 buffers, and the release arrived 1.31 to 2.79 ns after the mux. The
+ECO moves no buffer, and it joins the reset pins of the clamp enables' copies
+to the tree's leaves beside them.
+The release has +3.644 ns of recovery slack at slow in e10 and +2.811 ns in
+e11, and removal has +0.878 ns at fast in both.
 
 Power-board handshake
 ---------------------
@@ -649,11 +660,11 @@ Planned power-down and restore:
    back every modified line through the data-array command ports, closes the
    clamps, resets the banks and raises ``tag_pwr_off_ack``. Without snoops
    the flush walk alone takes 1,024 cycles, and under a continuous snoop
-   stream up to about 2,048 (Specification, "FLUSH"). In r15's bench
-   (e6, ``build/signoff/l2t_top_eco/bench``, runs ``powerdown``, ``loss`` and
+   stream up to about 2,048 (Specification, "FLUSH"). In r16's bench
+   (e10, ``build/signoff/l2t_top_eco/bench``, runs ``powerdown``, ``loss`` and
    ``resets``) six power-downs took 1,061 to 1,574 cycles from the request to
    the acknowledge, the longest with 3,959 write-backs and 418 snoop hits.
-   e7's bench at 133 MHz gives the same six counts.
+   e11's bench at 133 MHz gives the same six counts.
 3. The board may switch VDD_TAG off only while ``tag_pwr_off_ack`` is high. It
    lowers ``tag_pwr_good`` when the rail leaves its range, and the block
    lowers the acknowledge.
@@ -728,7 +739,7 @@ Scan
 ----
 
 There are 20 chains. No chain leaves its level, and none crosses between the
-domains. The lengths are those of r15's layout
+domains. The lengths are those of r16's layout
 (``build/l2t_bank/reports/scan_chains.rpt`` and
 ``build/l2t_top/reports/scan_chains.rpt``), traced and shifted on the routed netlists of the bank and
 the base top (``build/netlist_sims/scan_top/sim.log``: "TOP SCAN PASS: 20
@@ -826,7 +837,7 @@ Spare cells and the ECO
 Both levels contain clusters of spare cells, so that a later fix needs new
 metal only (Specification, "Spare cells"). A cluster is 21 cells. The bank
 holds 9 clusters, 189 cells with 18 flops (0.93% of its cell area), and the
-top 26, 546 cells with 52 flops (3.20%), in r15's final DEFs
+top 26, 546 cells with 52 flops (3.22%), in r16's final DEFs
 (``build/figures/spare_cells.txt``). The ECO has taken 16 of the top's
 spare flops, two for each voted register, and 36 remain free.
 
@@ -841,12 +852,12 @@ spare flops, two for each voted register, and 36 remain free.
 The ECO on the routed base top makes each guard's clamp-enable registers
 ``iso_q`` and ``iso_ctl_q`` three copies with a two-of-three vote, built from
 spare flops and gates (Specification, "Voted clamp enables"). Both grades take
-it, since both sign off the one ECO'd layout. It is metal only. e6 counts 0
+it, since both sign off the one ECO'd layout. It is metal only. e10 counts 0
 cells added, removed, resized or moved, and its frozen check finds no change
-to the base layers, ports, pins, outline or clock tree. The ECO routed 98
+to the base layers, ports, pins, outline or clock tree. The ECO routed 102
 nets again (``build/l2t_top_eco/logs/eco.log`` and
-``build/l2t_top_eco/reports/eco_nets.txt``), while e6's own
-``nets_rerouted`` figure counts 110, a difference that we have not traced.
+``build/l2t_top_eco/reports/eco_nets.txt``), while e10's own
+``nets_rerouted`` figure counts 107, a difference that we have not traced.
 
 The copies of each register stand at least 27.84 um apart
 (``build/l2t_top_eco/reports/copy_spacing.rpt``). Copy 0 is the base
@@ -856,14 +867,14 @@ layout's register, and copies 1 and 2 are the spare flops that the copy map
 =====  ==============  ==============  ==========
 bank   register        closest pair    apart, um
 =====  ==============  ==============  ==========
-0      ``iso_q``       0 and 2         29.31
-0      ``iso_ctl_q``   0 and 1         66.08
-1      ``iso_q``       0 and 1         41.45
+0      ``iso_q``       0 and 1         49.32
+0      ``iso_ctl_q``   1 and 2         28.32
+1      ``iso_q``       0 and 1         39.36
 1      ``iso_ctl_q``   1 and 2         28.32
-2      ``iso_q``       0 and 1         45.28
-2      ``iso_ctl_q``   1 and 2         28.32
-3      ``iso_q``       1 and 2         27.84
-3      ``iso_ctl_q``   1 and 2         27.84
+2      ``iso_q``       0 and 1         40.02
+2      ``iso_ctl_q``   1 and 2         27.84
+3      ``iso_q``       1 and 2         28.32
+3      ``iso_ctl_q``   1 and 2         28.32
 =====  ==============  ==============  ==========
 
 In normal operation the vote equals each copy, so the behaviour at the ports
@@ -929,16 +940,15 @@ Hand-off views
 layouts of the bank and the ECO'd top. The layout views and timing models
 serve both grades, and each grade has its own mode constraints, written on
 the final layout at its period. The manifest names both grades with their
-clock periods. The views are never committed. r15's folder holds 24 files and
+clock periods. The views are never committed. r16's folder holds 24 files and
 the manifest, and each file's checksum in the manifest matches the file.
 
 The two grades' ``scan_shift`` files are identical, since that mode clocks
-only ``scan_clk`` at 40 ns. The manifest script of f990dc7 required a ``clk``
-period in every SDC and failed on them, so r15's manifest was written with
-the script of commit 88120cc, which checks ``clk`` at the grade's period in
-``func`` and ``func_iso`` and no ``clk`` in ``scan_shift``. The manifest
-therefore says "commit f990dc7 with local changes"; the other local change
-is the figures that sign-off recorded in ``runs/signoff.csv``.
+only ``scan_clk`` at 40 ns. The manifest script checks ``clk`` at the
+grade's period in ``func`` and ``func_iso`` and no ``clk`` in
+``scan_shift``. The manifest says "commit 4f195b1 with local changes", and
+the one local change is the figures that sign-off recorded in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -991,28 +1001,29 @@ as estimates where they are given.
 Open items
 ----------
 
-The block is not signed off. r15 ends SIGNOFF OPEN in all five
+The block is not signed off. r16 ends SIGNOFF OPEN in all five
 configurations, each on the rows of ``signoff/pending`` alone, and every
-other check passed (bank 28 in b25 and in b26, base top 29 in t27, ECO'd top
-30 in e6 and in e7).
+other check passed (bank 28 in b29 and in b30, base top 29 in t29, ECO'd top
+30 in e10 and in e11).
 
 - Bank mutants, a ``tool:`` row. Sign-off's mutant proof treats the lanes'
   clock-gate cell ``sg13g2_slgcp_1`` as an empty box, like the SRAM. A fault
   in one lane that the vote hides at every bank port then survives. The bank
   catches 6 of 9 general and 8 of 13 control mutants, against 85% and 70%
-  (b25, and the same in b26). ``make lane-fault-proofs`` proves the other
+  (b29, and the same in b30). ``make lane-fault-proofs`` proves the other
   eight survivors equal to the bank at its ports and SRAM pins, and the
   bank's own bench catches the ninth (run record "Bank: mutants that the
   vote hides").
-- The top's check of levels (t27, e6 and e7), which waits for the bank's
+- The top's check of levels (t29, e10 and e11), which waits for the bank's
   PASS.
 
-The release runs of sign-off on the bank end SIGNOFF FAIL on the same row,
-with 6 of 9 general and 7 of 13 control mutants caught at both periods. The
-release runs of the three tops left no report in r15's build, so we have no
-verdict from them.
+The release runs of sign-off on the bank (b31 and b32) end SIGNOFF FAIL on
+the same row alone, with 29 checks passed and 6 of 9 general and 7 of 13
+control mutants caught at both periods. The release runs of the three tops
+end SIGNOFF FAIL on the check of levels alone, since the bank is not signed
+off (t30 with 30 checks passed, e12 and e13 with 31 each).
 
-The three copies of every sequential cell of a lane are held apart. In r15
+The three copies of every sequential cell of a lane are held apart. In r16
 the closest copies of the 566 sequential cells a lane lie 15.84 um apart, and
 none within 10 um (``build/l2t_bank/reports/lane_spacing_final.rpt``, from
 ``make bank-check-lane-spacing-final``, which runs in CI and in ``make
@@ -1020,7 +1031,7 @@ signoff``). The figure holds at both periods, since both sign off the one
 bank layout. The lanes' voters and other logic are not held apart
 (Specification, "Separation of the copies").
 
-Sign-off also leaves out some things that concern the chip. r15's final
+Sign-off also leaves out some things that concern the chip. r16's final
 DEFs hold no metal fill, and neither level's DRC checked density. Both are
 left to the chip. The SRAMs are black boxes to DRC and LVS, as the kit
 delivers them. Equivalence was proved with ``test_mode`` and ``scan_en`` at 0,
