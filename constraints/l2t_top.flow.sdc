@@ -42,12 +42,11 @@ set eco_vote_room 1.0
 set_max_delay [expr {$::env(CLOCK_PERIOD) - $eco_vote_room}] \
     -from [get_cells {g_south[*].u_guard.iso_q* g_south[*].u_guard.iso_ctl_q*}]
 
-# The copies' data inputs join the last net into iso_q and iso_ctl_q. With
-# decap cells under the north strip's wires, that took the path from the
-# power sequencer to bank 3's iso_q from +0.106 to -0.024 ns at 7.5 ns in
-# sign-off, so the repair on extracted routes keeps ECO_COPY_ROOM in hand on
-# the paths into them too. Earlier stages leave it out, because there it moved
-# the placement and left a north-strip edge over capacity at global route.
+# The copies' data inputs join the last net into iso_q and iso_ctl_q. In the
+# first layout with decap cells they took the path from the power sequencer
+# to bank 3's iso_q to -0.024 ns at 7.5 ns in sign-off, so the repair on
+# extracted routes keeps ECO_COPY_ROOM in hand on the paths into them too.
+# Only that stage reads it; the earlier stages were closed without it.
 if {[info exists ::env(ECO_COPY_ROOM)]} {
     set_max_delay [expr {$::env(CLOCK_PERIOD) - $::env(ECO_COPY_ROOM)}] -from [get_clocks clk] \
         -to [get_cells {g_south[*].u_guard.iso_q* g_south[*].u_guard.iso_ctl_q*}]
