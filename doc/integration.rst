@@ -486,9 +486,10 @@ the mean, in every mode (``clocks`` check, ``port_skew`` items), and sign-off
 has already timed that spread inside the block.
 
 The insertion delay of ``clk`` at slow rose by 0.492 ns from r15's 3.331 ns.
-Release 1.5 added decap cells under the north strip's wires, and we have not
-traced the cause of the rise. A chip tree balanced for release 1.4 must
-therefore be balanced again. The figure is now 0.100 ns above that of
+The top's synthesis and placement read the bank's new views, and from the
+changed placement the clock tree builder made a tree 24 levels deep against
+20 in r15, already at the clock tree stage, before any decap cell is placed.
+A chip tree balanced for release 1.4 must therefore be balanced again. The figure is now 0.100 ns above that of
 release 1.3's 120 MHz top and 0.407 ns below its 133 MHz top's.
 
 The insertion delay of ``clk`` changes by 2.2 ns between the fast and slow

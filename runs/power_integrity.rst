@@ -73,10 +73,12 @@ two faults.
   ``g_south[3].u_guard.iso_q``, 5 mm along the north strip through seven
   repair inverters. The base top had that path at +0.101 ns (t29's figure at
   8.333 ns less 0.833), and the ECO, whose copies of ``iso_q`` hang their
-  data inputs on its last net, took 0.125 ns more. With decap cells the
-  top's flow read setup 0.38 ns worse before its repair on extracted routes
-  (+0.003 against r15's +0.381 ns), and sign-off 0.2 ns worse than the flow
-  on the base. The repair on extracted routes now keeps 0.3 ns in hand on
+  data inputs on its last net, took 0.125 ns more. d2's top read setup
+  0.38 ns worse than r15's before its repair on extracted routes (+0.003
+  against +0.381 ns), and sign-off read its base 0.2 ns worse than the flow
+  did. Its netlist and placement differed from r15's as well, since the
+  top's synthesis reads the bank's views, so the loss is not the decap
+  cells' alone. The repair on extracted routes now keeps 0.3 ns in hand on
   the paths into the guards' ``iso_q`` and ``iso_ctl_q``, as the layout
   already did for the paths out of them (commit 4f195b1). The ECO'd top then
   read +0.280 ns in the flow (against +0.106), and sign-off's slack group
@@ -246,10 +248,17 @@ The repair took 230 decap cells' sites in the bank and 428 in the top, and
 hold buffers in the top fell from 1,391 to 1,177. On the flow's extraction
 the top's clock reached its 505 port registers at 3.71 ns on average at slow,
 against 3.23 ns in r15, with the farthest 0.30 ns from the mean (0.34 in
-r15), and the block-reset tree came out 8 buffers deep with 80 buffers
-(r15: 6 and 78), reaching its pins 1.68 to 2.76 ns after the mux. Both moved
-with the decap cells under the north strip's wires; neither was traced
-further. Leakage grew by the decap
+r15); sign-off's ``clock_arrival_clk_func_slow_ns`` rose from 3.331 to
+3.823 ns. The block-reset tree came out 8 buffers deep with 80 buffers
+(r15: 6 and 78), reaching its pins 1.68 to 2.76 ns after the mux, with two
+more repair buffers between the mux and the tree's root. Neither comes from
+the decap cells. The top's synthesis reads the bank's views, which changed
+with the bank's layout, so the top's netlist (5,221 cells against 5,246)
+and placement changed too, and from them the tree builder made a tree 24
+levels deep with 668 buffers, against 20 levels and 660 in r15, already at
+the clock tree stage (latency 1.95 to 3.61 ns against 1.59 to 3.21 ns),
+before any decap cell is placed. The clock nets' wire capacitance per um in
+sign-off's extraction stayed within 2% (0.157 against 0.154 fF/um). Leakage grew by the decap
 cells' own, 35 uW a bank and 70 uW in the top at typical, a tenth of a per
 cent of the power.
 

@@ -213,8 +213,10 @@ Known weaknesses, found by reading the layouts, reports and upset runs:
 - The top's clock insertion is 3.71 ns at slow at the port registers on the
   flow's extraction (3.23 ns in release 1.4; sign-off's clock latency 5.13
   ns, that of `scan_clk`), and 5% OCV on the tree's uncommon part still
-  costs the cross-die loops. The rise came with the decap cells under the
-  north strip's wires and was not traced further. The balanced trunk that
+  costs the cross-die loops. The rise comes from the tree builder, which
+  made the top's tree 24 levels deep against 20 in release 1.4 (668 buffers
+  against 660) from a placement that the new bank views had changed, at the
+  clock tree stage, before any decap cell is placed. The balanced trunk that
   was tried in release 1.4 did not help (`runs/one_macro.rst`).
 - The edge droop is an estimate, and the SRAMs' own draw is outside it: no
   view gives their current profile or capacitance, and taken whole at the
