@@ -71,9 +71,9 @@ two faults.
 - Setup at 7.5 ns on the ECO'd top. ``l2t_top_133`` failed slack at
   -0.024 ns, from ``u_power_seq.state_q[1]`` into bank 3's
   ``g_south[3].u_guard.iso_q``, 5 mm along the north strip through seven
-  repair inverters. The base top had that path at +0.101 ns (t29's figure at
-  8.333 ns less 0.833), and the ECO, whose copies of ``iso_q`` hang their
-  data inputs on its last net, took 0.125 ns more. d2's top read setup
+  repair inverters. The base top's worst path had +0.101 ns at 7.5 ns (d2's
+  +0.934 ns at 8.333 ns less 0.833), and the ECO's copies of ``iso_q`` hang
+  their data inputs on the last net of this one. d2's top read setup
   0.38 ns worse than r15's before its repair on extracted routes (+0.003
   against +0.381 ns), and sign-off read its base 0.2 ns worse than the flow
   did. Its netlist and placement differed from r15's as well, since the
@@ -251,8 +251,9 @@ against 3.23 ns in r15, with the farthest 0.30 ns from the mean (0.34 in
 r15); sign-off's ``clock_arrival_clk_func_slow_ns`` rose from 3.331 to
 3.823 ns. The block-reset tree came out 8 buffers deep with 80 buffers
 (r15: 6 and 78), reaching its pins 1.68 to 2.76 ns after the mux, with two
-more repair buffers between the mux and the tree's root. Neither comes from
-the decap cells. The top's synthesis reads the bank's views, which changed
+more repair buffers between the mux and the tree's root, which were not
+traced. The later clock does not come from the decap cells. The top's
+synthesis reads the bank's views, which changed
 with the bank's layout, so the top's netlist (5,221 cells against 5,246)
 and placement changed too, and from them the tree builder made a tree 24
 levels deep with 668 buffers, against 20 levels and 660 in r15, already at
