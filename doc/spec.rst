@@ -2110,8 +2110,8 @@ decap cells, as before.
 The flow's fill stages had said that the kit's decap cells break the Metal1
 spacing rule M1.b. No layout of this design shows it. Sign-off's drc, which
 runs M1.b, passes both decap-filled layouts, and it also passed r15's routed
-bank and top with decap cells put into every gap after routing, together
-with sign-off's routing check (no short). The router lays no signal wire on
+bank and top with decap cells put into every gap after routing, the top with
+sign-off's routing check as well (no short). The router lays no signal wire on
 Metal1 in either level (r15: none in the bank, whose signals route on Metal2
 to Metal4, and none in the top, where only vias land on the cells' Metal1
 pins), so a decap cell meets only the rails and its neighbours' pins, which

@@ -41,9 +41,9 @@ rule M1.b. We looked for the cause on decap-filled layouts and found none.
 
 - Runs m1 and m2: r15's routed bank and ECO'd top, with every spacer cell
   removed and decap cells placed in every gap after routing (45,328 in the
-  bank, 90,398 in the top), streamed and checked by sign-off's drc and
-  routing groups alone. Both passed: no marker of any rule, M1.b among them,
-  and no short. r15's DEFs hold no signal wire on Metal1 at either level
+  bank, 90,398 in the top), streamed and checked by sign-off's drc group
+  alone (m1) and its drc and routing groups (m2). Both passed: no marker of
+  any rule, M1.b among them, and in the top no short. r15's DEFs hold no signal wire on Metal1 at either level
   (the bank routes signals on Metal2 to Metal4, and the top's Metal1 entries
   are all vias onto the cells' pins), so a decap cell meets only the rails
   and its neighbours' pins.
