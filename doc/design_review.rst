@@ -678,7 +678,8 @@ while its run does not exist yet.
        Metal1. The note is replaced by the reason for placing them before
        routing.
      - Sign-off's drc on r16's layouts, and on r15's routed bank and top
-       with decap cells added after routing (drc and routing pass).
+       with decap cells added after routing (drc passes on both, and
+       routing on the top).
      - closed
    * - P6
      - The kit's current densities hold for a life at 105 C, and the block
