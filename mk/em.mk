@@ -100,5 +100,40 @@ em-check-selftest:
 	grep '^FAIL l2t_bank clock net $(EM_SELFTEST_CLOCK): .* ratio [1-9]' $(EM_SELFTEST)/charged.rpt
 	grep -q '^FAIL l2t_bank clock nets: ' $(EM_SELFTEST)/charged.rpt
 	test "$$(grep -c '^FAIL' $(EM_SELFTEST)/charged.rpt)" = 3
+	$(MAKE) --no-print-directory em-check-selftest-top
 	echo "electromigration self-test: the good bank passes; a narrowed strap, a raised via current, a segment off the grid," \
-	    "a missing current file and a raised clock load fail"
+	    "a missing current file and a raised clock load fail; the top fails a raised tap feed and a raised loss-line load"
+
+# The top's cases are written from its good inputs: the strongest TopVia2
+# current of VDD_TAG raised to twice the via's limit, which also raises the
+# tap beside it and the rail's total, and the first loss-flag set line's
+# capacitance set to 5 pF.
+EM_TOP_SELFTEST := $(EM_SELFTEST)/top
+EM_TOP_CASE_RUNS := tap loss
+
+.PHONY: em-check-selftest-top
+em-check-selftest-top:
+	rm -rf $(EM_TOP_SELFTEST)
+	for case in $(EM_TOP_CASE_RUNS); do \
+	    mkdir -p $(EM_TOP_SELFTEST)/$$case/ir $(EM_TOP_SELFTEST)/$$case/parasitics; \
+	    ln -s $(abspath $(EM_TOP_RUN))/report.json $(EM_TOP_SELFTEST)/$$case/; \
+	    for net in VDD VDD_TAG VSS; do ln -s $(abspath $(EM_TOP_RUN))/ir/$$net.current.csv $(EM_TOP_SELFTEST)/$$case/ir/; done; \
+	    ln -s $(abspath $(EM_TOP_RUN))/parasitics/$(EM_CORNER).spef $(EM_TOP_SELFTEST)/$$case/parasitics/; \
+	done
+	rm $(EM_TOP_SELFTEST)/tap/ir/VDD_TAG.current.csv $(EM_TOP_SELFTEST)/loss/parasitics/$(EM_CORNER).spef
+	$(EM_CASE) raise --def $(EM_TOP_DEF) --currents $(EM_TOP_RUN)/ir/VDD_TAG.current.csv --layers TopMetal1 TopMetal2 \
+	    --tech-lef $(TECH_LEF) --scale $(EM_SCALE) --output $(EM_TOP_SELFTEST)/tap/ir/VDD_TAG.current.csv | tee $(EM_TOP_SELFTEST)/cases.log
+	net=$$(grep -o -m1 'loss_set_line_1_net_[0-9]*' $(EM_TOP_DEF)); test -n "$$net"; \
+	$(EM_CASE) charge --spef $(EM_TOP_RUN)/parasitics/$(EM_CORNER).spef --net $$net --capacitance 5 \
+	    --output $(EM_TOP_SELFTEST)/loss/parasitics/$(EM_CORNER).spef | tee -a $(EM_TOP_SELFTEST)/cases.log
+	for case in $(EM_TOP_CASE_RUNS); do \
+	    if $(EM_TOP) --def $(EM_TOP_DEF) --run $(EM_TOP_SELFTEST)/$$case > $(EM_TOP_SELFTEST)/$$case.rpt; then \
+	        echo "the electromigration check passed the top's $$case case"; exit 1; fi; \
+	done
+	grep '^FAIL l2t_top VDD_TAG TopVia2 vias: worst .* ratio [1-9]' $(EM_TOP_SELFTEST)/tap.rpt
+	grep '^FAIL l2t_top VDD_TAG tap (.* ratio [1-9]' $(EM_TOP_SELFTEST)/tap.rpt
+	grep -q '^FAIL l2t_top supply total power: ' $(EM_TOP_SELFTEST)/tap.rpt
+	test "$$(grep -c '^FAIL' $(EM_TOP_SELFTEST)/tap.rpt)" = 4
+	grep '^FAIL l2t_top loss net loss_set_line_1_net_[0-9]*: .* ratio [1-9]' $(EM_TOP_SELFTEST)/loss.rpt
+	grep -q '^FAIL l2t_top loss nets: ' $(EM_TOP_SELFTEST)/loss.rpt
+	test "$$(grep -c '^FAIL' $(EM_TOP_SELFTEST)/loss.rpt)" = 3
