@@ -287,9 +287,9 @@ What was estimated or left unchecked
   its width.
 - The top's tap figures take a tap's whole current as arriving from one
   side.
-- The self-tests of the electromigration check run on the bank; the top's
-  tap, loss-line and total-current checks have been seen passing, not
-  failing.
+- The electromigration check's self-test on the top (a raised tap feed and a
+  raised loss-line load) was added after r16 and run on r16's top; r16's
+  own power step ran the bank's cases alone.
 - The cause of the M1.b note was not found; what was shown is that no
   decap-filled layout of this design breaks the rule.
 - The top's lower static drop in r16 (VDD 0.637% against 0.680% at 133 MHz)

@@ -223,7 +223,7 @@ Known weaknesses, found by reading the layouts, reports and upset runs:
   edge it would exceed the 120 mV window (integration notes, "Supply at
   the taps").
 - The electromigration check assumes an activation energy of 0.7 eV for the
-  derating to 125 C, and its self-tests fail bad inputs of the bank only.
+  derating to 125 C.
 - The cause of the flow's old note on Metal1 rule M1.b was not found; no
   decap-filled layout of this design breaks the rule.
 - The ECO's own log routes 102 nets again where sign-off counts 107 as
