@@ -12,7 +12,7 @@ data-array command ports, the scrub and invalidation walker, the power
 sequencer and the isolation clamps. The banks sit on the board-switched rail
 VDD_TAG and the top on VDD.
 
-![Routed top level after the ECO, 6000 x 1200 um, the one layout of both grades: the four banks with their SRAMs, the top's cells coloured by unit, spare cells among them, in the west end and the north and south strips, the floorplan fences dashed, and the VDD, VDD_TAG and VSS rails (TopMetal2, with TopMetal1 paler)](doc/l2t_top.png)
+![Routed top level after the ECO, 6000 x 1200 um, the one layout of both grades: the four banks with their SRAMs, the top's cells coloured by unit, spare cells among them, in the west end and the north and south strips, with decap cells and plain fill apart, the floorplan fences dashed, and the VDD, VDD_TAG and VSS rails (TopMetal2, with TopMetal1 paler)](doc/l2t_top.png)
 
 ## Release 1.5
 
