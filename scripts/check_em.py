@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
 import json
 import math
 import os
@@ -9,6 +8,8 @@ import sys
 import time
 import tomllib
 from collections import defaultdict
+
+from figures import sha256
 
 # DERATING
 # The SG13G2 Process Specification (section "Maximum Current Densities")
@@ -1086,14 +1087,6 @@ def check_signals(nets, components, liberty, capacitance, limits, voltage, frequ
 
 
 # LAYOUT OF THE RUN
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def layout_of_run(report_path, def_path):
     if not os.path.exists(report_path):
         return "missing sign-off report %s" % report_path

@@ -363,7 +363,11 @@ def main():
     parser.add_argument("--expect-none", action="store_true", help="the layout is from before decoupling")
     parser.add_argument("--out")
     arguments = parser.parse_args()
+    return write_report(report, arguments)
 
+
+def write_report(report, arguments):
+    """Prints the report's lines, or its failure, to the output and to --out, and returns the exit status."""
     lines = []
     try:
         lines = report(arguments)

@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 from decap_report import (DECAP, FILL, LayoutError, bank_regions, box, check_capacitance, read_capacitance, read_def,
-                          read_lef, read_tech_lef, top_regions)
+                          read_lef, read_tech_lef, top_regions, write_report)
 
 # METHOD
 # Charge per cycle of a cell is its power in sign-off's peak window times the
@@ -650,20 +650,7 @@ def main():
     parser.add_argument("--tile", type=float, default=10.0, help="um")
     parser.add_argument("--out")
     arguments = parser.parse_args()
-
-    lines = []
-    try:
-        lines = report(arguments)
-        status = 0
-    except LayoutError as error:
-        lines.append("FAIL %s" % error)
-        status = 1
-    text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
-    if arguments.out:
-        with open(arguments.out, "w") as handle:
-            handle.write(text)
-    return status
+    return write_report(report, arguments)
 
 
 def report(arguments):
