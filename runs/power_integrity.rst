@@ -186,7 +186,9 @@ r15's layouts and runs).
 The droop figures come from ``make edge-droop`` at d9c4792 on r16's layouts
 and runs, with r15's as the layouts before. ``make power`` at 79fd691 (the
 droop with the top's straps and the electromigration self-test with the
-top's cases) passed 8 of 8 on r16's build as well. r16's own power step, at
+top's cases) passed 8 of 8 on r16's build as well, and the droop, decoupling
+and electromigration steps with their self-tests passed again at 46c5c6e,
+where two of the scripts share code, with the same reports. r16's own power step, at
 4f195b1, timed the bank's reach on its own grid alone, where the Metal1
 rails along x reach 333 um, and read its worst region at 171 mV against
 61.6 mV for the whole bank. The top's VDD_TAG straps over the bank join its
