@@ -105,6 +105,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/decap_cap.mk
 include mk/em.mk
+include mk/upf.mk
 include mk/droop.mk
 
 # Every stage of a layout runs at the layout's period, whatever the grade.
@@ -252,10 +253,12 @@ ci-pins: top-check-pins top-check-pins-selftest
 # The review runs (upset reload, torn capture, queue depths), the proofs that
 # a fault in one lane changes no bank port, the bank's own bench, the
 # directed runs of one loss-flag copy set alone, the upsets of each copy of
-# the ECO's voted clamp enables on the patched RTL and the power cycles with
-# the banks' outputs forced behind closed clamps, each with its self-test.
+# the ECO's voted clamp enables on the patched RTL, the power cycles with
+# the banks' outputs forced behind closed clamps and the power intent against
+# the RTL and the patched RTL, each with its self-test.
 ci-review: review-sims review-sims-selftest lane-faults lane-faults-selftest loss-copies loss-copies-selftest \
-           eco-vote-upsets-rtl eco-vote-upsets-selftest clamp-forces-rtl clamp-forces-selftest
+           eco-vote-upsets-rtl eco-vote-upsets-selftest clamp-forces-rtl clamp-forces-selftest \
+           upf-check upf-check-selftest
 
 .PHONY: lane-faults lane-faults-selftest
 lane-faults: lane-fault-proofs bank-bench

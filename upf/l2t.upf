@@ -25,13 +25,20 @@ create_power_domain PD_TOP -include_scope -supply {primary SS_TOP}
 create_power_domain PD_TAG -elements {u_bank0 u_bank1 u_bank2 u_bank3} -supply {primary SS_TAG}
 
 # POWER STATES
-add_port_state VDD -state {ON 1.2}
-add_port_state VDD_TAG -state {ON 1.2} -state {OFF off}
-add_port_state VSS -state {GND 0.0}
+# VDD is always on, and the power board switches VDD_TAG. test_mode opens every
+# clamp but those of the scan outputs, so VDD_TAG may be off only while
+# test_mode is low.
+add_power_state SS_TOP \
+  -state ON {-supply_expr {power == {FULL_ON 1.2} && ground == {FULL_ON 0.0}} -simstate NORMAL}
 
-create_pst l2t_pst -supplies {VDD VDD_TAG VSS}
-add_pst_state RUN -pst l2t_pst -state {ON ON GND}
-add_pst_state TAG_OFF -pst l2t_pst -state {ON OFF GND}
+add_power_state SS_TAG \
+  -state ON {-supply_expr {power == {FULL_ON 1.2} && ground == {FULL_ON 0.0}} -simstate NORMAL} \
+  -state OFF {-supply_expr {power == OFF && ground == {FULL_ON 0.0}} -simstate CORRUPT}
+
+add_power_state PD_TOP \
+  -state RUN {-logic_expr {SS_TOP == ON && SS_TAG == ON}} \
+  -state TAG_OFF {-logic_expr {SS_TOP == ON && SS_TAG == OFF && test_mode == 0}} \
+  -state TAG_OFF_TEST {-logic_expr {SS_TAG == OFF && test_mode == 1} -illegal}
 
 # LEVEL SHIFTING
 # both rails are 1.2 V
@@ -40,19 +47,21 @@ set_level_shifter ls_tag -domain PD_TAG -applies_to both -no_shift
 # ISOLATION
 # The clamps are AND and OR gates written in the RTL of l2t_top, one l2t_clamp
 # instance per bank, so these strategies name them and no cell is inserted.
-# Each bank's clamps take their enables from that bank's guard
-# (g_south[b]/u_guard), so each bank has strategies of its own.
-# test_mode also opens every clamp, so that the bank scan chains reach the pins.
+# Each strategy names the net that enables its clamps. Those of a bank's port
+# and control outputs are the clamp's port_enable (test_mode | ~tag_iso[b])
+# and control_enable (test_mode | ~tag_iso_ctl[b]), so that test mode opens
+# them for the scan chains. The scan outputs are enabled by test_mode alone,
+# and are clamped outside test mode whether isolated or not.
 set_isolation iso_tag_inputs -domain PD_TAG -applies_to inputs -no_isolation
 
 foreach bank {0 1 2 3} {
     set clamp "g_south\[$bank\]/u_clamp"
-    set port_outputs {req_credit rsp_valid rsp_core rsp_data snp_rsp_valid snp_rsp_data dcmd_valid dcmd_data scan_out}
+    set port_outputs {req_credit rsp_valid rsp_core rsp_data snp_rsp_valid snp_rsp_data dcmd_valid dcmd_data}
     set control_outputs {walk_ready stat_repair_count stat_upset}
 
     set_isolation iso_tag_port_$bank -domain PD_TAG -applies_to outputs -location parent \
       -isolation_supply_set SS_TOP \
-      -isolation_signal "tag_iso\[$bank\]" -isolation_sense high \
+      -isolation_signal $clamp/port_enable -isolation_sense low \
       -clamp_value 0 \
       -elements [lmap output $port_outputs {string cat u_bank$bank/ $output}] \
       -instance [lmap output $port_outputs {list $clamp u_bank$bank/$output}]
@@ -60,7 +69,7 @@ foreach bank {0 1 2 3} {
     # walk_ready and the status are enabled earlier, in INIT, so that the invalidate walk can run
     set_isolation iso_tag_control_$bank -domain PD_TAG -applies_to outputs -location parent \
       -isolation_supply_set SS_TOP \
-      -isolation_signal "tag_iso_ctl\[$bank\]" -isolation_sense high \
+      -isolation_signal $clamp/control_enable -isolation_sense low \
       -clamp_value 0 \
       -elements [lmap output $control_outputs {string cat u_bank$bank/ $output}] \
       -instance [lmap output $control_outputs {list $clamp u_bank$bank/$output}]
@@ -68,8 +77,15 @@ foreach bank {0 1 2 3} {
     # an isolated bank holds no core work, so its idle flag clamps to 1
     set_isolation iso_tag_idle_$bank -domain PD_TAG -applies_to outputs -location parent \
       -isolation_supply_set SS_TOP \
-      -isolation_signal "tag_iso_ctl\[$bank\]" -isolation_sense high \
+      -isolation_signal $clamp/control_enable -isolation_sense low \
       -clamp_value 1 \
       -elements [list u_bank$bank/stat_core_idle] \
       -instance [list [list $clamp u_bank$bank/stat_core_idle]]
+
+    set_isolation iso_tag_scan_$bank -domain PD_TAG -applies_to outputs -location parent \
+      -isolation_supply_set SS_TOP \
+      -isolation_signal test_mode -isolation_sense low \
+      -clamp_value 0 \
+      -elements [list u_bank$bank/scan_out] \
+      -instance [list [list $clamp u_bank$bank/scan_out]]
 }
