@@ -26,8 +26,7 @@ create_power_domain PD_TAG -elements {u_bank0 u_bank1 u_bank2 u_bank3} -supply {
 
 # POWER STATES
 # VDD is always on, and the power board switches VDD_TAG. test_mode opens every
-# clamp but those of the scan outputs, so VDD_TAG may be off only while
-# test_mode is low.
+# clamp, so VDD_TAG may be off only while test_mode is low.
 add_power_state SS_TOP \
   -state ON {-supply_expr {power == {FULL_ON 1.2} && ground == {FULL_ON 0.0}} -simstate NORMAL}
 
