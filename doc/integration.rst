@@ -246,7 +246,8 @@ Supplies
 - The block contains no power switch, no isolation cell, no level shifter and
   no retention. The board switches VDD_TAG. The block isolates the domain with
   clamps written in its RTL, and the UPF states the supplies, the domains
-  PD_TOP and PD_TAG and the isolation strategies that name those clamps.
+  PD_TOP and PD_TAG, their power states and the isolation strategies that
+  name those clamps and the nets that enable them.
 - The contents of the banks are lost when VDD_TAG is off. The block
   invalidates every set itself before it serves requests again.
 
@@ -782,11 +783,12 @@ grades, and the 133 MHz checks shift the same netlists with the same result
      - chain outputs, held at 0 by an AND gate with ``test_mode`` outside
        test mode
 
-Scanning the banks needs VDD_TAG on. The shift simulation held ``test_mode``,
-``scan_en``, ``rst_n`` and ``tag_pwr_good`` high and ``clk`` low, and we have
-not simulated a shift under other settings. The SDC names the modes ``func``,
-``func_iso`` (domain isolated) and ``scan_shift``, and the clocks ``clk`` and
-``scan_clk``.
+Scanning the banks needs VDD_TAG on. ``test_mode`` must stay low while VDD_TAG
+is off, because it opens every clamp of the banks' outputs; the UPF makes that
+state illegal. The shift simulation held ``test_mode``, ``scan_en``, ``rst_n``
+and ``tag_pwr_good`` high and ``clk`` low, and no shift was simulated under
+other settings. The SDC names the modes ``func``, ``func_iso`` (domain
+isolated) and ``scan_shift``, and the clocks ``clk`` and ``scan_clk``.
 
 What the cores and the bus must do
 ----------------------------------
@@ -806,8 +808,8 @@ What the cores and the bus must do
   that nothing refers to any more. The system must treat the L2 contents as
   lost and clear the flag by writing 1 to it.
 - The snoop port can drop ``snoop_req_ready`` for single cycles to give the
-  walker and starving queues an issue slot, and during a planned power-down
-  it accepts in every other cycle at most. Every accepted packet is answered
+  walker and starving queues an issue slot, and during the flush walk it
+  accepts in every other cycle at most. Every accepted packet is answered
   exactly 8 cycles later, in acceptance order.
 - An upset of a single flop of the top can lose a result, drop a data-array
   command or answer a snoop hit as a miss (`Single flops and their upsets`_).

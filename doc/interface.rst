@@ -254,9 +254,9 @@ victim's tag is replaced at once by the request tag.
      - I, EVICT, HIT
    * - PROBE
      - no change, no command, MISS
-     - no change, HIT
-     - no change, HIT
-     - no change, HIT
+     - no change, no command, HIT
+     - no change, no command, HIT
+     - no change, no command, HIT
 
 UPGRADE tells the core that the line was shared. After a READ_EXCL the bank
 holds the line in M and gives a FILL of the hit way, with victim dirty 0, so the
@@ -319,7 +319,8 @@ For a configuration packet:
      - data
      - write data; must be zero in a read
 
-A packet of kind 3, a snoop with op 3, or any packet with a reserved bit set is
+A packet of kind 3, a snoop with op 3, or any packet with a reserved or
+must-be-zero bit set (a snoop's high address or offset, a read's data) is
 invalid. It goes to no bank and no register, and its response is ERROR.
 
 Snoop operations
@@ -380,7 +381,8 @@ Snoop response (``snoop_rsp_data``, 8 bits)
      - prior state
      - state before the snoop (I on a miss)
 
-The miss code is all zeros. A configuration write answers 0x00 and a
+A miss answers 0x00, or 0x40 when its lookup repaired a copy. The local and
+clamped miss code is 0x00. A configuration write answers 0x00 and a
 configuration read answers the register's value. Every packet is answered
 exactly ``SNOOP_LATENCY`` = 8 cycles after the cycle in which it was accepted,
 in acceptance order. From ISOLATE until RUN the snoop unit answers every
@@ -435,11 +437,11 @@ Configuration registers
    * - 0x01
      - SCRUB_CTRL
      - RW
-     - 0 scrub enable (reset 0)
+     - 0 scrub enable
    * - 0x02
      - INJ_CTRL
      - RW
-     - 3:0 bank mask; 5:4 lane (3 is none); 6 every write (else once); 7 armed (reset 0)
+     - 3:0 bank mask; 5:4 lane (3 is none); 6 every write (else once); 7 armed
    * - 0x03
      - INJ_BIT
      - RW
@@ -457,8 +459,9 @@ Configuration registers
      - RO
      - repair count of bank b, bits 15:8
 
-Unmapped addresses read 0 and ignore writes. The repair count is 16 bits and
-saturates at 0xFFFF.
+Unmapped addresses read 0 and ignore writes. Bits that the table does not list
+read 0 and ignore writes. Every writable field resets to 0. The repair count is
+16 bits and saturates at 0xFFFF.
 
 Sequencer states, as read in SEQ_STATUS: 0 RUN, 1 DRAIN, 2 FLUSH, 3 ISOLATE,
 4 OFF, 5 WAIT_GOOD, 6 RESET, 7 INIT.
@@ -467,7 +470,8 @@ Ports of l2t_bank
 -----------------
 
 ``QUEUE_DEPTH`` and the field widths are constants of the package ``l2t_pkg``,
-so the bank is instantiated without parameters.
+so the bank is instantiated without parameters. ``QUEUE_DEPTH`` is 7,
+``STARVE_LIMIT`` 16 cycles and ``SCRUB_GUARD`` 1,024 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -211,9 +211,11 @@ Error injection
 The configuration registers INJ_CTRL and INJ_BIT can arm a flip of one bit of
 one lane's write data, in any set of the four banks at once. The flip applies
 only to the data written into that lane's copy, so forwarding keeps the true
-word. With ``inj_every`` low a bank flips only its first write of that lane
-after ``inj_enable`` rises, and flips again only after ``inj_enable`` has been
-low. With ``inj_every`` high it flips every write of that lane. The
+word. A bank's ``inj_enable`` is high while INJ_CTRL bit 7 and the bank's mask
+bit are set and the lane is not 3. With ``inj_every`` low a bank flips only its
+first write of that lane after ``inj_enable`` rises, and flips again only after
+``inj_enable`` has been low or the bank has been reset, so each domain power
+cycle re-arms it. With ``inj_every`` high it flips every write of that lane. The
 testbench uses injection to cause repairs at the ports, and the peak workload
 arms all four banks for a repair per lookup.
 
@@ -291,9 +293,10 @@ Snoop unit
 - Snoops are steered to the banks in RUN, DRAIN and FLUSH. In every other
   state the unit answers each snoop itself with the miss code, without a
   lookup.
-- Free cycles. While the walker asks for a slot (a flush or invalidate walk,
-  or a scrub whose guard has expired) or any arbiter raises ``starve``, the
-  unit drops ``snoop_req_ready`` in every other cycle. A cycle in which no
+- Free cycles. While snoops are steered to the banks (RUN, DRAIN and FLUSH),
+  and the walker asks for a slot (the flush walk, or a scrub whose guard has
+  expired) or any arbiter raises ``starve``, the unit drops
+  ``snoop_req_ready`` in every other cycle. A cycle in which no
   packet is accepted reaches the banks two cycles later as a cycle with no
   snoop, which the walker or the starving queue head takes. Under a
   continuous snoop stream the snoops still get at least every other cycle.
@@ -1336,8 +1339,8 @@ loss of the rail, such as a latch-up.
   buffers and the credits are cleared from OFF on with the bank resets.
 - The lost-contents flag (SEQ_STATUS bit 3) is set when the synchronized loss
   flag rises, unless the sequencer is in OFF or the domain holds no contents.
-  It holds none from the block reset, and from the end of a planned
-  power-down, until the next RESET. The flag is cleared by writing 1, or by
+  It holds none from the block reset, and from the entry to OFF after a
+  planned power-down, until INIT. The flag is cleared by writing 1, or by
   the block reset.
 
 A core must therefore time out a request that gets no result (see
@@ -1413,7 +1416,8 @@ bank output            bits   enable           value  read by
 ``snp_rsp_data``       8      ``tag_iso``      0      first response stage
 ``dcmd_valid``         1      ``tag_iso``      0      first command stage
 ``dcmd_data``          16     ``tag_iso``      0      first command stage
-``scan_out``           4      ``tag_iso``      0      ``scan_out`` pins
+``scan_out``           4      ``test_mode``    0      ``scan_out`` pins
+                              (low)
 ``walk_ready``         1      ``tag_iso_ctl``  0      walker
 ``stat_repair_count``  16     ``tag_iso_ctl``  0      status registers
 ``stat_upset``         1      ``tag_iso_ctl``  0      status registers
