@@ -399,10 +399,11 @@ while its run does not exist yet.
      - serious
      - The floorplan places each guard in the north strip over its bank;
        the constraints and the floorplan name the eight kept buffers by
-       pattern; the UPF has three strategies a bank, each with its bank's
-       enable.
+       pattern; the UPF has four strategies a bank, each naming the net
+       that enables its clamps in that bank's ``l2t_clamp``.
      - ``make top-place`` (unconstrained endpoints, unmatched constraints);
-       sign-off's timing of ``func_iso``; the layout picture.
+       sign-off's timing of ``func_iso``; the layout picture; ``make
+       upf-check`` (the UPF against the RTL and the ECO's patched RTL).
      - covered
    * - R29
      - The voted registers' copies hold equal values in every fault-free

@@ -77,6 +77,17 @@ kind, corner or grade and mode, checksum, the commit and the run:
 | `l2t_bank.lef`, `l2t_bank_*.lib`, `l2t_bank.v`, `l2t_bank_*.spef` | the partition's abstract, timing models, netlist and SPEF |
 | `l2t.upf` | power intent |
 
+The UPF is checked by `make upf-check` alone, in CI: it runs the file in
+tclsh with each command that the file uses recorded, and proves each of
+the 52 isolated bank outputs against the RTL of the top and the ECO's
+patched RTL (`scripts/check_upf.py`): the output enters the clamp that its
+strategy names, the named net at its sense gives the clamp value and at the
+other level passes the bank output, and in the legal state with VDD_TAG off
+(`test_mode` low) and the guard's enables high it is at its sense. Its
+self-test fails ten changed copies of the file. No simulation, layout step
+or sign-off reads the UPF, and no tool that implements the UPF standard has
+read it, so its syntax is held only to the commands that the recorder knows.
+
 To rebuild them: `make signoff`, then `make handoff HANDOFF_RUN=name`. The
 integration notes (`doc/integration.rst`) give the pins, taps, currents,
 the drop left to the chip, the least voltage at the taps with the block's
@@ -90,7 +101,7 @@ Every figure below is from the release run r16 at commit 4f195b1
 d9c4792 on r16's layouts and runs. b29 and b30 are the bank's sign-offs at
 8.333 and 7.5 ns, e10 and e11 the ECO'd top's, which is handed off. See
 `runs/README.rst` for every run and `runs/signoff.csv` for the recorded
-figures. The last three rows are the project's own checks and estimates,
+figures. The last four rows are the project's own checks and estimates,
 not targets of sign-off.
 
 | target | limit | 120 MHz | 133 MHz |
@@ -124,6 +135,7 @@ not targets of sign-off.
 | power-cycle simulation on the netlist | no output unknown, responses as the model | passes on the routed netlists, base and ECO: 6,672 flops, 192 latches and 12 SRAMs forced unknown in each off period | the same at 7.5 ns |
 | decoupling (own check, `make decap-report`) | every free site that the repair leaves | bank 45,159 decap cells, 1.474 nF at slow on VDD_TAG (95.8% of the free area); top 90,311, 3.022 nF on VDD (98.4%) | the same layout |
 | edge droop (own estimate, `make edge-droop`) | none stated; the chip holds the taps at 1.08 V plus drop and droop | estimate 61.6 mV a bank, 67.7 mV in the top's worst region; taps at least 1.154 V (VDD_TAG) and 1.163 V (VDD) | the same droop; taps at least 1.155 V and 1.165 V |
+| power intent (own check, `make upf-check`) | each strategy names its clamps' control; no legal state opens a clamp of an unpowered bank | 156 of 156 proofs on the RTL and on the ECO's patched RTL | the same RTL |
 | current density (own check, `make em-check`) | kit's DC limits derated to 125 C | checked at the 133 MHz currents | worst 0.588 of the limit (a Metal1 rail of the top), taps at most 0.461, reset tree 0.567 |
 
 Power and drop count the workload's steady window alone, in which every bank
