@@ -1,0 +1,84 @@
+Power intent
+============
+
+Release 1.5 handed off a UPF whose isolation strategies named the guard's
+``tag_iso[b]`` and ``tag_iso_ctl[b]`` as the controls of every clamp, with
+``scan_out`` among the port outputs, and whose power-state table (a PST on
+the supply ports) allowed VDD_TAG off whatever ``test_mode`` was. The clamps
+do something else. ``l2t_clamp`` enables the port clamps with ``test_mode |
+~tag_iso`` and the control clamps with ``test_mode | ~tag_iso_ctl``, and
+gates ``scan_out`` with ``test_mode`` alone, which ``tag_iso`` never reaches.
+A chip's low-power check would have found 16 scan-output clamps on another
+signal than the declared one and a second enable on every other clamp, or,
+with those reports waived, accepted a domain declared isolated in TAG_OFF
+with ``test_mode`` high, where every clamp is open. Nothing in the project
+read the UPF, so none of this had been checked. The function is right in
+every mode that the specification names, and the RTL, constraints and
+layouts do not change.
+
+The mend
+--------
+
+- Each strategy names the net that enables its clamps: the port outputs
+  the clamp's ``port_enable``, the control outputs and the idle flag its
+  ``control_enable``, both with sense low. ``scan_out`` has a strategy of
+  its own on ``test_mode``, sense low, clamp value 0.
+- The power states are written with ``add_power_state`` on the two supply
+  sets and on PD_TOP, since a PST cannot state a logic condition. TAG_OFF
+  holds ``test_mode`` low, and a state with VDD_TAG off and ``test_mode``
+  high is illegal.
+- ``make upf-check`` reads the file and proves it against the RTL of the
+  top and against the ECO's patched RTL, which is handed off. The top is
+  elaborated with the banks as black boxes, so every bank output is free.
+  For each of the 52 isolated bank outputs of the four banks the check
+  requires the output to enter the clamp instance that its strategy names,
+  and proves by SAT that the named net at its sense gives the clamp value,
+  that at the other level the clamp passes the bank output (so the named
+  net is the only control), and that in every legal state with VDD_TAG off,
+  with the guard holding ``tag_iso`` and ``tag_iso_ctl`` high, the named net
+  is at its sense. It also requires every bank instance in PD_TAG, every
+  bank output in exactly one strategy and the inputs declared unisolated.
+- The self-test (``make upf-check-selftest``, cases in
+  ``tests/cases/upf_faults.toml``) passes the file and fails ten changed
+  copies, each with its expected finding, among them the scan outputs on
+  ``tag_iso`` as before and TAG_OFF without ``test_mode`` low.
+
+Both run in CI, about a minute together.
+
+Before and after
+----------------
+
+The old file does not run in the check, which does not know ``add_port_state``
+and ``create_pst``. Its isolation strategies were checked with the new power
+states in their place, and the new strategies with the old states' lack of
+a ``test_mode`` condition:
+
+=========================================  ===========  =============================================
+UPF                                        proofs       what fails
+=========================================  ===========  =============================================
+old strategies, new power states           100 of 156   every "clamped" proof (52): ``test_mode``
+                                                        opens the clamp with ``tag_iso`` high; and
+                                                        ``scan_out`` "passes" (4): the gate stays
+                                                        closed with ``tag_iso`` low
+new strategies, TAG_OFF without            104 of 156   every "isolated in TAG_OFF" proof (52)
+``test_mode`` low
+new file                                   156 of 156
+=========================================  ===========  =============================================
+
+::
+
+    UPF CHECK PASS: 52 isolated bank outputs, 156 of 156 proofs succeeded
+    legal states with SS_TAG off: PD_TOP.TAG_OFF (test_mode == 0)
+    UPF CHECK SELF-TEST PASS: 10 changed copies fail
+
+What the check does not cover
+-----------------------------
+
+- No tool that implements the UPF standard has read the file. Its syntax is
+  held only to the commands that ``scripts/upf_record.tcl`` records, and
+  their options are read as the project writes them.
+- The proofs take the guard's enables as held high while VDD_TAG is off.
+  That the sequencer and guards do so is the power-cycle simulations' part
+  (specification, "Power sequence"), not the check's.
+- The supply and level-shifter statements are read but not compared with
+  the layout, whose supply connections sign-off's LVS checks.
