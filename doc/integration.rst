@@ -8,20 +8,24 @@ with the system bus snoop port, the power board and test on its west edge. The
 ports and their fields are given in the Interface, and the structure and timing
 behind them in the Specification.
 
-Release 1.5 is one hard macro for two speed grades (Specification, "Speed
+Release 1.6 is one hard macro for two speed grades (Specification, "Speed
 grades"): ``clk`` at 8.333 ns (120 MHz) or at 7.5 ns (133 MHz). The layout,
 closed at 7.5 ns, and its views and timing models are the same for both, and
 each grade has its own set of mode constraints, ``l2t_top_120.*.sdc`` or
-``l2t_top_133.*.sdc``. Release 1.5 keeps the function, floorplan and pins of
-release 1.4 and adds decap cells in the free sites of both levels. Both
-levels carry spare cells, and a metal-only ECO on
+``l2t_top_133.*.sdc``. Release 1.6 keeps the function, floorplan, pins and
+layouts of release 1.5, which added decap cells in the free sites of both
+levels to release 1.4, and hands off a corrected UPF. Both levels carry
+spare cells, and a metal-only ECO on
 the routed top votes each guard's clamp enables (run record "Spare cells and
 the ECO of the guards' clamp enables"). The top that is handed off is the
 ECO'd one, signed off as ``l2t_top_eco`` at 120 MHz and as ``l2t_top_133``
 at 133 MHz.
 
 Every layout and sign-off figure below comes from the release run r16 at
-commit 4f195b1, one ``make signoff`` for both grades. b29 and b30 are the
+commit 4f195b1 (release 1.5), one ``make signoff`` for both grades. The
+release run r17 at commit 7fd3c81 rebuilt the same final DEFs of the bank,
+the base top and the ECO'd top byte for byte and recorded the same sign-off
+figures. b29 and b30 are the
 bank's sign-offs at 120 and 133 MHz, t29 the base top's at 120 MHz, and e10
 and e11 the ECO'd top's at 120 and 133 MHz. Every figure of the top is e10's
 or e11's unless another run is named. Build files named below are those of
@@ -943,14 +947,14 @@ Hand-off views
 layouts of the bank and the ECO'd top. The layout views and timing models
 serve both grades, and each grade has its own mode constraints, written on
 the final layout at its period. The manifest names both grades with their
-clock periods. The views are never committed. r16's folder holds 24 files and
+clock periods. The views are never committed. r17's folder holds 24 files and
 the manifest, and each file's checksum in the manifest matches the file.
 
 The two grades' ``scan_shift`` files are identical, since that mode clocks
 only ``scan_clk`` at 40 ns. The manifest script checks ``clk`` at the
 grade's period in ``func`` and ``func_iso`` and no ``clk`` in
-``scan_shift``. The manifest says "commit 4f195b1 with local changes", and
-the one local change is the figures that sign-off recorded in
+``scan_shift``. The manifest says "commit 7fd3c81, run r17", with no local
+change, since the figures that sign-off recorded equal those of
 ``runs/signoff.csv``.
 
 .. list-table::
@@ -1004,7 +1008,7 @@ as estimates where they are given.
 Open items
 ----------
 
-The block is not signed off. r16 ends SIGNOFF OPEN in all five
+The block is not signed off. r16 and r17 end SIGNOFF OPEN in all five
 configurations, each on the rows of ``signoff/pending`` alone, and every
 other check passed (bank 28 in b29 and in b30, base top 29 in t29, ECO'd top
 30 in e10 and in e11).
@@ -1013,18 +1017,19 @@ other check passed (bank 28 in b29 and in b30, base top 29 in t29, ECO'd top
   clock-gate cell ``sg13g2_slgcp_1`` as an empty box, like the SRAM. A fault
   in one lane that the vote hides at every bank port then survives. The bank
   catches 6 of 9 general and 8 of 13 control mutants, against 85% and 70%
-  (b29, and the same in b30). ``make lane-fault-proofs`` proves the other
-  eight survivors equal to the bank at its ports and SRAM pins, and the
-  bank's own bench catches the ninth (run record "Bank: mutants that the
+  (b29, and the same in b30, b33 and b34). ``make lane-fault-proofs`` proves
+  the other eight survivors equal to the bank at its ports and SRAM pins, and
+  the bank's own bench catches the ninth (run record "Bank: mutants that the
   vote hides").
 - The top's check of levels (t29, e10 and e11), which waits for the bank's
   PASS.
 
-The release runs of sign-off on the bank (b31 and b32) end SIGNOFF FAIL on
-the same row alone, with 29 checks passed and 6 of 9 general and 7 of 13
-control mutants caught at both periods. The release runs of the three tops
-end SIGNOFF FAIL on the check of levels alone, since the bank is not signed
-off (t30 with 30 checks passed, e12 and e13 with 31 each).
+The release runs of sign-off on the bank (b31 and b32 in r16, b35 and b36 in
+r17) end SIGNOFF FAIL on the same row alone, with 29 checks passed and 6 of
+9 general and 7 of 13 control mutants caught at both periods. The release
+runs of the three tops end SIGNOFF FAIL on the check of levels alone, since
+the bank is not signed off (t30 and t32 with 30 checks passed, e12, e13,
+e16 and e17 with 31 each).
 
 The three copies of every sequential cell of a lane are held apart. In r16
 the closest copies of the 566 sequential cells a lane lie 15.84 um apart, and

@@ -989,6 +989,116 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 235,215
      - 5,377 resynthesized
+   * - b33
+     - l2t_bank
+     - 7fd3c81
+     - release run r17 from a clean clone, the bank of release 1.5 at 8.333 ns, final DEF byte for byte 4f195b1's
+     - +1.149 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized, 189 spare
+   * - b34
+     - l2t_bank_133
+     - 7fd3c81
+     - r17, the same bank at 7.5 ns
+     - +0.316 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized, 189 spare
+   * - t31
+     - l2t_top
+     - 7fd3c81
+     - r17, base top at 8.333 ns, final DEF byte for byte 4f195b1's
+     - +1.098 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - 0
+     - 0
+     - 235,215
+     - 5,221 synthesized, 546 spare
+   * - e14
+     - l2t_top_eco
+     - 7fd3c81
+     - r17, metal-only ECO on t31, at 8.333 ns, final DEF byte for byte 4f195b1's
+     - +1.098 (sign-off); flat +0.917
+     - 0
+     - +0.117 (sign-off); flat +0.067
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
+   * - e15
+     - l2t_top_133
+     - 7fd3c81
+     - r17, the same ECO'd top at 7.5 ns
+     - +0.265 (sign-off); flat +0.084
+     - 0
+     - +0.117 (sign-off); flat +0.067
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
+   * - b35
+     - l2t_bank
+     - 7fd3c81
+     - sign-off --release on b33
+     - +1.149 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized
+   * - b36
+     - l2t_bank_133
+     - 7fd3c81
+     - sign-off --release on b34
+     - +0.316 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized
+   * - t32
+     - l2t_top
+     - 7fd3c81
+     - sign-off --release on t31
+     - +1.098 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - n/a
+     - 0
+     - 235,215
+     - 5,221 synthesized
+   * - e16
+     - l2t_top_eco
+     - 7fd3c81
+     - sign-off --release on e14
+     - +1.098 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
+   * - e17
+     - l2t_top_133
+     - 7fd3c81
+     - sign-off --release on e15
+     - +0.265 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
 
 Records:
 
@@ -1024,6 +1134,9 @@ Records:
 - ``release_1_2.rst``: the release runs r11, which failed a netlist run of
   the ECO, and r12 (b19, t21, e2), with the release verdicts (b20, t22, e3)
   and the hand-off.
+- ``power_intent.rst``: the UPF's isolation strategies against the clamps,
+  the mend, ``make upf-check`` with its proofs before and after, and the
+  release run r17 (b33, b34, t31, e14, e15) with its release verdicts.
 - ``power_integrity.rst``: decap cells in both levels, the M1.b trials (m1,
   m2), the first sign-off with them (d2) and its two fixes (s1), the edge
   droop and current density before (r15) and after (r16), and the release
@@ -1038,14 +1151,18 @@ Records:
   bench, and r14 (b21, t23, e4 at 120 MHz, b22, t24 at 133 MHz), with the
   release verdicts (b23, t25, e5, b24, t26) and the hand-off of each grade.
 - ``signoff.csv``: the figures recorded with ``--record`` by r16 (b29,
-  b30, t29, e10 and e11).
+  b30, t29, e10 and e11), which r17 recorded again unchanged.
 - ``l2t_bank.png``: the routed bank of r16 (b29, b30), cells coloured by
   lane, the spare cells, the output voter and the clock tree, the decap
   cells and plain fill apart, with the SRAMs outlined and the TopMetal1
   straps; the lanes' columns show as vertical stripes. ``l2t_bank_133.png``
   and ``l2t_top_133.png``: release 1.3's grade layouts of b22 and t24.
 
-Sign-off verdicts: the release run r16 ended as r15 did, b29 and b30
+Sign-off verdicts: the release run r17 ended as r16 did, b33 and b34
+SIGNOFF OPEN on mutants, t31, e14 and e15 on levels, and the release
+verdicts b35, b36, t32, e16 and e17 are SIGNOFF FAIL on the same rows, with
+29, 29, 30, 31 and 31 checks passed (``power_intent.rst``). The release run
+r16 ended as r15 did, b29 and b30
 SIGNOFF OPEN on mutants, t29, e10 and e11 on levels, and the release
 verdicts b31, b32, t30, e12 and e13 are SIGNOFF FAIL on the same rows, with 29, 29, 30, 31 and 31 checks passed (``power_integrity.rst``). The
 release run r15 is recorded in ``one_macro.rst``. The release run r14 ended as r12 did in both grades, b21

@@ -82,3 +82,45 @@ What the check does not cover
   (specification, "Power sequence"), not the check's.
 - The supply and level-shifter statements are read but not compared with
   the layout, whose supply connections sign-off's LVS checks.
+
+The release run r17
+-------------------
+
+r17 ran ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` once, from one
+clean clone at 7fd3c81, and all six steps passed: layouts (162 s), the
+banks' sign-off (48 minutes), the tops' (66 minutes), the project's checks
+at 120 MHz (14 of 14) and at 133 MHz (14 of 14), and the power checks (8 of
+8). The sign-off steps took about twice r16's times. A CI run shared the
+machine during the banks' sign-off, and the rest of the difference was not
+traced. Its final DEFs of the bank, the base top
+and the ECO'd top equal, byte for byte, those that a clean clone of 4f195b1
+(release 1.5) built on the same machine, and ``runs/signoff.csv`` came out
+unchanged, so every sign-off figure is r16's. The GDS files differ from
+that clone's, and were not compared further.
+
+::
+
+    SIGNOFF OPEN l2t_bank (not signed off): 28 passed; open: mutants
+    SIGNOFF OPEN l2t_bank_133 (not signed off): 28 passed; open: mutants
+    SIGNOFF OPEN l2t_top (not signed off): 29 passed; open: levels
+    SIGNOFF OPEN l2t_top_eco (not signed off): 30 passed; open: levels
+    SIGNOFF OPEN l2t_top_133 (not signed off): 30 passed; open: levels
+
+The mutants row was tried again: sign-off's mutant run still lists
+``sg13g2_slgcp_1`` as an empty box in ``mutants/boxes.v``, and b33 and b34
+catch 6 of 9 general and 8 of 13 control mutants, as before.
+
+``make handoff HANDOFF_RUN=r17`` wrote 24 files and the manifest ("commit
+7fd3c81, run r17"), whose checksum of ``l2t.upf`` is that of the file in
+``upf/``. ``signoff run --release`` then gave the same verdicts as r16's:
+
+::
+
+    SIGNOFF FAIL l2t_bank (not signed off): 29 passed; failed: mutants
+    SIGNOFF FAIL l2t_bank_133 (not signed off): 29 passed; failed: mutants
+    SIGNOFF FAIL l2t_top (not signed off): 30 passed; failed: levels
+    SIGNOFF FAIL l2t_top_eco (not signed off): 31 passed; failed: levels
+    SIGNOFF FAIL l2t_top_133 (not signed off): 31 passed; failed: levels
+
+The banks' release runs (b35, b36) catch 6 of 9 general and 7 of 13 control
+mutants.

@@ -14,50 +14,53 @@ VDD_TAG and the top on VDD.
 
 ![Routed top level after the ECO, 6000 x 1200 um, the one layout of both grades: the four banks with their SRAMs, the top's cells coloured by unit, spare cells among them, in the west end and the north and south strips, with decap cells and plain fill apart, the floorplan fences dashed, and the VDD, VDD_TAG and VSS rails (TopMetal2, with TopMetal1 paler)](doc/l2t_top.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 4f195b1: the one macro of release 1.4, for both
-speed grades, with decap cells in every free site of both levels, an
-estimate of the droop at each clock edge, and a check of the grids' current
-density. The function and the RTL are unchanged (specification, "Power
-integrity").
+Release 1.6 is commit 7fd3c81: the macro of release 1.5, for both speed
+grades, with a corrected power intent. The function, the RTL, the
+constraints and the layouts are unchanged.
 
-- Decap cells fill 95.8% of the bank's free area (45,159 cells, 1.47 nF on
-  VDD_TAG a bank) and 98.4% of the top's (90,311 cells, 3.02 nF on VDD in
-  the strips and the west end). The flow places them before detailed
-  routing and keeps them through the post-route repair, which takes only
-  the sites it needs.
-- The bank's three idle clock buffers, left driving nothing where each
-  SRAM's read clock leaves its leaf, are gone, and the top's layout keeps
-  0.3 ns in hand on the paths into the guards' clamp-enable registers,
-  whose last nets the ECO's copies join.
-- The kit's decap cells do not break Metal1 rule M1.b in this design, placed
-  before routing or after it; the flow's note that they did is replaced
-  (`runs/power_integrity.rst`).
+- The UPF names, for each bank's clamps, the net that enables them: the
+  clamp's `port_enable` or `control_enable`, which `test_mode` opens, and
+  `test_mode` itself for the scan outputs, which had been declared on the
+  guard's `tag_iso`. Its power states allow VDD_TAG off only with
+  `test_mode` low (`runs/power_intent.rst`).
+- `make upf-check`, in CI, proves the UPF against the top's RTL and the
+  ECO's patched RTL, and fails ten changed copies of it.
+- The interface, specification and integration notes state eleven
+  behaviours that they had left open or described wrongly, among them the
+  snoop answer of a miss that repairs a copy, the reset values of the
+  registers, the once-mode injection across a domain power cycle and the
+  snoop port's free cycles.
 
-The release run r16 ran `make signoff SIGNOFF_FLAGS=--record` once, from one
-clean clone at 4f195b1: the layouts, every configuration at its period, the
-project's checks at both periods, and the power checks. `make handoff` then
-wrote one folder of views, and `signoff run --release` ran on every
-configuration (`runs/power_integrity.rst`).
+The release run r17 ran `make signoff SIGNOFF_FLAGS=--record THREADS=4`
+once, from one clean clone at 7fd3c81: the layouts, every configuration at
+its period, the project's checks at both periods, and the power checks, all
+six steps passing. Its final DEFs of the bank, the base top and the ECO'd
+top equal those that a clean clone of release 1.5 (4f195b1) built on the
+same machine byte for byte, and the figures that sign-off recorded equal
+release 1.5's (`runs/signoff.csv` unchanged). `make handoff HANDOFF_RUN=r17`
+then wrote one folder of views, and `signoff run --release` ran on every
+configuration (`runs/power_intent.rst`).
 
 | configuration | period | whole run | release run |
 |---|---|---|---|
-| `l2t_bank` | 8.333 ns | b29: SIGNOFF OPEN, 28 passed, open: mutants | b31: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
-| `l2t_bank_133` (same bank) | 7.5 ns | b30: SIGNOFF OPEN, 28 passed, open: mutants | b32: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
-| `l2t_top` (base top) | 8.333 ns | t29: SIGNOFF OPEN, 29 passed, open: levels | t30: SIGNOFF FAIL, 30 passed, failed: levels |
-| `l2t_top_eco` (ECO'd top) | 8.333 ns | e10: SIGNOFF OPEN, 30 passed, open: levels | e12: SIGNOFF FAIL, 31 passed, failed: levels |
-| `l2t_top_133` (same ECO'd top) | 7.5 ns | e11: SIGNOFF OPEN, 30 passed, open: levels | e13: SIGNOFF FAIL, 31 passed, failed: levels |
+| `l2t_bank` | 8.333 ns | b33: SIGNOFF OPEN, 28 passed, open: mutants | b35: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
+| `l2t_bank_133` (same bank) | 7.5 ns | b34: SIGNOFF OPEN, 28 passed, open: mutants | b36: SIGNOFF FAIL, 29 passed, failed: mutants (6 of 9 and 7 of 13 caught) |
+| `l2t_top` (base top) | 8.333 ns | t31: SIGNOFF OPEN, 29 passed, open: levels | t32: SIGNOFF FAIL, 30 passed, failed: levels |
+| `l2t_top_eco` (ECO'd top) | 8.333 ns | e14: SIGNOFF OPEN, 30 passed, open: levels | e16: SIGNOFF FAIL, 31 passed, failed: levels |
+| `l2t_top_133` (same ECO'd top) | 7.5 ns | e15: SIGNOFF OPEN, 30 passed, open: levels | e17: SIGNOFF FAIL, 31 passed, failed: levels |
 
 Nothing is signed off, since no run ends SIGNOFF PASS. Every other check of
 sign-off passes at both periods, and so do the project's own checks of `make
 signoff` (14 steps at each period and 8 power checks). What stays open is
 listed under Status below.
 
-Release 1.4 (commit f990dc7, release run r15, `runs/one_macro.rst`) is the
-same macro without decap cells; a clean clone of f990dc7 rebuilt r15's
-final DEFs of the bank, the base top and the ECO'd top byte for byte while
-release 1.5 was built. Release 1.3 (d0673fc, r14) had one layout for each
+Release 1.5 (commit 4f195b1, release run r16, `runs/power_integrity.rst`)
+is the same macro with the earlier UPF and documents. Release 1.4 (commit
+f990dc7, release run r15, `runs/one_macro.rst`) is the same macro without
+decap cells; a clean clone of f990dc7 rebuilt r15's final DEFs of the bank,
+the base top and the ECO'd top byte for byte while release 1.5 was built. Release 1.3 (d0673fc, r14) had one layout for each
 grade and was rebuilt the same way during release 1.4. Release 1.2
 (2ba5517, r12), 1.1 (e6b8ff1, r10) and 1.0 (2d26d40, r9) are each rebuilt by
 their commit, as checked during releases 1.3 and 1.2.
@@ -98,7 +101,9 @@ sequence.
 
 Every figure below is from the release run r16 at commit 4f195b1
 (`runs/power_integrity.rst`), the droop estimate from `make edge-droop` at
-d9c4792 on r16's layouts and runs. b29 and b30 are the bank's sign-offs at
+d9c4792 on r16's layouts and runs, and the power intent's from `make
+upf-check` at 7fd3c81. The release run r17 at 7fd3c81 gave the same layouts,
+sign-off figures, project checks and power checks. b29 and b30 are the bank's sign-offs at
 8.333 and 7.5 ns, e10 and e11 the ECO'd top's, which is handed off. See
 `runs/README.rst` for every run and `runs/signoff.csv` for the recorded
 figures. The last four rows are the project's own checks and estimates,
@@ -156,6 +161,11 @@ state while the mutant row stays open.
 
 Closed:
 
+- The power intent: every isolation strategy names the net that enables
+  its clamps, the power states keep `test_mode` low while VDD_TAG is off,
+  and `make upf-check` proves all 52 isolated bank outputs against the RTL
+  and the ECO's patched RTL (156 of 156 proofs each), with a self-test, in
+  CI.
 - Power integrity: decap cells in every free site of both levels, kept
   through the post-route repair (the bank 45,389 before it and 45,159 after,
   the top 90,739 and 90,311), DRC-clean, with their capacitance measured
@@ -249,6 +259,9 @@ Known weaknesses, found by reading the layouts, reports and upset runs:
   netlist runs and the 133 MHz bank's sign-off bench.
 - Power is at the typical corner without glitches, and the top counts every
   bank at bank 0's power.
+- The UPF has been read only by the project's own check. Its power states
+  (`add_power_state` with an illegal state) and strategies follow UPF 2.1 as
+  written here, and no tool that implements the standard has parsed them.
 
 ## RTL changes
 
@@ -282,13 +295,13 @@ from a report, a review finding or a failing test.
 
 The tools needed are the installed sign-off command `signoff`, Verilator, the
 Murphi compiler `rumur` (for `make model` only), Python 3, ngspice (for `make
-decap-cap`), and the synthesis,
+decap-cap`), tclsh with tcllib (for `make upf-check`), Yosys, and the synthesis,
 layout, simulation and equivalence tools listed in `tools/README.rst`. The kit
 is IHP SG13G2 under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage checks; the review runs, lane-fault proofs, bank bench, loss-copy runs, the ECO's upset runs on the patched RTL and the closed-clamp forces, with their self-tests; the bank flow with its floorplan and lane spacing checks and equivalence proof; early sign-off of both levels; the top's pins against the pin table, with its self-test |
+| `make ci` | the test command: lock, design, bench, mutants and coverage checks; the review runs, lane-fault proofs, bank bench, loss-copy runs, the ECO's upset runs on the patched RTL, the closed-clamp forces and the power intent against the RTL, with their self-tests; the bank flow with its floorplan and lane spacing checks and equivalence proof; early sign-off of both levels; the top's pins against the pin table, with its self-test |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS at 7.5 ns, makes the ECO on the routed top, runs sign-off on all five configurations at their periods, the project's own checks at both periods and the power checks |
 | `make power` | the power checks on the final layouts and sign-off runs: `decap-cap` (the decap cells' capacitance from the kit's models, with ngspice), `decap-report`, `edge-droop` and `em-check`, each with a `-selftest` |
 | `make GRADE=133 ...` | a check or sign-off target at 7.5 ns, with its results in `build/grade_133`; the layouts are the same |
@@ -305,6 +318,7 @@ is IHP SG13G2 under `$PDK_ROOT`.
 | `make bank-final`, `make top-final` | GDS of one level |
 | `make handoff` | the hand-off views of the ECO'd top and of the bank, with an SDC set for each grade, and their manifest in `build/handoff/`, after `make signoff` |
 | `make bank-view-compare`, `make top-view-compare` | each level's Liberty views against its layout, port by port, at slow, typical and fast |
+| `make upf-check` | the UPF against the top's RTL and the ECO's patched RTL (with `-selftest`) |
 | `make loss-copies` | one loss-flag copy set alone at each offset after a snoop hit (with `-selftest`) |
 
 `build/` is where every result goes. It is not committed; a link to a folder
