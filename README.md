@@ -199,7 +199,8 @@ Closed:
   netlist runs, the review runs, the lane-fault proofs and the closed-clamp
   forces, at both periods, each check with a self-test that fails on a bad
   input. `make ci` passes from a clean clone with an empty home folder
-  (8 minutes 16 seconds at 4f195b1, and 7 minutes 52 seconds at 2f9aeec).
+  (12 minutes 52 seconds at a592ff7 beside a whole `make signoff` on the
+  same machine, and 8 minutes 16 seconds at 4f195b1 alone).
 
 Open (each sign-off row is in `signoff/pending`):
 
