@@ -1135,8 +1135,9 @@ Records:
   the ECO, and r12 (b19, t21, e2), with the release verdicts (b20, t22, e3)
   and the hand-off.
 - ``power_intent.rst``: the UPF's isolation strategies against the clamps,
-  the mend, ``make upf-check`` with its proofs before and after, and the
-  release run r17 (b33, b34, t31, e14, e15) with its release verdicts.
+  the mend, ``make upf-check`` with its proofs before and after, the
+  release run r17 (b33, b34, t31, e14, e15) with its release verdicts, and
+  r18, the same whole run repeated on a new machine with the same figures.
 - ``power_integrity.rst``: decap cells in both levels, the M1.b trials (m1,
   m2), the first sign-off with them (d2) and its two fixes (s1), the edge
   droop and current density before (r15) and after (r16), and the release
@@ -1151,7 +1152,7 @@ Records:
   bench, and r14 (b21, t23, e4 at 120 MHz, b22, t24 at 133 MHz), with the
   release verdicts (b23, t25, e5, b24, t26) and the hand-off of each grade.
 - ``signoff.csv``: the figures recorded with ``--record`` by r16 (b29,
-  b30, t29, e10 and e11), which r17 recorded again unchanged.
+  b30, t29, e10 and e11), which r17 and r18 recorded again unchanged.
 - ``l2t_bank.png``: the routed bank of r16 (b29, b30), cells coloured by
   lane, the spare cells, the output voter and the clock tree, the decap
   cells and plain fill apart, with the SRAMs outlined and the TopMetal1

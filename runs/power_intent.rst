@@ -124,3 +124,39 @@ catch 6 of 9 general and 8 of 13 control mutants, as before.
 
 The banks' release runs (b35, b36) catch 6 of 9 general and 7 of 13 control
 mutants.
+
+A repeat on a new machine, r18
+------------------------------
+
+The build machine was replaced after r17, so r18 ran the same ``make
+signoff SIGNOFF_FLAGS=--record THREADS=4`` once more, from one clean clone
+at a592ff7, which holds 7fd3c81's design files and later documents only.
+All six steps passed in 101 minutes: layouts (101 s), the banks' sign-off
+(31 minutes, a CI run beside it for the first 10), the tops' (47 minutes),
+the project's checks at 120 MHz (14 of 14) and at 133 MHz (14 of 14), and
+the power checks (8 of 8). ``runs/signoff.csv`` came out unchanged, so
+every figure that sign-off records is r16's and r17's again, and so are
+the project's: flat timing +0.917 ns setup and +0.067 ns hold at 120 MHz
+and +0.084 ns setup at 133 MHz, edge droop 61.6 mV at the bank and 67.7 mV
+in the top's north strip, no electromigration check failed (28 on the bank,
+55 on the top). No earlier build was on the machine, so the final DEFs were
+not compared with r17's.
+
+Sign-off's lock check found no locked limits beside the clone, so each
+whole run listed it as not applicable and passed one check fewer than r17;
+``signoff run --only lock``, with its own ``--out`` and the limits in
+place, then passed on all five configurations:
+
+::
+
+    SIGNOFF OPEN l2t_bank (not signed off): 27 passed; open: mutants
+    SIGNOFF OPEN l2t_bank_133 (not signed off): 27 passed; open: mutants
+    SIGNOFF OPEN l2t_top (not signed off): 28 passed; open: levels
+    SIGNOFF OPEN l2t_top_eco (not signed off): 29 passed; open: levels
+    SIGNOFF OPEN l2t_top_133 (not signed off): 29 passed; open: levels
+
+The mutants row was tried again with sign-off 1.6d on the new machine:
+``sg13g2_slgcp_1`` is still an empty box, and the banks catch 6 of 9
+general and 8 of 13 control mutants. ``make handoff HANDOFF_RUN=r18`` wrote
+24 files, and its manifest gives ``l2t.upf`` the same checksum as r17's.
+The release verdicts were not run again.

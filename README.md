@@ -41,7 +41,11 @@ top equal those that a clean clone of release 1.5 (4f195b1) built on the
 same machine byte for byte, and the figures that sign-off recorded equal
 release 1.5's (`runs/signoff.csv` unchanged). `make handoff HANDOFF_RUN=r17`
 then wrote one folder of views, and `signoff run --release` ran on every
-configuration (`runs/power_intent.rst`).
+configuration (`runs/power_intent.rst`). On a new build machine, r18 ran the
+same whole run from a clean clone at a592ff7 (documents only after 7fd3c81):
+all six steps passed, `runs/signoff.csv` came out unchanged, the project's
+figures were the same, and the mutants row was tried again with the same
+result.
 
 | configuration | period | whole run | release run |
 |---|---|---|---|
