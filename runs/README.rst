@@ -1099,6 +1099,61 @@ over capacity. Area is the standard-cell area in um2, without SRAMs.
      - 0
      - 235,215
      - 5,377 resynthesized
+   * - b37
+     - l2t_bank
+     - a592ff7
+     - r18 from a clean clone on a new machine, r17's bank again at 8.333 ns
+     - +1.149 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized, 189 spare
+   * - b38
+     - l2t_bank_133
+     - a592ff7
+     - r18, the same bank at 7.5 ns
+     - +0.316 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0
+     - 278,271
+     - 16,751 synthesized, 189 spare
+   * - t33
+     - l2t_top
+     - a592ff7
+     - r18, base top at 8.333 ns
+     - +1.098 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - 0
+     - 0
+     - 235,215
+     - 5,221 synthesized, 546 spare
+   * - e18
+     - l2t_top_eco
+     - a592ff7
+     - r18, metal-only ECO on t33, at 8.333 ns
+     - +1.098 (sign-off); flat +0.917
+     - 0
+     - +0.117 (sign-off); flat +0.067
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
+   * - e19
+     - l2t_top_133
+     - a592ff7
+     - r18, the same ECO'd top at 7.5 ns
+     - +0.265 (sign-off); flat +0.084
+     - 0
+     - +0.117 (sign-off); flat +0.067
+     - n/a
+     - 0
+     - 235,215
+     - 5,377 resynthesized
 
 Records:
 
@@ -1137,7 +1192,8 @@ Records:
 - ``power_intent.rst``: the UPF's isolation strategies against the clamps,
   the mend, ``make upf-check`` with its proofs before and after, the
   release run r17 (b33, b34, t31, e14, e15) with its release verdicts, and
-  r18, the same whole run repeated on a new machine with the same figures.
+  r18 (b37, b38, t33, e18, e19), the same whole run repeated on a new
+  machine with the same recorded figures.
 - ``power_integrity.rst``: decap cells in both levels, the M1.b trials (m1,
   m2), the first sign-off with them (d2) and its two fixes (s1), the edge
   droop and current density before (r15) and after (r16), and the release

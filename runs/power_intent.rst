@@ -135,12 +135,14 @@ All six steps passed in 101 minutes: layouts (101 s), the banks' sign-off
 (31 minutes, a CI run beside it for the first 10), the tops' (47 minutes),
 the project's checks at 120 MHz (14 of 14) and at 133 MHz (14 of 14), and
 the power checks (8 of 8). ``runs/signoff.csv`` came out unchanged, so
-every figure that sign-off records is r16's and r17's again, and so are
-the project's: flat timing +0.917 ns setup and +0.067 ns hold at 120 MHz
-and +0.084 ns setup at 133 MHz, edge droop 61.6 mV at the bank and 67.7 mV
-in the top's north strip, no electromigration check failed (28 on the bank,
-55 on the top). No earlier build was on the machine, so the final DEFs were
-not compared with r17's.
+every figure that sign-off records is r16's and r17's again. Of the
+project's figures, those read were the same as r17's: flat timing +0.917 ns
+setup and +0.067 ns hold at 120 MHz and +0.084 ns setup at 133 MHz, edge
+droop 61.6 mV at the bank and 67.7 mV in the top's north strip at 120 MHz,
+and no electromigration check failed (28 on the bank, 55 on the top); the
+rest were not compared. No earlier build was on the machine, so the final
+DEFs were not compared with r17's. Its runs are b37, b38, t33, e18 and
+e19.
 
 Sign-off's lock check found no locked limits beside the clone, so each
 whole run listed it as not applicable and passed one check fewer than r17;

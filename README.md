@@ -43,9 +43,9 @@ release 1.5's (`runs/signoff.csv` unchanged). `make handoff HANDOFF_RUN=r17`
 then wrote one folder of views, and `signoff run --release` ran on every
 configuration (`runs/power_intent.rst`). On a new build machine, r18 ran the
 same whole run from a clean clone at a592ff7 (documents only after 7fd3c81):
-all six steps passed, `runs/signoff.csv` came out unchanged, the project's
-figures were the same, and the mutants row was tried again with the same
-result.
+all six steps passed, `runs/signoff.csv` came out unchanged, the flat
+timing, droop and current-density results read from r18 were the same, and
+the mutants row was tried again with the same result.
 
 | configuration | period | whole run | release run |
 |---|---|---|---|
@@ -203,8 +203,8 @@ Closed:
   netlist runs, the review runs, the lane-fault proofs and the closed-clamp
   forces, at both periods, each check with a self-test that fails on a bad
   input. `make ci` passes from a clean clone with an empty home folder
-  (12 minutes 52 seconds at a592ff7 beside a whole `make signoff` on the
-  same machine, and 8 minutes 16 seconds at 4f195b1 alone).
+  (13 minutes 41 seconds at d01bbeb, alone on the machine, with `make
+  upf-check`).
 
 Open (each sign-off row is in `signoff/pending`):
 
